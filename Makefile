@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/gordes_itu.toml
 THREADS ?= 4
 
-.PHONY: all bench model checks ci ci-function ci-flow ci-early clean
+.PHONY: all bench model checks ci ci-function ci-flow ci-early signoff clean
 
 all: place
 
@@ -22,6 +22,22 @@ model:
 checks: synth
 	bash scripts/four_state.sh --elaborated
 	python3 scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v
+
+# SIGN-OFF
+# Every check runs, and the target fails at the end if any of them failed.
+FINAL_ODB = $(BACKEND_RESULTS)/6_final.odb
+FINAL_NETLIST = $(BACKEND_RESULTS)/6_final.v
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
+	bash scripts/four_state.sh --elaborated || status=1; \
+	python3 scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	python3 scripts/check_floorplan.py || status=1; \
+	bash scripts/clock_tree_report.sh $(FINAL_ODB) $(BACKEND_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory ir-shift || status=1; \
+	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_RESULTS)/scan.chains || status=1; \
+	bash scripts/bist_netlist.sh $(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: ci-function ci-flow ci-early

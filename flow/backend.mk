@@ -1,7 +1,7 @@
 # BACK END
 # The clock tree, routing and GDS run in a variant of their own, on a copy of the placed database, so that a new
 # placement can be made while they run.
-BACKEND_VARIANT ?= pass1
+BACKEND_VARIANT ?= pass2
 BACKEND_THREADS ?= $(FLOW_THREADS)
 BACKEND_RESULTS = $(FLOW_WORK)/results/asap7/gordes_itu/$(BACKEND_VARIANT)
 BACKEND_OBJECTS = $(FLOW_WORK)/objects/asap7/gordes_itu/$(BACKEND_VARIANT)
@@ -12,7 +12,7 @@ BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
           WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(BACKEND_VARIANT) NUM_CORES=$(BACKEND_THREADS) \
           DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1
 
-.PHONY: cts route final
+.PHONY: cts route final ir-shift
 
 cts: $(STAMPS)/cts
 route: $(STAMPS)/route
@@ -20,7 +20,7 @@ final: $(STAMPS)/final
 
 # CLOCK TREE
 $(STAMPS)/cts.digest: FORCE
-	@$(DIGEST) $@ flow/cts_prepare.tcl flow/cts.tcl $(SETTINGS):CLOCK_TREE
+	@$(DIGEST) $@ flow/cts_prepare.tcl flow/cts.tcl flow/clock_balance.tcl $(SETTINGS):CLOCK_TREE
 
 $(STAMPS)/cts: $(STAMPS)/cts.digest $(STAMPS)/place
 	rm -rf $(BACKEND_RESULTS) $(BACKEND_OBJECTS) $(BACKEND_LOGS) $(BACKEND_REPORTS)
@@ -47,3 +47,14 @@ $(STAMPS)/final.digest: FORCE
 $(STAMPS)/final: $(STAMPS)/final.digest $(STAMPS)/route
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
+
+# SHIFT-MODE DROP
+# Sign-off maps the functional drop. The shift map is our own run on the routed database, with the shift
+# workload's activity and SRAM figures.
+ir-shift: $(BACKEND_REPORTS)/ir_shift.log
+	python3 scripts/check_ir.py $<
+
+$(BACKEND_REPORTS)/ir_shift.log: $(STAMPS)/final flow/ir_estimate.tcl constraints/shift.sdc signoff/bumps.toml
+	IR_MODE=shift IR_DB=$(BACKEND_RESULTS)/6_final.odb IR_SPEF=$(BACKEND_RESULTS)/6_final.spef \
+	    BUMPS_FILE=$(CURDIR)/signoff/bumps.toml ESTIMATE_WORK=$(BACKEND_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	    FLOW_REPO=$(CURDIR) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/ir_estimate.tcl > $@ 2>&1

@@ -76,6 +76,13 @@ read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# SCAN PATHS
+# Functional mode holds test_se at 0, which hides every scan path from hold repair. Shift mode clocks each chain
+# through the same group tree, so with test_se free the repair below also covers the shift paths.
+unset_case_analysis [get_ports test_se]
+
 # HOLD REPAIR
 # Setup was repaired at placement, and a second setup repair over this many failing endpoints takes longer than the
 # tree, so only hold is repaired here.

@@ -21,7 +21,11 @@ read_sdc $::env(FLOW_REPO)/constraints/$mode.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(IR_SPEF)]} {
+  read_spef $::env(IR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The platform gives M8 and M9 no resistance. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1

@@ -6,8 +6,8 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/gordes_itu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gordes_itu/pass1/6_final.odb"
-gds = "build/flow/results/asap7/gordes_itu/pass1/6_final.gds"
+odb = "build/flow/results/asap7/gordes_itu/pass2/6_final.odb"
+gds = "build/flow/results/asap7/gordes_itu/pass2/6_final.gds"
 
 # MODES
 [[mode]]
