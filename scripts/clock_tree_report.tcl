@@ -47,7 +47,8 @@ close $handle
 
 # INSERTION AND SKEW
 # Arrivals are the late ones at each sink, with the SDC's derates, taken from the clock port. The rise is used,
-# or the fall where only a fall arrives.
+# or the fall where only a fall arrives, each from the same edge at the port. In shift, test_se holds every clock
+# gate open, and OpenSTA then passes only the falling edge through the gate.
 set failures 0
 puts "corner          $corner"
 puts "constraints     [file tail $sdc]"
@@ -55,14 +56,17 @@ puts "constraints     [file tail $sdc]"
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set source_pin [lindex [get_property $clock sources] 0]
-  set source_arrival [get_property $source_pin arrival_max_rise]
+  set source_rise [get_property $source_pin arrival_max_rise]
+  set source_fall [get_property $source_pin arrival_max_fall]
   set register_delays {}
   set macro_delays {}
   set unreached {}
   foreach pin [all_registers -clock $name -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
+    set source_arrival $source_rise
     if {![string is double -strict $arrival] || abs($arrival) > 1e12} {
       set arrival [get_property $pin arrival_max_fall]
+      set source_arrival $source_fall
     }
     if {![string is double -strict $arrival] || abs($arrival) > 1e12} {
       lappend unreached [get_full_name $pin]
