@@ -226,7 +226,9 @@ module meta_cache #(
   logic [3:0]    flush_dirty;
   logic [1:0]    flush_way;         // first dirty way left in the set
   logic [31:0]   victim_group;
-  logic [63:0]   install_word;
+  logic [31:0]   engine_group;      // spill line of the slot under fill
+  logic [63:0]   write_low;         // macro write data, even macros
+  logic [63:0]   write_high;        // macro write data, odd macros
   logic          flush_pending;
   logic          bist_pending;
 
@@ -349,23 +351,14 @@ module meta_cache #(
   logic [7:0]  engine_data_ce;
   logic [7:0]  engine_data_we;
   logic [7:0]  engine_data_addr;
-  logic [63:0] engine_data_even;
-  logic [63:0] engine_data_odd;
   logic [5:0]  slot_set;
-  logic [63:0] fill_word_low;
-  logic [63:0] fill_word_high;
 
   // The buffer takes a new line only when the last one left and no word is on its way in.
   logic victim_start_ok;
 
   assign victim_start_ok = !wb_busy && !capture_valid;
   assign probe_fire      = probe_valid && probe_ready;
-  assign slot_set   = slot_group[engine_slot][5:0];
-
-  always_comb begin
-    fill_word_low  = slot_data[engine_slot][64*engine_word +: 64];
-    fill_word_high = slot_data[engine_slot][256 + 64*engine_word +: 64];
-  end
+  assign slot_set        = engine_group[5:0];
 
   always_comb begin
     engine_request   = 1'b0;
@@ -376,8 +369,6 @@ module meta_cache #(
     engine_data_ce   = '0;
     engine_data_we   = '0;
     engine_data_addr = {engine_set, engine_word};
-    engine_data_even = fill_word_low;
-    engine_data_odd  = fill_word_high;
     case (engine_state)
       ENGINE_CLEAR: begin
         engine_request = 1'b1;
@@ -400,8 +391,6 @@ module meta_cache #(
         engine_data_ce[{engine_way, head_addr[3]}] = 1'b1;
         engine_data_we[{engine_way, head_addr[3]}] = 1'b1;
         engine_data_addr                    = {head_addr[9:4], head_addr[2:1]};
-        engine_data_even                    = install_word;
-        engine_data_odd                     = install_word;
       end
       ENGINE_FILL_READ: begin
         engine_request  = 1'b1;
@@ -433,7 +422,7 @@ module meta_cache #(
           engine_tag_we[engine_way] = 1'b1;
         end
         if (engine_word == 2'd3)
-          engine_tag_wdata = {1'b1, 1'b0, slot_group[engine_slot][31:6]};
+          engine_tag_wdata = {1'b1, 1'b0, engine_group[31:6]};
       end
       ENGINE_FLUSH_READ: begin
         engine_request = 1'b1;
@@ -474,8 +463,8 @@ module meta_cache #(
       data_we         = engine_data_we;
       data_addr       = engine_data_addr;
     end
-    data_wdata_even = engine_data_even;
-    data_wdata_odd  = engine_data_odd;
+    data_wdata_even = write_low;
+    data_wdata_odd  = write_high;
   end
 
   // ---------------------------------------------------------------------------
@@ -514,15 +503,14 @@ module meta_cache #(
   logic [FILL_SLOTS-1:0] slot_searchable;
   logic [FILL_SLOTS-1:0] slot_complete;
   logic [FILL_SLOTS-1:0] slot_free;
+  logic [FILL_SLOTS-1:0] lookup_group_match;  // slot group against the lookup address, registered
   logic [FILL_SLOTS-1:0] probe_slot_match;
   logic                  probe_slot_any;
   logic [SLOT_WIDTH-1:0] probe_slot;
   logic [SLOT_WIDTH-1:0] free_slot;
   logic [2:0]            free_count;
-  logic [31:0]           probe_slot_tag;
-  logic                  probe_early_hit;
-  logic [31:0]           probe_early_tag;
   logic                  probe_hit;
+  logic                  probe_counted_hit;
   logic                  probe_cache_hit;
   logic [31:0]           probe_tag;
   logic                  probe_join;
@@ -544,23 +532,22 @@ module meta_cache #(
   always_comb begin
     probe_slot = '0;
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      probe_slot_match[s] = slot_searchable[s] && (slot_group[s] == lookup_addr[35:4]);
+      probe_slot_match[s] = slot_searchable[s] && lookup_group_match[s];
       if (probe_slot_match[s])
         probe_slot = SLOT_WIDTH'(s);
     end
     probe_slot_any = |probe_slot_match;
-    probe_slot_tag = slot_data[probe_slot][32*lookup_addr[3:0] +: 32];
   end
 
-  // Queue and fill-slot outcomes settle early from registers; only the way hit is late.
+  // Queue and fill-slot outcomes settle early from registers; only the way hit is late. A read whose line sits in a
+  // slot joins it even when the data is there, and takes its word on the serve path, so the lookup has no slot read.
   always_comb begin
-    probe_early_hit = lookup_queue_hit || (probe_slot_any && slot_complete[probe_slot]);
-    probe_early_tag = lookup_queue_hit ? lookup_queue_tag : probe_slot_tag;
-    probe_cache_hit = !lookup_queue_hit && !probe_slot_any && cache_hit;
-    probe_hit       = probe_early_hit || probe_cache_hit;
-    probe_tag       = probe_early_hit ? probe_early_tag : cache_tag;
-    probe_join      = !lookup_queue_hit && probe_slot_any && !slot_complete[probe_slot];
-    probe_allocate  = !lookup_queue_hit && !probe_slot_any && !cache_hit;
+    probe_join        = !lookup_queue_hit && probe_slot_any;
+    probe_cache_hit   = !lookup_queue_hit && !probe_slot_any && cache_hit;
+    probe_hit         = lookup_queue_hit || probe_cache_hit;
+    probe_counted_hit = probe_hit || (probe_join && slot_complete[probe_slot]);
+    probe_tag         = lookup_queue_hit ? lookup_queue_tag : cache_tag;
+    probe_allocate    = !lookup_queue_hit && !probe_slot_any && !cache_hit;
   end
 
   always_ff @(posedge clk) begin
@@ -570,16 +557,27 @@ module meta_cache #(
       lookup_probe <= probe_fire;
   end
 
+  logic        lookup_load;
+  logic [35:0] lookup_next;
+
+  always_comb begin
+    lookup_load = probe_fire
+               || (engine_issue && (engine_state == ENGINE_INSTALL_READ || engine_state == ENGINE_AHEAD_READ));
+    if (probe_fire)
+      lookup_next = probe_addr;
+    else if (engine_state == ENGINE_INSTALL_READ)
+      lookup_next = head_addr;
+    else
+      lookup_next = ahead_addr;
+  end
+
   always_ff @(posedge clk) begin
+    if (lookup_load)
+      lookup_addr <= lookup_next;
     if (probe_fire) begin
-      lookup_addr      <= probe_addr;
       lookup_id        <= probe_id;
       lookup_queue_hit <= queue_search_hit;
       lookup_queue_tag <= queue_search_tag;
-    end else if (engine_issue && engine_state == ENGINE_INSTALL_READ) begin
-      lookup_addr      <= head_addr;
-    end else if (engine_issue && engine_state == ENGINE_AHEAD_READ) begin
-      lookup_addr      <= ahead_addr;
     end
   end
 
@@ -590,7 +588,11 @@ module meta_cache #(
   // Waiting reads take the cycles in which no probe lookup returns a tag. A read is picked in a cycle without a
   // probe, so the next cycle has no lookup, and its word is read from the slot in that next cycle.
   logic                  serve_any;
+  logic [IDS-1:0]        serve_ready;
+  logic [IDS-1:0]        serve_pick;
   logic [ID_WIDTH-1:0]   serve_id;
+  logic [SLOT_WIDTH-1:0] serve_slot;
+  logic [3:0]            serve_position;
   logic                  serve;
   logic                  served;
   logic [ID_WIDTH-1:0]   served_id;
@@ -598,13 +600,20 @@ module meta_cache #(
   logic [3:0]            served_position;
   logic [31:0]           served_tag;
 
+  // Lowest ready id first, picked one-hot
   always_comb begin
-    serve_any = 1'b0;
-    serve_id  = '0;
-    for (int i = IDS - 1; i >= 0; i--) begin
-      if (waiting[i] && slot_complete[waiting_slot[i]]) begin
-        serve_any = 1'b1;
-        serve_id  = ID_WIDTH'(i);
+    for (int i = 0; i < IDS; i++)
+      serve_ready[i] = waiting[i] && slot_complete[waiting_slot[i]];
+    serve_any      = |serve_ready;
+    serve_pick     = serve_ready & (~serve_ready + IDS'(1));
+    serve_id       = '0;
+    serve_slot     = '0;
+    serve_position = '0;
+    for (int i = 0; i < IDS; i++) begin
+      if (serve_pick[i]) begin
+        serve_id       = serve_id | ID_WIDTH'(i);
+        serve_slot     = serve_slot | waiting_slot[i];
+        serve_position = serve_position | waiting_position[i];
       end
     end
   end
@@ -620,8 +629,8 @@ module meta_cache #(
 
   always_ff @(posedge clk) begin
     served_id       <= serve_id;
-    served_slot     <= waiting_slot[serve_id];
-    served_position <= waiting_position[serve_id];
+    served_slot     <= serve_slot;
+    served_position <= serve_position;
   end
 
   assign served_tag = slot_data[served_slot][32*served_position +: 32];
@@ -689,7 +698,7 @@ module meta_cache #(
   always_ff @(posedge clk) begin
     if (lookup_probe) begin
       ack_id[ack_tail]   <= lookup_id;
-      ack_hit[ack_tail]  <= probe_hit;
+      ack_hit[ack_tail]  <= probe_counted_hit;
       ack_slot[ack_tail] <= lookup_slot;
     end
     probe_ack_id  <= ack_id[ack_head];
@@ -720,7 +729,7 @@ module meta_cache #(
   always_comb begin
     install_slot = '0;
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      install_slot_match[s] = slot_searchable[s] && (slot_group[s] == lookup_addr[35:4]);
+      install_slot_match[s] = slot_searchable[s] && lookup_group_match[s];
       if (install_slot_match[s])
         install_slot = SLOT_WIDTH'(s);
     end
@@ -730,9 +739,10 @@ module meta_cache #(
                     || (ahead_miss && !install_slot_any && (free_count > 3'(AHEAD_SPARE) + 3'(probe_fire)));
   end
 
+  // A probe that joins a complete slot in the cycle the slot is written keeps it until it is served.
   always_comb begin
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      slot_has_waiters[s] = 1'b0;
+      slot_has_waiters[s] = lookup_probe && probe_join && (probe_slot == SLOT_WIDTH'(s));
       for (int i = 0; i < IDS; i++) begin
         if (waiting[i] && waiting_slot[i] == SLOT_WIDTH'(s))
           slot_has_waiters[s] = 1'b1;
@@ -822,11 +832,31 @@ module meta_cache #(
     end
   end
 
+  // The free slot takes the address of every lookup, so its group is ready whether or not the lookup allocates it.
+  logic                  lookup_active;
+  logic [FILL_SLOTS-1:0] slot_claim;
+
+  assign lookup_active = lookup_probe || install_lookup || ahead_lookup;
+
+  always_comb begin
+    for (int s = 0; s < FILL_SLOTS; s++)
+      slot_claim[s] = lookup_active && slot_free[s] && (free_slot == SLOT_WIDTH'(s));
+  end
+
   always_ff @(posedge clk) begin
-    if (lookup_probe && probe_allocate)
-      slot_group[free_slot] <= lookup_addr[35:4];
-    else if (install_allocate)
-      slot_group[free_slot] <= lookup_addr[35:4];
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      if (slot_claim[s])
+        slot_group[s] <= lookup_addr[35:4];
+    end
+  end
+
+  // Slot match for the next lookup, against the groups the slots hold after this edge
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      logic [31:0] group_after;
+      group_after = slot_claim[s] ? lookup_addr[35:4] : slot_group[s];
+      lookup_group_match[s] <= (group_after == (lookup_load ? lookup_next[35:4] : lookup_addr[35:4]));
+    end
   end
 
   // Slot data, one gated group per slot and beat
@@ -851,19 +881,39 @@ module meta_cache #(
   end
 
   // Waiting reads
+  // A read that allocates is marked waiting a cycle later from registers, because its slot cannot complete sooner.
+  // Slot and position are written for every probe, since a read that hits never reads them.
+  logic                allocate_wait;
+  logic [ID_WIDTH-1:0] allocate_wait_id;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      allocate_wait <= 1'b0;
+    else
+      allocate_wait <= lookup_probe && probe_allocate;
+  end
+
+  always_ff @(posedge clk) begin
+    allocate_wait_id <= lookup_id;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= '0;
     end else begin
-      if (serve)
-        waiting[serve_id] <= 1'b0;
-      if (lookup_probe && (probe_join || probe_allocate))
+      for (int i = 0; i < IDS; i++) begin
+        if (serve && serve_pick[i])
+          waiting[i] <= 1'b0;
+      end
+      if (lookup_probe && probe_join)
         waiting[lookup_id] <= 1'b1;
+      if (allocate_wait)
+        waiting[allocate_wait_id] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_probe && (probe_join || probe_allocate)) begin
+    if (lookup_probe) begin
       waiting_slot[lookup_id]     <= lookup_slot;
       waiting_position[lookup_id] <= lookup_addr[3:0];
     end
@@ -878,6 +928,7 @@ module meta_cache #(
   logic                  drained;
   logic [3:0]            fill_invalid;
   logic [1:0]            fill_victim;
+  logic [2:0]            victim_bits;      // set's pseudo-LRU bits with pending touches
 
   always_comb begin
     complete_any  = 1'b0;
@@ -891,10 +942,10 @@ module meta_cache #(
   end
 
   assign drained = traffic_idle && queue_idle && (free_count == 3'(FILL_SLOTS)) && !wb_busy
-                && (ack_count == 3'd0) && !lookup_probe && !probe_valid && (waiting == '0);
+                && (ack_count == 3'd0) && !lookup_probe && !probe_valid && !allocate_wait && (waiting == '0);
 
   always_comb begin
-    fill_victim = plru_victim(plru[slot_set]);
+    fill_victim = plru_victim(victim_bits);
     for (int w = 3; w >= 0; w--) begin
       fill_invalid[w] = !tag_rdata[w][ENTRY_VALID];
       if (fill_invalid[w])
@@ -956,6 +1007,7 @@ module meta_cache #(
             engine_state <= ENGINE_AHEAD_READ;
           end else if (complete_any) begin
             engine_slot  <= complete_slot;
+            engine_group <= slot_group[complete_slot];
             engine_state <= ENGINE_FILL_READ;
           end else if ((flush_pending || bist_pending) && drained) begin
             engine_set   <= 6'd0;
@@ -971,7 +1023,6 @@ module meta_cache #(
         ENGINE_INSTALL_CHECK: begin
           head_counted <= 1'b1;
           engine_way   <= cache_way;
-          install_word <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
           if (cache_hit) begin
             engine_state <= ENGINE_INSTALL_WRITE;
           end else begin
@@ -1103,14 +1154,68 @@ module meta_cache #(
                  || (engine_state == ENGINE_INSTALL_WRITE && engine_issue);
 
   // ---------------------------------------------------------------------------
+  // MACRO WRITE DATA
+  // ---------------------------------------------------------------------------
+
+  // The write data is loaded a cycle ahead, so the macro data pins come straight from flops. A fill loads the pair
+  // its word counter holds after the edge, and an install loads its merged word in the compare cycle.
+  logic [1:0] write_word;
+  logic       write_fill;
+
+  always_comb begin
+    write_fill = (engine_state == ENGINE_FILL_CHECK) || (engine_state == ENGINE_FILL_VICTIM)
+              || (engine_state == ENGINE_FILL_WRITE);
+    write_word = engine_word;
+    if (engine_state == ENGINE_FILL_CHECK)
+      write_word = 2'd0;
+    else if (engine_issue)
+      write_word = engine_word + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (install_lookup) begin
+      write_low  <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
+      write_high <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
+    end else if (write_fill) begin
+      write_low  <= slot_data[engine_slot][64*write_word +: 64];
+      write_high <= slot_data[engine_slot][256 + 64*write_word +: 64];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // PSEUDO-LRU
   // ---------------------------------------------------------------------------
 
+  // Touches are registered and applied a cycle later, so the late way hit drives a few flops and not all 64 sets.
+  // The victim choice applies the touches still held.
   logic       engine_touch;
   logic [5:0] engine_touch_set;
+  logic       touch_engine;
+  logic [5:0] touch_engine_set;
+  logic [1:0] touch_engine_way;
+  logic       touch_probe;
+  logic [5:0] touch_probe_set;
+  logic [1:0] touch_probe_way;
 
   assign engine_touch     = slot_written || (engine_state == ENGINE_INSTALL_WRITE && engine_issue);
   assign engine_touch_set = (engine_state == ENGINE_INSTALL_WRITE) ? head_addr[9:4] : slot_set;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      touch_engine <= 1'b0;
+      touch_probe  <= 1'b0;
+    end else begin
+      touch_engine <= engine_touch;
+      touch_probe  <= lookup_probe && probe_cache_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    touch_engine_set <= engine_touch_set;
+    touch_engine_way <= engine_way;
+    touch_probe_set  <= lookup_addr[9:4];
+    touch_probe_way  <= cache_way;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1120,13 +1225,21 @@ module meta_cache #(
       for (int i = 0; i < 64; i++) begin
         logic [2:0] bits;
         bits = plru[i];
-        if (engine_touch && engine_touch_set == 6'(i))
-          bits = plru_touch(bits, engine_way);
-        if (lookup_probe && probe_cache_hit && lookup_addr[9:4] == 6'(i))
-          bits = plru_touch(bits, cache_way);
+        if (touch_engine && touch_engine_set == 6'(i))
+          bits = plru_touch(bits, touch_engine_way);
+        if (touch_probe && touch_probe_set == 6'(i))
+          bits = plru_touch(bits, touch_probe_way);
         plru[i] <= bits;
       end
     end
+  end
+
+  always_comb begin
+    victim_bits = plru[slot_set];
+    if (touch_engine && touch_engine_set == slot_set)
+      victim_bits = plru_touch(victim_bits, touch_engine_way);
+    if (touch_probe && touch_probe_set == slot_set)
+      victim_bits = plru_touch(victim_bits, touch_probe_way);
   end
 
   // ---------------------------------------------------------------------------
@@ -1183,11 +1296,19 @@ module meta_cache #(
 
   assign install_first_lookup = install_lookup && !head_counted;
 
-  always_comb begin
-    event_hits      = 2'(lookup_probe && probe_hit) + 2'(install_first_lookup && cache_hit);
-    event_misses    = 2'(lookup_probe && !probe_hit) + 2'(install_first_lookup && !cache_hit);
-    event_fill      = fill_fire;
-    event_writeback = wb_done;
+  // Registered here, so the counters see no lookup logic
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_hits      <= 2'd0;
+      event_misses    <= 2'd0;
+      event_fill      <= 1'b0;
+      event_writeback <= 1'b0;
+    end else begin
+      event_hits      <= 2'(lookup_probe && probe_counted_hit) + 2'(install_first_lookup && cache_hit);
+      event_misses    <= 2'(lookup_probe && !probe_counted_hit) + 2'(install_first_lookup && !cache_hit);
+      event_fill      <= fill_fire;
+      event_writeback <= wb_done;
+    end
   end
 
 endmodule
