@@ -69,10 +69,24 @@ module install_queue #(
   // POINTERS AND FLAGS
   logic [INDEX_WIDTH:0] count_next;
   logic [INDEX_WIDTH:0] reserved_next;
+  logic [DEPTH-1:0]     valid_next;
+  logic [DEPTH-1:0]     superseded_next;
 
   always_comb begin
     count_next    = count + (INDEX_WIDTH+1)'(push_valid) - (INDEX_WIDTH+1)'(pop);
     reserved_next = reserved + (INDEX_WIDTH+1)'(reserve) - (INDEX_WIDTH+1)'(cancel) - (INDEX_WIDTH+1)'(push_valid);
+    valid_next      = valid;
+    superseded_next = superseded;
+    if (pop)
+      valid_next[head] = 1'b0;
+    if (push_valid) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (valid[i] && (entry_addr[i] == push_addr))
+          superseded_next[i] = 1'b1;
+      end
+      valid_next[tail]      = 1'b1;
+      superseded_next[tail] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -90,19 +104,12 @@ module install_queue #(
       reserved    <= reserved_next;
       can_reserve <= !hold_reservations && ((count_next + reserved_next) < (INDEX_WIDTH+1)'(DEPTH));
       ahead_offset <= ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
-      if (pop) begin
-        head        <= head + 1'b1;
-        valid[head] <= 1'b0;
-      end
-      if (push_valid) begin
+      valid        <= valid_next;
+      superseded   <= superseded_next;
+      if (pop)
+        head <= head + 1'b1;
+      if (push_valid)
         tail <= tail + 1'b1;
-        for (int i = 0; i < DEPTH; i++) begin
-          if (valid[i] && (entry_addr[i] == push_addr))
-            superseded[i] <= 1'b1;
-        end
-        valid[tail]      <= 1'b1;
-        superseded[tail] <= 1'b0;
-      end
     end
   end
 
@@ -122,17 +129,53 @@ module install_queue #(
   end
 
   // HEAD
-  assign head_valid      = valid[head];
-  assign second_valid    = valid[head + 1'b1];
-  assign head_superseded = superseded[head];
-  assign head_addr       = entry_addr[head];
-  assign head_tag        = entry_tag[head];
+  // The head and look-ahead entries are held in registers, loaded with the entries that those positions hold after
+  // the edge, a push into them included, so the cache sees no pointer mux. A pop or look-ahead step only picks
+  // between the held entry and the next one.
+  logic [INDEX_WIDTH-1:0] second;
+  logic [INDEX_WIDTH-1:0] ahead;        // head + 1 + ahead_offset
+  logic [INDEX_WIDTH-1:0] ahead_after;
+  logic                   ahead_advance;
+  logic [INDEX_WIDTH-1:0] ahead_offset_next;
 
-  // LOOK-AHEAD
-  logic [INDEX_WIDTH-1:0] ahead;
+  assign second        = head + 1'b1;
+  assign ahead_after   = ahead + 1'b1;
+  assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
 
-  assign ahead       = head + 1'b1 + ahead_offset;
-  assign ahead_valid = valid[ahead] && (ahead_offset != INDEX_WIDTH'(DEPTH - 1));
-  assign ahead_addr  = entry_addr[ahead];
+  always_comb begin
+    ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead           <= INDEX_WIDTH'(1);
+      head_valid      <= 1'b0;
+      second_valid    <= 1'b0;
+      head_superseded <= 1'b0;
+      ahead_valid     <= 1'b0;
+    end else begin
+      if (ahead_advance)
+        ahead <= ahead_after;
+      head_valid      <= pop ? valid_next[second] : valid_next[head];
+      second_valid    <= pop ? valid_next[second + 1'b1] : valid_next[second];
+      head_superseded <= pop ? superseded_next[second] : superseded_next[head];
+      ahead_valid     <= (ahead_advance ? valid_next[ahead_after] : valid_next[ahead])
+                      && (ahead_offset_next != INDEX_WIDTH'(DEPTH - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_addr <= (push_valid && (tail == second)) ? push_addr : entry_addr[second];
+      head_tag  <= (push_valid && (tail == second)) ? push_tag : entry_tag[second];
+    end else if (push_valid && (tail == head)) begin
+      head_addr <= push_addr;
+      head_tag  <= push_tag;
+    end
+    if (ahead_advance)
+      ahead_addr <= (push_valid && (tail == ahead_after)) ? push_addr : entry_addr[ahead_after];
+    else if (push_valid && (tail == ahead))
+      ahead_addr <= push_addr;
+  end
 
 endmodule
