@@ -164,18 +164,22 @@ module install_queue #(
     end
   end
 
+  // A push lands on the head only while the head is empty, so never with a pop, and on the look-ahead position only
+  // while it is empty, when the entry loaded by a step does not matter. The pop and the step are therefore only load
+  // enables.
+  logic head_push;
+  logic ahead_push;
+
+  assign head_push  = push_valid && ((tail == head) || (tail == second));
+  assign ahead_push = push_valid && ((tail == ahead) || (tail == ahead_after));
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head_addr <= (push_valid && (tail == second)) ? push_addr : entry_addr[second];
-      head_tag  <= (push_valid && (tail == second)) ? push_tag : entry_tag[second];
-    end else if (push_valid && (tail == head)) begin
-      head_addr <= push_addr;
-      head_tag  <= push_tag;
+    if (pop || (push_valid && (tail == head))) begin
+      head_addr <= head_push ? push_addr : entry_addr[second];
+      head_tag  <= head_push ? push_tag : entry_tag[second];
     end
-    if (ahead_advance)
-      ahead_addr <= (push_valid && (tail == ahead_after)) ? push_addr : entry_addr[ahead_after];
-    else if (push_valid && (tail == ahead))
-      ahead_addr <= push_addr;
+    if (ahead_advance || (push_valid && (tail == ahead)))
+      ahead_addr <= ahead_push ? push_addr : entry_addr[ahead_after];
   end
 
 endmodule

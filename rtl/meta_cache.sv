@@ -557,18 +557,16 @@ module meta_cache #(
       lookup_probe <= probe_fire;
   end
 
+  logic        lookup_engine_load;
   logic        lookup_load;
+  logic [35:0] lookup_engine_addr;
   logic [35:0] lookup_next;
 
   always_comb begin
-    lookup_load = probe_fire
-               || (engine_issue && (engine_state == ENGINE_INSTALL_READ || engine_state == ENGINE_AHEAD_READ));
-    if (probe_fire)
-      lookup_next = probe_addr;
-    else if (engine_state == ENGINE_INSTALL_READ)
-      lookup_next = head_addr;
-    else
-      lookup_next = ahead_addr;
+    lookup_engine_load = engine_issue && (engine_state == ENGINE_INSTALL_READ || engine_state == ENGINE_AHEAD_READ);
+    lookup_load        = probe_fire || lookup_engine_load;
+    lookup_engine_addr = (engine_state == ENGINE_INSTALL_READ) ? head_addr : ahead_addr;
+    lookup_next        = probe_fire ? probe_addr : lookup_engine_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -850,12 +848,18 @@ module meta_cache #(
     end
   end
 
-  // Slot match for the next lookup, against the groups the slots hold after this edge
+  // Slot match for the next lookup, against the groups the slots hold after this edge. Each candidate address has
+  // its own compare, so the probe handshake only picks among the results.
   always_ff @(posedge clk) begin
     for (int s = 0; s < FILL_SLOTS; s++) begin
       logic [31:0] group_after;
       group_after = slot_claim[s] ? lookup_addr[35:4] : slot_group[s];
-      lookup_group_match[s] <= (group_after == (lookup_load ? lookup_next[35:4] : lookup_addr[35:4]));
+      if (probe_fire)
+        lookup_group_match[s] <= (group_after == probe_addr[35:4]);
+      else if (lookup_engine_load)
+        lookup_group_match[s] <= (group_after == lookup_engine_addr[35:4]);
+      else
+        lookup_group_match[s] <= (group_after == lookup_addr[35:4]);
     end
   end
 
@@ -1157,28 +1161,25 @@ module meta_cache #(
   // MACRO WRITE DATA
   // ---------------------------------------------------------------------------
 
-  // The write data is loaded a cycle ahead, so the macro data pins come straight from flops. A fill loads the pair
-  // its word counter holds after the edge, and an install loads its merged word in the compare cycle.
+  // The write data is loaded a cycle ahead, so the macro data pins come straight from flops. A fill loads pair 0 in
+  // its check cycle and the next pair with every issued read-out or write, and an install loads its merged word in
+  // the compare cycle. The issue is only the load enable, so the probe handshake drives no slot mux.
+  logic       write_load;
   logic [1:0] write_word;
-  logic       write_fill;
 
-  always_comb begin
-    write_fill = (engine_state == ENGINE_FILL_CHECK) || (engine_state == ENGINE_FILL_VICTIM)
-              || (engine_state == ENGINE_FILL_WRITE);
-    write_word = engine_word;
-    if (engine_state == ENGINE_FILL_CHECK)
-      write_word = 2'd0;
-    else if (engine_issue)
-      write_word = engine_word + 2'd1;
-  end
+  assign write_load = install_lookup || (engine_state == ENGINE_FILL_CHECK)
+                   || (engine_issue && (engine_state == ENGINE_FILL_VICTIM || engine_state == ENGINE_FILL_WRITE));
+  assign write_word = (engine_state == ENGINE_FILL_CHECK) ? 2'd0 : engine_word + 2'd1;
 
   always_ff @(posedge clk) begin
-    if (install_lookup) begin
-      write_low  <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
-      write_high <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
-    end else if (write_fill) begin
-      write_low  <= slot_data[engine_slot][64*write_word +: 64];
-      write_high <= slot_data[engine_slot][256 + 64*write_word +: 64];
+    if (write_load) begin
+      if (install_lookup) begin
+        write_low  <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
+        write_high <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
+      end else begin
+        write_low  <= slot_data[engine_slot][64*write_word +: 64];
+        write_high <= slot_data[engine_slot][256 + 64*write_word +: 64];
+      end
     end
   end
 
