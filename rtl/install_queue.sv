@@ -138,7 +138,24 @@ module install_queue #(
   logic                   ahead_advance;
   logic [INDEX_WIDTH-1:0] ahead_offset_next;
 
+  // The head entry is compared with a push through its own register, so the 16 entry compares stay off this path.
+  logic head_replaced;
+  logic second_replaced;
+  logic head_superseded_kept;
+  logic second_superseded_kept;
+
   assign second        = head + 1'b1;
+  assign head_replaced   = push_valid && valid[head] && (head_addr == push_addr);
+  assign second_replaced = push_valid && valid[second] && (entry_addr[second] == push_addr);
+
+  always_comb begin
+    head_superseded_kept   = superseded[head] || head_replaced;
+    second_superseded_kept = superseded[second] || second_replaced;
+    if (push_valid && (tail == head))
+      head_superseded_kept = 1'b0;
+    if (push_valid && (tail == second))
+      second_superseded_kept = 1'b0;
+  end
   assign ahead_after   = ahead + 1'b1;
   assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
 
@@ -158,20 +175,20 @@ module install_queue #(
         ahead <= ahead_after;
       head_valid      <= pop ? valid_next[second] : valid_next[head];
       second_valid    <= pop ? valid_next[second + 1'b1] : valid_next[second];
-      head_superseded <= pop ? superseded_next[second] : superseded_next[head];
+      head_superseded <= pop ? second_superseded_kept : head_superseded_kept;
       ahead_valid     <= (ahead_advance ? valid_next[ahead_after] : valid_next[ahead])
                       && (ahead_offset_next != INDEX_WIDTH'(DEPTH - 1));
     end
   end
 
-  // A push lands on the head only while the head is empty, so never with a pop, and on the look-ahead position only
-  // while it is empty, when the entry loaded by a step does not matter. The pop and the step are therefore only load
-  // enables.
+  // A push lands only on an empty position, and an empty position's loaded value matters only if the push comes.
+  // The push data is therefore picked by the pointers and valid bits alone, and the pop, the step and the push are
+  // only load enables.
   logic head_push;
   logic ahead_push;
 
-  assign head_push  = push_valid && ((tail == head) || (tail == second));
-  assign ahead_push = push_valid && ((tail == ahead) || (tail == ahead_after));
+  assign head_push  = !valid[head] || ((tail == second) && !valid[second]);
+  assign ahead_push = ((tail == ahead) && !valid[ahead]) || ((tail == ahead_after) && !valid[ahead_after]);
 
   always_ff @(posedge clk) begin
     if (pop || (push_valid && (tail == head))) begin
