@@ -129,22 +129,29 @@ module install_queue #(
   end
 
   // HEAD
-  // The head and look-ahead entries are held in registers, loaded with the entries that those positions hold after
-  // the edge, a push into them included, so the cache sees no pointer mux. A pop or look-ahead step only picks
-  // between the held entry and the next one.
+  // The head and look-ahead entries are held in registers, so the cache sees no pointer mux. Each register loads on
+  // a pop or look-ahead step, or on a push into its empty position.
   logic [INDEX_WIDTH-1:0] second;
   logic [INDEX_WIDTH-1:0] ahead;        // head + 1 + ahead_offset
   logic [INDEX_WIDTH-1:0] ahead_after;
   logic                   ahead_advance;
   logic [INDEX_WIDTH-1:0] ahead_offset_next;
-
-  // The head entry is compared with a push through its own register, so the 16 entry compares stay off this path.
-  logic head_replaced;
-  logic second_replaced;
-  logic head_superseded_kept;
-  logic second_superseded_kept;
+  logic                   head_replaced;
+  logic                   second_replaced;
+  logic                   head_superseded_kept;
+  logic                   second_superseded_kept;
+  logic                   head_push;
+  logic                   ahead_push;
 
   assign second        = head + 1'b1;
+  assign ahead_after   = ahead + 1'b1;
+  assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
+
+  always_comb begin
+    ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
+  end
+
+  // A push is compared with the held head entry, which keeps the 16 entry compares off the superseded flag.
   assign head_replaced   = push_valid && valid[head] && (head_addr == push_addr);
   assign second_replaced = push_valid && valid[second] && (entry_addr[second] == push_addr);
 
@@ -155,12 +162,6 @@ module install_queue #(
       head_superseded_kept = 1'b0;
     if (push_valid && (tail == second))
       second_superseded_kept = 1'b0;
-  end
-  assign ahead_after   = ahead + 1'b1;
-  assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
-
-  always_comb begin
-    ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
   end
 
   always_ff @(posedge clk) begin
@@ -181,12 +182,8 @@ module install_queue #(
     end
   end
 
-  // A push lands only on an empty position, and an empty position's loaded value matters only if the push comes.
-  // The push data is therefore picked by the pointers and valid bits alone, and the pop, the step and the push are
-  // only load enables.
-  logic head_push;
-  logic ahead_push;
-
+  // A push lands only on an empty position, whose loaded value matters only if the push comes, so the push data is
+  // picked by pointers and valid bits alone and the pop, step and push are only load enables.
   assign head_push  = !valid[head] || ((tail == second) && !valid[second]);
   assign ahead_push = ((tail == ahead) && !valid[ahead]) || ((tail == ahead_after) && !valid[ahead_after]);
 
