@@ -25,6 +25,7 @@ module install_queue #(
   output logic        head_superseded,
   output logic [35:0] head_addr,
   output logic [31:0] head_tag,
+  output logic [35:0] second_addr,
   input  logic        pop,
 
   output logic        ahead_valid,
@@ -144,6 +145,7 @@ module install_queue #(
   logic                   ahead_push;
 
   assign second        = head + 1'b1;
+  assign second_addr   = entry_addr[second];
   assign ahead_after   = ahead + 1'b1;
   assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
 
@@ -189,7 +191,7 @@ module install_queue #(
 
   always_ff @(posedge clk) begin
     if (pop || (push_valid && (tail == head))) begin
-      head_addr <= head_push ? push_addr : entry_addr[second];
+      head_addr <= head_push ? push_addr : second_addr;
       head_tag  <= head_push ? push_tag : entry_tag[second];
     end
     if (ahead_advance || (push_valid && (tail == ahead)))

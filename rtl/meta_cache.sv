@@ -218,15 +218,15 @@ module meta_cache #(
   // ---------------------------------------------------------------------------
 
   engine_state_t engine_state;
-  logic [5:0]    engine_set;        // set walked by clear and flush
-  logic [1:0]    engine_word;       // word pair of a line transfer
+  logic [5:0]    engine_set;        // set of every engine access
+  logic [1:0]    engine_word;       // word pair of a line transfer, or the word of an install
   logic [1:0]    engine_way;
   logic [SLOT_WIDTH-1:0] engine_slot;
   logic [27:0]   engine_entry [4];  // tag entries of the set under flush
   logic [3:0]    flush_dirty;
   logic [1:0]    flush_way;         // first dirty way left in the set
   logic [31:0]   victim_group;
-  logic [31:0]   engine_group;      // spill line of the slot under fill
+  logic [25:0]   fill_tag;          // tag of the spill line under fill
   logic [63:0]   write_low;         // macro write data, even macros
   logic [63:0]   write_high;        // macro write data, odd macros
   logic          flush_pending;
@@ -271,6 +271,7 @@ module meta_cache #(
   logic        head_superseded;
   logic [35:0] head_addr;
   logic [31:0] head_tag;
+  logic [35:0] second_addr;
   logic        head_pop;
   logic        walking;
   logic        ahead_valid;
@@ -299,6 +300,7 @@ module meta_cache #(
     .head_superseded   (head_superseded),
     .head_addr         (head_addr),
     .head_tag          (head_tag),
+    .second_addr       (second_addr),
     .pop               (head_pop),
     .ahead_valid       (ahead_valid),
     .ahead_addr        (ahead_addr),
@@ -346,29 +348,23 @@ module meta_cache #(
   logic        engine_issue;
   logic [3:0]  engine_tag_ce;
   logic [3:0]  engine_tag_we;
-  logic [5:0]  engine_tag_addr;
   logic [27:0] engine_tag_wdata;
   logic [7:0]  engine_data_ce;
   logic [7:0]  engine_data_we;
-  logic [7:0]  engine_data_addr;
-  logic [5:0]  slot_set;
 
   // The buffer takes a new line only when the last one left and no word is on its way in.
   logic victim_start_ok;
 
   assign victim_start_ok = !wb_busy && !capture_valid;
   assign probe_fire      = probe_valid && probe_ready;
-  assign slot_set        = engine_group[5:0];
 
   always_comb begin
     engine_request   = 1'b0;
     engine_tag_ce    = '0;
     engine_tag_we    = '0;
-    engine_tag_addr  = engine_set;
     engine_tag_wdata = '0;
     engine_data_ce   = '0;
     engine_data_we   = '0;
-    engine_data_addr = {engine_set, engine_word};
     case (engine_state)
       ENGINE_CLEAR: begin
         engine_request = 1'b1;
@@ -376,37 +372,30 @@ module meta_cache #(
         engine_tag_we  = 4'hf;
       end
       ENGINE_INSTALL_READ: begin
-        engine_request   = 1'b1;
-        engine_tag_ce    = 4'hf;
-        engine_tag_addr  = head_addr[9:4];
-        engine_data_ce   = head_addr[3] ? 8'haa : 8'h55;
-        engine_data_addr = {head_addr[9:4], head_addr[2:1]};
+        engine_request = 1'b1;
+        engine_tag_ce  = 4'hf;
+        engine_data_ce = head_addr[3] ? 8'haa : 8'h55;
       end
       ENGINE_INSTALL_WRITE: begin
         engine_request                      = 1'b1;
         engine_tag_ce[engine_way]           = 1'b1;
         engine_tag_we[engine_way]           = 1'b1;
-        engine_tag_addr                     = head_addr[9:4];
         engine_tag_wdata                    = {1'b1, 1'b1, head_addr[35:10]};
         engine_data_ce[{engine_way, head_addr[3]}] = 1'b1;
         engine_data_we[{engine_way, head_addr[3]}] = 1'b1;
-        engine_data_addr                    = {head_addr[9:4], head_addr[2:1]};
       end
       ENGINE_FILL_READ: begin
-        engine_request  = 1'b1;
-        engine_tag_ce   = 4'hf;
-        engine_tag_addr = slot_set;
+        engine_request = 1'b1;
+        engine_tag_ce  = 4'hf;
       end
       ENGINE_AHEAD_READ: begin
-        engine_request  = 1'b1;
-        engine_tag_ce   = 4'hf;
-        engine_tag_addr = ahead_addr[9:4];
+        engine_request = 1'b1;
+        engine_tag_ce  = 4'hf;
       end
       ENGINE_FILL_VICTIM: begin
         engine_request                 = victim_start_ok || (engine_word != 2'd0);
         engine_data_ce[{engine_way, 1'b0}] = 1'b1;
         engine_data_ce[{engine_way, 1'b1}] = 1'b1;
-        engine_data_addr               = {slot_set, engine_word};
       end
       ENGINE_FILL_WRITE: begin
         // The way is invalid while its words change and valid again with the last pair.
@@ -415,14 +404,12 @@ module meta_cache #(
         engine_data_ce[{engine_way, 1'b1}] = 1'b1;
         engine_data_we[{engine_way, 1'b0}] = 1'b1;
         engine_data_we[{engine_way, 1'b1}] = 1'b1;
-        engine_data_addr               = {slot_set, engine_word};
-        engine_tag_addr                = slot_set;
         if (engine_word == 2'd0 || engine_word == 2'd3) begin
           engine_tag_ce[engine_way] = 1'b1;
           engine_tag_we[engine_way] = 1'b1;
         end
         if (engine_word == 2'd3)
-          engine_tag_wdata = {1'b1, 1'b0, engine_group[31:6]};
+          engine_tag_wdata = {1'b1, 1'b0, fill_tag};
       end
       ENGINE_FLUSH_READ: begin
         engine_request = 1'b1;
@@ -445,6 +432,8 @@ module meta_cache #(
 
   assign engine_issue = engine_request && !probe_fire;
 
+  // Each engine access is addressed by engine_set and engine_word alone. Fills, flushes and the clear keep them
+  // there, and every step into an install or look-ahead loads them from the queue.
   always_comb begin
     if (probe_fire) begin
       tag_ce          = 4'hf;
@@ -457,11 +446,11 @@ module meta_cache #(
     end else begin
       tag_ce          = engine_request ? engine_tag_ce : 4'h0;
       tag_we          = engine_tag_we;
-      tag_addr        = engine_tag_addr;
+      tag_addr        = engine_set;
       tag_wdata       = engine_tag_wdata;
       data_ce         = engine_request ? engine_data_ce : 8'h00;
       data_we         = engine_data_we;
-      data_addr       = engine_data_addr;
+      data_addr       = {engine_set, engine_word};
     end
     data_wdata_even = write_low;
     data_wdata_odd  = write_high;
@@ -1005,13 +994,18 @@ module meta_cache #(
 
         ENGINE_IDLE: begin
           if (head_valid && head_state == HEAD_READY) begin
-            if (!head_superseded)
+            if (!head_superseded) begin
+              engine_set   <= head_addr[9:4];
+              engine_word  <= head_addr[2:1];
               engine_state <= ENGINE_INSTALL_READ;
+            end
           end else if (ahead_valid && free_count > 3'(AHEAD_SPARE)) begin
+            engine_set   <= ahead_addr[9:4];
             engine_state <= ENGINE_AHEAD_READ;
           end else if (complete_any) begin
             engine_slot  <= complete_slot;
-            engine_group <= slot_group[complete_slot];
+            engine_set   <= slot_group[complete_slot][5:0];
+            fill_tag     <= slot_group[complete_slot][31:6];
             engine_state <= ENGINE_FILL_READ;
           end else if ((flush_pending || bist_pending) && drained) begin
             engine_set   <= 6'd0;
@@ -1044,8 +1038,11 @@ module meta_cache #(
         end
         // The next install starts at once, whether or not a younger entry replaces it.
         ENGINE_INSTALL_WRITE: begin
-          if (engine_issue)
+          if (engine_issue) begin
+            engine_set   <= second_addr[9:4];
+            engine_word  <= second_addr[2:1];
             engine_state <= second_valid ? ENGINE_INSTALL_READ : ENGINE_IDLE;
+          end
         end
 
         // Fill: pick a victim, move a dirty one out, then write the line
@@ -1056,7 +1053,7 @@ module meta_cache #(
         ENGINE_FILL_CHECK: begin
           engine_way   <= fill_victim;
           engine_word  <= 2'd0;
-          victim_group <= {tag_rdata[fill_victim][25:0], slot_set};
+          victim_group <= {tag_rdata[fill_victim][25:0], engine_set};
           if (tag_rdata[fill_victim][ENTRY_VALID] && tag_rdata[fill_victim][ENTRY_DIRTY])
             engine_state <= ENGINE_FILL_VICTIM;
           else
@@ -1074,10 +1071,13 @@ module meta_cache #(
           if (engine_issue) begin
             engine_word <= engine_word + 2'd1;
             if (engine_word == 2'd3) begin
-              if (head_valid && head_state == HEAD_WAIT_FILL && head_slot == engine_slot)
+              if (head_valid && head_state == HEAD_WAIT_FILL && head_slot == engine_slot) begin
+                engine_set   <= head_addr[9:4];
+                engine_word  <= head_addr[2:1];
                 engine_state <= ENGINE_INSTALL_READ;
-              else
+              end else begin
                 engine_state <= ENGINE_IDLE;
+              end
             end
           end
         end
@@ -1199,7 +1199,7 @@ module meta_cache #(
   logic [1:0] touch_probe_way;
 
   assign engine_touch     = slot_written || (engine_state == ENGINE_INSTALL_WRITE && engine_issue);
-  assign engine_touch_set = (engine_state == ENGINE_INSTALL_WRITE) ? head_addr[9:4] : slot_set;
+  assign engine_touch_set = engine_set;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1236,10 +1236,10 @@ module meta_cache #(
   end
 
   always_comb begin
-    victim_bits = plru[slot_set];
-    if (touch_engine && touch_engine_set == slot_set)
+    victim_bits = plru[engine_set];
+    if (touch_engine && touch_engine_set == engine_set)
       victim_bits = plru_touch(victim_bits, touch_engine_way);
-    if (touch_probe && touch_probe_set == slot_set)
+    if (touch_probe && touch_probe_set == engine_set)
       victim_bits = plru_touch(victim_bits, touch_probe_way);
   end
 
