@@ -199,31 +199,39 @@ module core_config (
   assign status_bist_busy = bist_request | bist_cmd | bist_busy;
 
   // COUNTERS
-  // The events are registered before the adders, because some follow the DC readies within the cycle.
+  // Events are registered before the adders, because some follow the DC readies within the cycle. The cache
+  // registers its hit, miss, fill and write-back events itself, so those go to the adders directly.
+  logic [6:0]       line_events;        // counters 0 to 6
+  logic [1:0]       protocol_errors;    // counter 11
   logic [11:0][1:0] increment;
-  logic [11:0][1:0] increment_held;
-
-  assign increment[0] = {1'b0, event_write_line};
-  assign increment[1] = {1'b0, event_read_line};
-  assign increment[2] = {1'b0, event_inline_line};
-  assign increment[3] = {1'b0, event_raw_line};
-  assign increment[4] = {1'b0, event_integrity_error};
-  assign increment[5] = {1'b0, event_refused_read};
-  assign increment[6] = {1'b0, event_dropped_write};
-  assign increment[7] = event_cache_hits;
-  assign increment[8] = event_cache_misses;
-  assign increment[9] = {1'b0, event_fill};
-  assign increment[10] = {1'b0, event_writeback};
-  assign increment[11] = event_protocol_errors;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      increment_held <= '0;
+      line_events     <= '0;
+      protocol_errors <= '0;
+    end else begin
+      line_events     <= {event_dropped_write, event_refused_read, event_integrity_error, event_raw_line,
+                          event_inline_line, event_read_line, event_write_line};
+      protocol_errors <= event_protocol_errors;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 7; i++)
+      increment[i] = {1'b0, line_events[i]};
+    increment[7]  = event_cache_hits;
+    increment[8]  = event_cache_misses;
+    increment[9]  = {1'b0, event_fill};
+    increment[10] = {1'b0, event_writeback};
+    increment[11] = protocol_errors;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       counters <= '0;
     end else begin
-      increment_held <= increment;
       for (int i = 0; i < 12; i++) begin
-        counters[i] <= counters[i] + 32'(increment_held[i]);
+        counters[i] <= counters[i] + 32'(increment[i]);
       end
     end
   end
