@@ -25,6 +25,7 @@ module install_queue #(
   output logic        head_superseded,
   output logic [35:0] head_addr,
   output logic [31:0] head_tag,
+  output logic [35:0] second_addr,
   input  logic        pop,
 
   output logic        ahead_valid,
@@ -69,10 +70,24 @@ module install_queue #(
   // POINTERS AND FLAGS
   logic [INDEX_WIDTH:0] count_next;
   logic [INDEX_WIDTH:0] reserved_next;
+  logic [DEPTH-1:0]     valid_next;
+  logic [DEPTH-1:0]     superseded_next;
 
   always_comb begin
     count_next    = count + (INDEX_WIDTH+1)'(push_valid) - (INDEX_WIDTH+1)'(pop);
     reserved_next = reserved + (INDEX_WIDTH+1)'(reserve) - (INDEX_WIDTH+1)'(cancel) - (INDEX_WIDTH+1)'(push_valid);
+    valid_next      = valid;
+    superseded_next = superseded;
+    if (pop)
+      valid_next[head] = 1'b0;
+    if (push_valid) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (valid[i] && (entry_addr[i] == push_addr))
+          superseded_next[i] = 1'b1;
+      end
+      valid_next[tail]      = 1'b1;
+      superseded_next[tail] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -90,19 +105,12 @@ module install_queue #(
       reserved    <= reserved_next;
       can_reserve <= !hold_reservations && ((count_next + reserved_next) < (INDEX_WIDTH+1)'(DEPTH));
       ahead_offset <= ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
-      if (pop) begin
-        head        <= head + 1'b1;
-        valid[head] <= 1'b0;
-      end
-      if (push_valid) begin
+      valid        <= valid_next;
+      superseded   <= superseded_next;
+      if (pop)
+        head <= head + 1'b1;
+      if (push_valid)
         tail <= tail + 1'b1;
-        for (int i = 0; i < DEPTH; i++) begin
-          if (valid[i] && (entry_addr[i] == push_addr))
-            superseded[i] <= 1'b1;
-        end
-        valid[tail]      <= 1'b1;
-        superseded[tail] <= 1'b0;
-      end
     end
   end
 
@@ -122,17 +130,72 @@ module install_queue #(
   end
 
   // HEAD
-  assign head_valid      = valid[head];
-  assign second_valid    = valid[head + 1'b1];
-  assign head_superseded = superseded[head];
-  assign head_addr       = entry_addr[head];
-  assign head_tag        = entry_tag[head];
+  // The head and look-ahead entries are held in registers, so the cache sees no pointer mux. Each register loads on
+  // a pop or look-ahead step, or on a push into its empty position.
+  logic [INDEX_WIDTH-1:0] second;
+  logic [INDEX_WIDTH-1:0] ahead;        // head + 1 + ahead_offset
+  logic [INDEX_WIDTH-1:0] ahead_after;
+  logic                   ahead_advance;
+  logic [INDEX_WIDTH-1:0] ahead_offset_next;
+  logic                   head_replaced;
+  logic                   second_replaced;
+  logic                   head_superseded_kept;
+  logic                   second_superseded_kept;
+  logic                   head_push;
+  logic                   ahead_push;
 
-  // LOOK-AHEAD
-  logic [INDEX_WIDTH-1:0] ahead;
+  assign second        = head + 1'b1;
+  assign second_addr   = entry_addr[second];
+  assign ahead_after   = ahead + 1'b1;
+  assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
 
-  assign ahead       = head + 1'b1 + ahead_offset;
-  assign ahead_valid = valid[ahead] && (ahead_offset != INDEX_WIDTH'(DEPTH - 1));
-  assign ahead_addr  = entry_addr[ahead];
+  always_comb begin
+    ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
+  end
+
+  // A push is compared with the held head entry, which keeps the 16 entry compares off the superseded flag.
+  assign head_replaced   = push_valid && valid[head] && (head_addr == push_addr);
+  assign second_replaced = push_valid && valid[second] && (entry_addr[second] == push_addr);
+
+  always_comb begin
+    head_superseded_kept   = superseded[head] || head_replaced;
+    second_superseded_kept = superseded[second] || second_replaced;
+    if (push_valid && (tail == head))
+      head_superseded_kept = 1'b0;
+    if (push_valid && (tail == second))
+      second_superseded_kept = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead           <= INDEX_WIDTH'(1);
+      head_valid      <= 1'b0;
+      second_valid    <= 1'b0;
+      head_superseded <= 1'b0;
+      ahead_valid     <= 1'b0;
+    end else begin
+      if (ahead_advance)
+        ahead <= ahead_after;
+      head_valid      <= pop ? valid_next[second] : valid_next[head];
+      second_valid    <= pop ? valid_next[second + 1'b1] : valid_next[second];
+      head_superseded <= pop ? second_superseded_kept : head_superseded_kept;
+      ahead_valid     <= (ahead_advance ? valid_next[ahead_after] : valid_next[ahead])
+                      && (ahead_offset_next != INDEX_WIDTH'(DEPTH - 1));
+    end
+  end
+
+  // A push lands only on an empty position, whose loaded value matters only if the push comes, so the push data is
+  // picked by pointers and valid bits alone and the pop, step and push are only load enables.
+  assign head_push  = !valid[head] || ((tail == second) && !valid[second]);
+  assign ahead_push = ((tail == ahead) && !valid[ahead]) || ((tail == ahead_after) && !valid[ahead_after]);
+
+  always_ff @(posedge clk) begin
+    if (pop || (push_valid && (tail == head))) begin
+      head_addr <= head_push ? push_addr : second_addr;
+      head_tag  <= head_push ? push_tag : entry_tag[second];
+    end
+    if (ahead_advance || (push_valid && (tail == ahead)))
+      ahead_addr <= ahead_push ? push_addr : entry_addr[ahead_after];
+  end
 
 endmodule
