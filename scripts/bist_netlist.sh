@@ -102,8 +102,9 @@ for family in AO INVBUF OA SIMPLE; do
 done
 
 # FLOPS
-# The flops are built from their Liberty functions. Under Verilator the kit's table-based flop models failed the
-# placed netlist (dc_wr_last high on the first beat of every DC write), and they simulate fourteen times slower.
+# The flops are built from their Liberty functions. Under Verilator the kit's table-based flop models take their new
+# value at once, so a flop on another clock net can capture it in the same edge (the placed netlist then showed
+# dc_wr_last high on the first beat of every DC write). They also simulate fourteen times slower.
 libraries=$FLOW_HOME/platforms/asap7/lib/NLDM
 for threshold in RVT LVT SLVT; do
   library=$(ls "$libraries"/asap7sc7p5t_SEQ_${threshold}_TT_nldm_*.lib 2>/dev/null | head -1)
