@@ -82,6 +82,38 @@ if (( ${#runs[@]} == 0 )); then
   exit 1
 fi
 
+# NETLIST COPY
+# Verilator rejects an instance that shares its name with a net, which the clock tree's SRAM buffers do (sram_clock_0
+# drives the net sram_clock_0). Such instances are renamed in a copy of the netlist.
+copy=$build/netlist.v
+python3 - "$netlist" "$copy" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+nets = set(re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?([A-Za-z_]\w*)\s*;", text, re.M))
+renamed = 0
+
+
+def rename(match):
+    global renamed
+    if match.group(2) not in nets:
+        return match.group(0)
+    renamed += 1
+    return match.group(1) + match.group(2) + "_instance" + match.group(3)
+
+
+text = re.sub(r"^(\s*[A-Za-z_]\w*\s+)([A-Za-z_]\w*)(\s*\()", rename, text, flags=re.M)
+open(sys.argv[2], "w").write(text)
+if renamed:
+    print(f"renamed {renamed} instances that share a net's name")
+PYTHON
+if [[ ! -s $copy ]]; then
+  echo "bist_netlist: could not copy the netlist"
+  echo "BIST_NETLIST FAIL (build)"
+  exit 1
+fi
+
 # COMBINATIONAL CELLS
 # The kit has Verilog models for its RVT cells only. The LVT and SLVT cells have the same function, so their models
 # are the RVT ones under the other names.
@@ -143,7 +175,7 @@ start=$(date +%s)
 timeout "$BUILD_SECONDS" verilator --binary --timing -j 4 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module "$top" -Mdir "$build/obj" -o "$top" \
-  "$netlist" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1
+  "$copy" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1
 status=$?
 build_seconds=$(( $(date +%s) - start ))
 if (( status != 0 )); then
