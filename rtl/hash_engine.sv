@@ -81,29 +81,63 @@ module hash_engine #(
     end
   end
 
-  // SLICE SELECT
+  // LANES
+  // Each lane keeps its own copy of the slot counter and of the source and round-robin state, so the late request
+  // and grant decision drives only the selects of one lane. The copies make the same choice as the scheduler.
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0][31:0] lane_sum;
   logic                   slice_valid;
   logic [COUNT_WIDTH-1:0] slice;
-  logic                   source;
 
   assign slice_valid = (|grant) | (remaining != '0);
   assign slice = (remaining == '0) ? '0 : COUNT_WIDTH'(SLICES) - remaining;
-  assign source = (remaining == '0) ? pick_read : active_source;
-
-  // LANES
-  logic [LANES-1:0]       lane_valid;
-  logic [LANES-1:0][31:0] lane_sum;
 
   for (genvar j = 0; j < LANES; j++) begin : lane
-    logic [1:0][31:0] words;
-    logic [31:0]      power;
+    logic [COUNT_WIDTH-1:0] lane_remaining;
+    logic                   lane_priority_read;
+    logic                   lane_active_source;
+    logic                   lane_free;
+    logic                   lane_pick_read;
+    logic [1:0]             lane_grant;
+    logic                   lane_slice_valid;
+    logic [COUNT_WIDTH-1:0] lane_slice;
+    logic                   lane_source;
+    logic [1:0][31:0]       words;
+    logic [31:0]            power;
+
+    assign lane_free = (lane_remaining == '0) & powers_ready & ~key_load;
+    assign lane_pick_read = req_valid[1] & (~req_valid[0] | lane_priority_read);
+    assign lane_grant[0] = lane_free & req_valid[0] & ~lane_pick_read;
+    assign lane_grant[1] = lane_free & lane_pick_read;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_remaining <= '0;
+        lane_priority_read <= 1'b0;
+      end else if (|lane_grant) begin
+        lane_remaining <= COUNT_WIDTH'(SLICES - 1);
+        lane_priority_read <= lane_grant[0];
+      end else if (lane_remaining != '0) begin
+        lane_remaining <= lane_remaining - 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|lane_grant) begin
+        lane_active_source <= lane_grant[1];
+      end
+    end
+
+    assign lane_slice_valid = (|lane_grant) | (lane_remaining != '0);
+    assign lane_slice = (lane_remaining == '0) ? '0 : COUNT_WIDTH'(SLICES) - lane_remaining;
+    assign lane_source = (lane_remaining == '0) ? lane_pick_read : lane_active_source;
 
     // lane j takes word LANES*m + j with power 16 - LANES*m - j in slice m
     always_comb begin
       words = '0;
       power = '0;
       for (int m = 0; m < SLICES; m++) begin
-        if (slice == COUNT_WIDTH'(m)) begin
+        if (lane_slice == COUNT_WIDTH'(m)) begin
           words[0] = req_line[0][32 * (LANES * m + j) +: 32];
           words[1] = req_line[1][32 * (LANES * m + j) +: 32];
           power = powers[16 - LANES * m - j];
@@ -114,10 +148,10 @@ module hash_engine #(
     hash_lane hash_lane (
       .clk       (clk),
       .rst       (rst),
-      .in_valid  (slice_valid),
-      .in_first  (slice == '0),
-      .in_last   (slice == COUNT_WIDTH'(SLICES - 1)),
-      .in_word   (words[source]),
+      .in_valid  (lane_slice_valid),
+      .in_first  (lane_slice == '0),
+      .in_last   (lane_slice == COUNT_WIDTH'(SLICES - 1)),
+      .in_word   (words[lane_source]),
       .in_power  (power),
       .out_valid (lane_valid[j]),
       .out_sum   (lane_sum[j])
