@@ -684,6 +684,7 @@ module gordes_itu #(
   // READ RESPONSE PATH
   logic         decompress_valid;
   logic [3:0]   decompress_format;
+  logic [7:0][7:0] decompress_select;
   logic [511:0] decompress_line;
   logic         decompressed_valid;
   logic [511:0] decompressed_line;
@@ -695,6 +696,7 @@ module gordes_itu #(
     .rst          (core_reset),
     .in_valid     (decompress_valid),
     .in_format    (decompress_format),
+    .in_select    (decompress_select),
     .in_line      (decompress_line),
     .out_valid    (decompressed_valid),
     .out_line     (decompressed_line),
@@ -718,6 +720,7 @@ module gordes_itu #(
     .free_buffers          (read_buffers_free),
     .decompress_valid      (decompress_valid),
     .decompress_format     (decompress_format),
+    .decompress_select     (decompress_select),
     .decompress_line       (decompress_line),
     .decompressed_valid    (decompressed_valid),
     .decompressed_line     (decompressed_line),

@@ -1,36 +1,32 @@
 // Two-stage line decompressor for the stored formats.
 module line_decompress (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         in_valid,
-  input  logic [3:0]   in_format,
-  input  logic [511:0] in_line,
-  output logic         out_valid,
-  output logic [511:0] out_line,
-  output logic [31:0]  out_tag,
-  output logic         out_reserved
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            in_valid,
+  input  logic [3:0]      in_format,
+  input  logic [7:0][7:0] in_select,      // per 64-bit slice, one-hot: raw, then codes 2 to 8
+  input  logic [511:0]    in_line,
+  output logic            out_valid,
+  output logic [511:0]    out_line,
+  output logic [31:0]     out_tag,
+  output logic            out_reserved
 );
 
   // FORMAT DECODE
-  logic is_raw;
+  // Only the stage flags come from the format code. The operand selects come decoded, one copy per 64-bit slice.
   logic is_reserved;
-  logic is_2;
   logic is_3;
   logic is_4;
   logic is_5;
   logic is_6;
   logic is_7;
-  logic is_8;
 
   assign is_reserved = in_format[3] & (|in_format[2:0]);
-  assign is_raw = (in_format == 4'd0) | is_reserved;
-  assign is_2 = in_format == 4'd2;
   assign is_3 = in_format == 4'd3;
   assign is_4 = in_format == 4'd4;
   assign is_5 = in_format == 4'd5;
   assign is_6 = in_format == 4'd6;
   assign is_7 = in_format == 4'd7;
-  assign is_8 = in_format == 4'd8;
 
   // FIELD UNPACK
   logic [511:0] repeat_line;
@@ -70,17 +66,22 @@ module line_decompress (
   logic [511:0]           delta;
   logic [31:0][1:0][8:0]  low_sum;
 
-  assign base = ({512{is_3 | is_4 | is_5}} & base_wide)
-              | ({512{is_6 | is_7}} & base_word)
-              | ({512{is_8}} & base_half);
-  assign delta = ({512{is_raw}} & in_line)
-               | ({512{is_2}} & repeat_line)
-               | ({512{is_3}} & delta_3)
-               | ({512{is_4}} & delta_4)
-               | ({512{is_5}} & delta_5)
-               | ({512{is_6}} & delta_6)
-               | ({512{is_7}} & delta_7)
-               | ({512{is_8}} & delta_8);
+  for (genvar k = 0; k < 8; k++) begin : g_slice
+    logic [7:0] select;
+
+    assign select = in_select[k];
+    assign base[64*k +: 64] = ({64{select[2] | select[3] | select[4]}} & base_wide[64*k +: 64])
+                            | ({64{select[5] | select[6]}} & base_word[64*k +: 64])
+                            | ({64{select[7]}} & base_half[64*k +: 64]);
+    assign delta[64*k +: 64] = ({64{select[0]}} & in_line[64*k +: 64])
+                             | ({64{select[1]}} & repeat_line[64*k +: 64])
+                             | ({64{select[2]}} & delta_3[64*k +: 64])
+                             | ({64{select[3]}} & delta_4[64*k +: 64])
+                             | ({64{select[4]}} & delta_5[64*k +: 64])
+                             | ({64{select[5]}} & delta_6[64*k +: 64])
+                             | ({64{select[6]}} & delta_7[64*k +: 64])
+                             | ({64{select[7]}} & delta_8[64*k +: 64]);
+  end
 
   for (genvar c = 0; c < 32; c++) begin : g_low
     assign low_sum[c][0] = {1'b0, base[16*c +: 8]} + {1'b0, delta[16*c +: 8]};

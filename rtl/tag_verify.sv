@@ -19,6 +19,7 @@ module tag_verify #(
   // line decompressor
   output logic                      decompress_valid,
   output logic [3:0]                decompress_format,
+  output logic [7:0][7:0]           decompress_select,
   output logic [511:0]              decompress_line,
   input  logic                      decompressed_valid,
   input  logic [511:0]              decompressed_line,
@@ -105,6 +106,30 @@ module tag_verify #(
   assign decompress_valid = complete;
   assign decompress_format = first_meta;
   assign decompress_line = {beat_data, first_beat};
+
+  // FORMAT SELECTS
+  // The format is decoded at the first beat and held once per 64-bit slice of the line, so each copy drives only the
+  // operand selects of its own slice in the decompressor. Synthesis would merge the equal copies, so they are kept.
+  logic [7:0] format_decoded;
+
+  assign format_decoded[0] = (beat_meta == 4'd0) | (beat_meta[3] & (|beat_meta[2:0]));
+  assign format_decoded[1] = beat_meta == 4'd2;
+  for (genvar f = 2; f < 8; f++) begin : format_code
+    assign format_decoded[f] = beat_meta == 4'(f + 1);
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : format_copy
+    logic [7:0] format_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (claim) begin
+        format_select <= format_decoded;
+      end
+    end
+
+    assign decompress_select[k] = format_select;
+  end
 
   // HASH SLOT
   logic [$clog2(SLICES + 1)-1:0] slot_remaining;
