@@ -57,6 +57,7 @@ module tag_verify #(
   localparam int SLICES = 16 / LANES;
   localparam int POINTER_WIDTH = $clog2(BUFFERS);
   localparam int SELECT_COPIES = 8;
+  localparam int DIRECT_COPIES = LANES / 2;  // slices that hold the words of the first hash cycle
 
   typedef enum logic [1:0] {
     FREE,
@@ -131,18 +132,112 @@ module tag_verify #(
     assign decompress_select[k] = format_select;
   end
 
+  // BUFFER CONTROL
+  // The next state is formed here, so the hash request and the line source of the next cycle can be registered.
+  logic                               pop_taken;
+  logic                               decoding;                   // a line in the decompressor's first stage
+  buffer_state_t [BUFFERS-1:0]        state_next;
+  logic [BUFFERS-1:0]                 granted_next;
+  logic [POINTER_WIDTH-1:0]           claim_pointer_next;
+  logic [POINTER_WIDTH-1:0]           beat_pointer_next;
+  logic [POINTER_WIDTH-1:0]           decode_pointer_next;
+  logic [POINTER_WIDTH-1:0]           hash_pointer_next;
+  logic [POINTER_WIDTH-1:0]           output_pointer_next;
+
+  assign pop_taken = pop & ~head_refused;
+
+  always_comb begin
+    state_next = state;
+    granted_next = granted;
+    claim_pointer_next = claim_pointer;
+    beat_pointer_next = beat_pointer;
+    decode_pointer_next = decode_pointer;
+    hash_pointer_next = hash_pointer;
+    output_pointer_next = output_pointer;
+    if (claim) begin
+      state_next[claim_pointer] = CLAIMED;
+      granted_next[claim_pointer] = 1'b0;
+      beat_pointer_next = claim_pointer;
+      claim_pointer_next = next_pointer(claim_pointer);
+    end
+    if (complete) begin
+      state_next[beat_pointer] = DECODING;
+    end
+    if (decompressed_valid) begin
+      state_next[decode_pointer] = LOADED;
+      decode_pointer_next = next_pointer(decode_pointer);
+    end
+    if (hash_grant) begin
+      granted_next[hash_pointer] = 1'b1;
+      hash_pointer_next = next_pointer(hash_pointer);
+    end
+    if (pop_taken) begin
+      state_next[output_pointer] = FREE;
+      output_pointer_next = next_pointer(output_pointer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= {BUFFERS{FREE}};
+      granted <= '0;
+      claim_pointer <= '0;
+      beat_pointer <= '0;
+      decode_pointer <= '0;
+      hash_pointer <= '0;
+      output_pointer <= '0;
+      decoding <= 1'b0;
+    end else begin
+      state <= state_next;
+      granted <= granted_next;
+      claim_pointer <= claim_pointer_next;
+      beat_pointer <= beat_pointer_next;
+      decode_pointer <= decode_pointer_next;
+      hash_pointer <= hash_pointer_next;
+      output_pointer <= output_pointer_next;
+      decoding <= complete;
+    end
+  end
+
+  // A buffer freed by the pop counts as free already, since a DC beat takes a cycle to reach it.
+  always_comb begin
+    free_buffers = ($clog2(BUFFERS) + 1)'(pop_taken);
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (state[b] == FREE) begin
+        free_buffers = free_buffers + 1'b1;
+      end
+    end
+  end
+
   // HASH SLOT
   logic [$clog2(SLICES + 1)-1:0] slot_remaining;
-  logic                          bypass;
+  logic [$clog2(SLICES + 1)-1:0] slot_remaining_next;
+  logic                          direct_next;
+  logic                          request;
   logic [511:0]                  buffered_line;
+
+  always_comb begin
+    if (hash_grant) begin
+      slot_remaining_next = ($clog2(SLICES + 1))'(SLICES - 1);
+    end else if (slot_remaining != '0) begin
+      slot_remaining_next = slot_remaining - 1'b1;
+    end else begin
+      slot_remaining_next = '0;
+    end
+  end
+
+  // A line leaving the decompressor goes to the hash engine in the same cycle when nothing older waits. Whether it
+  // does, and whether a line is waiting, is known a cycle ahead: the decompressor takes exactly two cycles.
+  assign direct_next = (slot_remaining_next == '0) & (state_next[hash_pointer_next] != LOADED);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_remaining <= '0;
-    end else if (hash_grant) begin
-      slot_remaining <= ($clog2(SLICES + 1))'(SLICES - 1);
-    end else if (slot_remaining != '0) begin
-      slot_remaining <= slot_remaining - 1'b1;
+      request <= 1'b0;
+    end else begin
+      slot_remaining <= slot_remaining_next;
+      request <= ((state_next[hash_pointer_next] == LOADED) & ~granted_next[hash_pointer_next])
+               | (decoding & (decode_pointer_next == hash_pointer_next));
     end
   end
 
@@ -151,6 +246,7 @@ module tag_verify #(
   // last cycle of a slot. Each copy steps from its own value, which keeps synthesis from merging the copies.
   for (genvar k = 0; k < SELECT_COPIES; k++) begin : slice
     logic [POINTER_WIDTH-1:0] hash_select;
+    logic [63:0]              held;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -161,91 +257,72 @@ module tag_verify #(
     end
 
     if (k < SELECT_COPIES / 2) begin : low_slice
-      assign buffered_line[64*k +: 64] = line_low[hash_select][64*k +: 64];
+      assign held = line_low[hash_select][64*k +: 64];
     end else begin : high_slice
-      assign buffered_line[64*k +: 64] = line_high[hash_select][64*k-256 +: 64];
+      assign held = line_high[hash_select][64*k-256 +: 64];
+    end
+
+    // The slices of the first hash cycle also take the decompressor output, under a registered select of their own.
+    if (k < DIRECT_COPIES) begin : direct_slice
+      logic direct;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        direct <= direct_next;
+      end
+
+      assign buffered_line[64*k +: 64] = direct ? decompressed_line[64*k +: 64] : held;
+    end else begin : held_slice
+      assign buffered_line[64*k +: 64] = held;
     end
   end
 
-  // A line leaving the decompressor goes to the hash engine in the same cycle when nothing older waits.
-  assign bypass = (slot_remaining == '0) & (state[hash_pointer] != LOADED);
-  assign hash_line = bypass ? decompressed_line : buffered_line;
+  assign hash_line = buffered_line;
   assign hash_id = id[hash_pointer];
-  assign hash_request = ((state[hash_pointer] == LOADED) & ~granted[hash_pointer])
-                      | (decompressed_valid & (decode_pointer == hash_pointer));
+  assign hash_request = request;
 
   // RESPONSE SEQUENCE
+  // The EE ready only moves the response registers and the pop flag. The tracker pops in the cycle after the last
+  // beat, and no new response starts in that cycle.
   logic output_load;
   logic second_due;
   logic head_ready;
   logic start_first;
   logic start_second;
-  logic mismatch;
   logic error;
 
   assign output_load = ~ee_rsp_valid | ee_rsp_ready;
   assign head_ready = head_refused
                     | (head_tag_valid & (head_hashed | (result_valid & (result_id == head))));
-  assign start_first = output_load & ~second_due & head_valid & head_ready;
+  assign start_first = output_load & ~second_due & ~pop & head_valid & head_ready;
   assign start_second = output_load & second_due;
-  assign pop = start_second;
-
-  assign mismatch = head_expected != ((meta[output_pointer] == 4'd0) ? head_tag : inline_tag[output_pointer]);
-  assign error = head_refused | reserved[output_pointer] | mismatch;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       second_due <= 1'b0;
-    end else if (start_first) begin
-      second_due <= 1'b1;
-    end else if (start_second) begin
-      second_due <= 1'b0;
-    end
-  end
-
-  // BUFFER CONTROL
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      state <= {BUFFERS{FREE}};
-      granted <= '0;
-      claim_pointer <= '0;
-      beat_pointer <= '0;
-      decode_pointer <= '0;
-      hash_pointer <= '0;
-      output_pointer <= '0;
+      pop <= 1'b0;
     end else begin
-      if (claim) begin
-        state[claim_pointer] <= CLAIMED;
-        granted[claim_pointer] <= 1'b0;
-        beat_pointer <= claim_pointer;
-        claim_pointer <= next_pointer(claim_pointer);
-      end
-      if (complete) begin
-        state[beat_pointer] <= DECODING;
-      end
-      if (decompressed_valid) begin
-        state[decode_pointer] <= LOADED;
-        decode_pointer <= next_pointer(decode_pointer);
-      end
-      if (hash_grant) begin
-        granted[hash_pointer] <= 1'b1;
-        hash_pointer <= next_pointer(hash_pointer);
-      end
-      if (start_second && !head_refused) begin
-        state[output_pointer] <= FREE;
-        output_pointer <= next_pointer(output_pointer);
+      pop <= start_second;
+      if (start_first) begin
+        second_due <= 1'b1;
+      end else if (start_second) begin
+        second_due <= 1'b0;
       end
     end
   end
 
-  always_comb begin
-    free_buffers = '0;
-    for (int b = 0; b < BUFFERS; b++) begin
-      if (state[b] == FREE) begin
-        free_buffers = free_buffers + 1'b1;
-      end
-    end
+  // STORED TAG
+  // The stored tag of the head read is taken a cycle ahead, from the buffer at the output pointer or from the tracker.
+  // The head has its tag and its line from the first beat on, and the last beat comes a cycle later at the earliest.
+  logic [31:0] stored_tag;
+  logic        stored_reserved;
+
+  always_ff @(posedge clk) begin
+    stored_tag <= (meta[output_pointer] == 4'd0) ? head_tag : inline_tag[output_pointer];
+    stored_reserved <= reserved[output_pointer];
   end
+
+  assign error = head_refused | stored_reserved | (head_expected != stored_tag);
 
   // LINE BUFFERS
   for (genvar b = 0; b < BUFFERS; b++) begin : buffer
@@ -288,14 +365,36 @@ module tag_verify #(
   end
 
   // EE RESPONSE PORT
+  // Each 32-bit slice of the port has its own copies of the output pointer and of the second-beat flag, which
+  // toggles with every beat, so the EE ready reaches the data register only through its clock gate.
   logic         response_valid;
   logic         output_clk;
-  logic [255:0] first_data;
-  logic [255:0] second_data;
+  logic [255:0] beat_next;
 
   assign ee_rsp_valid = response_valid & ~reset;
-  assign first_data = head_refused ? '0 : line_low[output_pointer];
-  assign second_data = head_refused ? '0 : line_high[output_pointer];
+
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : port_slice
+    logic [POINTER_WIDTH-1:0] output_select;
+    logic                     second_select;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        output_select <= '0;
+        second_select <= 1'b0;
+      end else begin
+        if (pop_taken) begin
+          output_select <= next_pointer(output_select);
+        end
+        if (start_first || start_second) begin
+          second_select <= ~second_select;
+        end
+      end
+    end
+
+    assign beat_next[32*k +: 32] = head_refused ? '0
+                                 : second_select ? line_high[output_select][32*k +: 32]
+                                 : line_low[output_select][32*k +: 32];
+  end
 
   clock_gate output_gate (
     .clk         (clk),
@@ -317,15 +416,16 @@ module tag_verify #(
       ee_rsp_last <= 1'b0;
       ee_rsp_error <= 1'b0;
     end else if (start_first || start_second) begin
-      ee_rsp_last <= start_second;
-      ee_rsp_error <= start_second & error;
+      ee_rsp_last <= second_due;
+      ee_rsp_error <= second_due & error;
     end
   end
 
   always_ff @(posedge output_clk) begin
-    ee_rsp_data <= start_second ? second_data : first_data;
+    ee_rsp_data <= beat_next;
   end
 
-  assign event_integrity_error = start_second & ~head_refused & error;
+  // The last beat's error is counted in the pop cycle, when the response registers still hold it.
+  assign event_integrity_error = pop & ~head_refused & ee_rsp_error;
 
 endmodule
