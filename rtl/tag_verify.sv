@@ -137,6 +137,7 @@ module tag_verify #(
   logic                               pop_taken;
   logic                               decoding;                   // a line in the decompressor's first stage
   buffer_state_t [BUFFERS-1:0]        state_next;
+  logic [BUFFERS-1:0]                 granted_kept;               // without this cycle's grant
   logic [BUFFERS-1:0]                 granted_next;
   logic [POINTER_WIDTH-1:0]           claim_pointer_next;
   logic [POINTER_WIDTH-1:0]           beat_pointer_next;
@@ -148,7 +149,7 @@ module tag_verify #(
 
   always_comb begin
     state_next = state;
-    granted_next = granted;
+    granted_kept = granted;
     claim_pointer_next = claim_pointer;
     beat_pointer_next = beat_pointer;
     decode_pointer_next = decode_pointer;
@@ -156,7 +157,7 @@ module tag_verify #(
     output_pointer_next = output_pointer;
     if (claim) begin
       state_next[claim_pointer] = CLAIMED;
-      granted_next[claim_pointer] = 1'b0;
+      granted_kept[claim_pointer] = 1'b0;
       beat_pointer_next = claim_pointer;
       claim_pointer_next = next_pointer(claim_pointer);
     end
@@ -167,6 +168,7 @@ module tag_verify #(
       state_next[decode_pointer] = LOADED;
       decode_pointer_next = next_pointer(decode_pointer);
     end
+    granted_next = granted_kept;
     if (hash_grant) begin
       granted_next[hash_pointer] = 1'b1;
       hash_pointer_next = next_pointer(hash_pointer);
@@ -211,33 +213,38 @@ module tag_verify #(
 
   // HASH SLOT
   logic [$clog2(SLICES + 1)-1:0] slot_remaining;
-  logic [$clog2(SLICES + 1)-1:0] slot_remaining_next;
-  logic                          direct_next;
+  logic [POINTER_WIDTH-1:0]      following_pointer;
   logic                          request;
+  logic                          request_kept;
+  logic                          request_stepped;
+  logic                          direct_next;
   logic [511:0]                  buffered_line;
-
-  always_comb begin
-    if (hash_grant) begin
-      slot_remaining_next = ($clog2(SLICES + 1))'(SLICES - 1);
-    end else if (slot_remaining != '0) begin
-      slot_remaining_next = slot_remaining - 1'b1;
-    end else begin
-      slot_remaining_next = '0;
-    end
-  end
-
-  // A line leaving the decompressor goes to the hash engine in the same cycle when nothing older waits. Whether it
-  // does, and whether a line is waiting, is known a cycle ahead: the decompressor takes exactly two cycles.
-  assign direct_next = (slot_remaining_next == '0) & (state_next[hash_pointer_next] != LOADED);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_remaining <= '0;
+    end else if (hash_grant) begin
+      slot_remaining <= ($clog2(SLICES + 1))'(SLICES - 1);
+    end else if (slot_remaining != '0) begin
+      slot_remaining <= slot_remaining - 1'b1;
+    end
+  end
+
+  // A line leaving the decompressor goes to the hash engine in the same cycle when nothing older waits. Whether it
+  // does, and whether a line is waiting, is known a cycle ahead, since the decompressor takes exactly two cycles. Both
+  // are formed for either outcome of this cycle's grant, which only picks one at the end.
+  assign following_pointer = next_pointer(hash_pointer);
+  assign request_kept = ((state_next[hash_pointer] == LOADED) & ~granted_kept[hash_pointer])
+                      | (decoding & (decode_pointer_next == hash_pointer));
+  assign request_stepped = ((state_next[following_pointer] == LOADED) & ~granted_kept[following_pointer])
+                         | (decoding & (decode_pointer_next == following_pointer));
+  assign direct_next = ~hash_grant & (slot_remaining <= 1) & (state_next[hash_pointer] != LOADED);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       request <= 1'b0;
     end else begin
-      slot_remaining <= slot_remaining_next;
-      request <= ((state_next[hash_pointer_next] == LOADED) & ~granted_next[hash_pointer_next])
-               | (decoding & (decode_pointer_next == hash_pointer_next));
+      request <= hash_grant ? request_stepped : request_kept;
     end
   end
 
