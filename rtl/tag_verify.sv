@@ -214,10 +214,12 @@ module tag_verify #(
   // HASH SLOT
   logic [$clog2(SLICES + 1)-1:0] slot_remaining;
   logic [POINTER_WIDTH-1:0]      following_pointer;
-  logic                          request;
   logic                          request_kept;
   logic                          request_stepped;
-  logic                          direct_next;
+  logic                          direct_kept;
+  logic                          request_kept_held;
+  logic                          request_stepped_held;
+  logic                          grant_seen;
   logic [511:0]                  buffered_line;
 
   always_ff @(posedge clk) begin
@@ -232,19 +234,24 @@ module tag_verify #(
 
   // A line leaving the decompressor goes to the hash engine in the same cycle when nothing older waits. Whether it
   // does, and whether a line is waiting, is known a cycle ahead, since the decompressor takes exactly two cycles. Both
-  // are formed for either outcome of this cycle's grant, which only picks one at the end.
+  // are registered for either outcome of this cycle's grant, and the registered grant picks one after the registers,
+  // so the grant itself reaches only a few flops.
   assign following_pointer = next_pointer(hash_pointer);
   assign request_kept = ((state_next[hash_pointer] == LOADED) & ~granted_kept[hash_pointer])
                       | (decoding & (decode_pointer_next == hash_pointer));
   assign request_stepped = ((state_next[following_pointer] == LOADED) & ~granted_kept[following_pointer])
                          | (decoding & (decode_pointer_next == following_pointer));
-  assign direct_next = ~hash_grant & (slot_remaining <= 1) & (state_next[hash_pointer] != LOADED);
+  assign direct_kept = (slot_remaining <= 1) & (state_next[hash_pointer] != LOADED);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      request <= 1'b0;
+      request_kept_held <= 1'b0;
+      request_stepped_held <= 1'b0;
+      grant_seen <= 1'b0;
     end else begin
-      request <= hash_grant ? request_stepped : request_kept;
+      request_kept_held <= request_kept;
+      request_stepped_held <= request_stepped;
+      grant_seen <= hash_grant;
     end
   end
 
@@ -271,13 +278,15 @@ module tag_verify #(
 
     // The slices of the first hash cycle also take the decompressor output, under a registered select of their own.
     if (k < DIRECT_COPIES) begin : direct_slice
+      logic direct_held;
       logic direct;
 
       (* keep *)
       always_ff @(posedge clk) begin
-        direct <= direct_next;
+        direct_held <= direct_kept;
       end
 
+      assign direct = direct_held & ~grant_seen;
       assign buffered_line[64*k +: 64] = direct ? decompressed_line[64*k +: 64] : held;
     end else begin : held_slice
       assign buffered_line[64*k +: 64] = held;
@@ -286,7 +295,7 @@ module tag_verify #(
 
   assign hash_line = buffered_line;
   assign hash_id = id[hash_pointer];
-  assign hash_request = request;
+  assign hash_request = grant_seen ? request_stepped_held : request_kept_held;
 
   // RESPONSE SEQUENCE
   // The EE ready only moves the response registers and the pop flag. The tracker pops in the cycle after the last
