@@ -685,6 +685,7 @@ module gordes_itu #(
   logic         decompress_valid;
   logic [3:0]   decompress_format;
   logic [7:0][7:0] decompress_select;
+  logic [3:0][31:0] decompress_low;
   logic [511:0] decompress_line;
   logic         decompressed_valid;
   logic [511:0] decompressed_line;
@@ -697,6 +698,7 @@ module gordes_itu #(
     .in_valid     (decompress_valid),
     .in_format    (decompress_format),
     .in_select    (decompress_select),
+    .in_low       (decompress_low),
     .in_line      (decompress_line),
     .out_valid    (decompressed_valid),
     .out_line     (decompressed_line),
@@ -721,6 +723,7 @@ module gordes_itu #(
     .decompress_valid      (decompress_valid),
     .decompress_format     (decompress_format),
     .decompress_select     (decompress_select),
+    .decompress_low        (decompress_low),
     .decompress_line       (decompress_line),
     .decompressed_valid    (decompressed_valid),
     .decompressed_line     (decompressed_line),

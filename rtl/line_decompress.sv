@@ -1,15 +1,16 @@
 // Two-stage line decompressor for the stored formats.
 module line_decompress (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            in_valid,
-  input  logic [3:0]      in_format,
-  input  logic [7:0][7:0] in_select,      // per 64-bit slice, one-hot: raw, then codes 2 to 8
-  input  logic [511:0]    in_line,
-  output logic            out_valid,
-  output logic [511:0]    out_line,
-  output logic [31:0]     out_tag,
-  output logic            out_reserved
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  input  logic [3:0]       in_format,
+  input  logic [7:0][7:0]  in_select,     // per 64-bit slice, one-hot: raw, then codes 2 to 8
+  input  logic [3:0][31:0] in_low,        // line bits [31:0] per 128-bit quarter, read in place of in_line[31:0]
+  input  logic [511:0]     in_line,
+  output logic             out_valid,
+  output logic [511:0]     out_line,
+  output logic [31:0]      out_tag,
+  output logic             out_reserved
 );
 
   // FORMAT DECODE
@@ -29,6 +30,9 @@ module line_decompress (
   assign is_7 = in_format == 4'd7;
 
   // FIELD UNPACK
+  // Line bits [31:0] are a base for every 16-bit chunk of the 2- and 4-byte formats, so they come in once per 128-bit
+  // quarter of the line, and each slice reads the low 64 bits through its quarter's copy.
+  logic [7:0][63:0] low_field;
   logic [511:0] repeat_line;
   logic [511:0] delta_3;
   logic [511:0] delta_4;
@@ -41,22 +45,23 @@ module line_decompress (
   logic [511:0] base_half;
 
   for (genvar i = 0; i < 8; i++) begin : g_wide
-    assign repeat_line[64*i +: 64] = in_line[63:0];
+    assign low_field[i] = {in_line[63:32], in_low[i / 2]};
+    assign repeat_line[64*i +: 64] = low_field[i];
     assign delta_3[64*i +: 64] = 64'(signed'(in_line[72 + 8*i +: 8]));
     assign delta_4[64*i +: 64] = 64'(signed'(in_line[72 + 16*i +: 16]));
     assign delta_5[64*i +: 64] = 64'(signed'(in_line[72 + 32*i +: 32]));
-    assign base_wide[64*i +: 64] = {64{in_line[64 + i]}} & in_line[63:0];
+    assign base_wide[64*i +: 64] = {64{in_line[64 + i]}} & low_field[i];
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_word
     assign delta_6[32*i +: 32] = 32'(signed'(in_line[48 + 8*i +: 8]));
     assign delta_7[32*i +: 32] = 32'(signed'(in_line[48 + 16*i +: 16]));
-    assign base_word[32*i +: 32] = {32{in_line[32 + i]}} & in_line[31:0];
+    assign base_word[32*i +: 32] = {32{in_line[32 + i]}} & low_field[i / 2][31:0];
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_half
     assign delta_8[16*i +: 16] = 16'(signed'(in_line[48 + 8*i +: 8]));
-    assign base_half[16*i +: 16] = {16{in_line[16 + i]}} & in_line[15:0];
+    assign base_half[16*i +: 16] = {16{in_line[16 + i]}} & low_field[i / 4][15:0];
   end
 
   // OPERANDS AND LOW BYTE SUMS
@@ -73,7 +78,7 @@ module line_decompress (
     assign base[64*k +: 64] = ({64{select[2] | select[3] | select[4]}} & base_wide[64*k +: 64])
                             | ({64{select[5] | select[6]}} & base_word[64*k +: 64])
                             | ({64{select[7]}} & base_half[64*k +: 64]);
-    assign delta[64*k +: 64] = ({64{select[0]}} & in_line[64*k +: 64])
+    assign delta[64*k +: 64] = ({64{select[0]}} & ((k == 0) ? low_field[0] : in_line[64*k +: 64]))
                              | ({64{select[1]}} & repeat_line[64*k +: 64])
                              | ({64{select[2]}} & delta_3[64*k +: 64])
                              | ({64{select[3]}} & delta_4[64*k +: 64])

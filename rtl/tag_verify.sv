@@ -20,6 +20,7 @@ module tag_verify #(
   output logic                      decompress_valid,
   output logic [3:0]                decompress_format,
   output logic [7:0][7:0]           decompress_select,
+  output logic [3:0][31:0]          decompress_low,
   output logic [511:0]              decompress_line,
   input  logic                      decompressed_valid,
   input  logic [511:0]              decompressed_line,
@@ -130,6 +131,21 @@ module tag_verify #(
     end
 
     assign decompress_select[k] = format_select;
+  end
+
+  // The low 32 bits of the first beat are a base for every 16-bit chunk of the decompressor's adders in the 2- and
+  // 4-byte formats, so they are held once per 128-bit quarter of the line as well.
+  for (genvar q = 0; q < 4; q++) begin : low_copy
+    logic [31:0] low_held;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (claim) begin
+        low_held <= beat_data[31:0];
+      end
+    end
+
+    assign decompress_low[q] = low_held;
   end
 
   // BUFFER CONTROL
