@@ -5,7 +5,7 @@ module line_decompress (
   input  logic             in_valid,
   input  logic [3:0]       in_format,
   input  logic [7:0][7:0]  in_select,     // per 64-bit slice, one-hot: raw, then codes 2 to 8
-  input  logic [3:0][31:0] in_low,        // line bits [31:0] per 128-bit quarter, read in place of in_line[31:0]
+  input  logic [3:0][31:0] in_low,        // line bits [31:0] per 128-bit quarter, read for bases and raw data
   input  logic [511:0]     in_line,
   output logic             out_valid,
   output logic [511:0]     out_line,
