@@ -31,11 +31,11 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
 	bash scripts/four_state.sh --elaborated || status=1; \
-	python3 scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	python3 scripts/check_slvt.py $(FINAL_NETLIST) || status=1; \
 	python3 scripts/check_floorplan.py || status=1; \
 	bash scripts/clock_tree_report.sh $(FINAL_ODB) $(BACKEND_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory ir-shift || status=1; \
-	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_RESULTS)/scan.chains || status=1; \
+	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(BACKEND_RESULTS)/scan.chains || status=1; \
 	bash scripts/bist_netlist.sh $(FINAL_NETLIST) || status=1; \
 	exit $$status
 

@@ -46,6 +46,7 @@ $(STAMPS)/final.digest: FORCE
 
 $(STAMPS)/final: $(STAMPS)/final.digest $(STAMPS)/route
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	python3 flow/scan_chains.py $(BACKEND_RESULTS)/6_final.v $(BACKEND_RESULTS)/scan.chains
 	touch $@
 
 # SHIFT-MODE DROP
