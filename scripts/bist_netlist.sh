@@ -209,7 +209,7 @@ for run in "${runs[@]}"; do
     verdict="FAIL ($last)"
   fi
   [[ $verdict == pass ]] || failed=$((failed + 1))
-  printf '%-28s %5d s  %s\n' "$run_name" "$seconds" "$verdict"
+  printf '%-34s %5d s  %s\n' "$run_name" "$seconds" "$verdict"
   [[ $verdict == pass ]] || grep -m 5 '^BENCH FAIL cycle' "$log" | cut -c 1-160 | sed 's/^/    /'
 done
 
