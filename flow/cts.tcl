@@ -53,7 +53,7 @@ foreach sram_clock $::sram_clocks {
     utl::info FLW 931 "$sram clocked directly from [[$driver getInst] getName]."
     continue
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_$index]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
