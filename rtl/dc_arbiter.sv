@@ -10,6 +10,7 @@ module dc_arbiter #(
   input  logic                          reset,
   input  logic                          test_se,
   input  logic                          open,
+  input  logic                          port_reset,         // copy of reset for the port valids and ready
 
   // DC ports
   output logic                          dc_wr_valid,
@@ -75,88 +76,108 @@ module dc_arbiter #(
   localparam int EXPECT_WIDTH = $clog2(EXPECT_DEPTH);
 
   // WRITE ARBITRATION
-  // Lines alternate between data writes and write-backs when both wait, so neither starves.
-  logic         wr_valid;
-  logic         wr_from_wb;
-  logic         wr_second_due;
-  logic         wr_load;
-  logic         pick_wb;
-  logic         start_write;
-  logic         start_wb;
-  logic         wb_turn;
-  logic         wr_clk;
-  logic         wr_accept;
-  logic         load_write;
-  logic         load_second;
-  logic         load_wb;
+  // Lines alternate between data writes and write-backs when both wait, so neither starves. The beat registers are
+  // split into five groups (four 64-bit data slices, then address, format code and last), and each group keeps its
+  // own copy of the arbitration state, so the source select of a group is formed next to it from registers. Each
+  // copy steps from its own value, which keeps synthesis from merging the copies. The line that has just been taken
+  // is reported to the write path a cycle later, so the write path is still offering it in the cycle after its last
+  // beat is loaded, and that offer is ignored.
+  localparam int GROUPS = 5;
+  localparam int CONTROL = GROUPS - 1;
 
-  assign dc_wr_valid = wr_valid & ~reset;
+  logic                wr_valid;
+  logic                wr_load;
+  logic                wr_accept;
+  logic [GROUPS-1:0]   second_due;
+  logic [GROUPS-1:0]   from_wb;
+  logic [GROUPS-1:0]   wb_turn;
+  logic [GROUPS-1:0]   just_taken;
+  logic [GROUPS-1:0]   write_offered;
+  logic [GROUPS-1:0]   pick_wb;
+  logic [GROUPS-1:0]   start_write;
+  logic [GROUPS-1:0]   start_wb;
+  logic [GROUPS-1:0]   select_second;
+  logic [GROUPS-1:0]   select_wb;
+  logic [GROUPS-1:0]   group_load;
+  logic [GROUPS-1:0]   group_clk;
+
+  assign dc_wr_valid = wr_valid & ~port_reset;
   assign wr_accept = dc_wr_valid & dc_wr_ready;
   assign wr_load = ~wr_valid | dc_wr_ready;
 
-  assign pick_wb = wb_valid & (~write_valid | wb_turn);
-  assign start_write = wr_load & ~wr_second_due & write_valid & ~pick_wb;
-  assign start_wb = wr_load & ~wr_second_due & pick_wb;
-  assign wb_ready = start_wb | (wr_load & wr_second_due & wr_from_wb);
-  assign write_taken = wr_load & wr_second_due & ~wr_from_wb;
+  for (genvar g = 0; g < GROUPS; g++) begin : wr_group
+    assign write_offered[g] = write_valid & ~just_taken[g];
+    assign pick_wb[g] = wb_valid & (~write_offered[g] | wb_turn[g]);
+    assign start_write[g] = ~second_due[g] & write_offered[g] & ~pick_wb[g];
+    assign start_wb[g] = ~second_due[g] & pick_wb[g];
+    assign select_second[g] = second_due[g] & ~from_wb[g];
+    assign select_wb[g] = second_due[g] ? from_wb[g] : pick_wb[g];
+    assign group_load[g] = wr_load & (second_due[g] | write_offered[g] | wb_valid);
 
-  // The beat registers select their next beat from state alone, so dc_wr_ready reaches only the gate enable.
-  assign load_write = ~wr_second_due & write_valid & ~pick_wb;
-  assign load_second = wr_second_due & ~wr_from_wb;
-  assign load_wb = (~wr_second_due & pick_wb) | (wr_second_due & wr_from_wb);
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        second_due[g] <= 1'b0;
+        from_wb[g] <= 1'b0;
+        wb_turn[g] <= 1'b0;
+        just_taken[g] <= 1'b0;
+      end else begin
+        just_taken[g] <= wr_load & select_second[g];
+        if (wr_load) begin
+          if (second_due[g]) begin
+            second_due[g] <= from_wb[g] & ~(wb_valid & wb_last);
+          end else begin
+            second_due[g] <= start_write[g] | (start_wb[g] & ~wb_last);
+            from_wb[g] <= start_wb[g];
+            if (start_write[g]) begin
+              wb_turn[g] <= 1'b1;
+            end else if (start_wb[g]) begin
+              wb_turn[g] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+
+    clock_gate gate (.clk(clk), .enable(group_load[g]), .test_enable(test_se), .gated_clk(group_clk[g]));
+  end
+
+  for (genvar k = 0; k < CONTROL; k++) begin : wr_slice
+    always_ff @(posedge group_clk[k]) begin
+      if (select_second[k]) begin
+        dc_wr_data[64*k +: 64] <= write_line[256+64*k +: 64];
+      end else if (select_wb[k]) begin
+        dc_wr_data[64*k +: 64] <= wb_data[64*k +: 64];
+      end else begin
+        dc_wr_data[64*k +: 64] <= write_line[64*k +: 64];
+      end
+    end
+  end
+
+  // Address and format code stay as they are for the second beat.
+  always_ff @(posedge group_clk[CONTROL]) begin
+    if (!second_due[CONTROL]) begin
+      dc_wr_addr <= select_wb[CONTROL] ? wb_addr : write_addr;
+      dc_wr_meta <= select_wb[CONTROL] ? 4'd0 : write_meta;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wr_valid <= 1'b0;
-      wr_second_due <= 1'b0;
-      wr_from_wb <= 1'b0;
-      wb_turn <= 1'b0;
-    end else if (wr_load) begin
-      if (wr_second_due) begin
-        wr_valid <= ~wr_from_wb | wb_valid;
-        wr_second_due <= wr_from_wb & ~(wb_valid & wb_last);
-      end else begin
-        wr_valid <= start_write | start_wb;
-        wr_second_due <= start_write | (start_wb & ~wb_last);
-        wr_from_wb <= start_wb;
-        if (start_write) begin
-          wb_turn <= 1'b1;
-        end else if (start_wb) begin
-          wb_turn <= 1'b0;
-        end
-      end
-    end
-  end
-
-  clock_gate wr_gate (.clk(clk), .enable(wr_load), .test_enable(test_se), .gated_clk(wr_clk));
-
-  always_ff @(posedge wr_clk) begin
-    if (load_write) begin
-      dc_wr_addr <= write_addr;
-      dc_wr_meta <= write_meta;
-      dc_wr_data <= write_line[255:0];
-    end else if (load_second) begin
-      dc_wr_data <= write_line[511:256];
-    end else if (load_wb) begin
-      dc_wr_addr <= wb_addr;
-      dc_wr_meta <= 4'd0;
-      dc_wr_data <= wb_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
       dc_wr_last <= 1'b0;
     end else if (wr_load) begin
-      if (load_write) begin
-        dc_wr_last <= 1'b0;
-      end else if (load_second) begin
-        dc_wr_last <= 1'b1;
-      end else if (load_wb) begin
-        dc_wr_last <= wb_last;
+      if (second_due[CONTROL]) begin
+        wr_valid <= ~from_wb[CONTROL] | wb_valid;
+        dc_wr_last <= ~from_wb[CONTROL] | wb_last;
+      end else begin
+        wr_valid <= start_write[CONTROL] | start_wb[CONTROL];
+        dc_wr_last <= start_wb[CONTROL] & wb_last;
       end
     end
   end
+
+  assign wb_ready = wr_load & (start_wb[CONTROL] | (second_due[CONTROL] & from_wb[CONTROL]));
+  assign write_taken = just_taken[CONTROL];
 
   // Completions leave a cycle after the last beat, so the DC readies reach no table or counter in the same cycle.
   always_ff @(posedge clk) begin
@@ -164,8 +185,8 @@ module dc_arbiter #(
       write_done <= 1'b0;
       wb_done <= 1'b0;
     end else begin
-      write_done <= wr_accept & dc_wr_last & ~wr_from_wb;
-      wb_done <= wr_accept & dc_wr_last & wr_from_wb;
+      write_done <= wr_accept & dc_wr_last & ~from_wb[CONTROL];
+      wb_done <= wr_accept & dc_wr_last & from_wb[CONTROL];
     end
   end
 
@@ -222,7 +243,7 @@ module dc_arbiter #(
   logic [EXPECT_WIDTH:0]   expect_count;
   logic                    expect_room;
 
-  assign dc_rd_valid = rd_valid & ~reset;
+  assign dc_rd_valid = rd_valid & ~port_reset;
   assign rd_accept = dc_rd_valid & dc_rd_ready;
   assign rd_load = ~rd_valid | dc_rd_ready;
   assign expect_room = (expect_count + (EXPECT_WIDTH + 1)'(rd_valid)) < (EXPECT_WIDTH + 1)'(EXPECT_DEPTH);
@@ -287,21 +308,41 @@ module dc_arbiter #(
     end
   end
 
-  // The head entry is kept in registers, so routing a response does not wait for the entry select. It is
-  // loaded from the entry that will be the head after this edge, or from the request written to it.
-  logic [EXPECT_WIDTH-1:0] next_head;
-  logic                    head_fill;
-  logic [ID_WIDTH-1:0]     head_tag;
+  // The head entry is kept in registers, so routing a response does not wait for the entry select. Both candidates,
+  // the head and the entry after it, are formed from the pointers, each taking the request written to it in this
+  // cycle, so the late pop only picks one of them.
+  logic                          expect_any;
+  logic [1:0][EXPECT_WIDTH-1:0]  candidate;
+  logic [1:0]                    candidate_fill;
+  logic [1:0][ID_WIDTH-1:0]      candidate_tag;
+  logic                          head_fill;
+  logic [ID_WIDTH-1:0]           head_tag;
 
-  assign next_head = expect_pop ? expect_head + 1'b1 : expect_head;
+  assign candidate[0] = expect_head;
+  assign candidate[1] = expect_head + 1'b1;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      if (rd_accept && expect_tail == candidate[c]) begin
+        candidate_fill[c] = rd_fill;
+        candidate_tag[c] = rd_tag;
+      end else begin
+        candidate_fill[c] = expect_fill[candidate[c]];
+        candidate_tag[c] = expect_tag[candidate[c]];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rd_accept && expect_tail == next_head) begin
-      head_fill <= rd_fill;
-      head_tag <= rd_tag;
+    head_fill <= candidate_fill[expect_pop];
+    head_tag <= candidate_tag[expect_pop];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expect_any <= 1'b0;
     end else begin
-      head_fill <= expect_fill[next_head];
-      head_tag <= expect_tag[next_head];
+      expect_any <= rd_accept | (expect_count[EXPECT_WIDTH:1] != '0) | ((expect_count == 1) & ~expect_pop);
     end
   end
 
@@ -316,7 +357,7 @@ module dc_arbiter #(
   logic         rsp_clk;
   logic         rsp_transfer;
 
-  assign dc_rsp_ready = rsp_ready & ~reset;
+  assign dc_rsp_ready = rsp_ready & ~port_reset;
   assign rsp_transfer = dc_rsp_valid & dc_rsp_ready;
 
   clock_gate rsp_gate (.clk(clk), .enable(rsp_ready), .test_enable(test_se), .gated_clk(rsp_clk));
@@ -347,7 +388,7 @@ module dc_arbiter #(
   logic                            claim_seen;
   logic                            claim_possible;
 
-  assign rsp_head_valid = expect_count != '0;
+  assign rsp_head_valid = expect_any;
   assign rsp_head_fill = head_fill;
   assign claim_seen = rsp_valid & ~rsp_second & ~rsp_head_fill;
   assign claim_possible = rsp_ready & ~rsp_expect_second;

@@ -468,9 +468,31 @@ module ee_write_in #(
   end
 
   // DC WRITE QUEUE
-  assign queue_valid = (state[send_pointer] == READY);
-  assign queue_addr = addr[send_pointer];
-  assign queue_meta = format[send_pointer];
+  // The offer to the DC arbiter is held in registers, loaded for the buffer that is next to send after this edge.
+  // A buffer's address and format code are in place before it turns READY, so only the valid bit needs this cycle's
+  // updates.
+  logic [POINTER_WIDTH-1:0] send_next;
+  logic [BUFFERS-1:0]       ready_next;
+
+  assign send_next = queue_taken ? next_pointer(send_pointer) : send_pointer;
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : send_view
+    assign ready_next[b] = ((state[b] == READY) & ~(queue_taken & (send_pointer == POINTER_WIDTH'(b))))
+                         | (result_valid & (tag_pointer == POINTER_WIDTH'(b)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid <= 1'b0;
+    end else begin
+      queue_valid <= ready_next[send_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_addr <= addr[send_next];
+    queue_meta <= format[send_next];
+  end
 
   assign hazard_release = queue_done;
   assign hazard_release_index = entry[done_pointer];

@@ -613,6 +613,12 @@ module gordes_itu #(
   );
 
   // DC CHANNELS
+  // The DC port valids and ready are gated by a reset synchronizer of their own, so the output paths do not wait
+  // for the core reset's buffer tree. Both synchronizers sample rst_n on the same clock.
+  logic dc_port_reset;
+
+  reset_sync dc_port_reset_sync (.clk(group_clk[GROUP_ARBITER]), .reset_n_in(rst_n), .reset_out(dc_port_reset));
+
   logic                             data_response_valid;
   logic                             data_response_first;
   logic [255:0]                     data_response_data;
@@ -631,6 +637,7 @@ module gordes_itu #(
     .reset                (core_reset),
     .test_se              (test_se),
     .open                 (channels_opened),
+    .port_reset           (dc_port_reset),
     .dc_wr_valid          (dc_wr_valid),
     .dc_wr_ready          (dc_wr_ready),
     .dc_wr_addr           (dc_wr_addr),
