@@ -239,16 +239,32 @@ module ee_read_in #(
   end
 
   // PROBE
+  // The head leaves the input stage a cycle after its grant, from a registered copy of the grant, so the grant
+  // itself reaches only these registers. The head is still in place in that cycle and makes no request.
   logic [HAZARD_WIDTH-1:0] probe_hazard;
   logic                    probe_free;
   logic [ACK_WIDTH:0]      ack_count;
   logic                    ack_room;
+  logic [HAZARD_WIDTH-1:0] granted_index;
 
   assign probe_free = ~probe_valid | probe_ready;
   assign ack_room = (ack_count + (ACK_WIDTH + 1)'(probe_valid)) < (ACK_WIDTH + 1)'(ACK_DEPTH);
   assign hazard_line = head_line;
-  assign hazard_request = head_valid & ~hazard_match & ~older_write_conflict & probe_free & ack_room;
-  assign dispatch = hazard_grant;
+  assign hazard_request = head_valid & ~dispatch & ~hazard_match & ~older_write_conflict & probe_free & ack_room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dispatch <= 1'b0;
+    end else begin
+      dispatch <= hazard_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hazard_grant) begin
+      granted_index <= hazard_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -264,7 +280,7 @@ module ee_read_in #(
     if (dispatch) begin
       probe_addr <= head_line;
       probe_id <= head_id;
-      probe_hazard <= hazard_index;
+      probe_hazard <= granted_index;
     end
   end
 

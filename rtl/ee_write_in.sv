@@ -217,19 +217,35 @@ module ee_write_in #(
   end
 
   // HAZARD CHECK
-  logic older_read_conflict;
+  // The line at the table pointer is copied into a register, so the lookups start from a register rather than from
+  // the pointer's select. The copy is a cycle behind the pointer, so no request is made in the cycle after a grant.
+  logic [35:0] table_line;
+  logic        table_moved;
+  logic        older_read_conflict;
+
+  always_ff @(posedge clk) begin
+    table_line <= addr[table_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_moved <= 1'b0;
+    end else begin
+      table_moved <= hazard_grant;
+    end
+  end
 
   always_comb begin
     older_read_conflict = 1'b0;
     for (int s = 0; s < READ_SLOTS; s++) begin
-      if (older_reads[table_pointer][s] && read_slot_valid[s] && read_slot_line[s] == addr[table_pointer]) begin
+      if (older_reads[table_pointer][s] && read_slot_valid[s] && read_slot_line[s] == table_line) begin
         older_read_conflict = 1'b1;
       end
     end
   end
 
-  assign hazard_line = addr[table_pointer];
-  assign hazard_request = (state[table_pointer] == WAITING) & ~hazard_match & ~older_read_conflict;
+  assign hazard_line = table_line;
+  assign hazard_request = (state[table_pointer] == WAITING) & ~table_moved & ~hazard_match & ~older_read_conflict;
 
   for (genvar b = 0; b < BUFFERS; b++) begin : read_view
     assign write_waiting[b] = (state[b] == LOADING) | (state[b] == WAITING);

@@ -35,12 +35,17 @@ module hazard_table #(
 
   // PENDING ENTRY
   // A granted entry is written one cycle after its grant, so the grant drives only these registers. Until then it is
-  // matched from here and its table copy is left out.
+  // matched from here and its table copy is left out. Both lookup lines are held, and the registered side picks one,
+  // so the grant does not select the 36 line bits.
   logic                   pending_valid;
   logic                   pending_read;
   logic [INDEX_WIDTH-1:0] pending_index;
+  logic [35:0]            pending_write_line;
+  logic [35:0]            pending_read_line;
   logic [35:0]            pending_line;
   logic [ENTRIES-1:0]     settled;
+
+  assign pending_line = pending_read ? pending_read_line : pending_write_line;
 
   always_comb begin
     settled = valid;
@@ -134,7 +139,8 @@ module hazard_table #(
     if (write_grant || read_grant) begin
       pending_read <= read_grant;
       pending_index <= free_index;
-      pending_line <= read_grant ? read_line : write_line;
+      pending_write_line <= write_line;
+      pending_read_line <= read_line;
     end
   end
 
@@ -148,11 +154,16 @@ module hazard_table #(
   end
 
   // OCCUPANCY
+  // A grant takes an entry that is neither valid nor released, so it only takes one off the count of the rest.
+  logic [INDEX_WIDTH:0] free_kept;
+
+  assign free_kept = (INDEX_WIDTH + 1)'(ENTRIES) - (INDEX_WIDTH + 1)'($countones(valid & ~release_mask));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_count <= (INDEX_WIDTH + 1)'(ENTRIES);
     end else begin
-      free_count <= (INDEX_WIDTH + 1)'(ENTRIES) - (INDEX_WIDTH + 1)'($countones((valid & ~release_mask) | allocate));
+      free_count <= (write_grant || read_grant) ? free_kept - 1'b1 : free_kept;
     end
   end
 
