@@ -68,6 +68,19 @@ module read_tracker #(
     end
   end
 
+  // One-hot copies of the head and the entry after it, which read the entry fields.
+  logic [1:0][ENTRIES-1:0] candidate_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_select[0] <= ENTRIES'(1);
+      candidate_select[1] <= ENTRIES'(2);
+    end else if (pop) begin
+      candidate_select[0] <= {candidate_select[0][ENTRIES-2:0], candidate_select[0][ENTRIES-1]};
+      candidate_select[1] <= {candidate_select[1][ENTRIES-2:0], candidate_select[1][ENTRIES-1]};
+    end
+  end
+
   // STATE BITS
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -81,7 +94,7 @@ module read_tracker #(
           hashed[i] <= 1'b0;
           captured[i] <= 1'b0;
         end else begin
-          if (pop && head == ID_WIDTH'(i)) begin
+          if (pop && candidate_select[0][i]) begin
             valid[i] <= 1'b0;
           end
           if (hash_valid && hash_id == ID_WIDTH'(i)) begin
@@ -140,7 +153,15 @@ module read_tracker #(
   // HEAD
   // The head entry is copied into registers, loaded from the entry that is the head after this edge, with this
   // cycle's updates applied. Both candidates come from the head pointer, so the late pop only picks one of them.
+  // The entry fields are read through the one-hot copies, so each select bit drives only its own entry instead of
+  // every pointer bit reaching all entries.
   logic [1:0][ID_WIDTH-1:0] candidate;
+  logic [1:0]               entry_valid;
+  logic [1:0]               entry_refused;
+  logic [1:0]               entry_hashed;
+  logic [1:0]               entry_captured;
+  logic [1:0][31:0]         entry_expected;
+  logic [1:0][31:0]         entry_tag;
   logic [1:0]               candidate_valid;
   logic [1:0]               candidate_refused;
   logic [1:0]               candidate_hashed;
@@ -153,6 +174,27 @@ module read_tracker #(
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      entry_valid[k] = 1'b0;
+      entry_refused[k] = 1'b0;
+      entry_hashed[k] = 1'b0;
+      entry_captured[k] = 1'b0;
+      entry_expected[k] = '0;
+      entry_tag[k] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (candidate_select[k][i]) begin
+          entry_valid[k] = entry_valid[k] | valid[i];
+          entry_refused[k] = entry_refused[k] | refused[i];
+          entry_hashed[k] = entry_hashed[k] | hashed[i];
+          entry_captured[k] = entry_captured[k] | captured[i];
+          entry_expected[k] = entry_expected[k] | expected[i];
+          entry_tag[k] = entry_tag[k] | tag[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
       if (allocate && tail == candidate[k]) begin
         candidate_valid[k] = 1'b1;
         candidate_refused[k] = allocate_refused;
@@ -160,13 +202,13 @@ module read_tracker #(
         candidate_captured[k] = 1'b0;
         candidate_expected[k] = allocate_pad;
       end else begin
-        candidate_valid[k] = valid[candidate[k]];
-        candidate_refused[k] = refused[candidate[k]];
-        candidate_hashed[k] = hashed[candidate[k]] | (hash_valid & (hash_id == candidate[k]));
-        candidate_captured[k] = captured[candidate[k]] | (tag_valid & (tag_id == candidate[k]));
-        candidate_expected[k] = expected[candidate[k]] ^ ((hash_valid && hash_id == candidate[k]) ? hash_value : '0);
+        candidate_valid[k] = entry_valid[k];
+        candidate_refused[k] = entry_refused[k];
+        candidate_hashed[k] = entry_hashed[k] | (hash_valid & (hash_id == candidate[k]));
+        candidate_captured[k] = entry_captured[k] | (tag_valid & (tag_id == candidate[k]));
+        candidate_expected[k] = entry_expected[k] ^ ((hash_valid && hash_id == candidate[k]) ? hash_value : '0);
       end
-      candidate_tag[k] = (tag_valid && tag_id == candidate[k]) ? tag_value : tag[candidate[k]];
+      candidate_tag[k] = (tag_valid && tag_id == candidate[k]) ? tag_value : entry_tag[k];
     end
   end
 
