@@ -317,6 +317,20 @@ module ee_write_in #(
     pipe_pointer[PIPE_DEPTH:1] <= pipe_pointer[PIPE_DEPTH-1:0];
   end
 
+  // Payloads land in hash order, so each 64-bit slice of the buffers keeps its own copy of the buffer that the next
+  // payload lands in, stepping from its own value like the line selects.
+  logic [SELECT_COPIES-1:0][POINTER_WIDTH-1:0] payload_select;
+
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : payload_slice
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        payload_select[k] <= '0;
+      end else if (pipe_valid[PIPE_DEPTH]) begin
+        payload_select[k] <= next_pointer(payload_select[k]);
+      end
+    end
+  end
+
   logic [POINTER_WIDTH-1:0] payload_pointer;
   logic                     payload_write;
   logic                     payload_inline;
@@ -431,33 +445,37 @@ module ee_write_in #(
   end
 
   // LINE BUFFERS
+  // The data selects come from the port and pipeline registers alone. Whether a payload or tag is written at all
+  // (format code, hash result) reaches only the clock gate enables.
   for (genvar b = 0; b < BUFFERS; b++) begin : buffer
-    logic first_here;
-    logic second_here;
-    logic payload_here;
-    logic tag_here;
-    logic field_clk;
-    logic low_clk;
-    logic high_clk;
+    logic                     first_here;
+    logic                     second_here;
+    logic [SELECT_COPIES-1:0] payload_due;
+    logic                     payload_here;
+    logic                     tag_here;
+    logic                     field_clk;
+    logic                     low_clk;
+    logic                     high_clk;
+    logic                     tag_clk;
 
     assign first_here = load_first & (accept_pointer == POINTER_WIDTH'(b));
     assign second_here = load_second & (load_pointer == POINTER_WIDTH'(b));
+    for (genvar k = 0; k < SELECT_COPIES; k++) begin : due
+      assign payload_due[k] = pipe_valid[PIPE_DEPTH] & (payload_select[k] == POINTER_WIDTH'(b));
+    end
     assign payload_here = payload_inline & (payload_pointer == POINTER_WIDTH'(b));
     assign tag_here = tag_inline & (tag_pointer == POINTER_WIDTH'(b));
 
     clock_gate field_gate (.clk(clk), .enable(first_here), .test_enable(test_se), .gated_clk(field_clk));
     clock_gate low_gate (.clk(clk), .enable(first_here | payload_here), .test_enable(test_se), .gated_clk(low_clk));
-    clock_gate high_gate (
-      .clk         (clk),
-      .enable      (second_here | payload_here | tag_here),
-      .test_enable (test_se),
-      .gated_clk   (high_clk)
-    );
+    clock_gate high_gate (.clk(clk), .enable(second_here | payload_here), .test_enable(test_se), .gated_clk(high_clk));
+    clock_gate tag_gate (.clk(clk), .enable(second_here | tag_here), .test_enable(test_se), .gated_clk(tag_clk));
 
     logic [35:0]  addr_held;
     logic [31:0]  pad_held;
     logic [255:0] low_held;
-    logic [255:0] high_held;
+    logic [223:0] high_held;
+    logic [31:0]  tag_held;
 
     always_ff @(posedge field_clk) begin
       addr_held <= port_addr;
@@ -465,22 +483,25 @@ module ee_write_in #(
     end
 
     always_ff @(posedge low_clk) begin
-      low_held <= payload_here ? compressed_line[255:0] : port_data;
+      for (int k = 0; k < 4; k++) begin
+        low_held[64*k +: 64] <= payload_due[k] ? compressed_line[64*k +: 64] : port_data[64*k +: 64];
+      end
     end
 
     always_ff @(posedge high_clk) begin
-      if (second_here) begin
-        high_held <= port_data;
-      end else if (payload_here) begin
-        high_held[223:0] <= compressed_line[479:256];
-      end else begin
-        high_held[255:224] <= tag;
+      for (int k = 0; k < 3; k++) begin
+        high_held[64*k +: 64] <= payload_due[4+k] ? compressed_line[256+64*k +: 64] : port_data[64*k +: 64];
       end
+      high_held[223:192] <= payload_due[7] ? compressed_line[479:448] : port_data[223:192];
+    end
+
+    always_ff @(posedge tag_clk) begin
+      tag_held <= second_here ? port_data[255:224] : tag;
     end
 
     assign addr[b] = addr_held;
     assign pad[b] = pad_held;
-    assign line[b] = {high_held, low_held};
+    assign line[b] = {tag_held, high_held, low_held};
   end
 
   // DC WRITE QUEUE
