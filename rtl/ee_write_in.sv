@@ -85,7 +85,7 @@ module ee_write_in #(
 );
 
   localparam int SLICES = 16 / LANES;
-  localparam int COMPRESS_LATENCY = 4;   // held line and three compressor stages
+  localparam int COMPRESS_LATENCY = 5;   // held line and four compressor stages
   localparam int COMPRESS_DELAY = (SLICES > COMPRESS_LATENCY) ? SLICES - COMPRESS_LATENCY : 0;
   localparam int PIPE_DEPTH = COMPRESS_DELAY + COMPRESS_LATENCY;
   localparam int POINTER_WIDTH = $clog2(BUFFERS);

@@ -1,4 +1,4 @@
-// Three-stage line compressor that picks the smallest applicable format.
+// Four-stage line compressor that picks the smallest applicable format.
 module line_compress (
   input  logic         clk,
   input  logic         rst,
@@ -140,54 +140,94 @@ module line_compress (
   assign stage_fits = {fits_8, fits_7, fits_6, fits_5, fits_4, fits_3};
 
   logic       pick_1;
-  logic       pick_2;
-  logic       pick_3;
-  logic       pick_4;
-  logic       pick_5;
-  logic       pick_6;
-  logic       pick_7;
-  logic       pick_8;
+  logic [8:2] pick;
   logic [3:0] format;
 
   assign pick_1 = stage_zero;
-  assign pick_2 = ~stage_zero & stage_repeat;
-  assign pick_3 = ~stage_zero & ~stage_repeat & stage_fits[3];
-  assign pick_6 = ~stage_zero & ~stage_repeat & ~stage_fits[3] & stage_fits[6];
-  assign pick_4 = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & stage_fits[4];
-  assign pick_7 = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & ~stage_fits[4] & stage_fits[7];
-  assign pick_8 = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & ~stage_fits[4] & ~stage_fits[7]
-                & stage_fits[8];
-  assign pick_5 = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & ~stage_fits[4] & ~stage_fits[7]
-                & ~stage_fits[8] & stage_fits[5];
+  assign pick[2] = ~stage_zero & stage_repeat;
+  assign pick[3] = ~stage_zero & ~stage_repeat & stage_fits[3];
+  assign pick[6] = ~stage_zero & ~stage_repeat & ~stage_fits[3] & stage_fits[6];
+  assign pick[4] = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & stage_fits[4];
+  assign pick[7] = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & ~stage_fits[4] & stage_fits[7];
+  assign pick[8] = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & ~stage_fits[4] & ~stage_fits[7]
+                 & stage_fits[8];
+  assign pick[5] = ~stage_zero & ~stage_repeat & ~stage_fits[3] & ~stage_fits[6] & ~stage_fits[4] & ~stage_fits[7]
+                 & ~stage_fits[8] & stage_fits[5];
 
-  assign format[0] = pick_1 | pick_3 | pick_5 | pick_7;
-  assign format[1] = pick_2 | pick_3 | pick_6 | pick_7;
-  assign format[2] = pick_4 | pick_5 | pick_6 | pick_7;
-  assign format[3] = pick_8;
-
-  // PACKING
-  logic [479:0] packed_line;
-
-  assign packed_line = ({480{pick_2}} & 480'(stage_word))
-                     | ({480{pick_3}} & 480'(payload_3))
-                     | ({480{pick_4}} & 480'(payload_4))
-                     | ({480{pick_5}} & 480'(payload_5))
-                     | ({480{pick_6}} & 480'(payload_6))
-                     | ({480{pick_7}} & 480'(payload_7))
-                     | ({480{pick_8}} & 480'(payload_8));
+  assign format[0] = pick_1 | pick[3] | pick[5] | pick[7];
+  assign format[1] = pick[2] | pick[3] | pick[6] | pick[7];
+  assign format[2] = pick[4] | pick[5] | pick[6] | pick[7];
+  assign format[3] = pick[8];
 
   // STAGE 3 REGISTERS
+  // The format select is registered, one copy per 64-bit slice of the packer, so the range decision does not drive
+  // the whole packer. The copies are kept apart on purpose. The packer then reads the encoder payload registers a
+  // cycle after they load, which holds because a new line comes at most every other cycle.
+  localparam int PACK_SLICES = 8;
+
+  logic                        pick_valid;
+  logic [3:0]                  pick_format;
+  logic [PACK_SLICES-1:0][8:2] slice_pick;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      pick_valid <= 1'b0;
     end else begin
-      out_valid <= fits_valid;
+      pick_valid <= fits_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fits_valid) begin
-      out_format <= format;
+      pick_format <= format;
+    end
+  end
+
+  for (genvar k = 0; k < PACK_SLICES; k++) begin : pack_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (fits_valid) begin
+        slice_pick[k] <= pick;
+      end
+    end
+  end
+
+  // PACKING
+  logic [8:2][479:0] payload;
+  logic [479:0]      packed_line;
+
+  assign payload[2] = 480'(stage_word);
+  assign payload[3] = 480'(payload_3);
+  assign payload[4] = 480'(payload_4);
+  assign payload[5] = 480'(payload_5);
+  assign payload[6] = 480'(payload_6);
+  assign payload[7] = 480'(payload_7);
+  assign payload[8] = 480'(payload_8);
+
+  for (genvar k = 0; k < PACK_SLICES; k++) begin : pack
+    localparam int LOW = 64 * k;
+    localparam int WIDTH = (k == PACK_SLICES - 1) ? 32 : 64;
+
+    always_comb begin
+      packed_line[LOW +: WIDTH] = '0;
+      for (int c = 2; c <= 8; c++) begin
+        packed_line[LOW +: WIDTH] = packed_line[LOW +: WIDTH] | ({WIDTH{slice_pick[k][c]}} & payload[c][LOW +: WIDTH]);
+      end
+    end
+  end
+
+  // STAGE 4 REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      out_format <= pick_format;
       out_line <= packed_line;
     end
   end

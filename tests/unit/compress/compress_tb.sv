@@ -2,6 +2,8 @@
 module compress_tb;
 
   localparam int CYCLES = 60000;
+  localparam int COMPRESS_CYCLES = 4;
+  localparam int ROUND_CYCLES = COMPRESS_CYCLES + 2;
 
   logic clk;
   logic rst;
@@ -410,7 +412,7 @@ module compress_tb;
   task automatic check_compress(int cycle);
     int code;
     logic [479:0] payload;
-    bit expected_valid = history_valid[cycle] && survives(cycle, 3);
+    bit expected_valid = history_valid[cycle] && survives(cycle, COMPRESS_CYCLES);
     if (compress_valid !== expected_valid) begin
       fail($sformatf("compress valid %0b, expected %0b", compress_valid, expected_valid));
       return;
@@ -424,7 +426,7 @@ module compress_tb;
   endtask
 
   task automatic check_round(int cycle);
-    bit expected_valid = history_valid[cycle] && survives(cycle, 5);
+    bit expected_valid = history_valid[cycle] && survives(cycle, ROUND_CYCLES);
     if (round_valid !== expected_valid) begin
       fail($sformatf("round trip valid %0b, expected %0b", round_valid, expected_valid));
       return;
@@ -476,16 +478,16 @@ module compress_tb;
 
       // Outputs of earlier cycles
       if (cycle >= 2) check_decode(cycle - 2);
-      if (cycle >= 3) check_compress(cycle - 3);
-      if (cycle >= 5) check_round(cycle - 5);
+      if (cycle >= COMPRESS_CYCLES) check_compress(cycle - COMPRESS_CYCLES);
+      if (cycle >= ROUND_CYCLES) check_round(cycle - ROUND_CYCLES);
 
       // Reset at the start and in short bursts later
       rst = cycle < 3 || (cycle % 9973 == 50) || (cycle % 9973 == 51);
       history_reset[cycle] = rst;
 
-      // Compressor input
-      in_valid = $urandom_range(0, 9) != 0;
-      if (directed_index < directed_line.size()) begin
+      // Compressor input, at most every other cycle as in the write path
+      in_valid = (cycle == 0 || !history_valid[cycle - 1]) && $urandom_range(0, 9) != 0;
+      if (directed_index < directed_line.size() && (cycle == 0 || !history_valid[cycle - 1])) begin
         in_valid = 1'b1;
         in_line = directed_line[directed_index];
         if (reference_encode(in_line, directed_code[directed_index], scratch) != directed_fits[directed_index]) begin
@@ -499,11 +501,11 @@ module compress_tb;
       history_line[cycle] = in_line;
       history_tag[cycle] = $urandom;
 
-      // Stored line three cycles on, raw lines unchanged
-      if (cycle >= 3) begin
-        history_format[cycle - 3] = int'(compress_format);
-        round_stored = {history_tag[cycle - 3], compress_line};
-        if (compress_format == 4'd0) round_stored = history_line[cycle - 3];
+      // Stored line on the compressor's output, raw lines unchanged
+      if (cycle >= COMPRESS_CYCLES) begin
+        history_format[cycle - COMPRESS_CYCLES] = int'(compress_format);
+        round_stored = {history_tag[cycle - COMPRESS_CYCLES], compress_line};
+        if (compress_format == 4'd0) round_stored = history_line[cycle - COMPRESS_CYCLES];
       end
 
       // Decompressor input, any code and random bits above the payload
