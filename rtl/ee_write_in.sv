@@ -267,7 +267,19 @@ module ee_write_in #(
     end
   end
 
-  assign hash_request = (state[hash_pointer] == QUEUED);
+  // The buffer state and hash pointer take the grant from a register a cycle later, so the late grant reaches few
+  // loads. The engine is busy with the slot in that cycle and the stale request is held off.
+  logic hash_started;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hash_started <= 1'b0;
+    end else begin
+      hash_started <= hash_grant;
+    end
+  end
+
+  assign hash_request = (state[hash_pointer] == QUEUED) & ~hash_started;
   assign hash_id = ID_WIDTH'(hash_pointer);
 
   // LINE SELECTS
@@ -406,7 +418,7 @@ module ee_write_in #(
         state[table_pointer] <= QUEUED;
         table_pointer <= next_pointer(table_pointer);
       end
-      if (hash_grant) begin
+      if (hash_started) begin
         state[hash_pointer] <= HASHING;
         hash_pointer <= next_pointer(hash_pointer);
       end
