@@ -74,7 +74,12 @@ module ee_read_in #(
   logic [35:0] port_addr;
   logic [31:0] port_pad;
   logic        port_clk;
-  logic        port_in_range;          // range checked on the port side of the register
+  logic        port_base_above;        // range halves compared before the register
+  logic        port_base_equal;
+  logic        port_base_low;
+  logic        port_limit_below;
+  logic        port_limit_equal;
+  logic        port_limit_low;
 
   assign ee_rd_ready = ready & ~reset;
   assign transfer = ee_rd_valid & ee_rd_ready;
@@ -84,7 +89,12 @@ module ee_read_in #(
   always_ff @(posedge port_clk) begin
     port_addr <= ee_rd_addr;
     port_pad <= ee_rd_pad;
-    port_in_range <= (ee_rd_addr >= data_base) & (ee_rd_addr < data_limit);
+    port_base_above <= ee_rd_addr[35:18] > data_base[35:18];
+    port_base_equal <= ee_rd_addr[35:18] == data_base[35:18];
+    port_base_low <= ee_rd_addr[17:0] >= data_base[17:0];
+    port_limit_below <= ee_rd_addr[35:18] < data_limit[35:18];
+    port_limit_equal <= ee_rd_addr[35:18] == data_limit[35:18];
+    port_limit_low <= ee_rd_addr[17:0] < data_limit[17:0];
   end
 
   always_ff @(posedge clk) begin
@@ -99,7 +109,8 @@ module ee_read_in #(
   logic in_range;
   logic enter;
 
-  assign in_range = port_in_range;
+  assign in_range = (port_base_above | (port_base_equal & port_base_low))
+                  & (port_limit_below | (port_limit_equal & port_limit_low));
   assign enter = port_valid & in_range;
 
   assign tracker_allocate = port_valid;

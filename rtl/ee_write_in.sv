@@ -120,7 +120,12 @@ module ee_write_in #(
   logic [255:0] port_data;
   logic         port_last;
   logic         port_clk;
-  logic         port_in_range;         // range checked on the port side of the register
+  logic         port_base_above;       // range halves compared before the register
+  logic         port_base_equal;
+  logic         port_base_low;
+  logic         port_limit_below;
+  logic         port_limit_equal;
+  logic         port_limit_low;
   logic         transfer;
 
   assign ee_wr_ready = ready & ~reset;
@@ -133,7 +138,12 @@ module ee_write_in #(
     port_pad <= ee_wr_pad;
     port_data <= ee_wr_data;
     port_last <= ee_wr_last;
-    port_in_range <= (ee_wr_addr >= data_base) & (ee_wr_addr < data_limit);
+    port_base_above <= ee_wr_addr[35:18] > data_base[35:18];
+    port_base_equal <= ee_wr_addr[35:18] == data_base[35:18];
+    port_base_low <= ee_wr_addr[17:0] >= data_base[17:0];
+    port_limit_below <= ee_wr_addr[35:18] < data_limit[35:18];
+    port_limit_equal <= ee_wr_addr[35:18] == data_limit[35:18];
+    port_limit_low <= ee_wr_addr[17:0] < data_limit[17:0];
   end
 
   always_ff @(posedge clk) begin
@@ -202,7 +212,8 @@ module ee_write_in #(
   logic load_first;
   logic load_second;
 
-  assign in_range = port_in_range;
+  assign in_range = (port_base_above | (port_base_equal & port_base_low))
+                  & (port_limit_below | (port_limit_equal & port_limit_low));
   assign load_first = port_first & in_range;
   assign load_second = port_valid & port_second & ~dropping;
 
