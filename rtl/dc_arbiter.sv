@@ -285,8 +285,14 @@ module dc_arbiter #(
   logic [EXPECT_WIDTH-1:0]               expect_tail;
   logic                                  expect_pop;
 
+  // The tail entry, while it is free, takes the request port's contents in every cycle and keeps them once the tail
+  // moves on, so the DC ready reaches only the pointers and not the entry enables.
+  logic tail_free;
+
+  assign tail_free = expect_count != (EXPECT_WIDTH + 1)'(EXPECT_DEPTH);
+
   always_ff @(posedge clk) begin
-    if (rd_accept) begin
+    if (tail_free) begin
       expect_fill[expect_tail] <= rd_fill;
       expect_tag[expect_tail] <= rd_tag;
     end
@@ -309,8 +315,8 @@ module dc_arbiter #(
   end
 
   // The head entry is kept in registers, so routing a response does not wait for the entry select. Both candidates,
-  // the head and the entry after it, are formed from the pointers, each taking the request written to it in this
-  // cycle, so the late pop only picks one of them.
+  // the head and the entry after it, are formed from the pointers, each taking the request port's contents when it
+  // is the tail, so the late pop only picks one of them.
   logic                          expect_any;
   logic [1:0][EXPECT_WIDTH-1:0]  candidate;
   logic [1:0]                    candidate_fill;
@@ -323,7 +329,7 @@ module dc_arbiter #(
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      if (rd_accept && expect_tail == candidate[c]) begin
+      if (tail_free && expect_tail == candidate[c]) begin
         candidate_fill[c] = rd_fill;
         candidate_tag[c] = rd_tag;
       end else begin
