@@ -32,25 +32,33 @@ module bdi_encoder #(
   // BASE PICK
   // The first element that needs the base is found by a balanced tree, each node keeping its lower half's pick
   // when that half found one. Elements that fit as zero deltas are masked at the leaves, so no pick gives zero.
-  function automatic logic [BASE_BITS-1:0] first_base(input logic [ELEMENTS-1:0]                 needs,
-                                                      input logic [ELEMENTS-1:0][BASE_BITS-1:0] elements);
-    logic [ELEMENTS-1:0]                 found;
-    logic [ELEMENTS-1:0][BASE_BITS-1:0] value;
+  // Every level is kept as its own net, because ABC otherwise folds the tree into a chain of selects once it has
+  // met its delay target without wires, and the chain is too slow across the placed datapath.
+  localparam int TREE_LEVELS = $clog2(ELEMENTS);
 
-    found = needs;
-    for (int i = 0; i < ELEMENTS; i++) begin
-      value[i] = elements[i] & {BASE_BITS{needs[i]}};
-    end
-    for (int width = 1; width < ELEMENTS; width = width * 2) begin
-      for (int i = 0; i < ELEMENTS; i = i + 2 * width) begin
-        value[i] = found[i] ? value[i] : value[i + width];
-        found[i] = found[i] | found[i + width];
+  (* keep *) logic [TREE_LEVELS:0][ELEMENTS-1:0]                 found;
+  (* keep *) logic [TREE_LEVELS:0][ELEMENTS-1:0][BASE_BITS-1:0] value;
+
+  for (genvar i = 0; i < ELEMENTS; i++) begin : g_leaf
+    assign found[0][i] = ~zero_fit[i];
+    assign value[0][i] = in_element[i] & {BASE_BITS{~zero_fit[i]}};
+  end
+
+  for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_tree
+    localparam int WIDTH = 1 << level;
+
+    for (genvar i = 0; i < ELEMENTS; i++) begin : g_node
+      if (i % (2 * WIDTH) == 0) begin : g_join
+        assign found[level+1][i] = found[level][i] | found[level][i+WIDTH];
+        assign value[level+1][i] = found[level][i] ? value[level][i] : value[level][i+WIDTH];
+      end else begin : g_pass
+        assign found[level+1][i] = found[level][i];
+        assign value[level+1][i] = value[level][i];
       end
     end
-    return value[0];
-  endfunction
+  end
 
-  assign base_pick = first_base(~zero_fit, in_element);
+  assign base_pick = value[TREE_LEVELS][0];
 
   // FIRST STAGE REGISTERS
   logic [ELEMENTS-1:0]   fits_zero;
@@ -62,24 +70,6 @@ module bdi_encoder #(
       base <= base_pick;
     end
   end
-
-  // Carries of a + ~b + 1 into every bit by a Kogge-Stone prefix, so the subtract and
-  // compare below stay logarithmic instead of the ripple chain synthesis infers.
-  function automatic logic [DELTA_BITS:0] subtract_carries(input logic [DELTA_BITS-1:0] a,
-                                                           input logic [DELTA_BITS-1:0] b);
-    logic [DELTA_BITS-1:0] generate_bits;
-    logic [DELTA_BITS-1:0] propagate_bits;
-
-    generate_bits = a & ~b;
-    propagate_bits = a | ~b;
-    for (int distance = 1; distance < DELTA_BITS; distance = distance * 2) begin
-      for (int i = DELTA_BITS - 1; i >= distance; i--) begin
-        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
-      end
-    end
-    return {generate_bits | propagate_bits, 1'b1};
-  endfunction
 
   // DELTAS AND RANGE TERMS
   // The upper bits of element - base are tested for all zeros or all ones without the
@@ -93,6 +83,8 @@ module bdi_encoder #(
   logic [ELEMENTS-1:0]                 ones_above;
   logic [ELEMENTS-1:0][DELTA_BITS-1:0] delta;
 
+  localparam int SPAN = $clog2(DELTA_BITS);
+
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_delta
     logic [BASE_BITS-1:0]          element;
     logic [BASE_BITS-DELTA_BITS:0] upper_element;
@@ -102,7 +94,35 @@ module bdi_encoder #(
     logic [DELTA_BITS-1:0]         difference;
 
     assign element = stage_line[BASE_BITS*i +: BASE_BITS];
-    assign carry = subtract_carries(element[DELTA_BITS-1:0], base[DELTA_BITS-1:0]);
+
+    // Carries of element + ~base + 1 into every bit by a Brent-Kung prefix, an up sweep then a down sweep. Every
+    // level is kept as its own net, because ABC otherwise turns the prefix into a ripple chain once it has met its
+    // delay target without wires.
+    (* keep *) logic [2*SPAN-1:0][DELTA_BITS-1:0] prefix_generate;
+    (* keep *) logic [2*SPAN-1:0][DELTA_BITS-1:0] prefix_propagate;
+
+    assign prefix_generate[0] = element[DELTA_BITS-1:0] & ~base[DELTA_BITS-1:0];
+    assign prefix_propagate[0] = element[DELTA_BITS-1:0] | ~base[DELTA_BITS-1:0];
+
+    for (genvar level = 1; level < 2 * SPAN; level++) begin : g_level
+      localparam int STEP = (level <= SPAN) ? (1 << (level - 1)) : (1 << (2 * SPAN - 1 - level));
+
+      for (genvar b = 0; b < DELTA_BITS; b++) begin : g_bit
+        localparam bit JOIN = (level <= SPAN) ? ((b + 1) % (2 * STEP) == 0)
+                                              : ((b + 1) % (2 * STEP) == STEP && b + 1 > 2 * STEP);
+
+        if (JOIN) begin : g_join
+          assign prefix_generate[level][b] = prefix_generate[level-1][b]
+                                           | (prefix_propagate[level-1][b] & prefix_generate[level-1][b-STEP]);
+          assign prefix_propagate[level][b] = prefix_propagate[level-1][b] & prefix_propagate[level-1][b-STEP];
+        end else begin : g_pass
+          assign prefix_generate[level][b] = prefix_generate[level-1][b];
+          assign prefix_propagate[level][b] = prefix_propagate[level-1][b];
+        end
+      end
+    end
+
+    assign carry = {prefix_generate[2*SPAN-1] | prefix_propagate[2*SPAN-1], 1'b1};
     assign difference = element[DELTA_BITS-1:0] ^ ~base[DELTA_BITS-1:0] ^ carry[DELTA_BITS-1:0];
 
     assign upper_element = element[BASE_BITS-1:DELTA_BITS-1];
