@@ -61,13 +61,25 @@ module bdi_encoder #(
   assign base_pick = value[TREE_LEVELS][0];
 
   // FIRST STAGE REGISTERS
-  logic [ELEMENTS-1:0]   fits_zero;
-  logic [BASE_BITS-1:0]  base;
+  // With 16 or 32 elements the base is held once for every eight elements, so each copy drives only its own part of
+  // the line. The copies are kept apart on purpose.
+  localparam int BASE_COPIES = (ELEMENTS > 8) ? ELEMENTS / 8 : 1;
+
+  logic [ELEMENTS-1:0]                    fits_zero;
+  logic [BASE_COPIES-1:0][BASE_BITS-1:0] base;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       fits_zero <= zero_fit;
-      base <= base_pick;
+    end
+  end
+
+  for (genvar c = 0; c < BASE_COPIES; c++) begin : g_base
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        base[c] <= base_pick;
+      end
     end
   end
 
@@ -93,7 +105,10 @@ module bdi_encoder #(
     logic [DELTA_BITS:0]           carry;
     logic [DELTA_BITS-1:0]         difference;
 
+    logic [BASE_BITS-1:0]          element_base;
+
     assign element = stage_line[BASE_BITS*i +: BASE_BITS];
+    assign element_base = base[i*BASE_COPIES/ELEMENTS];
 
     // Carries of element + ~base + 1 into every bit by a Brent-Kung prefix, an up sweep then a down sweep. Every
     // level is kept as its own net, because ABC otherwise turns the prefix into a ripple chain once it has met its
@@ -101,8 +116,8 @@ module bdi_encoder #(
     (* keep *) logic [2*SPAN-1:0][DELTA_BITS-1:0] prefix_generate;
     (* keep *) logic [2*SPAN-1:0][DELTA_BITS-1:0] prefix_propagate;
 
-    assign prefix_generate[0] = element[DELTA_BITS-1:0] & ~base[DELTA_BITS-1:0];
-    assign prefix_propagate[0] = element[DELTA_BITS-1:0] | ~base[DELTA_BITS-1:0];
+    assign prefix_generate[0] = element[DELTA_BITS-1:0] & ~element_base[DELTA_BITS-1:0];
+    assign prefix_propagate[0] = element[DELTA_BITS-1:0] | ~element_base[DELTA_BITS-1:0];
 
     for (genvar level = 1; level < 2 * SPAN; level++) begin : g_level
       localparam int STEP = (level <= SPAN) ? (1 << (level - 1)) : (1 << (2 * SPAN - 1 - level));
@@ -123,10 +138,10 @@ module bdi_encoder #(
     end
 
     assign carry = {prefix_generate[2*SPAN-1] | prefix_propagate[2*SPAN-1], 1'b1};
-    assign difference = element[DELTA_BITS-1:0] ^ ~base[DELTA_BITS-1:0] ^ carry[DELTA_BITS-1:0];
+    assign difference = element[DELTA_BITS-1:0] ^ ~element_base[DELTA_BITS-1:0] ^ carry[DELTA_BITS-1:0];
 
     assign upper_element = element[BASE_BITS-1:DELTA_BITS-1];
-    assign upper_base = ~base[BASE_BITS-1:DELTA_BITS-1];
+    assign upper_base = ~element_base[BASE_BITS-1:DELTA_BITS-1];
     assign upper_sum = upper_element ^ upper_base;
     assign no_borrow[i] = carry[DELTA_BITS-1];
     assign upper_low[i] = upper_sum[0];
@@ -153,7 +168,7 @@ module bdi_encoder #(
       held_upper_low <= upper_low;
       held_zeros_above <= zeros_above;
       held_ones_above <= ones_above;
-      payload <= {delta, ~fits_zero, base};
+      payload <= {delta, ~fits_zero, base[0]};
     end
   end
 
