@@ -314,7 +314,7 @@ module compress_tb;
     .out_line   (compress_line)
   );
 
-  line_decompress u_round (
+  decompress_harness u_round (
     .clk          (clk),
     .rst          (rst),
     .in_valid     (compress_valid),
@@ -326,7 +326,7 @@ module compress_tb;
     .out_reserved (round_reserved)
   );
 
-  line_decompress u_decode (
+  decompress_harness u_decode (
     .clk          (clk),
     .rst          (rst),
     .in_valid     (decode_valid),
