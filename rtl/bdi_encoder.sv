@@ -36,7 +36,7 @@ module bdi_encoder #(
   // met its delay target without wires, and the chain is too slow across the placed datapath.
   localparam int TREE_LEVELS = $clog2(ELEMENTS);
 
-  (* keep *) logic [TREE_LEVELS:0][ELEMENTS-1:0]                 found;
+  (* keep *) logic [TREE_LEVELS-1:0][ELEMENTS-1:0]               found;
   (* keep *) logic [TREE_LEVELS:0][ELEMENTS-1:0][BASE_BITS-1:0] value;
 
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_leaf
@@ -49,11 +49,17 @@ module bdi_encoder #(
 
     for (genvar i = 0; i < ELEMENTS; i++) begin : g_node
       if (i % (2 * WIDTH) == 0) begin : g_join
-        assign found[level+1][i] = found[level][i] | found[level][i+WIDTH];
         assign value[level+1][i] = found[level][i] ? value[level][i] : value[level][i+WIDTH];
       end else begin : g_pass
-        assign found[level+1][i] = found[level][i];
         assign value[level+1][i] = value[level][i];
+      end
+
+      if (level + 1 < TREE_LEVELS) begin : g_found
+        if (i % (2 * WIDTH) == 0) begin : g_join
+          assign found[level+1][i] = found[level][i] | found[level][i+WIDTH];
+        end else begin : g_pass
+          assign found[level+1][i] = found[level][i];
+        end
       end
     end
   end

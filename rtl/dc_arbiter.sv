@@ -142,15 +142,19 @@ module dc_arbiter #(
   end
 
   for (genvar k = 0; k < CONTROL; k++) begin : wr_slice
+    logic [63:0] beat;
+
     always_ff @(posedge group_clk[k]) begin
       if (select_second[k]) begin
-        dc_wr_data[64*k +: 64] <= write_line[256+64*k +: 64];
+        beat <= write_line[256+64*k +: 64];
       end else if (select_wb[k]) begin
-        dc_wr_data[64*k +: 64] <= wb_data[64*k +: 64];
+        beat <= wb_data[64*k +: 64];
       end else begin
-        dc_wr_data[64*k +: 64] <= write_line[64*k +: 64];
+        beat <= write_line[64*k +: 64];
       end
     end
+
+    assign dc_wr_data[64*k +: 64] = beat;
   end
 
   // Address and format code stay as they are for the second beat.
