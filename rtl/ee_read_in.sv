@@ -74,7 +74,12 @@ module ee_read_in #(
   logic [35:0] port_addr;
   logic [31:0] port_pad;
   logic        port_clk;
-  logic        port_in_range;          // range checked on the port side of the register
+  logic        port_base_above;        // range halves compared before the register
+  logic        port_base_equal;
+  logic        port_base_low;
+  logic        port_limit_below;
+  logic        port_limit_equal;
+  logic        port_limit_low;
 
   assign ee_rd_ready = ready & ~reset;
   assign transfer = ee_rd_valid & ee_rd_ready;
@@ -84,7 +89,12 @@ module ee_read_in #(
   always_ff @(posedge port_clk) begin
     port_addr <= ee_rd_addr;
     port_pad <= ee_rd_pad;
-    port_in_range <= (ee_rd_addr >= data_base) & (ee_rd_addr < data_limit);
+    port_base_above <= ee_rd_addr[35:18] > data_base[35:18];
+    port_base_equal <= ee_rd_addr[35:18] == data_base[35:18];
+    port_base_low <= ee_rd_addr[17:0] >= data_base[17:0];
+    port_limit_below <= ee_rd_addr[35:18] < data_limit[35:18];
+    port_limit_equal <= ee_rd_addr[35:18] == data_limit[35:18];
+    port_limit_low <= ee_rd_addr[17:0] < data_limit[17:0];
   end
 
   always_ff @(posedge clk) begin
@@ -99,7 +109,8 @@ module ee_read_in #(
   logic in_range;
   logic enter;
 
-  assign in_range = port_in_range;
+  assign in_range = (port_base_above | (port_base_equal & port_base_low))
+                  & (port_limit_below | (port_limit_equal & port_limit_low));
   assign enter = port_valid & in_range;
 
   assign tracker_allocate = port_valid;
@@ -239,16 +250,32 @@ module ee_read_in #(
   end
 
   // PROBE
+  // The head leaves the input stage a cycle after its grant, from a registered copy of the grant, so the grant
+  // itself reaches only these registers. The head is still in place in that cycle and makes no request.
   logic [HAZARD_WIDTH-1:0] probe_hazard;
   logic                    probe_free;
   logic [ACK_WIDTH:0]      ack_count;
   logic                    ack_room;
+  logic [HAZARD_WIDTH-1:0] granted_index;
 
   assign probe_free = ~probe_valid | probe_ready;
   assign ack_room = (ack_count + (ACK_WIDTH + 1)'(probe_valid)) < (ACK_WIDTH + 1)'(ACK_DEPTH);
   assign hazard_line = head_line;
-  assign hazard_request = head_valid & ~hazard_match & ~older_write_conflict & probe_free & ack_room;
-  assign dispatch = hazard_grant;
+  assign hazard_request = head_valid & ~dispatch & ~hazard_match & ~older_write_conflict & probe_free & ack_room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dispatch <= 1'b0;
+    end else begin
+      dispatch <= hazard_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hazard_grant) begin
+      granted_index <= hazard_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -264,7 +291,7 @@ module ee_read_in #(
     if (dispatch) begin
       probe_addr <= head_line;
       probe_id <= head_id;
-      probe_hazard <= hazard_index;
+      probe_hazard <= granted_index;
     end
   end
 

@@ -85,7 +85,7 @@ module ee_write_in #(
 );
 
   localparam int SLICES = 16 / LANES;
-  localparam int COMPRESS_LATENCY = 4;   // held line and three compressor stages
+  localparam int COMPRESS_LATENCY = 5;   // held line and four compressor stages
   localparam int COMPRESS_DELAY = (SLICES > COMPRESS_LATENCY) ? SLICES - COMPRESS_LATENCY : 0;
   localparam int PIPE_DEPTH = COMPRESS_DELAY + COMPRESS_LATENCY;
   localparam int POINTER_WIDTH = $clog2(BUFFERS);
@@ -120,7 +120,12 @@ module ee_write_in #(
   logic [255:0] port_data;
   logic         port_last;
   logic         port_clk;
-  logic         port_in_range;         // range checked on the port side of the register
+  logic         port_base_above;       // range halves compared before the register
+  logic         port_base_equal;
+  logic         port_base_low;
+  logic         port_limit_below;
+  logic         port_limit_equal;
+  logic         port_limit_low;
   logic         transfer;
 
   assign ee_wr_ready = ready & ~reset;
@@ -133,7 +138,12 @@ module ee_write_in #(
     port_pad <= ee_wr_pad;
     port_data <= ee_wr_data;
     port_last <= ee_wr_last;
-    port_in_range <= (ee_wr_addr >= data_base) & (ee_wr_addr < data_limit);
+    port_base_above <= ee_wr_addr[35:18] > data_base[35:18];
+    port_base_equal <= ee_wr_addr[35:18] == data_base[35:18];
+    port_base_low <= ee_wr_addr[17:0] >= data_base[17:0];
+    port_limit_below <= ee_wr_addr[35:18] < data_limit[35:18];
+    port_limit_equal <= ee_wr_addr[35:18] == data_limit[35:18];
+    port_limit_low <= ee_wr_addr[17:0] < data_limit[17:0];
   end
 
   always_ff @(posedge clk) begin
@@ -202,7 +212,8 @@ module ee_write_in #(
   logic load_first;
   logic load_second;
 
-  assign in_range = port_in_range;
+  assign in_range = (port_base_above | (port_base_equal & port_base_low))
+                  & (port_limit_below | (port_limit_equal & port_limit_low));
   assign load_first = port_first & in_range;
   assign load_second = port_valid & port_second & ~dropping;
 
@@ -217,19 +228,35 @@ module ee_write_in #(
   end
 
   // HAZARD CHECK
-  logic older_read_conflict;
+  // The line at the table pointer is copied into a register, so the lookups start from a register rather than from
+  // the pointer's select. The copy is a cycle behind the pointer, so no request is made in the cycle after a grant.
+  logic [35:0] table_line;
+  logic        table_moved;
+  logic        older_read_conflict;
+
+  always_ff @(posedge clk) begin
+    table_line <= addr[table_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_moved <= 1'b0;
+    end else begin
+      table_moved <= hazard_grant;
+    end
+  end
 
   always_comb begin
     older_read_conflict = 1'b0;
     for (int s = 0; s < READ_SLOTS; s++) begin
-      if (older_reads[table_pointer][s] && read_slot_valid[s] && read_slot_line[s] == addr[table_pointer]) begin
+      if (older_reads[table_pointer][s] && read_slot_valid[s] && read_slot_line[s] == table_line) begin
         older_read_conflict = 1'b1;
       end
     end
   end
 
-  assign hazard_line = addr[table_pointer];
-  assign hazard_request = (state[table_pointer] == WAITING) & ~hazard_match & ~older_read_conflict;
+  assign hazard_line = table_line;
+  assign hazard_request = (state[table_pointer] == WAITING) & ~table_moved & ~hazard_match & ~older_read_conflict;
 
   for (genvar b = 0; b < BUFFERS; b++) begin : read_view
     assign write_waiting[b] = (state[b] == LOADING) | (state[b] == WAITING);
@@ -251,7 +278,19 @@ module ee_write_in #(
     end
   end
 
-  assign hash_request = (state[hash_pointer] == QUEUED);
+  // The buffer state and hash pointer take the grant from a register a cycle later, so the late grant reaches few
+  // loads. The engine is busy with the slot in that cycle and the stale request is held off.
+  logic hash_started;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hash_started <= 1'b0;
+    end else begin
+      hash_started <= hash_grant;
+    end
+  end
+
+  assign hash_request = (state[hash_pointer] == QUEUED) & ~hash_started;
   assign hash_id = ID_WIDTH'(hash_pointer);
 
   // LINE SELECTS
@@ -299,6 +338,20 @@ module ee_write_in #(
 
   always_ff @(posedge clk) begin
     pipe_pointer[PIPE_DEPTH:1] <= pipe_pointer[PIPE_DEPTH-1:0];
+  end
+
+  // Payloads land in hash order, so each 64-bit slice of the buffers keeps its own copy of the buffer that the next
+  // payload lands in, stepping from its own value like the line selects.
+  logic [SELECT_COPIES-1:0][POINTER_WIDTH-1:0] payload_select;
+
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : payload_slice
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        payload_select[k] <= '0;
+      end else if (pipe_valid[PIPE_DEPTH]) begin
+        payload_select[k] <= next_pointer(payload_select[k]);
+      end
+    end
   end
 
   logic [POINTER_WIDTH-1:0] payload_pointer;
@@ -376,7 +429,7 @@ module ee_write_in #(
         state[table_pointer] <= QUEUED;
         table_pointer <= next_pointer(table_pointer);
       end
-      if (hash_grant) begin
+      if (hash_started) begin
         state[hash_pointer] <= HASHING;
         hash_pointer <= next_pointer(hash_pointer);
       end
@@ -415,33 +468,37 @@ module ee_write_in #(
   end
 
   // LINE BUFFERS
+  // The data selects come from the port and pipeline registers alone. Whether a payload or tag is written at all
+  // (format code, hash result) reaches only the clock gate enables.
   for (genvar b = 0; b < BUFFERS; b++) begin : buffer
-    logic first_here;
-    logic second_here;
-    logic payload_here;
-    logic tag_here;
-    logic field_clk;
-    logic low_clk;
-    logic high_clk;
+    logic                     first_here;
+    logic                     second_here;
+    logic [SELECT_COPIES-1:0] payload_due;
+    logic                     payload_here;
+    logic                     tag_here;
+    logic                     field_clk;
+    logic                     low_clk;
+    logic                     high_clk;
+    logic                     tag_clk;
 
     assign first_here = load_first & (accept_pointer == POINTER_WIDTH'(b));
     assign second_here = load_second & (load_pointer == POINTER_WIDTH'(b));
+    for (genvar k = 0; k < SELECT_COPIES; k++) begin : due
+      assign payload_due[k] = pipe_valid[PIPE_DEPTH] & (payload_select[k] == POINTER_WIDTH'(b));
+    end
     assign payload_here = payload_inline & (payload_pointer == POINTER_WIDTH'(b));
     assign tag_here = tag_inline & (tag_pointer == POINTER_WIDTH'(b));
 
     clock_gate field_gate (.clk(clk), .enable(first_here), .test_enable(test_se), .gated_clk(field_clk));
     clock_gate low_gate (.clk(clk), .enable(first_here | payload_here), .test_enable(test_se), .gated_clk(low_clk));
-    clock_gate high_gate (
-      .clk         (clk),
-      .enable      (second_here | payload_here | tag_here),
-      .test_enable (test_se),
-      .gated_clk   (high_clk)
-    );
+    clock_gate high_gate (.clk(clk), .enable(second_here | payload_here), .test_enable(test_se), .gated_clk(high_clk));
+    clock_gate tag_gate (.clk(clk), .enable(second_here | tag_here), .test_enable(test_se), .gated_clk(tag_clk));
 
     logic [35:0]  addr_held;
     logic [31:0]  pad_held;
     logic [255:0] low_held;
-    logic [255:0] high_held;
+    logic [223:0] high_held;
+    logic [31:0]  tag_held;
 
     always_ff @(posedge field_clk) begin
       addr_held <= port_addr;
@@ -449,28 +506,53 @@ module ee_write_in #(
     end
 
     always_ff @(posedge low_clk) begin
-      low_held <= payload_here ? compressed_line[255:0] : port_data;
+      for (int k = 0; k < 4; k++) begin
+        low_held[64*k +: 64] <= payload_due[k] ? compressed_line[64*k +: 64] : port_data[64*k +: 64];
+      end
     end
 
     always_ff @(posedge high_clk) begin
-      if (second_here) begin
-        high_held <= port_data;
-      end else if (payload_here) begin
-        high_held[223:0] <= compressed_line[479:256];
-      end else begin
-        high_held[255:224] <= tag;
+      for (int k = 0; k < 3; k++) begin
+        high_held[64*k +: 64] <= payload_due[4+k] ? compressed_line[256+64*k +: 64] : port_data[64*k +: 64];
       end
+      high_held[223:192] <= payload_due[7] ? compressed_line[479:448] : port_data[223:192];
+    end
+
+    always_ff @(posedge tag_clk) begin
+      tag_held <= second_here ? port_data[255:224] : tag;
     end
 
     assign addr[b] = addr_held;
     assign pad[b] = pad_held;
-    assign line[b] = {high_held, low_held};
+    assign line[b] = {tag_held, high_held, low_held};
   end
 
   // DC WRITE QUEUE
-  assign queue_valid = (state[send_pointer] == READY);
-  assign queue_addr = addr[send_pointer];
-  assign queue_meta = format[send_pointer];
+  // The offer to the DC arbiter is held in registers, loaded for the buffer that is next to send after this edge.
+  // A buffer's address and format code are in place before it turns READY, so only the valid bit needs this cycle's
+  // updates.
+  logic [POINTER_WIDTH-1:0] send_next;
+  logic [BUFFERS-1:0]       ready_next;
+
+  assign send_next = queue_taken ? next_pointer(send_pointer) : send_pointer;
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : send_view
+    assign ready_next[b] = ((state[b] == READY) & ~(queue_taken & (send_pointer == POINTER_WIDTH'(b))))
+                         | (result_valid & (tag_pointer == POINTER_WIDTH'(b)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid <= 1'b0;
+    end else begin
+      queue_valid <= ready_next[send_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_addr <= addr[send_next];
+    queue_meta <= format[send_next];
+  end
 
   assign hazard_release = queue_done;
   assign hazard_release_index = entry[done_pointer];
