@@ -36,8 +36,12 @@ $(STAMPS)/cts: $(STAMPS)/cts.digest $(STAMPS)/place
 $(STAMPS)/route.digest: FORCE
 	@$(DIGEST) $@ flow/route.tcl $(SETTINGS):ROUTING
 
+# The detailed router held 46 GB at eight threads and was ended by the out-of-memory killer, so it runs on fewer.
+ROUTE_THREADS ?= 6
+
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/cts
-	$(BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND) do-5_1_grt
+	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # FILL, FINAL REPORT AND GDS
