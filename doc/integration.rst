@@ -44,7 +44,9 @@ synchronized inside the block. They must be held low for at least 4 ``clk`` cycl
 respectively.
 
 - The EE and DC channel ends must be reset by the same ``rst_n`` as the block, so that no half-sent line or stale
-  response survives a core reset.
+  response survives a core reset. The block's DC ports take ``rst_n`` through a synchronizer of their own, so they
+  can close one cycle before or after the core. A beat or request that the DC end takes in that cycle must be
+  treated like any other in flight at its reset.
 - The AXI4-Lite master must be reset by the same ``cfg_rst_n``.
 - At power-on both resets are asserted together. They can be released in either order, but the channels stay closed
   until software has written a key. AXI writes stall while the core is still in reset, so software can start as soon
@@ -138,12 +140,12 @@ shift      1             1           scan clocks at 200 MHz, staggered
 capture    1             0           scan clocks at 100 MHz, aligned
 ========== ============= =========== =================================
 
-There are 16 chains in four groups. Chain c has ``test_si[c]`` and ``test_so[c]`` and is clocked by
-``scan_clk<c/4>``, and each group holds a quarter of the flops within 5% (5,224 to 5,576 of 21,546 on the
-stitched placement of run 10, within 4%). The chains are stitched at placement, and the second stage of every synchronizer
-follows its first stage directly. The flow writes the scan chain definition, with the order, group and clock of each
-chain and the flop count of each group, and it can be rebuilt from any netlist of the block. It is delivered with the
-block. The SRAM macros are tested by BIST, run from the registers in functional mode.
+There are 16 chains in four groups. Chain c has ``test_si[c]`` and ``test_so[c]`` and is clocked by ``scan_clk<c/4>``,
+and each group holds a quarter of the flops within 5% (5,224 to 5,576 of 21,546 on the stitched placement of run 10,
+within 4%, before the later timing changes added flops). The chains are stitched at placement, and the second stage of
+every synchronizer follows its first stage directly. The flow writes the scan chain definition, with the order, group
+and clock of each chain and the flop count of each group, and it can be rebuilt from any netlist of the block. It is
+delivered with the block. The SRAM macros are tested by BIST, run from the registers in functional mode.
 
 Physical
 --------

@@ -18,8 +18,8 @@ Every channel is a valid/ready channel, and these rules hold for the block and f
 - A beat transfers at a rising ``clk`` edge at which valid and ready are both 1.
 - Once valid is 1 it stays 1, with its payload stable, until the beat transfers.
 - Valid never waits for ready. Ready may rise and fall at any time.
-- Every ready and valid output of the block is driven from registers (at the EE and DC sides, a flop ANDed with the
-  synchronized core reset), and no combinational path runs from an input port to an output port.
+- Every ready and valid output of the block is driven from registers (at the EE and DC sides, a flop ANDed with a
+  synchronized copy of ``rst_n``), and no combinational path runs from an input port to an output port.
 - A line is two beats: beat 0 carries line bits ``[255:0]`` with last = 0, beat 1 carries ``[511:256]`` with last = 1.
   Address, pad and format code go with beat 0 (and, at the DC write channel, are repeated on beat 1).
 - The block counts beats itself. A beat whose last flag is not the expected one is counted in PROTOCOL_ERRORS and
@@ -86,6 +86,10 @@ protected range, error is 1 when the stored format code is reserved (9 to 15), o
 ``H(line) XOR ee_rd_pad`` differs from the stored tag. The data is the decompressed line, or the DRAM line as
 returned for a reserved code. A read outside the range gets two beats of zero data with error = 1.
 
+The two beats of a response go out in consecutive cycles when the EE takes them. No response starts in the cycle in
+which the last beat of the one before first shows at the port, so with ``ee_rsp_ready`` held at 1 each response takes
+three cycles, two beats and one idle cycle.
+
 DC write
 ~~~~~~~~
 
@@ -101,8 +105,10 @@ port            dir width clock   meaning
 =============== === ===== ======= ==========================================================
 
 The channel carries data lines (at the EE's address) and spill-line write-backs (at the spill address). The two beats
-of a line are sent in order, and no beat of another line comes between them. A stored line of codes 1 to 8 holds the
-payload in bits ``[479:0]`` and the tag in ``[511:480]``. A raw line (code 0) is the ciphertext unchanged.
+of a line are sent in order, and no beat of another line comes between them. When the DC takes every beat at once, two
+data lines go out with one idle cycle between them, while a write-back can follow a data line, or a data line a
+write-back, with none. A stored line of codes 1 to 8 holds the payload in bits ``[479:0]`` and the tag in
+``[511:480]``. A raw line (code 0) is the ciphertext unchanged.
 
 DC read request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +201,7 @@ figure                                                         target      resul
 ============================================================== =========== ===========
 cycles per line, mix at DC latency 40 (``workload``)           at most 4.0 4.000
 first DC beat to last EE beat, uncontended read (``latency``)  at most 15  12
-cycles per line, every spill access missing (``cache``)        none        13.340
+cycles per line, every spill access missing (``cache``)        none        13.322
 first EE beat to last DC beat, uncontended write (``latency``) none        at most 13
 ============================================================== =========== ===========
 
@@ -256,9 +262,11 @@ STATUS bits name        meaning
 
 The counters are 32 bits, wrap, live in ``clk`` and are cleared by ``rst_n`` alone. They count exactly, however closely
 the events follow each other. Events are registered before the adders, so a counter moves one ``clk`` cycle later than
-its event inside the block, and a read right after an event at the ports may not show it yet. A probe that finds its tag
-in the install queue, or in a fill slot whose data has arrived, counts as a hit, and a read that joins a fill still in
-flight counts as a miss. An install counts once, at its first lookup.
+its event inside the block, and a read right after an event at the ports may not show it yet. INTEGRITY_ERRORS, for
+example, takes its event in the cycle in which the failing last beat first shows at ``ee_rsp``, whether or not the EE
+takes it then, and holds the new count two cycles after that cycle. A probe that finds its tag in the install queue, or
+in a fill slot whose data has arrived, counts as a hit, and a read that joins a fill still in flight counts as a miss.
+An install counts once, at its first lookup.
 
 ====== ================ ==============================================
 offset name             counts
@@ -370,9 +378,14 @@ outcome wherever two requests meet on one address or resource, or says that the 
 A core reset (``rst_n``) in mid-transfer ends every EE and DC transfer on both sides, since both ends are reset with
 it. A half-sent line on ``ee_wr`` or ``dc_wr`` is dropped by both ends. Reads in flight get no response, and responses
 in flight at the DC are dropped. A line is in DRAM only when the DC had accepted its last beat. Spilled tags of dirty
-lines are lost with the cache. From the second ``clk`` edge that samples ``rst_n`` low until the block is ready again,
-every EE and DC ready and valid of the block is 0. A running BIST ends, and the BIST result is cleared. A FLUSH or
-BIST command whose pulse is still high when the reset starts is lost.
+lines are lost with the cache. Every EE and DC ready and valid of the block is 0 from the second ``clk`` edge at which
+its synchronizer has sampled ``rst_n`` low until the block is ready again. The EE ports take the reset from the core's
+synchronizer, and the DC valids and ``dc_rsp_ready`` from a second synchronizer of ``rst_n``. The two can assert a
+cycle apart. In that cycle either the DC ports are already closed while the core runs, or they still show their last
+values while the core is in reset, and the DC can take a beat or a request, or hand over a response beat, that the
+block no longer records. The DC end drops it at its own reset, except that a line whose last beat it took is in DRAM. A
+running BIST ends, and the BIST result is cleared. A FLUSH or BIST command whose pulse is still high when the reset
+starts is lost.
 
 A configuration reset (``cfg_rst_n``) in mid-transfer drops the AXI4-Lite transaction in flight, which the master
 drops too. It clears KEY_VALID, so new lines are held off until the next KEY write, while lines already accepted
@@ -382,5 +395,7 @@ Every ready of the block is 0 while the logic behind its port is in reset: the E
 core reset until the tag clear and key powers are done, the AXI4-Lite readies while ``cfg_rst_n`` is in effect, and
 ``s_axi_awready`` and ``s_axi_wready`` also while the core is in reset. These two take the core reset from a
 ``cfg_clk`` register, so they fall one ``cfg_clk`` cycle after the core reset starts and rise one cycle after it ends.
-A write taken in that first cycle is held, not performed, until the reset ends. The minimum reset lengths are 4
+A write taken in that first cycle is held, not performed, until the reset ends. The one exception is ``dc_rsp_ready``
+in the first cycle of a core reset whose DC port synchronizer asserts a cycle after the core's, as above. A beat
+taken then is dropped. The minimum reset lengths are 4
 ``clk`` cycles for ``rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``.

@@ -38,7 +38,7 @@ module              job                                                         
 ``ee_write_in``     accepts write beats, address and pad, range and hazard checks, reservations         west
 ``ee_read_in``      accepts read requests, range and hazard checks, starts the cache probe              west
 ``hazard_table``    16 entries of accesses in flight, address match for reads and writes                centre
-``line_compress``   ``bdi_encoder`` x 6, ``pattern_encoder``, format select and packer, three stages    south
+``line_compress``   ``bdi_encoder`` x 6, ``pattern_encoder``, format select and packer, four stages     south
 ``line_decompress`` unpacks the format, adds bases and deltas, two stages                               east
 ``hash_engine``     lane scheduler, ``L`` x ``hash_lane`` (one ``gf_mul32`` each), fold, ``key_powers`` centre
 ``read_tracker``    32 outstanding reads in acceptance order with pad, captured tag and state           centre
@@ -116,9 +116,14 @@ levels. A lane first registers its word and power. Its multiplier is built with 
 reduction shares the cycle with the accumulation and the lane still takes two cycles after its input registers.
 ``key_powers`` keeps the registered reduction. A line occupies the engine for 16/L cycles. The engine serves two
 requesters, the write path and the read path, round robin when both wait. The grant is decided from the request in the
-same cycle, and the engine reads slice 0 in that cycle, so slots follow each other with no idle cycle. A grant in cycle
-g gives the result in cycle g + 16/L + 2 (g + 6 with four lanes), and results leave in grant order. No grant is given
-while the powers are not ready or in the cycle of a key load.
+same cycle, and the engine reads slice 0 in that cycle, so slots follow each other with no idle cycle. Each lane
+keeps its own copy of the slot counter and of the source and round-robin state, and the copies make the same choice
+as the scheduler. A grant in cycle g gives the result in cycle g + 16/L + 2 (g + 6 with four lanes), and results
+leave in grant order. No grant is given while the powers are not ready or in the cycle of a key load.
+
+Both requesters take the grant into a register. The write path steps its buffer state a cycle after the grant and
+makes no request in that cycle, which costs nothing because the engine is still busy with the slot. The read path
+registers its next request for both outcomes of the grant, and the registered grant picks one.
 
 ``key_powers`` holds k^1 to k^16 and computes them with its own multiplier (``k^(n+1) = k^n * k``). The powers are
 not ready for 31 cycles after a key load, and a key load during the computation restarts it. A key load happens
@@ -151,7 +156,8 @@ The cache has 64 sets (``A[9:4]``) of four ways.
 - A lookup reads the four tag macros and the data macro of each way that holds the word, compares the 26-bit tags,
   and selects way and half into a register in one cycle.
 - The victim is the first invalid way, or else the pseudo-LRU way (3 bits a set), which hits, installs and fills
-  update.
+  update. The updates are registered and applied a cycle later, and the victim choice applies those still held, so
+  the victims are those of an immediate update.
 - A fill writes its word pairs in probe-free cycles. The way is marked invalid with the first pair and valid with the
   last, so a probe never sees half a line.
 
@@ -163,23 +169,29 @@ Probes and fills
 ~~~~~~~~~~~~~~~~
 
 An in-range read probes the cache when it is accepted, one probe a cycle in acceptance order. The probe also searches
-the install queue, where the youngest match wins because it is newer than the macro, and the fill slots.
+the install queue, where the youngest match wins because it is newer than the macro, and the fill slots. The fill-slot
+match is formed when the probe address is registered, against the address each slot holds after that edge, so a slot
+claimed in the same cycle is matched too. The free slot takes the address of every lookup.
 
 - Hit: the tag is captured into the read tracker.
 - Miss: a fill of the spill line is queued to the DC ahead of the read's own data request, or the read joins a fill
   of the same spill line already in flight. The tag is captured when the fill returns.
 - The read's data request is queued only after its probe has settled, so its fill always returns first (the DC answers
   in order). A data response therefore never waits for a fill queued behind it.
-- A read that finds its spill line in a fill slot whose data has arrived but is not yet written takes its tag from
-  the slot. A probe that joins a fill in the cycle its response arrives, or between its two beats, takes the tag from
-  the arriving response (a finding of the pipeline model).
+- A read that finds its spill line in a fill slot whose data has arrived but is not yet written joins the slot and
+  takes its tag from the slot on the serve path below, so the lookup has no slot read. It counts as a hit. A probe
+  that joins a fill in the cycle its response arrives, or between its two beats, takes the tag from the arriving
+  response (a finding of the pipeline model).
 
 If the line turns out to be compressed, the captured tag is simply not used.
 
-A hit on a probe accepted in cycle t returns its tag in t + 2 and its acknowledgement in t + 3. A miss is
-acknowledged two cycles after its fill request is accepted, at t + 5 at the earliest, and every acknowledgement
-leaves in probe order. A read waiting on a fill is picked in a cycle without a probe and reads its tag from the slot
-in the next cycle. The cache has four fill slots and four acknowledgement entries, and it takes a probe only when
+A hit on a probe accepted in cycle t returns its tag in t + 2 and its acknowledgement in t + 3. A hit in the install
+queue is the same. A read that joins a slot whose data has arrived is acknowledged in t + 3 as well, but gets its tag
+on the serve path, in t + 4 at the earliest. A miss is acknowledged two cycles after its fill request is accepted, at
+t + 5 at the earliest, and every acknowledgement leaves in probe order. A read that allocates a slot is marked waiting
+a cycle after its lookup, which loses nothing because its slot cannot complete sooner. The serve path picks the
+waiting read with the lowest tracker id whose slot is complete, in a cycle without a probe, and reads its tag from the
+slot in the next cycle. The cache has four fill slots and four acknowledgement entries, and it takes a probe only when
 a slot and an entry are free for every probe in flight. That free count is formed without this cycle's allocation,
 which settles late from the tag read and only picks one of two compares.
 
@@ -222,8 +234,10 @@ line ordered before it, checked against the tag of that write.
 
 The hazard table has 16 entries ``{valid, is_read, line}``. Out-of-range accesses take no entry. A granted entry is
 held one cycle in a pending register and written into the table from there, and lookups match the pending copy
-meanwhile. Completions from ``dc_arbiter`` are registered, so an entry is freed in the cycle after the DC accepts the
-last beat of its write or its read request.
+meanwhile. Both sides look up from registers. The write path holds the line at its table pointer in a register and
+makes no request in the cycle after a grant, and the read input stage makes none in the cycle after its own.
+Completions from ``dc_arbiter`` are registered, so an entry is freed in the cycle after the DC accepts the last beat
+of its write or its read request.
 
 - A write holds an entry from its hazard check, two cycles after its last EE beat, until the DC has accepted its
   last beat. For a raw line its tag is in the install queue before that, which reads also probe. The write is still
@@ -252,11 +266,19 @@ A read passes through these stages:
   port side of the register, in the write input stage as well);
 - for an in-range read, a four-slot input stage, where its age against the write buffers is marked, and whose head
   slot is held in registers loaded with the slot that is the head after the edge;
-- a hazard entry, the probe register and a queue that holds it until the cache acknowledges the probe;
+- a hazard entry, whose grant is registered, so the head moves to the probe register a cycle after the grant;
+- the probe register and a queue that holds it until the cache acknowledges the probe;
 - only then its data request, to ``dc_arbiter``.
 
+Without contention and at the ports, a read that hits the cache reaches the ``dc_rd`` handshake 10 cycles after its
+EE acceptance, and a read that misses sends its fill after 9 cycles and its data request after 12. The registered
+grant added one cycle to each. These counts come from a trace of the ``latency`` run, which does not check them.
+
 EE responses leave in read-acceptance order from the head of the tracker, including refused reads. The tracker's head
-entry is held in registers as well. An in-range read is answered only after its captured tag has arrived. The DC answers
+and next entries are read through one-hot copies of the head pointer. An in-range read is answered only after its
+captured tag has arrived. The tracker pops in the cycle in which the last beat of a response first shows at
+``ee_rsp``, and no response starts in that cycle, so with the EE always ready one response takes three cycles (two
+beats and a gap). The read buffer freed by the pop counts as free in the same cycle. The DC answers
 in request order, so data reads and fills share one in-order request queue of four entries. A 16-entry queue of expected
 responses routes the DC response beats, so at most 16 DC reads are outstanding. Its head entry (fill bit and tag) is
 held in registers, so a response beat is routed without the entry select.
@@ -325,8 +347,10 @@ The models do not cover two parts of the RTL. They give write-backs priority ove
 the RTL alternates the two line by line. They start a fill only from the head of the install queue, while the RTL
 starts look-ahead fills for queued installs behind the head. Neither part is model-checked. Both keep the rules
 above, since a fill still waits for the write-back of its line, no way is pinned except by the head, and installs are
-applied in queue order. The pipeline model also predates the pending hazard entry and the registered completions of
-``dc_arbiter``, so its cycle tables do not have them.
+applied in queue order. The pipeline model also predates the later pipelining of the RTL, so its cycle tables do not
+have the pending hazard entry, the registered completions of ``dc_arbiter``, the registered grant of the read input
+stage, or the serve path taken by a read that joins a slot whose data has arrived (the model gives it the tag at its
+lookup). These change when things happen, not which rules hold.
 
 Pipelines and rate
 ------------------
@@ -349,11 +373,12 @@ cycle step
 4     compress line loaded from the hash line into the write input stage
 5     compress stage 1, each encoder picks its base
 6     compress stage 2, subtract
-7     compress stage 3, range decision, format select and packer
+7     compress stage 3, range decision and format select, registered once per 64-bit slice
+8     compress stage 4, packer
 6-9   partial products, then reduction with the accumulation, fold
-8     payload written into the buffer, once the hash has read the last slice
+9     payload and format written into the buffer, once the hash has read the last slice
 10    hash result, tag = hash XOR pad into the buffer or to the install queue
-11    line offered to ``dc_arbiter``
+11    line offered to ``dc_arbiter`` from registers (valid, address, format code)
 12,13 DC write beats
 ===== ===========================================================================
 
@@ -363,13 +388,15 @@ Read path as built, by cycle from the first DC response beat:
 cycle step
 ===== ===========================================================================
 0, 1  DC response beats accepted into the port registers
-1     beat 0 and its format code into the first-beat register, a read line buffer claimed
+1     beat 0 and its format code into the first-beat register, a read line buffer claimed, the format decoded
+      into a one-hot select per 64-bit slice and line bits [31:0] held once per 128-bit quarter
 2, 3  decompressor stage 1 (unpack, low byte of each 16-bit chunk for both carry-ins),
       stage 2 (high bytes, carries between chunks), inline tag extracted
 4-7   hash grant in cycle 4 (the line bypasses the buffer), four words a cycle
 5-9   lane input registers, partial products, reduction with the accumulation, fold
-10    hash XOR pad compared with the inline or captured tag at the tracker head
-11,12 EE response beats, error flag on the last
+10    hash XOR pad into the tracker head, stored tag (inline or captured) registered
+11,12 EE response beats, the last with the compare of stored and expected tag as its error flag
+12    tracker pop, integrity-error event
 ===== ===========================================================================
 
 The ``latency`` run measures 12 cycles (``read_latency``), the worst over inline reads of every format and cached
@@ -379,14 +406,23 @@ hazard check waits for the whole line in its buffer. The ``latency`` run holds u
 and writes to the write timeline, plus one read slot (16/L cycles) when the engine takes turns.
 
 The buffer selects of both paths are registers with one copy per 64-bit slice: the write buffer select for the hash,
-the write buffer select for the DC write queue and the read buffer select for the hash. The hash selects step on in
-the last cycle of a slot and the DC write select when the queue takes a line, and each copy steps from its own value,
-so synthesis keeps the copies apart.
+the write buffer select for the DC write queue, the payload buffer select and the read buffer select for the hash.
+The hash selects step on in the last cycle of a slot, the payload select as each payload lands (in hash order) and
+the DC write select when the queue takes a line, and each copy steps from its own value, so synthesis keeps the
+copies apart. The EE response beat is chosen the same way, by per-slice copies of the output pointer and of a
+second-beat flag.
 
-The payload lands 4 cycles after the compress line is loaded, and the line is loaded 16/L - 4 cycles after the
-grant, or in the grant cycle when that is negative. With two lanes it is loaded from its buffer four cycles after the
-grant, and the payload lands eight cycles after it. The format must be in place by 16/L + 1 cycles after the grant,
-one cycle before the tag.
+``dc_arbiter`` keeps one copy of its write state for each 64-bit slice of the beat registers and one for address and
+format code. It reports a taken data line to the write path a cycle later and ignores the write path's stale offer
+in that cycle. Two data lines ready at once therefore go out on ``dc_wr`` with one idle cycle between them, while a
+write-back may follow a data line, or a data line a write-back, directly. The EE port takes at most one line every
+three cycles, which is what ``dc_wr`` then carries, so the rate does not change.
+
+The payload lands 5 cycles after the compress line is loaded, and the line is loaded 16/L - 5 cycles after the
+grant, or in the grant cycle when that is negative. With two lanes it is loaded from its buffer three cycles after
+the grant, and the payload lands eight cycles after it. The format must be in place by 16/L + 1 cycles after the
+grant, one cycle before the tag. The fourth stage packs from the encoder payload registers a cycle after they load,
+which holds because a new line comes at most every other cycle (one every 16/L).
 
 Rate
 ~~~~
@@ -399,9 +435,9 @@ end of the write stream, with the reads trailing the writes by 256 lines.
 ============================ ====== ===================================== ============
 bench figure                 limit  result                                run
 ============================ ====== ===================================== ============
-``cycles_per_line``          4.0    4.000 (2,088 lines in 8,352 cycles)   ``workload``
+``cycles_per_line``          4.0    4.000 (2,087 lines in 8,347 cycles)   ``workload``
 ``read_latency``             15     12                                    ``latency``
-``all_miss_cycles_per_line`` none   13.340 (34.6 before look-ahead fills) ``cache``
+``all_miss_cycles_per_line`` none   13.322 (34.6 before look-ahead fills) ``cache``
 ============================ ====== ===================================== ============
 
 In the mix, eight cycles carry one write and one read. The DC write channel then carries 2 data beats and 2/16 of a
@@ -423,7 +459,7 @@ A write holds its line buffer from cycle 1 until the cycle after its last DC bea
 take the buffer two or three cycles later, so each buffer turns a line around in 16 or 17 cycles. With three buffers a
 stream of writes alone reaches about one line every five and a half cycles. The mix needs one write every eight cycles,
 which two buffers carry. A stall of ``dc_wr_ready`` stops new writes once the three buffers are full, while reads go on.
-The hazard table holds a write for about 12 cycles and a read for about 4 (to the cycle after its DC request, more
+The hazard table holds a write for about 12 cycles and a read for about 5 (to the cycle after its DC request, more
 behind a fill), so its 16 entries are not the limit either. A raw write releases its entry once its tag is in the
 install queue, instead of waiting for the fill (R5).
 
@@ -467,8 +503,10 @@ of the processor do not all shift on one edge, which would exceed the tester sup
 Resets
 ------
 
-``rst_n`` (core) and ``cfg_rst_n`` (configuration) are asynchronous at the ports. Each passes through a two-stage
-``reset_sync`` in its own domain, whose output is an active-high synchronous reset. No flop of the design has an
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are asynchronous at the ports. ``cfg_rst_n`` passes through a
+two-stage ``reset_sync`` on ``cfg_clk``. ``rst_n`` passes through two on ``clk``, one for the core and one that gates
+only the DC port valids and ``dc_rsp_ready``, so that those output paths do not wait for the core reset's buffer
+tree. Each synchronizer's output is an active-high synchronous reset. No flop of the design has an
 asynchronous reset, because the kit's scan flops have none. Only control state is reset (valid bits, dirty bits, LRU,
 pointers, state machines, counters). Datapath registers are qualified by valid bits, since ASAP7 has no flop with a
 synchronous reset and each reset costs a gate on D.
@@ -495,10 +533,11 @@ What each reset does
 
 A core reset alone (``rst_n``):
 
-- From the second ``clk`` edge that samples ``rst_n`` low, every EE and DC ready and valid of the block is 0. Each is
-  a flop ANDed with the synchronized core reset. The EE and DC channel ends are reset by the same ``rst_n``
-  (interface rule), so no burst is left half sent and no stale response returns. ``dc_rsp_ready`` stays 0 after the
-  reset until the channels first open.
+- Every EE and DC ready and valid of the block is 0 from the second ``clk`` edge at which its synchronizer has
+  sampled ``rst_n`` low. Each is a flop ANDed with a synchronized copy of ``rst_n``, the core reset at the EE ports
+  and the DC port reset at the DC ports, and the two can assert one cycle apart (below). The EE and DC channel ends
+  are reset by the same ``rst_n`` (interface rule), so no burst is left half sent and no stale response returns.
+  ``dc_rsp_ready`` stays 0 after the reset until the channels first open.
 - The hazard table, tracker, queues, fill slots, write-back buffer, pipeline valid bits, counters and command
   detectors are cleared. Outstanding reads get no response. Writes whose last beat the DC had not accepted are lost.
 - A running BIST ends, and the BIST result is cleared by every core reset.
@@ -523,11 +562,39 @@ A configuration reset alone (``cfg_rst_n``):
 Both together act as power-on. The channels stay closed until a KEY write after both have ended and the tag clear is
 done.
 
-No port accepts a transfer while the logic behind it is in reset: the EE and DC readies are 0 from the cycle in which
-the core's synchronous reset is asserted until the post-reset work is done, and the AXI4-Lite readies are 0 while
+Two synchronizers of ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core and DC port synchronizers sample ``rst_n`` at the same edges, but ``rst_n`` is asynchronous and reaches
+their first stages over different wires, so one of them can catch an edge that the other misses, or resolve a
+metastable sample the other way. Both paths are bounded to one period, so the two differ by at most one cycle, at
+assertion and at release. Neither order leaves a trace after the reset:
+
+- DC port reset first. For one cycle the core runs with ``dc_wr_valid``, ``dc_rd_valid`` and ``dc_rsp_ready`` at 0,
+  and a valid may fall without a transfer. ``dc_arbiter`` may step past a beat or a request that the DC never saw.
+  The core is reset at the next edge, and the DC end is reset by the same ``rst_n``.
+- Core reset first. In the first cycle of the core reset the DC valids and ``dc_rsp_ready`` still show their
+  registered values, so the DC can take a write beat or a read request, or hand over a response beat, that the core
+  no longer records. The DC end drops what it took at its own reset. A data line or write-back whose last beat it
+  took is in DRAM, as if it had ended just before the reset. Note that ``dc_rsp_ready`` can be 1 in this cycle
+  while the arbiter behind it is already in reset, so for one cycle the DC response port does not keep the rule
+  below. The beat is dropped with every other response in flight.
+- At release the difference does not show, because the valid and ready registers are cleared by the core reset and
+  stay 0 until the channels open, about 70 cycles later.
+
+The ``resets`` run asserts ``rst_n`` in each of the first four cycles of a DC write and of a DC response, but in
+simulation the two synchronizers always agree, so the one-cycle split rests on the argument above. The bench checks
+that every channel is closed once two edges have sampled ``rst_n`` low. With the DC port synchronizer made one stage
+longer in a copy of the RTL, which gives the core-first order at every reset, the ``resets`` run failed that check
+(``dc_rsp_ready``, and a DC valid in mid-transfer, still 1) and passed every data and tag check. With it one stage
+shorter, the run passed. The design review lists this as R23.
+
+No port accepts a transfer while the logic behind it is in reset, except ``dc_rsp_ready`` in the one cycle above.
+The EE readies are 0 from the cycle in which the core's synchronous reset is asserted until the post-reset work is
+done, and ``dc_rsp_ready`` from the cycle in which the DC port reset is asserted. The AXI4-Lite readies are 0 while
 ``cfg_rst_n`` is in effect and, for writes, while the core is in reset (one ``cfg_clk`` cycle late, as above).
 
-The reset inputs reach only the first stage of their ``reset_sync``. The constraints bound them by a maximum delay
+The reset inputs reach only the first stages of their synchronizers. The constraints bound them by a maximum delay
 of one period of their clock (943 ps for ``rst_n``, 1,886 ps for ``cfg_rst_n`` in ``func`` and 2,000 ps in
 ``capture``) and exclude them from hold checks, because they are asynchronous at the port and the synchronizer
 resolves them.
@@ -541,7 +608,10 @@ first synthesis's flop counts, and a unit that alone exceeds a group takes a sec
 ``cfg_clk`` flops may share a group.
 
 The pipelining brought the design to 21,546 flops, and the table was reset from the flops that each group clock
-reaches in the stitched placement (run 10 in the run records). Each group is within 4% of a quarter:
+reaches in the stitched placement (run 10 in the run records). Each group is within 4% of a quarter. Run 10 predates
+the later timing changes (the fourth compressor stage, the registered cache decisions and the per-slice and
+per-lane register copies), which add flops to every group, so the counts are to be taken again on the next stitched
+placement:
 
 ===== ===================================================================================== ======
 group units                                                                                 flops
@@ -559,8 +629,8 @@ crosses a group, so no shift path crosses between staggered clocks. In the RTL `
 is read by nothing. The chains are stitched in the placement stage, ahead of the scan enable tree, along a serpentine
 over each group's placed flops, and each group is cut into four chains of equal length. A synchronizer's second stage
 follows its first stage directly in the chain. The flow writes the chain definition (``scan.chains``), and
-``flow/scan_chains.py`` rebuilds it from any netlist. With 21,546 flops a chain holds about 1,350 flops (at most
-1,394), and a load takes about 7.0 us at 200 MHz.
+``flow/scan_chains.py`` rebuilds it from any netlist. With the 21,546 flops of run 10 a chain holds about 1,350
+flops (at most 1,394), and a load takes about 7.0 us at 200 MHz.
 
 Floorplan and clocking
 ----------------------
@@ -687,7 +757,8 @@ SLVT share of cells  at most 28%   13.9%
 ==================== ============= ============================
 
 Of the cells, 12,663 are ``BUFx2`` from the mapper. The flops alone are 66% over the plan, so the size comes from
-the registers and the logic around them, not from the mapping. Unit synthesis gives these shares:
+the registers and the logic around them, not from the mapping. Unit synthesis at that time, before the pipelining,
+gave these shares:
 
 ========================== ============================================================
 unit                       size
@@ -749,7 +820,11 @@ Datapath stages
 The estimate of a 64-bit subtract with its range check in one compress stage (a Brent-Kung adder is about eleven
 AO21 levels) did not hold. Unit synthesis at SS with repair left the two-stage compressor at -854 ps, so the
 encoders now pick their base in one stage, subtract in the next and decide the range after a second register, which
-gives +35 ps. The decompressor went from -82 to +38 ps once its first stage took the low byte of every 16-bit
+gave +35 ps. A fourth stage then took the format select into a register, one copy per 64-bit slice of the packer,
+because each pick bit of the range decision drove over 300 packer bits. The base pick tree and the Brent-Kung prefix
+of the subtract are kept as nets through synthesis, since ABC had folded them into chains once it met its target
+without wires. Keeping them took the compressor's worst slack in unit synthesis of the whole block from 213 to
+333 ps. The decompressor went from -82 to +38 ps once its first stage took the low byte of every 16-bit
 chunk. Each stage of the GF(2^32) multiply is about ten XOR levels, and in the lanes the reduction shares its
 cycle with the accumulation.
 
@@ -793,7 +868,8 @@ Limitations
 -----------
 
 - ``HASH_LANES`` = 8 does not elaborate at the top level. The format must be in the line buffer by 16/L + 1 cycles
-  after the grant, and the compress lands it 4 cycles after the grant at the earliest. With eight lanes that is the
-  cycle of the tag itself, so ``ee_write_in`` stops the elaboration. Two and four lanes elaborate.
+  after the grant, and the compress lands it 5 cycles after the grant at the earliest. With eight lanes the format is
+  due 3 cycles after the grant and the tag comes in the fourth, so ``ee_write_in`` stops the elaboration. Two and
+  four lanes elaborate.
 - The ordering models do not cover the look-ahead fills or the alternation of data writes and write-backs on
   ``dc_wr`` (Model checking).
