@@ -3,11 +3,12 @@ Gordes-ITU design review
 
 The plan was read against the requirements by reviewers who had no part in it, each working concrete cases by hand:
 ordinary operation, limits, errors and mode changes, and the budgets. R1 to R14 are their findings. R15 to R20 come
-from a second reading of the corrected plan. R21 was found later by the pipeline model, and R22 by the testbench. The
-plan and the specification have been corrected for every row.
+from a second reading of the corrected plan. R21 was found later by the pipeline model, R22 by the testbench, and R23 in
+reading the RTL's later timing changes. The plan and the specification have been corrected for every row.
 
 R11 and R12 are still open. The trial tree with the stock builder misses both budgets, and the fix lies in the
-project's own tree scripts, which are checked on the routed runs.
+project's own tree scripts, which are checked on the routed runs. R23 is open in the RTL, and the specification
+describes the behaviour as built.
 
 Bench runs are named by their ``+test`` name. Flow runs are recorded under ``runs/``, with their row in the run table
 and a short record of each.
@@ -105,7 +106,7 @@ and a short record of each.
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R14 | With random addresses every raw | medium   | The workload's address pattern  | ``workload``; ``cache``         |
 |     | line brings a fill or a         |          | is stated, the all-miss rate is | (``all_miss_cycles_per_line``   |
-|     | write-back, and the DC channels |          | measured as its own figure, and | 13.340)                         |
+|     | write-back, and the DC channels |          | measured as its own figure, and | 13.322)                         |
 |     | and macro ports saturate.       |          | fill words use probe-free       |                                 |
 |     |                                 |          | cycles.                         |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
@@ -183,8 +184,23 @@ and a short record of each.
 |     | previous read's data, and every |          |                                 |                                 |
 |     | read after was one behind.      |          |                                 |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
+| R23 | ``rst_n`` has two               | low      | Open. Nothing is lost, since    | Argument only. ``resets``       |
+|     | synchronizers, one for the core |          | the core is reset at the next   | asserts ``rst_n`` in each of    |
+|     | and one that gates the DC port  |          | edge, both channel ends are     | four cycles of a DC write and a |
+|     | valids and ``dc_rsp_ready``.    |          | reset by ``rst_n`` (R7), and    | DC response, but the            |
+|     | When ``rst_n`` falls between    |          | after release the port          | synchronizers always agree in   |
+|     | its arrivals at their first     |          | registers stay 0 until the      | simulation. With the DC copy    |
+|     | stages, the core reset can      |          | channels open. Taking both      | one stage longer in a copy of   |
+|     | assert a cycle first.           |          | copies from one first stage,    | the RTL, ``resets`` fails its   |
+|     | ``dc_rsp_ready`` then still     |          | the DC copy a second-stage flop | closed-channel check and passes |
+|     | shows 1 while the arbiter       |          | of its own, would restore the   | every data check.               |
+|     | behind it is in reset, so the   |          | port rule.                      |                                 |
+|     | DC can hand over a beat that    |          |                                 |                                 |
+|     | nothing records.                |          |                                 |                                 |
++-----+---------------------------------+----------+---------------------------------+---------------------------------+
 
 The review also noted, without a finding, that the 64-bit subtract with its range check has about 50 to 150 ps to
 spare at SS, so the encoder may need a third stage. Unit synthesis decided it before placement. The two-stage
-compressor was at -854 ps at SS with repair, and the encoders now take three stages behind a held line (+35 ps), with
-the write timeline unchanged.
+compressor was at -854 ps at SS with repair, and the encoders took three stages behind a held line (+35 ps), with
+the write timeline unchanged. A fourth stage later registered the format select ahead of the packer, again without
+changing the write timeline.
