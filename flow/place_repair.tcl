@@ -2,9 +2,16 @@
 # The scan enable tree and the resizer add buffers without supply connections.
 global_connect
 
+# SETUP REPAIR
+# Once the RTL took the late selects off the wide loads, the paths left were mostly the resizer's chains of buffers
+# on high-fanout selects, and repair_timing rebuilds those as trees in a few minutes.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+detailed_placement
+check_placement
+global_connect
+
 # PLACED TIMING
-# Setup is not repaired here. The failing paths are many logic levels too long for the clock, and repair_timing spent
-# over 20 minutes in its first pass over 7,500 failing endpoints, so the placed timing is reported as the resizer
-# leaves it and the RTL is pipelined from this report. Hold waits for the clock tree.
+# Hold waits for the clock tree.
 estimate_parasitics -placement
 source [file join [file dirname [info script]] unit_report.tcl]
