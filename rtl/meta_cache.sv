@@ -583,14 +583,21 @@ module meta_cache #(
   logic                  serve;
   logic                  served;
   logic [ID_WIDTH-1:0]   served_id;
-  logic [SLOT_WIDTH-1:0] served_slot;
-  logic [3:0]            served_position;
+  logic [16*FILL_SLOTS-1:0] served_word;   // one-hot slot and position of the served read
   logic [31:0]           served_tag;
+  logic [IDS-1:0]        waiting_complete;
+
+  // A waiting read sees its slot complete a cycle late, from a register, so the slot states stay off the pick. A
+  // read whose slot changes in this cycle is held back, since the register still holds its old slot.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < IDS; i++)
+      waiting_complete[i] <= slot_complete[waiting_slot[i]] && !(lookup_probe && lookup_id == ID_WIDTH'(i));
+  end
 
   // Lowest ready id first, picked one-hot
   always_comb begin
     for (int i = 0; i < IDS; i++)
-      serve_ready[i] = waiting[i] && slot_complete[waiting_slot[i]];
+      serve_ready[i] = waiting[i] && waiting_complete[i];
     serve_any      = |serve_ready;
     serve_pick     = serve_ready & (~serve_ready + IDS'(1));
     serve_id       = '0;
@@ -614,13 +621,23 @@ module meta_cache #(
       served <= serve;
   end
 
+  // The pick is decoded into one select per slot word, so each select drives one word and no pointer fans out
+  // over the 2,048 slot bits.
   always_ff @(posedge clk) begin
-    served_id       <= serve_id;
-    served_slot     <= serve_slot;
-    served_position <= serve_position;
+    served_id <= serve_id;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      for (int p = 0; p < 16; p++)
+        served_word[16*s + p] <= (serve_slot == SLOT_WIDTH'(s)) && (serve_position == 4'(p));
+    end
   end
 
-  assign served_tag = slot_data[served_slot][32*served_position +: 32];
+  always_comb begin
+    served_tag = '0;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      for (int p = 0; p < 16; p++)
+        served_tag = served_tag | (slot_data[s][32*p +: 32] & {32{served_word[16*s + p]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
