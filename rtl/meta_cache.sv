@@ -1181,12 +1181,42 @@ module meta_cache #(
   // The write data is loaded a cycle ahead, so the macro data pins come straight from flops. A fill loads pair 0 in
   // its check cycle and the next pair with every issued read-out or write, and an install loads its merged word in
   // the compare cycle. The issue is only the load enable, so the probe handshake drives no slot mux.
-  logic       write_load;
-  logic [1:0] write_word;
+  logic         write_step;
+  logic         write_load;
+  logic [127:0] fill_pair;          // next pair of the slot under fill, even macros low
 
-  assign write_load = install_lookup || (engine_state == ENGINE_FILL_CHECK)
+  assign write_step = (engine_state == ENGINE_FILL_CHECK)
                    || (engine_issue && (engine_state == ENGINE_FILL_VICTIM || engine_state == ENGINE_FILL_WRITE));
-  assign write_word = (engine_state == ENGINE_FILL_CHECK) ? 2'd0 : engine_word + 2'd1;
+  assign write_load = install_lookup || write_step;
+
+  // The pair to load is kept as a one-hot slot and pair select, one copy per 32-bit quarter of the write data, so
+  // each select bit drives 32 bits of one word. The select is set to pair 0 of the next complete slot while the
+  // engine is idle and steps to the next pair with every load of a fill. Each copy steps from its own value, which
+  // keeps synthesis from merging them.
+  for (genvar q = 0; q < 4; q++) begin : gen_quarter
+    logic [4*FILL_SLOTS-1:0] pair_select;
+    logic [31:0]             quarter;
+
+    always_ff @(posedge clk) begin
+      if (engine_state == ENGINE_IDLE) begin
+        for (int s = 0; s < FILL_SLOTS; s++)
+          pair_select[4*s +: 4] <= (complete_slot == SLOT_WIDTH'(s)) ? 4'b0001 : 4'b0000;
+      end else if (write_step) begin
+        for (int s = 0; s < FILL_SLOTS; s++)
+          pair_select[4*s +: 4] <= {pair_select[4*s +: 3], pair_select[4*s + 3]};
+      end
+    end
+
+    always_comb begin
+      quarter = '0;
+      for (int s = 0; s < FILL_SLOTS; s++) begin
+        for (int w = 0; w < 4; w++)
+          quarter = quarter | (slot_data[s][256*(q/2) + 64*w + 32*(q%2) +: 32] & {32{pair_select[4*s + w]}});
+      end
+    end
+
+    assign fill_pair[32*q +: 32] = quarter;
+  end
 
   always_ff @(posedge clk) begin
     if (write_load) begin
@@ -1194,8 +1224,8 @@ module meta_cache #(
         write_low  <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
         write_high <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
       end else begin
-        write_low  <= slot_data[engine_slot][64*write_word +: 64];
-        write_high <= slot_data[engine_slot][256 + 64*write_word +: 64];
+        write_low  <= fill_pair[63:0];
+        write_high <= fill_pair[127:64];
       end
     end
   end
