@@ -1341,8 +1341,17 @@ module meta_cache #(
   assign bist_busy   = bist_pending;
 
   logic install_first_lookup;
+  logic probe_slot_hit;
+  logic event_early_hit;
+  logic event_early_miss;
+  logic event_way_lookup;
 
+  // A probe and an install never compare in one cycle, so at most one lookup counts, and only the way hit is late.
   assign install_first_lookup = install_lookup && !head_counted;
+  assign probe_slot_hit       = probe_slot_any && slot_complete[probe_slot];
+  assign event_early_hit      = lookup_probe && (lookup_queue_hit || probe_slot_hit);
+  assign event_early_miss     = lookup_probe && !lookup_queue_hit && probe_slot_any && !probe_slot_hit;
+  assign event_way_lookup     = (lookup_probe && !lookup_queue_hit && !probe_slot_any) || install_first_lookup;
 
   // Registered here, so the counters see no lookup logic
   always_ff @(posedge clk) begin
@@ -1352,8 +1361,8 @@ module meta_cache #(
       event_fill      <= 1'b0;
       event_writeback <= 1'b0;
     end else begin
-      event_hits      <= 2'(lookup_probe && probe_counted_hit) + 2'(install_first_lookup && cache_hit);
-      event_misses    <= 2'(lookup_probe && !probe_counted_hit) + 2'(install_first_lookup && !cache_hit);
+      event_hits      <= {1'b0, event_early_hit || (event_way_lookup && cache_hit)};
+      event_misses    <= {1'b0, event_early_miss || (event_way_lookup && !cache_hit)};
       event_fill      <= fill_fire;
       event_writeback <= wb_done;
     end
