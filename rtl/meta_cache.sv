@@ -862,8 +862,10 @@ module meta_cache #(
       group_after = slot_claim[s] ? lookup_addr[35:4] : slot_group[s];
       if (probe_fire)
         lookup_group_match[s] <= (group_after == probe_addr[35:4]);
+      else if (lookup_engine_load && engine_state == ENGINE_INSTALL_READ)
+        lookup_group_match[s] <= (group_after == head_addr[35:4]);
       else if (lookup_engine_load)
-        lookup_group_match[s] <= (group_after == lookup_engine_addr[35:4]);
+        lookup_group_match[s] <= (group_after == ahead_addr[35:4]);
       else
         lookup_group_match[s] <= (group_after == lookup_addr[35:4]);
     end
