@@ -143,11 +143,54 @@ module install_queue #(
   logic                   second_superseded_kept;
   logic                   head_push;
   logic                   ahead_push;
+  logic [DEPTH-1:0]       second_select;       // one-hot head + 1
+  logic [DEPTH-1:0]       second_addr_select;  // copy for the entry addresses
+  logic [DEPTH-1:0]       second_tag_select;   // copy for the entry tags
+  logic [DEPTH-1:0]       ahead_after_select;  // one-hot ahead + 1
+  logic [31:0]            second_tag;
+  logic                   second_valid_now;
+  logic                   second_valid_next;
+  logic                   third_valid_next;
+  logic                   second_superseded;
+  logic                   ahead_after_valid_next;
 
   assign second        = head + 1'b1;
-  assign second_addr   = entry_addr[second];
   assign ahead_after   = ahead + 1'b1;
   assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
+
+  // Entries behind the head are read through one-hot selects that rotate with the pointers, one copy per field, so
+  // no pointer drives a 16-way mux of the entry storage. Each copy rotates its own value, which keeps synthesis
+  // from merging them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_select      <= DEPTH'(1) << 1;
+      second_addr_select <= DEPTH'(1) << 1;
+      second_tag_select  <= DEPTH'(1) << 1;
+      ahead_after_select <= DEPTH'(1) << 2;
+    end else begin
+      if (pop) begin
+        second_select      <= {second_select[DEPTH-2:0], second_select[DEPTH-1]};
+        second_addr_select <= {second_addr_select[DEPTH-2:0], second_addr_select[DEPTH-1]};
+        second_tag_select  <= {second_tag_select[DEPTH-2:0], second_tag_select[DEPTH-1]};
+      end
+      if (ahead_advance)
+        ahead_after_select <= {ahead_after_select[DEPTH-2:0], ahead_after_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    second_addr = '0;
+    second_tag  = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      second_addr = second_addr | (entry_addr[i] & {36{second_addr_select[i]}});
+      second_tag  = second_tag | (entry_tag[i] & {32{second_tag_select[i]}});
+    end
+    second_valid_now       = |(valid & second_select);
+    second_superseded      = |(superseded & second_select);
+    second_valid_next      = |(valid_next & second_select);
+    third_valid_next       = |(valid_next & {second_select[DEPTH-2:0], second_select[DEPTH-1]});
+    ahead_after_valid_next = |(valid_next & ahead_after_select);
+  end
 
   always_comb begin
     ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
@@ -155,11 +198,11 @@ module install_queue #(
 
   // A push is compared with the held head entry, which keeps the 16 entry compares off the superseded flag.
   assign head_replaced   = push_valid && valid[head] && (head_addr == push_addr);
-  assign second_replaced = push_valid && valid[second] && (entry_addr[second] == push_addr);
+  assign second_replaced = push_valid && second_valid_now && (second_addr == push_addr);
 
   always_comb begin
     head_superseded_kept   = superseded[head] || head_replaced;
-    second_superseded_kept = superseded[second] || second_replaced;
+    second_superseded_kept = second_superseded || second_replaced;
     if (push_valid && (tail == head))
       head_superseded_kept = 1'b0;
     if (push_valid && (tail == second))
@@ -176,26 +219,34 @@ module install_queue #(
     end else begin
       if (ahead_advance)
         ahead <= ahead_after;
-      head_valid      <= pop ? valid_next[second] : valid_next[head];
-      second_valid    <= pop ? valid_next[second + 1'b1] : valid_next[second];
+      head_valid      <= pop ? second_valid_next : valid_next[head];
+      second_valid    <= pop ? third_valid_next : second_valid_next;
       head_superseded <= pop ? second_superseded_kept : head_superseded_kept;
-      ahead_valid     <= (ahead_advance ? valid_next[ahead_after] : valid_next[ahead])
+      ahead_valid     <= (ahead_advance ? ahead_after_valid_next : valid_next[ahead])
                       && (ahead_offset_next != INDEX_WIDTH'(DEPTH - 1));
     end
   end
 
   // A push lands only on an empty position, whose loaded value matters only if the push comes, so the push data is
   // picked by pointers and valid bits alone and the pop, step and push are only load enables.
-  assign head_push  = !valid[head] || ((tail == second) && !valid[second]);
-  assign ahead_push = ((tail == ahead) && !valid[ahead]) || ((tail == ahead_after) && !valid[ahead_after]);
+  logic [35:0] ahead_after_addr;
+
+  always_comb begin
+    ahead_after_addr = '0;
+    for (int i = 0; i < DEPTH; i++)
+      ahead_after_addr = ahead_after_addr | (entry_addr[i] & {36{ahead_after_select[i]}});
+  end
+
+  assign head_push  = !valid[head] || ((tail == second) && !second_valid_now);
+  assign ahead_push = ((tail == ahead) && !valid[ahead]) || ((tail == ahead_after) && !(|(valid & ahead_after_select)));
 
   always_ff @(posedge clk) begin
     if (pop || (push_valid && (tail == head))) begin
       head_addr <= head_push ? push_addr : second_addr;
-      head_tag  <= head_push ? push_tag : entry_tag[second];
+      head_tag  <= head_push ? push_tag : second_tag;
     end
     if (ahead_advance || (push_valid && (tail == ahead)))
-      ahead_addr <= ahead_push ? push_addr : entry_addr[ahead_after];
+      ahead_addr <= ahead_push ? push_addr : ahead_after_addr;
   end
 
 endmodule
