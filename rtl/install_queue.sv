@@ -148,7 +148,6 @@ module install_queue #(
   logic [DEPTH-1:0]       second_tag_select;   // copy for the entry tags
   logic [DEPTH-1:0]       ahead_after_select;  // one-hot ahead + 1
   logic [31:0]            second_tag;
-  logic                   second_valid_now;
   logic                   second_valid_next;
   logic                   third_valid_next;
   logic                   second_superseded;
@@ -185,7 +184,6 @@ module install_queue #(
       second_addr = second_addr | (entry_addr[i] & {36{second_addr_select[i]}});
       second_tag  = second_tag | (entry_tag[i] & {32{second_tag_select[i]}});
     end
-    second_valid_now       = |(valid & second_select);
     second_superseded      = |(superseded & second_select);
     second_valid_next      = |(valid_next & second_select);
     third_valid_next       = |(valid_next & {second_select[DEPTH-2:0], second_select[DEPTH-1]});
@@ -196,9 +194,10 @@ module install_queue #(
     ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
   end
 
-  // A push is compared with the held head entry, which keeps the 16 entry compares off the superseded flag.
-  assign head_replaced   = push_valid && valid[head] && (head_addr == push_addr);
-  assign second_replaced = push_valid && second_valid_now && (second_addr == push_addr);
+  // A push is compared with the held head entry, which keeps the 16 entry compares off the superseded flag. The
+  // held head and second valid flags equal the valid bits at those positions.
+  assign head_replaced   = push_valid && head_valid && (head_addr == push_addr);
+  assign second_replaced = push_valid && second_valid && (second_addr == push_addr);
 
   always_comb begin
     head_superseded_kept   = superseded[head] || head_replaced;
@@ -237,7 +236,7 @@ module install_queue #(
       ahead_after_addr = ahead_after_addr | (entry_addr[i] & {36{ahead_after_select[i]}});
   end
 
-  assign head_push  = !valid[head] || ((tail == second) && !second_valid_now);
+  assign head_push  = !head_valid || ((tail == second) && !second_valid);
   assign ahead_push = ((tail == ahead) && !valid[ahead]) || ((tail == ahead_after) && !(|(valid & ahead_after_select)));
 
   always_ff @(posedge clk) begin
