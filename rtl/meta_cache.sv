@@ -588,10 +588,14 @@ module meta_cache #(
   logic [IDS-1:0]        waiting_complete;
 
   // A waiting read sees its slot complete a cycle late, from a register, so the slot states stay off the pick. A
-  // read whose slot changes in this cycle is held back, since the register still holds its old slot.
+  // read in its lookup takes the flag of the slot it joins, since its slot register still holds the old slot.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < IDS; i++)
-      waiting_complete[i] <= slot_complete[waiting_slot[i]] && !(lookup_probe && lookup_id == ID_WIDTH'(i));
+    for (int i = 0; i < IDS; i++) begin
+      if (lookup_probe && lookup_id == ID_WIDTH'(i))
+        waiting_complete[i] <= probe_join && slot_complete[probe_slot];
+      else
+        waiting_complete[i] <= slot_complete[waiting_slot[i]];
+    end
   end
 
   // Lowest ready id first, picked one-hot
