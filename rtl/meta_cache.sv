@@ -859,20 +859,49 @@ module meta_cache #(
   end
 
   // Slot match for the next lookup, against the groups the slots hold after this edge. Each candidate address has
-  // its own compare, so the probe handshake only picks among the results.
-  always_ff @(posedge clk) begin
+  // its own compares with the held groups and with the lookup address that a claimed slot takes, kept through
+  // synthesis, so the probe handshake, the engine state and the claim only pick among the results.
+  (* keep *) logic [FILL_SLOTS-1:0] match_probe;
+  (* keep *) logic [FILL_SLOTS-1:0] match_head;
+  (* keep *) logic [FILL_SLOTS-1:0] match_ahead;
+  (* keep *) logic [FILL_SLOTS-1:0] match_held;
+  (* keep *) logic                  claim_probe;
+  (* keep *) logic                  claim_head;
+  (* keep *) logic                  claim_ahead;
+  logic [FILL_SLOTS-1:0]            match_next;
+  logic                             claim_next;
+
+  always_comb begin
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      logic [31:0] group_after;
-      group_after = slot_claim[s] ? lookup_addr[35:4] : slot_group[s];
-      if (probe_fire)
-        lookup_group_match[s] <= (group_after == probe_addr[35:4]);
-      else if (lookup_engine_load && engine_state == ENGINE_INSTALL_READ)
-        lookup_group_match[s] <= (group_after == head_addr[35:4]);
-      else if (lookup_engine_load)
-        lookup_group_match[s] <= (group_after == ahead_addr[35:4]);
-      else
-        lookup_group_match[s] <= (group_after == lookup_addr[35:4]);
+      match_probe[s] = (slot_group[s] == probe_addr[35:4]);
+      match_head[s]  = (slot_group[s] == head_addr[35:4]);
+      match_ahead[s] = (slot_group[s] == ahead_addr[35:4]);
+      match_held[s]  = (slot_group[s] == lookup_addr[35:4]);
     end
+    claim_probe = (lookup_addr[35:4] == probe_addr[35:4]);
+    claim_head  = (lookup_addr[35:4] == head_addr[35:4]);
+    claim_ahead = (lookup_addr[35:4] == ahead_addr[35:4]);
+  end
+
+  always_comb begin
+    if (probe_fire) begin
+      match_next = match_probe;
+      claim_next = claim_probe;
+    end else if (lookup_engine_load && engine_state == ENGINE_INSTALL_READ) begin
+      match_next = match_head;
+      claim_next = claim_head;
+    end else if (lookup_engine_load) begin
+      match_next = match_ahead;
+      claim_next = claim_ahead;
+    end else begin
+      match_next = match_held;
+      claim_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < FILL_SLOTS; s++)
+      lookup_group_match[s] <= slot_claim[s] ? claim_next : match_next[s];
   end
 
   // Slot data, one gated group per slot and beat
