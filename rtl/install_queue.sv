@@ -70,24 +70,28 @@ module install_queue #(
   // POINTERS AND FLAGS
   logic [INDEX_WIDTH:0] count_next;
   logic [INDEX_WIDTH:0] reserved_next;
+  logic [INDEX_WIDTH:0] occupancy;      // entries and reservations after this cycle, before the pop
+  logic [DEPTH-1:0]     valid_pushed;   // valid bits with this cycle's push, before the pop
   logic [DEPTH-1:0]     valid_next;
   logic [DEPTH-1:0]     superseded_next;
 
   always_comb begin
     count_next    = count + (INDEX_WIDTH+1)'(push_valid) - (INDEX_WIDTH+1)'(pop);
     reserved_next = reserved + (INDEX_WIDTH+1)'(reserve) - (INDEX_WIDTH+1)'(cancel) - (INDEX_WIDTH+1)'(push_valid);
-    valid_next      = valid;
+    occupancy     = count + (INDEX_WIDTH+1)'(push_valid) + reserved_next;
+    valid_pushed    = valid;
     superseded_next = superseded;
-    if (pop)
-      valid_next[head] = 1'b0;
     if (push_valid) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (valid[i] && (entry_addr[i] == push_addr))
           superseded_next[i] = 1'b1;
       end
-      valid_next[tail]      = 1'b1;
+      valid_pushed[tail]    = 1'b1;
       superseded_next[tail] = 1'b0;
     end
+    valid_next = valid_pushed;
+    if (pop)
+      valid_next[head] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -103,7 +107,8 @@ module install_queue #(
     end else begin
       count       <= count_next;
       reserved    <= reserved_next;
-      can_reserve <= !hold_reservations && ((count_next + reserved_next) < (INDEX_WIDTH+1)'(DEPTH));
+      can_reserve <= !hold_reservations && (pop ? (occupancy <= (INDEX_WIDTH+1)'(DEPTH))
+                                                : (occupancy < (INDEX_WIDTH+1)'(DEPTH)));
       ahead_offset <= ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
       valid        <= valid_next;
       superseded   <= superseded_next;
@@ -185,8 +190,8 @@ module install_queue #(
       second_tag  = second_tag | (entry_tag[i] & {32{second_tag_select[i]}});
     end
     second_superseded      = |(superseded & second_select);
-    second_valid_next      = |(valid_next & second_select);
-    third_valid_next       = |(valid_next & {second_select[DEPTH-2:0], second_select[DEPTH-1]});
+    second_valid_next      = |(valid_pushed & second_select);
+    third_valid_next       = |(valid_pushed & {second_select[DEPTH-2:0], second_select[DEPTH-1]});
     ahead_after_valid_next = |(valid_next & ahead_after_select);
   end
 
@@ -208,6 +213,8 @@ module install_queue #(
       second_superseded_kept = 1'b0;
   end
 
+  // A pop clears only the head position, so the flags are formed from the valid bits before it and the pop, which
+  // settles late from the probe handshake, only picks among them.
   always_ff @(posedge clk) begin
     if (reset) begin
       ahead           <= INDEX_WIDTH'(1);
@@ -218,7 +225,7 @@ module install_queue #(
     end else begin
       if (ahead_advance)
         ahead <= ahead_after;
-      head_valid      <= pop ? second_valid_next : valid_next[head];
+      head_valid      <= pop ? second_valid_next : valid_pushed[head];
       second_valid    <= pop ? third_valid_next : second_valid_next;
       head_superseded <= pop ? second_superseded_kept : head_superseded_kept;
       ahead_valid     <= (ahead_advance ? ahead_after_valid_next : valid_next[ahead])
