@@ -583,14 +583,25 @@ module meta_cache #(
   logic                  serve;
   logic                  served;
   logic [ID_WIDTH-1:0]   served_id;
-  logic [SLOT_WIDTH-1:0] served_slot;
-  logic [3:0]            served_position;
+  logic [16*FILL_SLOTS-1:0] served_word;   // one-hot slot and position of the served read
   logic [31:0]           served_tag;
+  logic [IDS-1:0]        waiting_complete;
+
+  // A waiting read sees its slot complete a cycle late, from a register, so the slot states stay off the pick. A
+  // read in its lookup takes the flag of the slot it joins, since its slot register still holds the old slot.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < IDS; i++) begin
+      if (lookup_probe && lookup_id == ID_WIDTH'(i))
+        waiting_complete[i] <= probe_join && slot_complete[probe_slot];
+      else
+        waiting_complete[i] <= slot_complete[waiting_slot[i]];
+    end
+  end
 
   // Lowest ready id first, picked one-hot
   always_comb begin
     for (int i = 0; i < IDS; i++)
-      serve_ready[i] = waiting[i] && slot_complete[waiting_slot[i]];
+      serve_ready[i] = waiting[i] && waiting_complete[i];
     serve_any      = |serve_ready;
     serve_pick     = serve_ready & (~serve_ready + IDS'(1));
     serve_id       = '0;
@@ -614,13 +625,23 @@ module meta_cache #(
       served <= serve;
   end
 
+  // The pick is decoded into one select per slot word, so each select drives one word and no pointer fans out
+  // over the 2,048 slot bits.
   always_ff @(posedge clk) begin
-    served_id       <= serve_id;
-    served_slot     <= serve_slot;
-    served_position <= serve_position;
+    served_id <= serve_id;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      for (int p = 0; p < 16; p++)
+        served_word[16*s + p] <= (serve_slot == SLOT_WIDTH'(s)) && (serve_position == 4'(p));
+    end
   end
 
-  assign served_tag = slot_data[served_slot][32*served_position +: 32];
+  always_comb begin
+    served_tag = '0;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      for (int p = 0; p < 16; p++)
+        served_tag = served_tag | (slot_data[s][32*p +: 32] & {32{served_word[16*s + p]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -838,18 +859,49 @@ module meta_cache #(
   end
 
   // Slot match for the next lookup, against the groups the slots hold after this edge. Each candidate address has
-  // its own compare, so the probe handshake only picks among the results.
-  always_ff @(posedge clk) begin
+  // its own compares with the held groups and with the lookup address that a claimed slot takes, kept through
+  // synthesis, so the probe handshake, the engine state and the claim only pick among the results.
+  (* keep *) logic [FILL_SLOTS-1:0] match_probe;
+  (* keep *) logic [FILL_SLOTS-1:0] match_head;
+  (* keep *) logic [FILL_SLOTS-1:0] match_ahead;
+  (* keep *) logic [FILL_SLOTS-1:0] match_held;
+  (* keep *) logic                  claim_probe;
+  (* keep *) logic                  claim_head;
+  (* keep *) logic                  claim_ahead;
+  logic [FILL_SLOTS-1:0]            match_next;
+  logic                             claim_next;
+
+  always_comb begin
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      logic [31:0] group_after;
-      group_after = slot_claim[s] ? lookup_addr[35:4] : slot_group[s];
-      if (probe_fire)
-        lookup_group_match[s] <= (group_after == probe_addr[35:4]);
-      else if (lookup_engine_load)
-        lookup_group_match[s] <= (group_after == lookup_engine_addr[35:4]);
-      else
-        lookup_group_match[s] <= (group_after == lookup_addr[35:4]);
+      match_probe[s] = (slot_group[s] == probe_addr[35:4]);
+      match_head[s]  = (slot_group[s] == head_addr[35:4]);
+      match_ahead[s] = (slot_group[s] == ahead_addr[35:4]);
+      match_held[s]  = (slot_group[s] == lookup_addr[35:4]);
     end
+    claim_probe = (lookup_addr[35:4] == probe_addr[35:4]);
+    claim_head  = (lookup_addr[35:4] == head_addr[35:4]);
+    claim_ahead = (lookup_addr[35:4] == ahead_addr[35:4]);
+  end
+
+  always_comb begin
+    if (probe_fire) begin
+      match_next = match_probe;
+      claim_next = claim_probe;
+    end else if (lookup_engine_load && engine_state == ENGINE_INSTALL_READ) begin
+      match_next = match_head;
+      claim_next = claim_head;
+    end else if (lookup_engine_load) begin
+      match_next = match_ahead;
+      claim_next = claim_ahead;
+    end else begin
+      match_next = match_held;
+      claim_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < FILL_SLOTS; s++)
+      lookup_group_match[s] <= slot_claim[s] ? claim_next : match_next[s];
   end
 
   // Slot data, one gated group per slot and beat
@@ -1164,12 +1216,42 @@ module meta_cache #(
   // The write data is loaded a cycle ahead, so the macro data pins come straight from flops. A fill loads pair 0 in
   // its check cycle and the next pair with every issued read-out or write, and an install loads its merged word in
   // the compare cycle. The issue is only the load enable, so the probe handshake drives no slot mux.
-  logic       write_load;
-  logic [1:0] write_word;
+  logic         write_step;
+  logic         write_load;
+  logic [127:0] fill_pair;          // next pair of the slot under fill, even macros low
 
-  assign write_load = install_lookup || (engine_state == ENGINE_FILL_CHECK)
+  assign write_step = (engine_state == ENGINE_FILL_CHECK)
                    || (engine_issue && (engine_state == ENGINE_FILL_VICTIM || engine_state == ENGINE_FILL_WRITE));
-  assign write_word = (engine_state == ENGINE_FILL_CHECK) ? 2'd0 : engine_word + 2'd1;
+  assign write_load = install_lookup || write_step;
+
+  // The pair to load is kept as a one-hot slot and pair select, one copy per 32-bit quarter of the write data, so
+  // each select bit drives 32 bits of one word. The select is set to pair 0 of the next complete slot while the
+  // engine is idle and steps to the next pair with every load of a fill. Each copy steps from its own value, which
+  // keeps synthesis from merging them.
+  for (genvar q = 0; q < 4; q++) begin : gen_quarter
+    logic [4*FILL_SLOTS-1:0] pair_select;
+    logic [31:0]             quarter;
+
+    always_ff @(posedge clk) begin
+      if (engine_state == ENGINE_IDLE) begin
+        for (int s = 0; s < FILL_SLOTS; s++)
+          pair_select[4*s +: 4] <= (complete_slot == SLOT_WIDTH'(s)) ? 4'b0001 : 4'b0000;
+      end else if (write_step) begin
+        for (int s = 0; s < FILL_SLOTS; s++)
+          pair_select[4*s +: 4] <= {pair_select[4*s +: 3], pair_select[4*s + 3]};
+      end
+    end
+
+    always_comb begin
+      quarter = '0;
+      for (int s = 0; s < FILL_SLOTS; s++) begin
+        for (int w = 0; w < 4; w++)
+          quarter = quarter | (slot_data[s][256*(q/2) + 64*w + 32*(q%2) +: 32] & {32{pair_select[4*s + w]}});
+      end
+    end
+
+    assign fill_pair[32*q +: 32] = quarter;
+  end
 
   always_ff @(posedge clk) begin
     if (write_load) begin
@@ -1177,8 +1259,8 @@ module meta_cache #(
         write_low  <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
         write_high <= head_addr[0] ? {head_tag, cache_word[31:0]} : {cache_word[63:32], head_tag};
       end else begin
-        write_low  <= slot_data[engine_slot][64*write_word +: 64];
-        write_high <= slot_data[engine_slot][256 + 64*write_word +: 64];
+        write_low  <= fill_pair[63:0];
+        write_high <= fill_pair[127:64];
       end
     end
   end
@@ -1294,8 +1376,17 @@ module meta_cache #(
   assign bist_busy   = bist_pending;
 
   logic install_first_lookup;
+  logic probe_slot_hit;
+  logic event_early_hit;
+  logic event_early_miss;
+  logic event_way_lookup;
 
+  // A probe and an install never compare in one cycle, so at most one lookup counts, and only the way hit is late.
   assign install_first_lookup = install_lookup && !head_counted;
+  assign probe_slot_hit       = probe_slot_any && slot_complete[probe_slot];
+  assign event_early_hit      = lookup_probe && (lookup_queue_hit || probe_slot_hit);
+  assign event_early_miss     = lookup_probe && !lookup_queue_hit && probe_slot_any && !probe_slot_hit;
+  assign event_way_lookup     = (lookup_probe && !lookup_queue_hit && !probe_slot_any) || install_first_lookup;
 
   // Registered here, so the counters see no lookup logic
   always_ff @(posedge clk) begin
@@ -1305,8 +1396,8 @@ module meta_cache #(
       event_fill      <= 1'b0;
       event_writeback <= 1'b0;
     end else begin
-      event_hits      <= 2'(lookup_probe && probe_counted_hit) + 2'(install_first_lookup && cache_hit);
-      event_misses    <= 2'(lookup_probe && !probe_counted_hit) + 2'(install_first_lookup && !cache_hit);
+      event_hits      <= {1'b0, event_early_hit || (event_way_lookup && cache_hit)};
+      event_misses    <= {1'b0, event_early_miss || (event_way_lookup && !cache_hit)};
       event_fill      <= fill_fire;
       event_writeback <= wb_done;
     end
