@@ -82,8 +82,8 @@ module hash_engine #(
   end
 
   // LANES
-  // Each lane keeps its own copy of the slot counter and of the source and round-robin state, so the late request
-  // and grant decision drives only the selects of one lane. The copies make the same choice as the scheduler.
+  // Each lane keeps its own copy of the slot counter and of the round-robin state, so the late request and grant
+  // decision drives only the selects of one lane. The copies make the same choice as the scheduler.
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][31:0] lane_sum;
   logic                   slice_valid;
@@ -94,15 +94,15 @@ module hash_engine #(
 
   for (genvar j = 0; j < LANES; j++) begin : lane
     logic [COUNT_WIDTH-1:0] lane_remaining;
+    logic [COUNT_WIDTH-1:0] lane_remaining_next;
     logic                   lane_priority_read;
-    logic                   lane_active_source;
     logic                   lane_free;
     logic                   lane_pick_read;
     logic [1:0]             lane_grant;
     logic                   lane_slice_valid;
-    logic [COUNT_WIDTH-1:0] lane_slice;
-    logic                   lane_source;
-    logic [1:0][31:0]       words;
+    logic [COUNT_WIDTH-1:0] lane_slice_next;
+    logic [SLICES-1:0]      lane_slice_decoded;
+    logic [31:0]            word;
     logic [31:0]            power;
 
     assign lane_free = (lane_remaining == '0) & powers_ready & ~key_load;
@@ -110,48 +110,84 @@ module hash_engine #(
     assign lane_grant[0] = lane_free & req_valid[0] & ~lane_pick_read;
     assign lane_grant[1] = lane_free & lane_pick_read;
 
+    always_comb begin
+      lane_remaining_next = lane_remaining;
+      if (|lane_grant) begin
+        lane_remaining_next = COUNT_WIDTH'(SLICES - 1);
+      end else if (lane_remaining != '0) begin
+        lane_remaining_next = lane_remaining - 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_remaining <= '0;
         lane_priority_read <= 1'b0;
-      end else if (|lane_grant) begin
-        lane_remaining <= COUNT_WIDTH'(SLICES - 1);
-        lane_priority_read <= lane_grant[0];
-      end else if (lane_remaining != '0) begin
-        lane_remaining <= lane_remaining - 1'b1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (|lane_grant) begin
-        lane_active_source <= lane_grant[1];
+      end else begin
+        lane_remaining <= lane_remaining_next;
+        if (|lane_grant) begin
+          lane_priority_read <= lane_grant[0];
+        end
       end
     end
 
     assign lane_slice_valid = (|lane_grant) | (lane_remaining != '0);
-    assign lane_slice = (lane_remaining == '0) ? '0 : COUNT_WIDTH'(SLICES) - lane_remaining;
-    assign lane_source = (lane_remaining == '0) ? lane_pick_read : lane_active_source;
+    assign lane_slice_next = (lane_remaining_next == '0) ? '0 : COUNT_WIDTH'(SLICES) - lane_remaining_next;
 
-    // lane j takes word LANES*m + j with power 16 - LANES*m - j in slice m
     always_comb begin
-      words = '0;
-      power = '0;
-      for (int m = 0; m < SLICES; m++) begin
-        if (lane_slice == COUNT_WIDTH'(m)) begin
-          words[0] = req_line[0][32 * (LANES * m + j) +: 32];
-          words[1] = req_line[1][32 * (LANES * m + j) +: 32];
-          power = powers[16 - LANES * m - j];
+      lane_slice_decoded = '0;
+      lane_slice_decoded[lane_slice_next] = 1'b1;
+    end
+
+    // WORD AND POWER SELECT
+    // The slice of the next cycle is registered one-hot, with the source of a running slot, once per byte of the
+    // lane's word. Each copy then drives the selects of eight bits, and the counter drives only these registers.
+    // The first slice of a slot takes its source from the request in the grant cycle. Synthesis would merge the
+    // equal copies, so they are kept.
+    for (genvar g = 0; g < 4; g++) begin : byte_select
+      logic [SLICES-1:0] slice_select;
+      logic              source_select;  // read path, after the first slice
+      logic [1:0][7:0]   bytes;
+      logic [7:0]        power_byte;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          slice_select <= SLICES'(1);
+        end else begin
+          slice_select <= lane_slice_decoded;
         end
       end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (|lane_grant) begin
+          source_select <= lane_grant[1];
+        end
+      end
+
+      // lane j takes word LANES*m + j with power 16 - LANES*m - j in slice m
+      always_comb begin
+        bytes = '0;
+        power_byte = '0;
+        for (int m = 0; m < SLICES; m++) begin
+          bytes[0] = bytes[0] | ({8{slice_select[m]}} & req_line[0][32 * (LANES * m + j) + 8 * g +: 8]);
+          bytes[1] = bytes[1] | ({8{slice_select[m]}} & req_line[1][32 * (LANES * m + j) + 8 * g +: 8]);
+          power_byte = power_byte | ({8{slice_select[m]}} & powers[16 - LANES * m - j][8 * g +: 8]);
+        end
+      end
+
+      assign word[8 * g +: 8] = (slice_select[0] ? lane_pick_read : source_select) ? bytes[1] : bytes[0];
+      assign power[8 * g +: 8] = power_byte;
     end
 
     hash_lane hash_lane (
       .clk       (clk),
       .rst       (rst),
       .in_valid  (lane_slice_valid),
-      .in_first  (lane_slice == '0),
-      .in_last   (lane_slice == COUNT_WIDTH'(SLICES - 1)),
-      .in_word   (words[lane_source]),
+      .in_first  (lane_remaining == '0),
+      .in_last   (lane_remaining == COUNT_WIDTH'(1)),
+      .in_word   (word),
       .in_power  (power),
       .out_valid (lane_valid[j]),
       .out_sum   (lane_sum[j])
