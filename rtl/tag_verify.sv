@@ -58,7 +58,6 @@ module tag_verify #(
   localparam int SLICES = 16 / LANES;
   localparam int POINTER_WIDTH = $clog2(BUFFERS);
   localparam int SELECT_COPIES = 8;
-  localparam int DIRECT_COPIES = LANES / 2;  // slices that hold the words of the first hash cycle
 
   typedef enum logic [1:0] {
     FREE,
@@ -271,41 +270,50 @@ module tag_verify #(
     end
   end
 
-  // The buffer select is a register, one copy per 64-bit slice, so each copy drives only its own part of the
-  // buffers. It is the slot's buffer during a slot and the next buffer to hash otherwise, so it steps on in the
-  // last cycle of a slot. Each copy steps from its own value, which keeps synthesis from merging the copies.
-  for (genvar k = 0; k < SELECT_COPIES; k++) begin : slice
-    logic [POINTER_WIDTH-1:0] hash_select;
-    logic [63:0]              held;
+  // The buffer select is a one-hot register, one copy per 32-bit word of the line, so each copy drives only the
+  // selects of its own word. It is the slot's buffer during a slot and the next buffer to hash otherwise, so it steps
+  // on in the last cycle of a slot. Each copy steps from its own value, which keeps synthesis from merging the copies.
+  for (genvar w = 0; w < 16; w++) begin : word_select
+    logic [BUFFERS-1:0]        hash_select;
+    logic [BUFFERS-1:0][31:0]  candidate;
+    logic [31:0]               held;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        hash_select <= '0;
+        hash_select <= BUFFERS'(1);
       end else if (slot_remaining == 1) begin
-        hash_select <= next_pointer(hash_select);
+        hash_select <= {hash_select[BUFFERS-2:0], hash_select[BUFFERS-1]};
       end
     end
 
-    if (k < SELECT_COPIES / 2) begin : low_slice
-      assign held = line_low[hash_select][64*k +: 64];
-    end else begin : high_slice
-      assign held = line_high[hash_select][64*k-256 +: 64];
+    for (genvar b = 0; b < BUFFERS; b++) begin : candidate_word
+      if (w < 8) begin : low_word
+        assign candidate[b] = line_low[b][32*w +: 32];
+      end else begin : high_word
+        assign candidate[b] = line_high[b][32*w-256 +: 32];
+      end
     end
 
-    // The slices of the first hash cycle also take the decompressor output, under a registered select of their own.
-    if (k < DIRECT_COPIES) begin : direct_slice
-      logic direct_held;
+    always_comb begin
+      held = '0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        held = held | ({32{hash_select[b]}} & candidate[b]);
+      end
+    end
+
+    // The words of the first hash cycle also take the decompressor output. Their select is registered without the
+    // grant of the cycle before, so the grant reaches one flop per word.
+    if (w < LANES) begin : direct_word
       logic direct;
 
       (* keep *)
       always_ff @(posedge clk) begin
-        direct_held <= direct_kept;
+        direct <= direct_kept & ~hash_grant;
       end
 
-      assign direct = direct_held & ~grant_seen;
-      assign buffered_line[64*k +: 64] = direct ? decompressed_line[64*k +: 64] : held;
-    end else begin : held_slice
-      assign buffered_line[64*k +: 64] = held;
+      assign buffered_line[32*w +: 32] = direct ? decompressed_line[32*w +: 32] : held;
+    end else begin : held_word
+      assign buffered_line[32*w +: 32] = held;
     end
   end
 
