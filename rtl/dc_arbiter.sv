@@ -10,7 +10,7 @@ module dc_arbiter #(
   input  logic                          reset,
   input  logic                          test_se,
   input  logic                          open,
-  input  logic                          port_reset,         // copy of reset for the port valids and ready
+  input  logic                          port_reset,         // closes the ports a cycle ahead of reset
 
   // DC ports
   output logic                          dc_wr_valid,

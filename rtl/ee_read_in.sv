@@ -9,6 +9,7 @@ module ee_read_in #(
 ) (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              port_reset,     // closes the port a cycle ahead of reset
   input  logic                              test_se,
 
   // EE read port
@@ -81,7 +82,7 @@ module ee_read_in #(
   logic        port_limit_equal;
   logic        port_limit_low;
 
-  assign ee_rd_ready = ready & ~reset;
+  assign ee_rd_ready = ready & ~port_reset;
   assign transfer = ee_rd_valid & ee_rd_ready;
 
   clock_gate port_gate (.clk(clk), .enable(ready), .test_enable(test_se), .gated_clk(port_clk));

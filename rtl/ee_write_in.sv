@@ -8,6 +8,7 @@ module ee_write_in #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          port_reset,         // closes the port a cycle ahead of reset
   input  logic                          test_se,
 
   // EE write port
@@ -128,7 +129,7 @@ module ee_write_in #(
   logic         port_limit_low;
   logic         transfer;
 
-  assign ee_wr_ready = ready & ~reset;
+  assign ee_wr_ready = ready & ~port_reset;
   assign transfer = ee_wr_valid & ee_wr_ready;
 
   clock_gate port_gate (.clk(clk), .enable(ready), .test_enable(test_se), .gated_clk(port_clk));

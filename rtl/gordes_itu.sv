@@ -105,11 +105,19 @@ module gordes_itu #(
   clock_mux config_mux (.clk_func(cfg_clk), .clk_test(scan_clk0), .select(test_mode), .clk_out(config_clk));
 
   // RESETS
+  // rst_n has a single synchronizer, whose output closes the EE and DC ports. The core reset is that output one cycle
+  // later, so the port gating drives a handful of loads instead of the core reset tree, the ports close a cycle
+  // ahead of the core, and no port is open while the logic behind it is in reset.
+  logic port_reset;
   logic core_reset;
   logic config_reset;
 
-  reset_sync core_reset_sync (.clk(group_clk[0]), .reset_n_in(rst_n), .reset_out(core_reset));
+  reset_sync core_reset_sync (.clk(group_clk[0]), .reset_n_in(rst_n), .reset_out(port_reset));
   reset_sync config_reset_sync (.clk(config_clk), .reset_n_in(cfg_rst_n), .reset_out(config_reset));
+
+  always_ff @(posedge group_clk[0]) begin
+    core_reset <= port_reset;
+  end
 
   // CONFIGURATION
   logic                key_command;
@@ -361,6 +369,7 @@ module gordes_itu #(
   ) write_in (
     .clk                  (group_clk[GROUP_WRITE_IN]),
     .reset                (core_reset),
+    .port_reset           (port_reset),
     .test_se              (test_se),
     .ee_wr_valid          (ee_wr_valid),
     .ee_wr_ready          (ee_wr_ready),
@@ -458,6 +467,7 @@ module gordes_itu #(
   ) read_in (
     .clk                (group_clk[GROUP_READ_IN]),
     .reset              (core_reset),
+    .port_reset         (port_reset),
     .test_se            (test_se),
     .ee_rd_valid        (ee_rd_valid),
     .ee_rd_ready        (ee_rd_ready),
@@ -613,12 +623,6 @@ module gordes_itu #(
   );
 
   // DC CHANNELS
-  // The DC port valids and ready are gated by a reset synchronizer of their own, so the output paths do not wait
-  // for the core reset's buffer tree. Both synchronizers sample rst_n on the same clock.
-  logic dc_port_reset;
-
-  reset_sync dc_port_reset_sync (.clk(group_clk[GROUP_ARBITER]), .reset_n_in(rst_n), .reset_out(dc_port_reset));
-
   logic                             data_response_valid;
   logic                             data_response_first;
   logic [255:0]                     data_response_data;
@@ -637,7 +641,7 @@ module gordes_itu #(
     .reset                (core_reset),
     .test_se              (test_se),
     .open                 (channels_opened),
-    .port_reset           (dc_port_reset),
+    .port_reset           (port_reset),
     .dc_wr_valid          (dc_wr_valid),
     .dc_wr_ready          (dc_wr_ready),
     .dc_wr_addr           (dc_wr_addr),
@@ -713,6 +717,12 @@ module gordes_itu #(
     .out_reserved (decompressed_reserved)
   );
 
+  // The response port closes with the other ports, a cycle ahead of the core reset. A beat that the verifier counts
+  // as sent in that cycle is dropped with every other response in flight.
+  logic response_valid;
+
+  assign ee_rsp_valid = response_valid & ~port_reset;
+
   tag_verify #(
     .LANES    (HASH_LANES),
     .BUFFERS  (READ_BUFFERS),
@@ -750,7 +760,7 @@ module gordes_itu #(
     .head_expected         (head_expected),
     .head_tag              (head_tag),
     .pop                   (tracker_pop),
-    .ee_rsp_valid          (ee_rsp_valid),
+    .ee_rsp_valid          (response_valid),
     .ee_rsp_ready          (ee_rsp_ready),
     .ee_rsp_data           (ee_rsp_data),
     .ee_rsp_last           (ee_rsp_last),
