@@ -30,18 +30,24 @@ module bdi_encoder #(
   end
 
   // BASE PICK
-  // The first element that needs the base is found by a balanced tree, each node keeping its lower half's pick
-  // when that half found one. Elements that fit as zero deltas are masked at the leaves, so no pick gives zero.
-  // Every level is kept as its own net, because ABC otherwise folds the tree into a chain of selects once it has
-  // met its delay target without wires, and the chain is too slow across the placed datapath.
+  // The first element that needs the base is marked one-hot, from a prefix AND of the zero fits over the elements
+  // below it, and the base is the OR of every element under its mark. Each mark selects its own element once,
+  // instead of every level of a select tree driving the full base width. Elements that fit as zero deltas carry no
+  // mark, so no pick gives zero. The marks and every level of the OR tree are kept as their own nets, because ABC
+  // otherwise folds the tree into a chain once it has met its delay target without wires.
   localparam int TREE_LEVELS = $clog2(ELEMENTS);
 
-  (* keep *) logic [TREE_LEVELS-1:0][ELEMENTS-1:0]               found;
+  (* keep *) logic [ELEMENTS-1:0]                               first;
   (* keep *) logic [TREE_LEVELS:0][ELEMENTS-1:0][BASE_BITS-1:0] value;
 
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_leaf
-    assign found[0][i] = ~zero_fit[i];
-    assign value[0][i] = in_element[i] & {BASE_BITS{~zero_fit[i]}};
+    if (i == 0) begin : g_lowest
+      assign first[i] = ~zero_fit[i];
+    end else begin : g_upper
+      assign first[i] = ~zero_fit[i] & (&zero_fit[i-1:0]);
+    end
+
+    assign value[0][i] = in_element[i] & {BASE_BITS{first[i]}};
   end
 
   for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_tree
@@ -49,17 +55,9 @@ module bdi_encoder #(
 
     for (genvar i = 0; i < ELEMENTS; i++) begin : g_node
       if (i % (2 * WIDTH) == 0) begin : g_join
-        assign value[level+1][i] = found[level][i] ? value[level][i] : value[level][i+WIDTH];
+        assign value[level+1][i] = value[level][i] | value[level][i+WIDTH];
       end else begin : g_pass
         assign value[level+1][i] = value[level][i];
-      end
-
-      if (level + 1 < TREE_LEVELS) begin : g_found
-        if (i % (2 * WIDTH) == 0) begin : g_join
-          assign found[level+1][i] = found[level][i] | found[level][i+WIDTH];
-        end else begin : g_pass
-          assign found[level+1][i] = found[level][i];
-        end
       end
     end
   end
