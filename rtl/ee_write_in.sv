@@ -121,11 +121,11 @@ module ee_write_in #(
   logic [255:0] port_data;
   logic         port_last;
   logic         port_clk;
-  logic         port_base_above;       // range halves compared before the register
-  logic         port_base_equal;
+  logic [3:1]   port_base_above;       // range pieces compared before the register
+  logic [3:1]   port_base_equal;
   logic         port_base_low;
-  logic         port_limit_below;
-  logic         port_limit_equal;
+  logic [3:1]   port_limit_below;
+  logic [3:1]   port_limit_equal;
   logic         port_limit_low;
   logic         transfer;
 
@@ -139,12 +139,17 @@ module ee_write_in #(
     port_pad <= ee_wr_pad;
     port_data <= ee_wr_data;
     port_last <= ee_wr_last;
-    port_base_above <= ee_wr_addr[35:18] > data_base[35:18];
-    port_base_equal <= ee_wr_addr[35:18] == data_base[35:18];
-    port_base_low <= ee_wr_addr[17:0] >= data_base[17:0];
-    port_limit_below <= ee_wr_addr[35:18] < data_limit[35:18];
-    port_limit_equal <= ee_wr_addr[35:18] == data_limit[35:18];
-    port_limit_low <= ee_wr_addr[17:0] < data_limit[17:0];
+    port_base_low <= ee_wr_addr[8:0] >= data_base[8:0];
+    port_limit_low <= ee_wr_addr[8:0] < data_limit[8:0];
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : g_range_piece
+    always_ff @(posedge port_clk) begin
+      port_base_above[k] <= ee_wr_addr[9*k +: 9] > data_base[9*k +: 9];
+      port_base_equal[k] <= ee_wr_addr[9*k +: 9] == data_base[9*k +: 9];
+      port_limit_below[k] <= ee_wr_addr[9*k +: 9] < data_limit[9*k +: 9];
+      port_limit_equal[k] <= ee_wr_addr[9*k +: 9] == data_limit[9*k +: 9];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -210,11 +215,21 @@ module ee_write_in #(
 
   // RANGE CHECK
   logic in_range;
+  logic base_reached;
+  logic limit_above;
   logic load_first;
   logic load_second;
 
-  assign in_range = (port_base_above | (port_base_equal & port_base_low))
-                  & (port_limit_below | (port_limit_equal & port_limit_low));
+  always_comb begin
+    base_reached = port_base_low;
+    limit_above = port_limit_low;
+    for (int k = 1; k < 4; k++) begin
+      base_reached = port_base_above[k] | (port_base_equal[k] & base_reached);
+      limit_above = port_limit_below[k] | (port_limit_equal[k] & limit_above);
+    end
+  end
+
+  assign in_range = base_reached & limit_above;
   assign load_first = port_first & in_range;
   assign load_second = port_valid & port_second & ~dropping;
 
