@@ -65,9 +65,10 @@ module bdi_encoder #(
   assign base_pick = value[TREE_LEVELS][0];
 
   // FIRST STAGE REGISTERS
-  // With 16 or 32 elements the base is held once for every eight elements, so each copy drives only its own part of
-  // the line. The copies are kept apart on purpose.
-  localparam int BASE_COPIES = (ELEMENTS > 8) ? ELEMENTS / 8 : 1;
+  // With 16 or 32 elements the base is held once for every eight elements, or every four under deltas of two bytes
+  // or more, so each copy drives only its own part of the line. The copies are kept apart on purpose.
+  localparam int COPY_ELEMENTS = (DELTA_BYTES > 1) ? 4 : 8;
+  localparam int BASE_COPIES = (ELEMENTS > 8) ? ELEMENTS / COPY_ELEMENTS : 1;
 
   logic [ELEMENTS-1:0]                    fits_zero;
   logic [BASE_COPIES-1:0][BASE_BITS-1:0] base;
