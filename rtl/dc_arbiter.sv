@@ -206,6 +206,9 @@ module dc_arbiter #(
   logic                                       queue_push;
   logic                                       queue_pop;
   logic                                       queue_room;
+  logic                                       pop_possible;
+  (* keep *) logic [REQUEST_WIDTH:0]          count_pushed;
+  (* keep *) logic [REQUEST_WIDTH:0]          count_popped;
 
   assign queue_room = queue_count != (REQUEST_WIDTH + 1)'(REQUEST_DEPTH);
   assign read_ready = queue_room;
@@ -233,7 +236,7 @@ module dc_arbiter #(
       if (queue_pop) begin
         queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + (REQUEST_WIDTH + 1)'(queue_push) - (REQUEST_WIDTH + 1)'(queue_pop);
+      queue_count <= queue_pop ? count_popped : count_pushed;
     end
   end
 
@@ -251,7 +254,13 @@ module dc_arbiter #(
   assign rd_accept = dc_rd_valid & dc_rd_ready;
   assign rd_load = ~rd_valid | dc_rd_ready;
   assign expect_room = (expect_count + (EXPECT_WIDTH + 1)'(rd_valid)) < (EXPECT_WIDTH + 1)'(EXPECT_DEPTH);
-  assign queue_pop = rd_load & (queue_count != '0) & expect_room;
+  assign pop_possible = (queue_count != '0) & expect_room;
+  assign queue_pop = rd_load & pop_possible;
+
+  // Both next counts are formed from registers and kept apart, so dc_rd_ready reaches the count through the pop and
+  // one select, not through the adder.
+  assign count_pushed = queue_count + (REQUEST_WIDTH + 1)'(queue_push);
+  assign count_popped = count_pushed - 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
