@@ -116,10 +116,13 @@ levels. A lane first registers its word and power. Its multiplier is built with 
 reduction shares the cycle with the accumulation and the lane still takes two cycles after its input registers.
 ``key_powers`` keeps the registered reduction. A line occupies the engine for 16/L cycles. The engine serves two
 requesters, the write path and the read path, round robin when both wait. The grant is decided from the request in the
-same cycle, and the engine reads slice 0 in that cycle, so slots follow each other with no idle cycle. Each lane
-keeps its own copy of the slot counter and of the source and round-robin state, and the copies make the same choice
-as the scheduler. A grant in cycle g gives the result in cycle g + 16/L + 2 (g + 6 with four lanes), and results
-leave in grant order. No grant is given while the powers are not ready or in the cycle of a key load.
+same cycle, and the engine reads slice 0 in that cycle, so slots follow each other with no idle cycle. Each lane keeps
+its own copy of the slot counter and of the round-robin state, and the copies make the same choice as the scheduler. A
+lane registers the slice that it takes in the next cycle as a one-hot select, one bit per hash cycle, in four copies,
+one per byte of its 32-bit word. Each byte copy also holds the source (write or read path) of the slot that is running.
+In the grant cycle the lane reads slice 0, and the source comes from that cycle's request. A grant in cycle g gives the
+result in cycle g + 16/L + 2 (g + 6 with four lanes), and results leave in grant order. No grant is given while the
+powers are not ready or in the cycle of a key load.
 
 Both requesters take the grant into a register. The write path steps its buffer state a cycle after the grant and
 makes no request in that cycle, which costs nothing because the engine is still busy with the slot. The read path
@@ -186,14 +189,17 @@ claimed in the same cycle is matched too. The free slot takes the address of eve
 If the line turns out to be compressed, the captured tag is simply not used.
 
 A hit on a probe accepted in cycle t returns its tag in t + 2 and its acknowledgement in t + 3. A hit in the install
-queue is the same. A read that joins a slot whose data has arrived is acknowledged in t + 3 as well, but gets its tag
-on the serve path, in t + 4 at the earliest. A miss is acknowledged two cycles after its fill request is accepted, at
-t + 5 at the earliest, and every acknowledgement leaves in probe order. A read that allocates a slot is marked waiting
-a cycle after its lookup, which loses nothing because its slot cannot complete sooner. The serve path picks the
-waiting read with the lowest tracker id whose slot is complete, in a cycle without a probe, and reads its tag from the
-slot in the next cycle. The cache has four fill slots and four acknowledgement entries, and it takes a probe only when
-a slot and an entry are free for every probe in flight. That free count is formed without this cycle's allocation,
-which settles late from the tag read and only picks one of two compares.
+queue is the same. A read that joins a slot whose data has arrived is acknowledged in t + 3 as well, but gets its tag on
+the serve path, in t + 4 at the earliest. A miss is acknowledged two cycles after its fill request is accepted, at t + 5
+at the earliest, and every acknowledgement leaves in probe order. A read that allocates a slot is marked waiting a cycle
+after its lookup, which loses nothing because its slot cannot complete sooner. Each waiting read sees its slot complete
+from a register of its own (``waiting_complete``), which follows the slot a cycle late, so the tag of a miss leaves on
+the serve path one cycle after its slot completes. A read in its lookup takes the flag of the slot that it joins, so a
+read that joins a slot whose data has arrived still gets its tag in t + 4. The serve path picks the waiting read with
+the lowest tracker id whose flag is set, in a cycle without a probe, and reads its tag from the slot in the next cycle
+through a one-hot select per slot word (64 flops). The cache has four fill slots and four acknowledgement entries, and
+it takes a probe only when a slot and an entry are free for every probe in flight. That free count is formed without
+this cycle's allocation, which settles late from the tag read and only picks one of two compares.
 
 Installs
 ~~~~~~~~
@@ -224,6 +230,26 @@ Macro ports
 
 Probes have priority on the macros. Fill writes, installs, victim read-outs, the flush walk and the tag clear use the
 probe-free cycles, one operation at a time.
+
+Registered selects
+~~~~~~~~~~~~~~~~~~
+
+The wide reads of the fill slots and of the install queue go through one-hot registers rather than pointers, so that
+no pointer fans out over the slot or queue storage:
+
+- The pair that a fill writes next is a one-hot slot-and-pair select, one copy per 32-bit quarter of the write data.
+  It is set to pair 0 of the next complete slot while the fill engine is idle, and steps with each pair written.
+- The install queue reads the entry behind the head, and the one behind the look-ahead, through one-hot selects that
+  rotate with the pointers, with a copy each for the flags, the addresses and the tags. A push decides from the held
+  valid flags of the head and the second entry.
+- The head and second valid flags and the reservation limit are formed for both outcomes ahead of the pop, which
+  settles late from the probe handshake and only picks between them.
+- Every candidate address (probe, install head, look-ahead) is compared with the addresses held in the fill slots and
+  with the address that a slot claimed in the same cycle takes. These compares are kept through synthesis, and the
+  probe handshake, the engine state and the claim only pick among the results.
+
+A probe and an install never compare in the same cycle, so at most one lookup counts as a hit or a miss in a cycle,
+and the cache's hit and miss events are single bits.
 
 Ordering
 --------
@@ -262,8 +288,9 @@ most one line every three cycles.
 
 A read passes through these stages:
 
-- the port registers and a read-tracker entry, which every read takes, refused ones too (the range is checked on the
-  port side of the register, in the write input stage as well);
+- the port registers and a read-tracker entry, which every read takes, refused ones too (the address is compared
+  with the range in 9-bit quarters on the port side of the register, and the quarters are joined after it, in the
+  write input stage as well);
 - for an in-range read, a four-slot input stage, where its age against the write buffers is marked, and whose head
   slot is held in registers loaded with the slot that is the head after the edge;
 - a hazard entry, whose grant is registered, so the head moves to the probe register a cycle after the grant;
@@ -365,8 +392,8 @@ Write path as built, by cycle from the first EE beat, with four lanes and no con
 ===== ===========================================================================
 cycle step
 ===== ===========================================================================
-0, 1  EE beats accepted into the port registers, range checked on the way in
-1     beat 0, address and pad into a line buffer, install reserved
+0, 1  EE beats accepted into the port registers, range compared in 9-bit quarters on the way in
+1     range decided, beat 0, address and pad into a line buffer, install reserved
 2     beat 1 into the buffer
 3     hazard check and entry (pending register)
 4-7   hash grant in cycle 4, four words a cycle into the lane input registers
@@ -405,12 +432,13 @@ beat comes at cycle 16. A write reaches the DC 13 cycles after its first EE beat
 hazard check waits for the whole line in its buffer. The ``latency`` run holds uncontended reads to the read timeline
 and writes to the write timeline, plus one read slot (16/L cycles) when the engine takes turns.
 
-The buffer selects of both paths are registers with one copy per 64-bit slice: the write buffer select for the hash,
-the write buffer select for the DC write queue, the payload buffer select and the read buffer select for the hash.
-The hash selects step on in the last cycle of a slot, the payload select as each payload lands (in hash order) and
-the DC write select when the queue takes a line, and each copy steps from its own value, so synthesis keeps the
-copies apart. The EE response beat is chosen the same way, by per-slice copies of the output pointer and of a
-second-beat flag.
+The write path's buffer selects are registers with one copy per 64-bit slice: the select for the hash, the select for
+the DC write queue and the payload select. The read buffer select for the hash is a one-hot register with one copy per
+32-bit word (16 copies). The words of the first hash cycle can also come straight from the decompressor, under a select
+that is registered once per word with the grant already applied. The hash selects step on in the last cycle of a slot,
+the payload select as each payload lands (in hash order) and the DC write select when the queue takes a line, and each
+copy steps from its own value, so synthesis keeps the copies apart. The EE response beat is chosen the same way, by
+per-slice copies of the output pointer and of a second-beat flag.
 
 ``dc_arbiter`` keeps one copy of its write state for each 64-bit slice of the beat registers and one for address and
 format code. It reports a taken data line to the write path a cycle later and ignores the write path's stale offer
@@ -503,13 +531,16 @@ of the processor do not all shift on one edge, which would exceed the tester sup
 Resets
 ------
 
-``rst_n`` (core) and ``cfg_rst_n`` (configuration) are asynchronous at the ports. ``cfg_rst_n`` passes through a
-two-stage ``reset_sync`` on ``cfg_clk``. ``rst_n`` passes through two on ``clk``, one for the core and one that gates
-only the DC port valids and ``dc_rsp_ready``, so that those output paths do not wait for the core reset's buffer
-tree. Each synchronizer's output is an active-high synchronous reset. No flop of the design has an
-asynchronous reset, because the kit's scan flops have none. Only control state is reset (valid bits, dirty bits, LRU,
-pointers, state machines, counters). Datapath registers are qualified by valid bits, since ASAP7 has no flop with a
-synchronous reset and each reset costs a gate on D.
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are asynchronous at the ports, and each passes through one two-stage
+``reset_sync`` in its own domain (``clk`` and ``cfg_clk``). The output of the ``rst_n`` synchronizer is the port reset.
+It closes the six EE and DC handshake outputs of the block (``ee_wr_ready``, ``ee_rd_ready``, ``ee_rsp_valid``,
+``dc_wr_valid``, ``dc_rd_valid`` and ``dc_rsp_ready``), each of which is a flop ANDed with the inverted port reset, and
+it drives one flop whose output is the core reset. The core reset therefore follows the port reset by exactly one
+``clk`` cycle, at assertion and at release, and the two cannot split. The port gating has only a handful of loads and
+does not wait for the core reset's buffer tree. The port, core and configuration resets are active-high synchronous
+resets. No flop of the design has an asynchronous reset, because the kit's scan flops have none. Only control state is
+reset (valid bits, dirty bits, LRU, pointers, state machines, counters). Datapath registers are qualified by valid bits,
+since ASAP7 has no flop with a synchronous reset and each reset costs a gate on D.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -520,10 +551,12 @@ cycles (7.5 ns). The count is the same for both, in the clock of the domain:
 - The first edge after the fall may catch the first synchronizer stage metastable, and it may resolve high. One cycle
   is lost.
 - The remaining three edges sample the low cleanly, and after two stages the synchronous reset is asserted for three
-  cycles.
+  cycles. In the core the port reset is asserted for three cycles and the core reset for three cycles one later.
 - Every synchronous reset acts in the first of these cycles. The core reset must also be seen by a ``cfg_clk`` edge,
   which comes with every second ``clk`` edge, so that AXI writes stall and STATUS shows it. That needs two cycles, and
   the third is margin.
+- The ports stay closed while the core is in reset whenever the port reset lasts two cycles or more, because the
+  port flops have taken their reset values by the time the port reset ends (Reset sequence).
 
 Nothing in the other domain needs a longer reset, because the configuration registers that the core reads
 (KEY_VALID, key, ranges, command pulses) are plain registers read over the timed synchronous path.
@@ -533,9 +566,8 @@ What each reset does
 
 A core reset alone (``rst_n``):
 
-- Every EE and DC ready and valid of the block is 0 from the second ``clk`` edge at which its synchronizer has
-  sampled ``rst_n`` low. Each is a flop ANDed with a synchronized copy of ``rst_n``, the core reset at the EE ports
-  and the DC port reset at the DC ports, and the two can assert one cycle apart (below). The EE and DC channel ends
+- Every EE and DC ready and valid of the block is 0 from the second ``clk`` edge at which the synchronizer has
+  sampled ``rst_n`` low, one cycle before the core reset is asserted (Reset sequence). The EE and DC channel ends
   are reset by the same ``rst_n`` (interface rule), so no burst is left half sent and no stale response returns.
   ``dc_rsp_ready`` stays 0 after the reset until the channels first open.
 - The hazard table, tracker, queues, fill slots, write-back buffer, pipeline valid bits, counters and command
@@ -543,7 +575,8 @@ A core reset alone (``rst_n``):
 - A running BIST ends, and the BIST result is cleared by every core reset.
 - A FLUSH or BIST command whose pulse is still high when the reset starts is lost.
 - After release, the four tag macros are cleared (64 cycles), and the key powers are recomputed from the held key if
-  KEY_VALID is 1 (31 cycles, in parallel). The channels open when both are done, about 70 cycles after release.
+  KEY_VALID is 1 (31 cycles, in parallel). The channels open when both are done, about 70 cycles after release
+  (Reset sequence).
 - The cache is empty afterwards, so spilled tags of dirty lines are lost, and later reads of those lines report
   integrity errors. Software flushes before a core reset.
 - The configuration registers keep their values. AXI writes stall while the core is in reset, and STATUS shows
@@ -562,36 +595,51 @@ A configuration reset alone (``cfg_rst_n``):
 Both together act as power-on. The channels stay closed until a KEY write after both have ended and the tag clear is
 done.
 
-Two synchronizers of ``rst_n``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset sequence
+~~~~~~~~~~~~~~
 
-The core and DC port synchronizers sample ``rst_n`` at the same edges, but ``rst_n`` is asynchronous and reaches
-their first stages over different wires, so one of them can catch an edge that the other misses, or resolve a
-metastable sample the other way. Both paths are bounded to one period, so the two differ by at most one cycle, at
-assertion and at release. Neither order leaves a trace after the reset:
+The ``clk`` edges below are counted from the first edge at which the synchronizer samples ``rst_n`` low (assertion)
+or high (release), with a clean sample:
 
-- DC port reset first. For one cycle the core runs with ``dc_wr_valid``, ``dc_rd_valid`` and ``dc_rsp_ready`` at 0,
-  and a valid may fall without a transfer. ``dc_arbiter`` may step past a beat or a request that the DC never saw.
-  The core is reset at the next edge, and the DC end is reset by the same ``rst_n``.
-- Core reset first. In the first cycle of the core reset the DC valids and ``dc_rsp_ready`` still show their
-  registered values, so the DC can take a write beat or a read request, or hand over a response beat, that the core
-  no longer records. The DC end drops what it took at its own reset. A data line or write-back whose last beat it
-  took is in DRAM, as if it had ended just before the reset. Note that ``dc_rsp_ready`` can be 1 in this cycle
-  while the arbiter behind it is already in reset, so for one cycle the DC response port does not keep the rule
-  below. The beat is dropped with every other response in flight.
-- At release the difference does not show, because the valid and ready registers are cleared by the core reset and
-  stay 0 until the channels open, about 70 cycles later.
+========== ======================================================================================================
+edge       assertion
+========== ======================================================================================================
+1          the first stage samples ``rst_n`` low
+2          the port reset is asserted, and the six EE and DC handshake outputs are 0 from here
+3          the core reset is asserted, after one cycle in which the core ran with its ports closed
+4          the core's flops take their reset values
+========== ======================================================================================================
 
-The ``resets`` run asserts ``rst_n`` in each of the first four cycles of a DC write and of a DC response, but in
-simulation the two synchronizers always agree, so the one-cycle split rests on the argument above. The bench checks
-that every channel is closed once two edges have sampled ``rst_n`` low. With the DC port synchronizer made one stage
-longer in a copy of the RTL, which gives the core-first order at every reset, the ``resets`` run failed that check
-(``dc_rsp_ready``, and a DC valid in mid-transfer, still 1) and passed every data and tag check. With it one stage
-shorter, the run passed. The design review lists this as R23.
+========== ======================================================================================================
+edge       release
+========== ======================================================================================================
+1          the first stage samples ``rst_n`` high
+2          the port reset ends, and the handshake outputs stay 0 because their flops are held by the core reset
+3          the core reset ends, and this is the last edge at which the core's flops are reset
+70         the first EE write beat or read request can be taken (``ee_wr_ready`` and ``ee_rd_ready`` are 1)
+71         the first DC response beat can be taken (``dc_rsp_ready`` is 1)
+========== ======================================================================================================
 
-No port accepts a transfer while the logic behind it is in reset, except ``dc_rsp_ready`` in the one cycle above.
-The EE readies are 0 from the cycle in which the core's synchronous reset is asserted until the post-reset work is
-done, and ``dc_rsp_ready`` from the cycle in which the DC port reset is asserted. The AXI4-Lite readies are 0 while
+Edges 70 and 71 come from a trace of the ``resets`` run, where every core reset alone gave the same two edges, and
+the run does not check them. It checks only that no channel opens in the 64 edges after ``rst_n`` rises.
+
+The ports therefore close one cycle ahead of the core, and their gating lifts one cycle ahead of it, but no port opens
+at release before the channels open. In the cycle between edges 2 and 3 the core still runs, and on the inputs and on
+the DC side it sees the ports as closed, because the transfers inside the block are formed from the gated readies and
+valids. A valid towards the DC may fall without a transfer, which the DC end takes as part of its own reset.
+``ee_rsp_valid`` is different. It is gated with the port reset in ``gordes_itu``, while ``tag_verify`` behind it still
+sees its own valid, so when the EE holds ``ee_rsp_ready`` at 1 in that cycle, the verifier counts a response beat as
+sent that the EE never saw. The core resets at the next edge and drops every response in flight, that beat included, so
+nothing is lost that a core reset would not lose anyway.
+
+The ``resets`` run checks that all six handshake outputs are 0 from the third edge at which ``rst_n`` is low until
+64 edges after it rises, with ``rst_n`` asserted in each of the first four cycles of an EE write, a DC write and a DC
+response. With the order swapped in a copy of the RTL (the core reset from the synchronizer, the port reset a flop
+behind it), the run fails that check 37 times, over core resets alone and both resets together at every trigger,
+and no data or tag check fails. The design review lists the earlier split of two synchronizers as R23.
+
+No port accepts a transfer while the logic behind it is in reset. The EE and DC handshake outputs are 0 from the
+cycle before the core reset is asserted until the post-reset work is done. The AXI4-Lite readies are 0 while
 ``cfg_rst_n`` is in effect and, for writes, while the core is in reset (one ``cfg_clk`` cycle late, as above).
 
 The reset inputs reach only the first stages of their synchronizers. The constraints bound them by a maximum delay
@@ -822,11 +870,15 @@ AO21 levels) did not hold. Unit synthesis at SS with repair left the two-stage c
 encoders now pick their base in one stage, subtract in the next and decide the range after a second register, which
 gave +35 ps. A fourth stage then took the format select into a register, one copy per 64-bit slice of the packer,
 because each pick bit of the range decision drove over 300 packer bits. The base pick tree and the Brent-Kung prefix
-of the subtract are kept as nets through synthesis, since ABC had folded them into chains once it met its target
+of the subtract were kept as nets through synthesis, since ABC had folded them into chains once it met its target
 without wires. Keeping them took the compressor's worst slack in unit synthesis of the whole block from 213 to
-333 ps. The decompressor went from -82 to +38 ps once its first stage took the low byte of every 16-bit
-chunk. Each stage of the GF(2^32) multiply is about ten XOR levels, and in the lanes the reduction shares its
-cycle with the accumulation.
+333 ps. The prefix is still kept. The pick is now a one-hot mark of the first element that needs the base (a prefix
+AND of the zero fits below it) and an OR tree over the marked elements, with the marks and every level kept, so each
+element passes one select of base width instead of one per tree level. Encoders with 16 or 32 elements hold the
+picked base once every eight elements, or every four under deltas of two bytes or more (base 4 with 2-byte deltas,
+four copies), so each copy drives only its own part of the line. The decompressor went from -82 to +38 ps once its
+first stage took the low byte of every 16-bit chunk. Each stage of the GF(2^32) multiply is about ten XOR levels,
+and in the lanes the reduction shares its cycle with the accumulation.
 
 ABC maps against 700 ps, not 943 ps. It sees no wires, and at the real period it turned log-depth adders into ripple
 chains.
