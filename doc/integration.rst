@@ -44,9 +44,10 @@ synchronized inside the block. They must be held low for at least 4 ``clk`` cycl
 respectively.
 
 - The EE and DC channel ends must be reset by the same ``rst_n`` as the block, so that no half-sent line or stale
-  response survives a core reset. The block's DC ports take ``rst_n`` through a synchronizer of their own, so they
-  can close one cycle before or after the core. A beat or request that the DC end takes in that cycle must be
-  treated like any other in flight at its reset.
+  response survives a core reset. The block has one synchronizer of ``rst_n``. Its output closes every EE and DC
+  ready and valid of the block, and the core reset follows it one ``clk`` cycle later, so the ports always close a
+  cycle ahead of the core. A valid may fall without a transfer in that cycle, which the EE and DC ends must treat
+  like any other transfer cut by their own reset.
 - The AXI4-Lite master must be reset by the same ``cfg_rst_n``.
 - At power-on both resets are asserted together. They can be released in either order, but the channels stay closed
   until software has written a key. AXI writes stall while the core is still in reset, so software can start as soon
@@ -113,7 +114,8 @@ integrity errors. Before a planned core reset:
 
 A core reset also loses the reads in flight (they get no response), every write whose last beat the DC had not yet
 accepted, the counters and the BIST result. It keeps the key, KEY_VALID and the range registers. After the reset the
-block clears its tag macros and reloads the key powers, and READY rises about 70 cycles after the release.
+block clears its tag macros and reloads the key powers, and the EE channels can take their first line at the 70th
+``clk`` edge after the release (a trace of the bench's ``resets`` run).
 
 BIST
 ~~~~

@@ -18,8 +18,9 @@ Every channel is a valid/ready channel, and these rules hold for the block and f
 - A beat transfers at a rising ``clk`` edge at which valid and ready are both 1.
 - Once valid is 1 it stays 1, with its payload stable, until the beat transfers.
 - Valid never waits for ready. Ready may rise and fall at any time.
-- Every ready and valid output of the block is driven from registers (at the EE and DC sides, a flop ANDed with a
-  synchronized copy of ``rst_n``), and no combinational path runs from an input port to an output port.
+- Every ready and valid output of the block is driven from registers (at the EE and DC sides, a flop ANDed with the
+  inverted output of the ``rst_n`` synchronizer), and no combinational path runs from an input port to an output
+  port.
 - A line is two beats: beat 0 carries line bits ``[255:0]`` with last = 0, beat 1 carries ``[511:256]`` with last = 1.
   Address, pad and format code go with beat 0 (and, at the DC write channel, are repeated on beat 1).
 - The block counts beats itself. A beat whose last flag is not the expected one is counted in PROTOCOL_ERRORS and
@@ -378,14 +379,24 @@ outcome wherever two requests meet on one address or resource, or says that the 
 A core reset (``rst_n``) in mid-transfer ends every EE and DC transfer on both sides, since both ends are reset with
 it. A half-sent line on ``ee_wr`` or ``dc_wr`` is dropped by both ends. Reads in flight get no response, and responses
 in flight at the DC are dropped. A line is in DRAM only when the DC had accepted its last beat. Spilled tags of dirty
-lines are lost with the cache. Every EE and DC ready and valid of the block is 0 from the second ``clk`` edge at which
-its synchronizer has sampled ``rst_n`` low until the block is ready again. The EE ports take the reset from the core's
-synchronizer, and the DC valids and ``dc_rsp_ready`` from a second synchronizer of ``rst_n``. The two can assert a
-cycle apart. In that cycle either the DC ports are already closed while the core runs, or they still show their last
-values while the core is in reset, and the DC can take a beat or a request, or hand over a response beat, that the
-block no longer records. The DC end drops it at its own reset, except that a line whose last beat it took is in DRAM. A
-running BIST ends, and the BIST result is cleared. A FLUSH or BIST command whose pulse is still high when the reset
-starts is lost.
+lines are lost with the cache. A running BIST ends, and the BIST result is cleared. A FLUSH or BIST command whose
+pulse is still high when the reset starts is lost.
+
+The six EE and DC handshake outputs (``ee_wr_ready``, ``ee_rd_ready``, ``ee_rsp_valid``, ``dc_wr_valid``,
+``dc_rd_valid``, ``dc_rsp_ready``) take the reset from one synchronizer of ``rst_n``, and the core takes it from a
+flop one ``clk`` cycle behind it. Counting ``clk`` edges from the first at which ``rst_n`` is sampled low, the six
+outputs are 0 from edge 2, the core reset is asserted at edge 3, and the core's state is cleared at edge 4. A valid
+may therefore fall without a transfer at edge 2. At release, counted from the first edge at which ``rst_n`` is sampled
+high, the port gating lifts at edge 2 and the core reset ends at edge 3, but the outputs stay 0 until the channels
+open. With KEY_VALID set, the first EE write beat or read request can be taken at edge 70 and the first DC response
+beat at edge 71, in a trace of the ``resets`` run. The bench checks only that no channel opens within 64 edges of the
+release.
+
+In the cycle between edges 2 and 3 ``ee_rsp_valid`` is already 0 at the port while the core still runs. When
+``ee_rsp_ready`` is 1 in that cycle, the block counts a response beat as sent that the EE never saw. The block resets
+at the next edge and drops that response with every other response in flight, so at the EE it ends like any other
+response cut by the reset. The inputs and the DC side have no such cycle, because the block forms their transfers
+from the gated readies and valids.
 
 A configuration reset (``cfg_rst_n``) in mid-transfer drops the AXI4-Lite transaction in flight, which the master
 drops too. It clears KEY_VALID, so new lines are held off until the next KEY write, while lines already accepted
@@ -395,7 +406,5 @@ Every ready of the block is 0 while the logic behind its port is in reset: the E
 core reset until the tag clear and key powers are done, the AXI4-Lite readies while ``cfg_rst_n`` is in effect, and
 ``s_axi_awready`` and ``s_axi_wready`` also while the core is in reset. These two take the core reset from a
 ``cfg_clk`` register, so they fall one ``cfg_clk`` cycle after the core reset starts and rise one cycle after it ends.
-A write taken in that first cycle is held, not performed, until the reset ends. The one exception is ``dc_rsp_ready``
-in the first cycle of a core reset whose DC port synchronizer asserts a cycle after the core's, as above. A beat
-taken then is dropped. The minimum reset lengths are 4
+A write taken in that first cycle is held, not performed, until the reset ends. The minimum reset lengths are 4
 ``clk`` cycles for ``rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``.
