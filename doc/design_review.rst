@@ -7,8 +7,7 @@ from a second reading of the corrected plan. R21 was found later by the pipeline
 reading the RTL's later timing changes. The plan and the specification have been corrected for every row.
 
 R11 and R12 are still open. The trial tree with the stock builder misses both budgets, and the fix lies in the
-project's own tree scripts, which are checked on the routed runs. R23 is open in the RTL, and the specification
-describes the behaviour as built.
+project's own tree scripts, which are checked on the routed runs. R23 has been fixed in the RTL.
 
 Bench runs are named by their ``+test`` name. Flow runs are recorded under ``runs/``, with their row in the run table
 and a short record of each.
@@ -184,18 +183,18 @@ and a short record of each.
 |     | previous read's data, and every |          |                                 |                                 |
 |     | read after was one behind.      |          |                                 |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
-| R23 | ``rst_n`` has two               | low      | Open. Nothing is lost, since    | Argument only. ``resets``       |
-|     | synchronizers, one for the core |          | the core is reset at the next   | asserts ``rst_n`` in each of    |
-|     | and one that gates the DC port  |          | edge, both channel ends are     | four cycles of a DC write and a |
-|     | valids and ``dc_rsp_ready``.    |          | reset by ``rst_n`` (R7), and    | DC response, but the            |
-|     | When ``rst_n`` falls between    |          | after release the port          | synchronizers always agree in   |
-|     | its arrivals at their first     |          | registers stay 0 until the      | simulation. With the DC copy    |
-|     | stages, the core reset can      |          | channels open. Taking both      | one stage longer in a copy of   |
-|     | assert a cycle first.           |          | copies from one first stage,    | the RTL, ``resets`` fails its   |
-|     | ``dc_rsp_ready`` then still     |          | the DC copy a second-stage flop | closed-channel check and passes |
-|     | shows 1 while the arbiter       |          | of its own, would restore the   | every data check.               |
-|     | behind it is in reset, so the   |          | port rule.                      |                                 |
-|     | DC can hand over a beat that    |          |                                 |                                 |
+| R23 | ``rst_n`` has two               | low      | Fixed in the RTL. ``rst_n`` has | ``resets`` (all six port        |
+|     | synchronizers, one for the core |          | one synchronizer. Its output,   | outputs closed from the third   |
+|     | and one that gates the DC port  |          | the port reset, closes all six  | edge of ``rst_n`` low until 64  |
+|     | valids and ``dc_rsp_ready``.    |          | EE and DC port readies and      | edges after release, with       |
+|     | When ``rst_n`` falls between    |          | valids and drives one flop, the | ``rst_n`` asserted in each of   |
+|     | its arrivals at their first     |          | core reset, so the ports close  | four cycles of an EE write, a   |
+|     | stages, the core reset can      |          | a cycle ahead of the core and   | DC write and a DC response).    |
+|     | assert a cycle first.           |          | the two cannot split. A         | With the order swapped in a     |
+|     | ``dc_rsp_ready`` then still     |          | response beat that              | copy of the RTL, the run fails  |
+|     | shows 1 while the arbiter       |          | ``tag_verify`` counts as sent   | that check 37 times.            |
+|     | behind it is in reset, so the   |          | in that cycle is dropped with   |                                 |
+|     | DC can hand over a beat that    |          | every response in flight.       |                                 |
 |     | nothing records.                |          |                                 |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 
