@@ -6,7 +6,7 @@ global_connect
 # Once the RTL took the late selects off the wide loads, the paths left were mostly the resizer's chains of buffers
 # on high-fanout selects, and repair_timing rebuilds those as trees in a few minutes.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 check_placement
 global_connect
