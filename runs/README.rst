@@ -109,3 +109,39 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - 18,249 at synthesis
      - `pipelined_placement.rst`
+   * - 11
+     - clock tree, global route and detailed route of run 10's placement (``pass2``); timing at global route
+     - -1,190
+     - -1,704
+     - -89 ps
+     - 0 at global route
+     - 68,772 after the router's first iteration
+     - 18,249 at synthesis
+     - `full_pass_run10.rst`
+   * - 12
+     - detailed placement after timing round 3, no setup repair
+     - -855
+     - -110
+     -
+     - 1.007
+     -
+     - 20,178 at synthesis
+     - `timing_round_placement.rst`
+   * - 13
+     - global placement, stopped when timing round 4 was merged
+     -
+     -
+     -
+     -
+     -
+     - 20,178 at synthesis
+     - `timing_round_placement.rst`
+   * - 14
+     - detailed placement after timing round 4, with setup repair
+     - -5.9
+     - -0.0
+     -
+     - 1.001
+     -
+     - 19,766 at synthesis
+     - `timing_round_placement.rst`
