@@ -91,6 +91,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/route.tcl
 # The kit's LEF has no antenna rules, so there is nothing to repair, and the stock check alone takes minutes.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The first pass stops the router after iteration 1 (its second), so that GDS and a whole sign-off run come within a
-# working day at this size. What is left stands in the DRC count.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The first pass stops the router after its first iteration (iteration 0), so that GDS and a whole sign-off run come
+# within a working day at this size. What is left stands in the DRC count.
+export DETAILED_ROUTE_END_ITERATION = 0
