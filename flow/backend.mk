@@ -1,7 +1,7 @@
 # BACK END
 # The clock tree, routing and GDS run in a variant of their own, on a copy of the placed database, so that a new
 # placement can be made while they run.
-BACKEND_VARIANT ?= pass2
+BACKEND_VARIANT ?= pass3
 BACKEND_THREADS ?= $(FLOW_THREADS)
 BACKEND_RESULTS = $(FLOW_WORK)/results/asap7/gordes_itu/$(BACKEND_VARIANT)
 BACKEND_OBJECTS = $(FLOW_WORK)/objects/asap7/gordes_itu/$(BACKEND_VARIANT)

@@ -5,9 +5,9 @@ patience = 4
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/gordes_itu/pass2/1_2_yosys.v"
-odb = "build/flow/results/asap7/gordes_itu/pass2/6_final.odb"
-gds = "build/flow/results/asap7/gordes_itu/pass2/6_final.gds"
+synth = "build/flow/results/asap7/gordes_itu/pass3/1_2_yosys.v"
+odb = "build/flow/results/asap7/gordes_itu/pass3/6_final.odb"
+gds = "build/flow/results/asap7/gordes_itu/pass3/6_final.gds"
 
 # MODES
 [[mode]]
