@@ -10,10 +10,11 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ![placed layout, each unit's flops in their own colour](runs/placed.png)
 
-The design is **not signed off**. The RTL is complete at full size and passes its bench, coverage and mutant checks
-at the specification's rate and latency. It is synthesized and placed on the designed floorplan with its scan chains
-stitched, but placed setup timing misses the 943 ps clock by far, and no whole `signoff run` has been made yet. The
-figures below come from commit 29fce2b (RTL and flow of placement run 10) unless a row names another run.
+The design is **not signed off**. The RTL is complete at full size, frozen at commit ae51631, and passes its bench,
+coverage and mutant checks at the specification's rate and latency. It is synthesized and placed on the designed
+floorplan with its scan chains stitched, and placed setup timing at SS meets the -47 ps placement target (run 14).
+No database of the frozen RTL has been routed yet, and no whole `signoff run` has been made. The figures below come
+from run 14 (commit 5b58e30, RTL of ae51631) unless a row names another run.
 
 ## Targets and results
 
@@ -21,19 +22,19 @@ figures below come from commit 29fce2b (RTL and flow of placement run 10) unless
 |---|---|---|---|---|
 | rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | bench `workload` | met |
 | read latency, first DC beat to last EE beat | at most 15 cycles | 12 | bench `latency` | met |
-| rate with every spill access missing | stated, no limit | 13.34 cycles per line | bench `cache` | stated |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; pass; 26 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` | met |
-| cell count | about 50,000 (estimate) | 141,015 at synthesis | `make synth` | over the estimate (see the specification's sizes) |
-| starting utilization, outline | 53%, 3:2 | 53.0%, 261.8 x 174.4 um core | `make floorplan` | met |
-| SLVT share | at most 28% of cells | 10.4% at synthesis | `scripts/check_slvt.py` | met at synthesis |
-| scan groups | a quarter of the flops each, within 5% | 5,224 to 5,576 of 21,546 flops (within 3.6%) | `flow/scan_stitch.tcl` at placement | met |
-| setup at SS, 5% OCV, 28 ps (func) | slack at least 0 | -1,072 ps (TNS -1,090 ns) after placement, before the clock tree | run 10 (Placement after the RTL pipelining) | open |
-| setup in shift and capture, hold at SS and FF | slack at least 0 | not measured | no routed database of the current RTL | open |
-| core clock insertion delay | at most 350 ps | 628 ps at SS | First full pass after placement (older placement) | open |
-| core clock skew | at most 80 ps | 173 ps at SS | First full pass after placement | open |
+| rate with every spill access missing | stated, no limit | 13.322 cycles per line | bench `cache` | stated |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes | `signoff run --only lock,design,bench,coverage,mutants` | see `runs/` |
+| cell count | about 50,000 (estimate) | 155,951 at synthesis, about 120,000 after the floorplan step removes unused cells and buffers | `make synth` | over the estimate (see the specification's sizes) |
+| starting utilization, outline | 53%, 3:2 | 53.0%, 269.9 x 179.8 um core, 273.1 x 182.0 um die | `make floorplan` | met |
+| SLVT share | at most 28% of cells | 15.2% at synthesis | `scripts/check_slvt.py` | met at synthesis |
+| scan groups | a quarter of the flops each, within 5% | 5,457 to 5,932 of 22,824 flops (within 4.4%) | `flow/scan_stitch.tcl` at placement | met |
+| placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | -5.9 ps, 8 failing endpoints | run 14 (Placement after the timing rounds) | met |
+| setup and hold after the tree and routing, every mode | slack at least 0 | not measured on the frozen RTL; -1,190 ps and -89 ps at global route of run 10's placement | run 11 (Full pass of run 10's placement) | open |
+| core clock insertion delay | at most 350 ps | 607 ps at SS | run 11, after the tree | open |
+| core clock skew | at most 80 ps | 146 ps at SS | run 11, after the tree | open |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail | 2.65% (estimate) | Power and static drop estimate (stand-in placement) | estimate only |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.95% (estimate) | Power and static drop estimate | estimate only |
-| DRC, LVS, GDS, hand-off views | clean, delivered | not produced for the current RTL | | open |
+| DRC, LVS, GDS, hand-off views | clean, delivered | no GDS yet; run 10's placement reached 68,772 router violations after one iteration | run 11 | open |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -41,17 +42,22 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 Closed: the specification, interface and integration documents and the design review table (`doc/`); the two Murphi
 models of the ordering and the Python reference model with its vectors (`model/`, `tests/cases/`); the full RTL with
-four hash lanes; the self-checking bench with twelve runs; constraints for `func`, `shift` and `capture`; the flow
-through placement with the designed floorplan, macro row, pins, power grid with bumps, scan replacement and stitching;
-the project's own checks (four-state simulation, SLVT share, clock tree report, scan shift simulation).
+four hash lanes, frozen; the self-checking bench with twelve runs; constraints for `func`, `shift` and `capture`; the
+flow through placement with the designed floorplan, macro row, pins, power grid with bumps, scan replacement and
+stitching, and setup repair; the placed timing target; the back-end targets and the project's own checks, which
+`make signoff` runs after the command (four-state simulation, SLVT share, floorplan, clock tree report, shift-mode
+drop, scan shift simulation, and BIST on the gate netlist, which passed on the placed and globally routed netlists
+of run 10).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Placed setup timing. The RTL was pipelined for the worst paths (compressor, line selects, hazard and tracker
-  heads); what is left is listed in the run records.
+- Routing and GDS of the frozen RTL, and a whole `signoff run`. The detailed router needs about 46 GB at this size,
+  which is all the memory of the machine it ran on; run 11 routed with a swap file, and the first iteration took
+  1 h 40 min on six threads.
 - The clock tree. The stock builder misses insertion and skew by a wide margin; the plan's trunk and a tree with the
   clock gates as leaf drivers are still to be built.
-- Routing, GDS, a whole `signoff run`, the hand-off views and BIST on the final netlist.
+- The hand-off views, BIST on the final netlist, the shift-mode drop on a routed database, and `make signoff` from a
+  clean checkout.
 - Eight hash lanes no longer elaborate at the top level (see the specification's limitations). The models do not
   cover the look-ahead fills or the alternation of write-backs and data writes on `dc_wr`.
 
@@ -67,8 +73,11 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/gordes_itu.toml --only lock,design,bench,coverage,mutants`, the flow through placement
 with its constraint and floorplan checks (`flow/place_check.tcl`, `scripts/check_floorplan.py`), and
-`signoff run --early` on the placed database. At 141,000 cells the flow alone takes about 40 minutes on eight threads,
+`signoff run --early` on the placed database. At 156,000 cells the flow alone takes about 40 minutes on eight threads,
 so CI takes about an hour, against the 20 minutes aimed at.
+
+The back end needs more memory than the flow before it: the detailed router held 46 GB in its first iteration at
+this size, whatever its thread count. On a machine with less, give it swap space.
 
 | command | what it does |
 |---|---|
@@ -78,6 +87,9 @@ so CI takes about an hour, against the 20 minutes aimed at.
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, fill, final report and GDS, in the flow variant `pass3` |
+| `make ir-shift` | the shift-mode static drop on the routed database, held to 3% at 1.25 times the power |
+| `make signoff` | everything to GDS, then `signoff run` whole and every own check; fails if any of them fails |
 
 ## Layout of the repository
 
