@@ -366,6 +366,8 @@ module gordes_itu_tb;
   longint last_response_cycle;
   longint worst_latency;
   longint worst_write_cycles;  // EE beat 0 to last DC beat
+  bit timing_responses;
+  longint response_starts[$];  // cycles of first response beats while timed
 
   // Events seen since the last core reset, compared with the block's counters
   longint seen_write_lines;
@@ -734,6 +736,9 @@ module gordes_itu_tb;
       if (ee_rsp_error) begin
         bench_log::fail($sformatf("ee_rsp: read of %h error set on the first beat", expected.addr));
       end
+      if (timing_responses) begin
+        response_starts.push_back(bench_log::cycle);
+      end
       response_second_beat = 1;
     end else begin
       if (expected.check_error && ee_rsp_error != expected.error) begin
@@ -885,6 +890,12 @@ module gordes_itu_tb;
           seen_data_reads++;
         end else if (in_spill_region(dc_rd_addr)) begin
           seen_fills++;
+          // A lookup that misses joins the fill of its spill line already in flight
+          foreach (dc_read_queue[i]) begin
+            if (dc_read_queue[i] == dc_rd_addr) begin
+              bench_log::fail($sformatf("dc_rd: second fill of spill line %h while the first is in flight", dc_rd_addr));
+            end
+          end
         end else begin
           bench_log::fail($sformatf("dc_rd: read of line %h, outside the data and spill regions", dc_rd_addr));
         end
@@ -1528,6 +1539,28 @@ module gordes_itu_tb;
         bench_log::fail($sformatf("write among busy reads took %0d cycles, more than its timeline and one read slot (%0d)",
                                   worst_write_cycles, WRITE_TIMELINE_CYCLES + HASH_SLOT_CYCLES));
       end
+
+      // Responses held back by the EE
+      // Three verified reads fit the read buffers, and once released they leave at one line every three cycles.
+      // Bursts of three, with one burst of two, put every tracker entry behind the head at a pop.
+      for (int round = 0; round < 23; round++) begin
+        response_ready_percent = 0;
+        for (int i = 0; i < ((round == 11) ? 2 : 3); i++) begin
+          queue_read(line_address(60 + round % 2, (3 * round + i) % 16));
+        end
+        wait_cycles(200);
+        response_starts.delete();
+        timing_responses = 1;
+        response_ready_percent = 100;
+        wait_quiet(2000);
+        timing_responses = 0;
+        for (int i = 1; i < response_starts.size(); i++) begin
+          if (response_starts[i] - response_starts[i - 1] != 3) begin
+            bench_log::fail($sformatf("held-back responses started %0d cycles apart in cycle %0d, expected 3",
+                                      response_starts[i] - response_starts[i - 1], response_starts[i]));
+          end
+        end
+      end
     endtask
 
     // CACHE
@@ -1619,6 +1652,24 @@ module gordes_itu_tb;
         bench_log::fail($sformatf("%0d reads of the cache run failed", seen_integrity_errors));
       end
       flush_quiet();
+      check_counters();
+
+      // A read and a look-ahead install that miss one spill line
+      // The raw write ahead of them waits on its own fill, so the install behind it is looked up ahead. The read
+      // probes around that lookup, one cycle later in each round, and the two must share one fill.
+      for (int round = 0; round < 24; round++) begin
+        queue_write(line_address(3000 + 2 * round, 5), shaped_line(3));
+      end
+      wait_settled();
+      for (int round = 0; round < 24; round++) begin
+        queue_write(line_address(3001 + 2 * round, 0), random_line());
+        queue_write(line_address(3000 + 2 * round, 1), random_line());
+        wait_cycles(round);
+        queue_read(line_address(3000 + 2 * round, 5));
+        wait_settled();
+      end
+      flush_quiet();
+      read_back_all();
       check_counters();
     endtask
 
@@ -2672,6 +2723,7 @@ module gordes_itu_tb;
     accepted_writes = 0;
     first_data_beat_cycle = -1;
     last_response_cycle = 0;
+    timing_responses = 0;
     worst_latency = 0;
     worst_write_cycles = 0;
     previous_rsp_stall = 0;
