@@ -145,3 +145,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - 19,766 at synthesis
      - `timing_round_placement.rst`
+   * - 15
+     - clock tree and global route of run 14's placement (``pass3``); timing at global route
+     - -389
+     - -109
+     - -78 ps
+     - 0 at global route
+     -
+     - 19,766 at synthesis
+     - `full_pass_run14.rst`

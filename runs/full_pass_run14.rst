@@ -1,0 +1,63 @@
+Back end of run 14's placement
+==============================
+
+Run 15 takes run 14's placement of the frozen RTL (commit ae51631) through the back end in the flow variant
+``pass3``, with the tree and routing settings of run 11 (``runs/full_pass_run10.rst``) and the router stopped after
+iteration 0. It was started on eight threads, with six for the detailed router and the 48 GB swap file in place.
+
+Clock tree
+----------
+
+The ``cfg_clk`` balance took 13 buffers again::
+
+    [INFO FLW-0941] Mean register clock arrival: clk 463.2 ps, cfg_clk 202.0 ps.
+    [INFO FLW-0942] 13 balance buffers of 22.0 ps on cfg_clk: mean arrival 470.6 ps against clk 463.2 ps.
+
+Hold repair found 20,435 endpoints and inserted 20,694 buffers, most on the shift paths. Timing after the tree, both
+corners loaded, placement parasitics::
+
+    worst slack max -256.9
+    worst slack min -57.8
+    tns max -27363.2
+    tns min -13725.3
+
+``scripts/clock_tree_report.sh`` on ``4_cts.odb``, placement parasitics:
+
+============ ================== ================== ================== ==================
+clock        insertion SS (ps)  skew SS (ps)       insertion FF (ps)  skew FF (ps)
+============ ================== ================== ================== ==================
+clk          615                156                452                150
+cfg_clk      487                19                 307                13
+scan_clk0    649                173                454                147
+scan_clk1    568                90                 399                86
+scan_clk2    635                107                463                119
+scan_clk3    668                113                459                97
+budget       350                80                 350                80
+============ ================== ================== ================== ==================
+
+The scan clocks are those of shift mode. The worst clock-tree slew is 316 ps at SS, at the input of an SRAM clock
+buffer that hangs 54 to 74 um from the leaf buffer it copies. The tree is the stock builder's and misses both budgets
+as in run 11: the group muxes and the clock gates each start a tree of their own, and the builder balances them with
+chains of delay buffers ahead of the muxes.
+
+Global route
+------------
+
+Global routing converged without overflow in 18 minutes, with 1,655,224 um of wire (M2 52%, M3 45%, M4 49%, M5 16%,
+M6 44%, M7 1%). With the global routes' parasitics::
+
+    worst slack max -388.8
+    worst slack min -78.3
+    tns max -108627.4
+    tns min -20302.7
+
+Against run 11 at the same stage (-1,190 ps, TNS -1,704 ns), the timing rounds and the placement repair leave
+-389 ps and -109 ns. What is lost between placement (-5.9 ps) and global route comes from the tree's skew
+and the hold buffers; the flow repairs only hold after the tree.
+
+Not done in this session
+------------------------
+
+The detailed router was still in its first iteration when the session's work was landed, so there is no routed
+database, GDS or whole sign-off run of the frozen RTL yet. Setup repair after the tree, a tree built to the
+insertion and skew budget, and the router's memory (about 46 GB at this size) are the next steps.

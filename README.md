@@ -13,7 +13,8 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 The design is **not signed off**. The RTL is complete at full size, frozen at commit ae51631, and passes its bench,
 coverage and mutant checks at the specification's rate and latency. It is synthesized and placed on the designed
 floorplan with its scan chains stitched, and placed setup timing at SS meets the -47 ps placement target (run 14).
-No database of the frozen RTL has been routed yet, and no whole `signoff run` has been made. The figures below come
+The frozen RTL has been taken through the clock tree and global routing (run 15); no database of it has been routed
+in detail yet, and no whole `signoff run` has been made. The figures below come
 from run 14 (commit 5b58e30, RTL of ae51631) unless a row names another run.
 
 ## Targets and results
@@ -23,15 +24,15 @@ from run 14 (commit 5b58e30, RTL of ae51631) unless a row names another run.
 | rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | bench `workload` | met |
 | read latency, first DC beat to last EE beat | at most 15 cycles | 12 | bench `latency` | met |
 | rate with every spill access missing | stated, no limit | 13.322 cycles per line | bench `cache` | stated |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes | `signoff run --only lock,design,bench,coverage,mutants` | see `runs/` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes; 24 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` | mutants open (`signoff/pending`, `tb/README.rst`) |
 | cell count | about 50,000 (estimate) | 155,951 at synthesis, about 120,000 after the floorplan step removes unused cells and buffers | `make synth` | over the estimate (see the specification's sizes) |
 | starting utilization, outline | 53%, 3:2 | 53.0%, 269.9 x 179.8 um core, 273.1 x 182.0 um die | `make floorplan` | met |
 | SLVT share | at most 28% of cells | 15.2% at synthesis | `scripts/check_slvt.py` | met at synthesis |
 | scan groups | a quarter of the flops each, within 5% | 5,457 to 5,932 of 22,824 flops (within 4.4%) | `flow/scan_stitch.tcl` at placement | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | -5.9 ps, 8 failing endpoints | run 14 (Placement after the timing rounds) | met |
-| setup and hold after the tree and routing, every mode | slack at least 0 | not measured on the frozen RTL; -1,190 ps and -89 ps at global route of run 10's placement | run 11 (Full pass of run 10's placement) | open |
-| core clock insertion delay | at most 350 ps | 607 ps at SS | run 11, after the tree | open |
-| core clock skew | at most 80 ps | 146 ps at SS | run 11, after the tree | open |
+| setup and hold after the tree and routing, every mode | slack at least 0 | -389 ps setup and -78 ps hold at global route, func, both corners loaded | run 15 (Back end of run 14's placement) | open |
+| core clock insertion delay | at most 350 ps | 615 ps at SS, 452 ps at FF | run 15, after the tree | open |
+| core clock skew | at most 80 ps | 156 ps at SS, 150 ps at FF | run 15, after the tree | open |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail | 2.65% (estimate) | Power and static drop estimate (stand-in placement) | estimate only |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.95% (estimate) | Power and static drop estimate | estimate only |
 | DRC, LVS, GDS, hand-off views | clean, delivered | no GDS yet; run 10's placement reached 68,772 router violations after one iteration | run 11 | open |
