@@ -687,21 +687,20 @@ Outline
 ~~~~~~~
 
 The outline follows from the area at a starting utilization of 53%, as a 3:2 rectangle with the long edge east-west.
-The cell area is that of the first synthesis (run record First synthesis of the full design), 2.5 times the plan's
-estimate of 7,200 um2:
+It was fixed at RTL freeze (commit ae51631) from the synthesis of the frozen RTL (placement run 14):
 
 ======================================== ==========
 item                                     area
 ======================================== ==========
-cells at first synthesis                 17,654 um2
+cells at synthesis of the frozen RTL     19,766 um2
 8 x ``fakeram_256x64`` (16.72 x 42.0 um) 5,618 um2
 4 x ``fakeram7_64x28`` (14.63 x 6.0 um)  351 um2
-total                                    23,623 um2
-core at 53%                              44,572 um2
+total                                    25,735 um2
+core at 53%                              48,532 um2
 ======================================== ==========
 
-The floorplan script computes the outline from the synthesized area in this way. The core is 258.6 x 172.3 um and the
-die 261.8 x 174.4 um. The outline is fixed at RTL freeze from the trial netlist.
+The core is 269.9 x 179.8 um and the die 273.1 x 182.0 um (49,705 um2). The first synthesis of the full design had
+17,654 um2 of cells and a die of 261.8 x 174.4 um. The pipelining and the two timing rounds added the rest.
 
 Macro row
 ~~~~~~~~~
@@ -709,7 +708,7 @@ Macro row
 The eight data macros stand in a row along the north edge as four mirrored pairs (MY and R0). The macro pins are on
 its west edge, so each pair's pins face a shared vertical channel of about 8 um that opens south. The four tag macros
 are stacked (24 um high) at the middle of the row, next to the way compare. The row needs 192.4 um with its channels
-and halos, well inside the 258.6 um width, so the fallback of two rows of four is not used. The row takes the top
+and halos, well inside the 269.9 um width, so the fallback of two rows of four is not used. The row takes the top
 42 um, leaving about 130 um below it.
 
 Pins
