@@ -10,12 +10,12 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ![placed layout, each unit's flops in their own colour](runs/placed.png)
 
-The design is **not signed off**. The RTL is complete at full size, frozen at commit ae51631, and passes its bench,
-coverage and mutant checks at the specification's rate and latency. It is synthesized and placed on the designed
-floorplan with its scan chains stitched, and placed setup timing at SS meets the -47 ps placement target (run 14).
+The design is **not signed off**. The RTL is complete at full size, frozen at commit ae51631, and passes its bench
+and coverage checks at the specification's rate and latency. The mutant draw is open at 24 of 30. It is synthesized
+and placed on the designed floorplan with its scan chains stitched, and placed setup timing at SS meets the -47 ps placement target (run 14).
 The frozen RTL has been taken through the clock tree and global routing (run 15); no database of it has been routed
-in detail yet, and no whole `signoff run` has been made. The figures below come
-from run 14 (commit 5b58e30, RTL of ae51631) unless a row names another run.
+in detail yet, and no whole `signoff run` has been made. The figures below come from run 14 (commit 5b58e30, RTL of
+ae51631) unless a row names another run.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ Open, each with its figure in `signoff/pending` or above:
 
 - Routing and GDS of the frozen RTL, and a whole `signoff run`. The detailed router needs about 46 GB at this size,
   which is all the memory of the machine it ran on; run 11 routed with a swap file, and the first iteration took
-  1 h 40 min on six threads.
+  1 h 39 min on six threads.
 - The clock tree. The stock builder misses insertion and skew by a wide margin; the plan's trunk and a tree with the
   clock gates as leaf drivers are still to be built.
 - The hand-off views, BIST on the final netlist, the shift-mode drop on a routed database, and `make signoff` from a
