@@ -146,11 +146,11 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 19,766 at synthesis
      - `timing_round_placement.rst`
    * - 15
-     - clock tree and global route of run 14's placement (``pass3``); timing at global route
+     - clock tree, global route and detailed route (iteration 0) of run 14's placement (``pass3``); timing at global route
      - -389
      - -109
      - -78 ps
      - 0 at global route
-     -
+     - 72,618 after iteration 0
      - 19,766 at synthesis
      - `full_pass_run14.rst`

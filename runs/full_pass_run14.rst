@@ -55,9 +55,26 @@ Against run 11 at the same stage (-1,190 ps, TNS -1,704 ns), the timing rounds a
 -389 ps and -109 ns. What is lost between placement (-5.9 ps) and global route comes from the tree's skew
 and the hold buffers; the flow repairs only hold after the tree.
 
+Detailed route
+--------------
+
+The router's pin access and its iteration 0 took 1 h 23 min on six threads, with a peak of 47.1 GB (the swap file
+held the rest), and left 72,618 violations over 1,372,851 um of wire and 1,946,938 vias::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1119      0    601      0    126      0     16      0
+    EOL                  0      0   3942      0   1033      0    726      0     47      0     10      0      1
+    Metal Spacing      347      0   1946      0   4264      0   1943      0    237      0     95      0     20
+    Recheck             42      0   7908      0   5694      0   2270      0    547      0    137      0      9
+    Short                0      1   7808    269   1904     54   2068     83    255     38    407     10      0
+    eolKeepOut           0      0  19140      0   3572      0   3656      0    216      0     54      0      3
+
+Most are on M2 (40,744), where the cells' pins are reached and the global router already used 52% of the tracks,
+then M3 and M4. The router stopped here by the pass's setting, with no repair iterations.
+
 Not done in this session
 ------------------------
 
-The detailed router was still in its first iteration when the session's work was landed, so there is no routed
-database, GDS or whole sign-off run of the frozen RTL yet. Setup repair after the tree, a tree built to the
+The routed database went on to fill, the final report and GDS after the session's work was landed, so no GDS or
+whole sign-off run of the frozen RTL is recorded yet. Setup repair after the tree, a tree built to the
 insertion and skew budget, and the router's memory (about 46 GB at this size) are the next steps.
