@@ -13,8 +13,8 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 The design is **not signed off**. The RTL is complete at full size, frozen at commit ae51631, and passes its bench
 and coverage checks at the specification's rate and latency. The mutant draw is open at 24 of 30. It is synthesized
 and placed on the designed floorplan with its scan chains stitched, and placed setup timing at SS meets the -47 ps placement target (run 14).
-The frozen RTL has been taken through the clock tree and global routing (run 15); no database of it has been routed
-in detail yet, and no whole `signoff run` has been made. The figures below come from run 14 (commit 5b58e30, RTL of
+The frozen RTL has been taken through the clock tree, global routing and the router's first iteration (run 15), with
+72,618 routing violations left. No GDS or whole `signoff run` of it is recorded yet. The figures below come from run 14 (commit 5b58e30, RTL of
 ae51631) unless a row names another run.
 
 ## Targets and results
@@ -35,7 +35,7 @@ ae51631) unless a row names another run.
 | core clock skew | at most 80 ps | 156 ps at SS, 150 ps at FF | run 15, after the tree | open |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail | 2.65% (estimate) | Power and static drop estimate (stand-in placement) | estimate only |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.95% (estimate) | Power and static drop estimate | estimate only |
-| DRC, LVS, GDS, hand-off views | clean, delivered | no GDS yet; run 10's placement reached 68,772 router violations after one iteration | run 11 | open |
+| DRC, LVS, GDS, hand-off views | clean, delivered | no GDS yet; the router's iteration 0 left 72,618 violations, 40,744 on M2 | run 15 | open |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
