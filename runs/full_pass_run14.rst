@@ -72,9 +72,14 @@ held the rest), and left 72,618 violations over 1,372,851 um of wire and 1,946,9
 Most are on M2 (40,744), where the cells' pins are reached and the global router already used 52% of the tracks,
 then M3 and M4. The router stopped here by the pass's setting, with no repair iterations.
 
-Not done in this session
-------------------------
+Fill, final report and GDS
+--------------------------
 
-The routed database went on to fill, the final report and GDS after the session's work was landed, so no GDS or
-whole sign-off run of the frozen RTL is recorded yet. Setup repair after the tree, a tree built to the
-insertion and skew budget, and the router's memory (about 46 GB at this size) are the next steps.
+Fill cells, metal fill, the final report (parasitics extracted to ``6_final.spef``) and the GDS merge took 10
+minutes, so the pass reached GDS 2 h 23 min after the tree started. The picture is the routed layout as the final
+report draws it, with the router's violations marked:
+
+.. image:: routed_run15.png
+
+The whole sign-off run on this database and the project's own checks on the final netlist were started at the end of
+the session; their results are recorded below where they finished in time.
