@@ -81,5 +81,47 @@ report draws it, with the router's violations marked:
 
 .. image:: routed_run15.png
 
-The whole sign-off run on this database and the project's own checks on the final netlist were started at the end of
-the session; their results are recorded below where they finished in time.
+Own checks on the final netlist and database
+--------------------------------------------
+
+============================== ========================================================================== =======
+check                          result                                                                     verdict
+============================== ========================================================================== =======
+``scripts/bist_netlist.sh``    bench run ``bist`` on ``6_final.v``, built in 440 s, passes in 11 s          pass
+``scripts/scan_shift.sh``      16 chains, 22,824 scan flops, 64 bits through each, 0 mismatches            pass
+``make ir-shift``              40.7 mW, drop 0.45% (VDD) and 0.59% (VSS) at 1.25 times, limit 3%          pass
+``scripts/clock_tree_report``  clk 521 ps insertion and 128 ps skew at SS, 358 and 111 at FF (SPEF)       fail
+============================== ========================================================================== =======
+
+With the extracted parasitics the clock tree report first crashed in OpenSTA (a pin arrival queried before anything
+had built the timing graph). It now times the design once before reading arrivals. The worst clock-tree slew with
+the SPEF is 278 ps at SS, at a group mux input in shift and capture.
+
+Sign-off
+--------
+
+``signoff run signoff/gordes_itu.toml --record`` was started on the routed database as soon as the GDS was written,
+on twelve threads. What it reported within the session::
+
+    PASS lock, size, placement, design, bench, grid, equiv, coverage, macros, gatesim, power, parasitics, corners
+    N/A  rebuilt, frozen, antenna (the kit has no antenna rules)
+    OPEN mutants, slack
+    FAIL structure, crossings, drc, lvs, electrical, rtl
+
+- slack: setup at SS -451 ps in func (2,059 endpoints, from the core reset flop to clock gate enables), hold -49 ps
+  at SS and -72 ps at FF in func (1,415 endpoints at FF), setup -136 ps in shift, hold -551 ps in shift at the
+  AXI4-Lite inputs.
+- electrical: 9,793 pins over the slew limit at SS, worst 2.56 ns at the scan enable branch buffers. The flow marks
+  the ``test_se`` root net dont_touch while it builds the scan enable tree, so nothing repairs the wire from the port
+  to the branch buffers. Three outputs are 5 fF over their capacitance limit.
+- drc: 17 rules broken on 107 of 532 windows, most on M4 (bend and spacing) near (150, 50) um, plus 95,853 markers
+  of the 16 rules that stock blocks break too.
+- lvs: 3,955 shorts, VDD to VSS among them: the router's 7,808 M2 shorts and the rest of its 72,618 violations.
+- rtl: 106 of 22,990 registers' next states differ from the RTL (``cache.data_base`` and others), and two key-state
+  registers of the final netlist have no partner. Equivalence of the final netlist with the synthesized one passes,
+  so the difference lies between the RTL and synthesis. It was not read further in this session.
+- structure: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
+  unread, as the register map makes them (OKAY 0 and SLVERR 2, word addresses). The configuration lists no
+  ``[[allow]]`` for them yet.
+- crossings: in capture mode the four scan clocks are treated as unrelated (247,180 crossings). They keep a fixed
+  phase from the test controller, which the configuration does not yet state as ``related_clocks``.

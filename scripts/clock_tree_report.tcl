@@ -32,6 +32,9 @@ if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
   puts "parasitics      estimated from placement, no SPEF given"
 }
 
+# With a SPEF read, nothing has built the timing graph yet, and a pin's arrival property then crashes OpenSTA.
+report_worst_slack -max > /dev/null
+
 # The clock-path slew limit is read from the SDC text, because STA keeps no clock-path limit per pin.
 set slew_limit ""
 set handle [open $sdc]

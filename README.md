@@ -13,8 +13,9 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 The design is **not signed off**. The RTL is complete at full size, frozen at commit ae51631, and passes its bench
 and coverage checks at the specification's rate and latency. The mutant draw is open at 24 of 30. It is synthesized
 and placed on the designed floorplan with its scan chains stitched, and placed setup timing at SS meets the -47 ps placement target (run 14).
-The frozen RTL has been taken through the clock tree, global routing and the router's first iteration (run 15), with
-72,618 routing violations left. No GDS or whole `signoff run` of it is recorded yet. The figures below come from run 14 (commit 5b58e30, RTL of
+The frozen RTL has been taken through the clock tree, global routing and the router's first iteration to GDS
+(run 15), with 72,618 routing violations left, and `signoff run` has been started on that database. Its results so
+far, and the misses, are in `runs/full_pass_run14.rst` and `signoff/pending`. The figures below come from run 14 (commit 5b58e30, RTL of
 ae51631) unless a row names another run.
 
 ## Targets and results
@@ -30,12 +31,12 @@ ae51631) unless a row names another run.
 | SLVT share | at most 28% of cells | 15.2% at synthesis | `scripts/check_slvt.py` | met at synthesis |
 | scan groups | a quarter of the flops each, within 5% | 5,457 to 5,932 of 22,824 flops (within 4.4%) | `flow/scan_stitch.tcl` at placement | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | -5.9 ps, 8 failing endpoints | run 14 (Placement after the timing rounds) | met |
-| setup and hold after the tree and routing, every mode | slack at least 0 | -389 ps setup and -78 ps hold at global route, func, both corners loaded | run 15 (Back end of run 14's placement) | open |
-| core clock insertion delay | at most 350 ps | 615 ps at SS, 452 ps at FF | run 15, after the tree | open |
-| core clock skew | at most 80 ps | 156 ps at SS, 150 ps at FF | run 15, after the tree | open |
+| setup and hold after routing, every mode | slack at least 0 | func setup -451 ps and hold -49 ps at SS, -72 ps hold at FF; shift setup -136 ps and hold -551 ps | `signoff run` on run 15 | open |
+| core clock insertion delay | at most 350 ps | 521 ps at SS, 358 ps at FF, extracted | run 15, `scripts/clock_tree_report.sh` | open |
+| core clock skew | at most 80 ps | 128 ps at SS, 111 ps at FF, extracted | run 15, `scripts/clock_tree_report.sh` | open |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail | 2.65% (estimate) | Power and static drop estimate (stand-in placement) | estimate only |
-| static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.95% (estimate) | Power and static drop estimate | estimate only |
-| DRC, LVS, GDS, hand-off views | clean, delivered | no GDS yet; the router's iteration 0 left 72,618 violations, 40,744 on M2 | run 15 | open |
+| static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.45% VDD, 0.59% VSS on the routed grid | run 15, `make ir-shift` | met |
+| DRC, LVS, GDS, hand-off views | clean, delivered | GDS written; 17 DRC rules broken, 3,955 LVS shorts, from the router's 72,618 violations after iteration 0 | `signoff run` on run 15 | open |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -52,13 +53,12 @@ of run 10).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Routing and GDS of the frozen RTL, and a whole `signoff run`. The detailed router needs about 46 GB at this size,
-  which is all the memory of the machine it ran on; run 11 routed with a swap file, and the first iteration took
-  1 h 39 min on six threads.
+- A clean route and a whole `signoff run`. The detailed router needs about 46 GB at this size, which is all the
+  memory of the machine it ran on. Runs 11 and 15 routed with a swap file, and stopped after the first iteration.
 - The clock tree. The stock builder misses insertion and skew by a wide margin; the plan's trunk and a tree with the
   clock gates as leaf drivers are still to be built.
-- The hand-off views, BIST on the final netlist, the shift-mode drop on a routed database, and `make signoff` from a
-  clean checkout.
+- The hand-off views and `make signoff` from a clean checkout. BIST and the scan shift simulation pass on run 15's
+  final netlist, and the shift-mode drop on its routed grid.
 - Eight hash lanes no longer elaborate at the top level (see the specification's limitations). The models do not
   cover the look-ahead fills or the alternation of write-backs and data writes on `dc_wr`.
 
