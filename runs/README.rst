@@ -146,7 +146,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 19,766 at synthesis
      - `timing_round_placement.rst`
    * - 15
-     - clock tree, global route and detailed route (iteration 0) of run 14's placement (``pass3``); timing at global route
+     - clock tree, global route, detailed route (iteration 0), GDS and sign-off of run 14's placement (``pass3``); timing at global route
      - -389
      - -109
      - -78 ps
