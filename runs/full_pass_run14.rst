@@ -103,10 +103,15 @@ Sign-off
 ``signoff run signoff/gordes_itu.toml --record`` was started on the routed database as soon as the GDS was written,
 on twelve threads. What it reported within the session::
 
-    PASS lock, size, placement, design, bench, grid, equiv, coverage, macros, gatesim, power, parasitics, corners
+    PASS lock, size, placement, design, bench, grid, equiv, coverage, macros, gatesim, power, parasitics, corners,
+         exceptions, constrained, sdc
     N/A  rebuilt, frozen, antenna (the kit has no antenna rules)
-    OPEN mutants, slack
-    FAIL structure, crossings, drc, lvs, electrical, rtl
+    OPEN mutants, slack, clocks
+    FAIL structure, crossings, drc, lvs, electrical, rtl, ir
+
+- ir: the functional static drop is 4.10% on VDD and 2.57% on VSS at the workload's power (limit 2.4%), worst at the
+  tag macros in the middle of the north row.
+- clocks: port register skew 60 ps against 47 ps, clock pin slew 106 ps against 60 ps at TT.
 
 - slack: setup at SS -451 ps in func (2,059 endpoints, from the core reset flop to clock gate enables), hold -49 ps
   at SS and -72 ps at FF in func (1,415 endpoints at FF), setup -136 ps in shift, hold -551 ps in shift at the
@@ -125,3 +130,8 @@ on twelve threads. What it reported within the session::
   ``[[allow]]`` for them yet.
 - crossings: in capture mode the four scan clocks are treated as unrelated (247,180 crossings). They keep a fixed
   phase from the test controller, which the configuration does not yet state as ``related_clocks``.
+
+The structure and crossings misses were configuration: with ``[[allow]]`` entries for the AXI4-Lite bits and the
+scan clocks stated as related, ``--only structure,crossings`` on the same database passes structure and leaves 1,327
+crossings in capture mode from functional inputs that capture.sdc does not time. An early run on run 14's placement
+passes with the new configuration. The routing, goals and record checks had not reported when the session ended.

@@ -2,7 +2,9 @@ include = ["signoff/gordes_itu.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 # cfg_clk is divided from clk at the source and rises with every other clk edge
-related_clocks = [["clk", "cfg_clk"]]
+# The four scan clocks come from the chip's test controller with a fixed phase, staggered by 1.25 ns in shift and
+# aligned in capture.
+related_clocks = [["clk", "cfg_clk"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
 synth = "build/flow/results/asap7/gordes_itu/pass3/1_2_yosys.v"
@@ -68,3 +70,14 @@ name = "test_*"
 modes = ["func"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words decoded on address bits [11:2], and the byte offset is ignored"
