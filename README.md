@@ -34,7 +34,7 @@ ae51631) unless a row names another run.
 | setup and hold after routing, every mode | slack at least 0 | func setup -451 ps and hold -49 ps at SS, -72 ps hold at FF; shift setup -136 ps and hold -551 ps | `signoff run` on run 15 | open |
 | core clock insertion delay | at most 350 ps | 521 ps at SS, 358 ps at FF, extracted | run 15, `scripts/clock_tree_report.sh` | open |
 | core clock skew | at most 80 ps | 128 ps at SS, 111 ps at FF, extracted | run 15, `scripts/clock_tree_report.sh` | open |
-| static IR drop, functional, at 1.25 times the power | at most 3% per rail | 2.65% (estimate) | Power and static drop estimate (stand-in placement) | estimate only |
+| static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 4.10% VDD, 2.57% VSS at the workload's power, worst at the tag macros | `signoff run` on run 15 | open |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.45% VDD, 0.59% VSS on the routed grid | run 15, `make ir-shift` | met |
 | DRC, LVS, GDS, hand-off views | clean, delivered | GDS written; 17 DRC rules broken, 3,955 LVS shorts, from the router's 72,618 violations after iteration 0 | `signoff run` on run 15 | open |
 
