@@ -34,17 +34,32 @@ $(STAMPS)/cts: $(STAMPS)/cts.digest $(STAMPS)/place
 
 # ROUTING
 # Global routing stops the stage when it overflows, and its congestion report is then the result to read.
+$(STAMPS)/grt.digest: FORCE
+	@$(DIGEST) $@ flow/global_route.tcl flow/route.tcl $(SETTINGS):ROUTING
+
+$(STAMPS)/droute.digest: FORCE
+	@$(DIGEST) $@ $(SETTINGS):ROUTING
+
 $(STAMPS)/route.digest: FORCE
-	@$(DIGEST) $@ flow/global_route.tcl flow/route.tcl flow/eco.tcl $(SETTINGS):ROUTING
+	@$(DIGEST) $@ flow/eco.tcl $(SETTINGS):ROUTING
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
-# The ECO stage repairs the routed database with its extracted parasitics and routes the changed nets again. It
-# reads the router's result under a name of its own and writes the database that the fill stage takes.
-$(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/cts
+# Global routing, detailed routing and the ECO are stamped apart, so that a stage that fails or changes is run
+# again from the database before it, not from the global route (which takes over an hour at this size).
+$(STAMPS)/grt: $(STAMPS)/grt.digest $(STAMPS)/cts
 	$(BACKEND) do-5_1_grt
+	touch $@
+
+# The detailed router's result is kept under a name of its own, which the ECO stage reads.
+$(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	mv $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_pre_eco.odb
+	touch $@
+
+# The ECO stage repairs the routed database with its extracted parasitics and routes the changed nets again. It
+# writes the database that the fill stage takes.
+$(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
 	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

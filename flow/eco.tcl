@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold repair is bounded as at global route (run 35 worked two hours there); what it leaves stays in the reports.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1500
 
 # LEGALIZE ONLY WHAT CHANGED
 # Cells that kept their master and place are locked, so that the legalizer moves only new and resized cells and the

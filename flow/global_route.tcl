@@ -22,3 +22,19 @@ foreach inst [$block getInsts] {
     [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
   }
 }
+
+# HOLD REPAIR BOUND
+# The stock stage repairs setup and hold in one call. In run 35 the hold repair at global route worked 3,438
+# endpoints for two hours (2,150 iterations, TNS -54 ns to -1.6 ns) and left its worst endpoint at -60.6 ps
+# throughout. Setup is repaired unbounded as before; hold repair stops after a bounded number of iterations,
+# and the ECO stage repairs what remains with the routed wires' parasitics. The flow sources this hook inside a
+# procedure, so the bound is written in the new procedure rather than in a variable of the hook.
+rename repair_timing_helper stock_repair_timing_helper
+proc repair_timing_helper {args} {
+  if {[llength $args] > 0} {
+    stock_repair_timing_helper {*}$args
+    return
+  }
+  stock_repair_timing_helper -setup
+  stock_repair_timing_helper -hold -max_iterations 600
+}
