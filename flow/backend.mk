@@ -41,7 +41,7 @@ $(STAMPS)/droute.digest: FORCE
 	@$(DIGEST) $@ $(SETTINGS):ROUTING
 
 $(STAMPS)/route.digest: FORCE
-	@$(DIGEST) $@ flow/eco.tcl $(SETTINGS):ROUTING
+	@$(DIGEST) $@ flow/eco.tcl flow/eco_extract.tcl
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -58,9 +58,16 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 	touch $@
 
 # The ECO stage repairs the routed database with its extracted parasitics and routes the changed nets again. It
-# writes the database that the fill stage takes.
+# writes the database that the fill stage takes. The extractions before and after run in sessions of their own,
+# which write no database (see flow/eco_extract.tcl).
+ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
+
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_before ECO_ODB=5_2_route_pre_eco.odb \
+	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_before.spef ECO_LABEL=routed
 	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb \
+	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_LABEL="after the ECO"
 	$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

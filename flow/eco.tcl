@@ -6,23 +6,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS FROM THE ROUTED WIRES
-# Both corners read the same extraction, once each. Read once with several corners loaded, the fast corner kept the
-# slow corner's parasitics.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_eco_before.spef
-write_spef $spef
+# flow/eco_extract.tcl extracted them in a session of its own (see there why this session does not extract).
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
 }
-
-proc slack_summary {label} {
-  foreach name $::env(CORNERS) {
-    utl::info FLW 960 [format "%s, %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ns" $label $name \
-      [sta::worst_slack -max -corner $name] [sta::worst_slack -min -corner $name] \
-      [expr {[sta::total_negative_slack -max -corner $name] / 1000.0}]]
-  }
-}
-slack_summary "routed"
 
 # CELLS BEFORE THE REPAIR
 set before [dict create]
@@ -31,11 +18,15 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Moves here are timed with the extracted parasitics; a net that a move changes has no parasitics until the
+# extraction after the ECO, so the repair sees its wire as free. On run 39's route (no repair at global route, 878
+# setup endpoints at -239 ps) the setup repair took about 15 minutes at four threads to reach -115 ps, and the hold
+# repair took minutes for 2,514 endpoints, TNS -8.4 ns to -0.2 ns (run 42). -max_iterations did not bound either
+# repair there, so none is given.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-# Hold repair is bounded as at global route (run 35 worked two hours there); what it leaves stays in the reports.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1500
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # LEGALIZE ONLY WHAT CHANGED
 # Cells that kept their master and place are locked, so that the legalizer moves only new and resized cells and the
@@ -110,12 +101,5 @@ if {[dict size $nets] > 0} {
 }
 global_connect
 
-# TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-slack_summary "after the ECO"
-
+# The timing after the ECO is read by flow/eco_extract.tcl on the written database.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
