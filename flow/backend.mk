@@ -41,7 +41,7 @@ $(STAMPS)/droute.digest: FORCE
 	@$(DIGEST) $@ $(SETTINGS):ROUTING
 
 $(STAMPS)/route.digest: FORCE
-	@$(DIGEST) $@ flow/eco.tcl flow/eco_extract.tcl
+	@$(DIGEST) $@ flow/eco.tcl flow/eco_extract.tcl ECO=$(ECO)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -60,14 +60,23 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # The ECO stage repairs the routed database with its extracted parasitics and routes the changed nets again. It
 # writes the database that the fill stage takes. The extractions before and after run in sessions of their own,
 # which write no database (see flow/eco_extract.tcl).
+# The stage is off unless ECO=1 is given. After its repair, the incremental global route of the 10,551 changed nets
+# took about 40 minutes, and the detailed router then routed the whole design again (pin access 17 minutes, the first
+# iteration at the pace and memory of a first route; run 42), so the stage costs more than a route of its own. Off,
+# the router's database goes to the fill stage as it is.
+ECO ?= 0
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
+ifeq ($(ECO),1)
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_before ECO_ODB=5_2_route_pre_eco.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_before.spef ECO_LABEL=routed
 	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_LABEL="after the ECO"
+else
+	cp $(BACKEND_RESULTS)/5_2_route_pre_eco.odb $(BACKEND_RESULTS)/5_2_route.odb
+endif
 	$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

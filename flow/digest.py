@@ -20,6 +20,10 @@ def main():
     stamp = pathlib.Path(sys.argv[1])
     digest = hashlib.sha256()
     for argument in sys.argv[2:]:
+        # NAME=value is a make setting that a stage depends on, taken as it is.
+        if "=" in argument:
+            digest.update(argument.encode() + b"\0")
+            continue
         path, _, name = argument.partition(":")
         text = section(path, name.replace("_", " ")) if name else pathlib.Path(path).read_bytes()
         digest.update(argument.encode() + b"\0" + hashlib.sha256(text).digest())
