@@ -61,7 +61,7 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # writes the database that the fill stage takes. The extractions before and after run in sessions of their own,
 # which write no database (see flow/eco_extract.tcl).
 # The stage is off unless ECO=1 is given. After its repair, the incremental global route of the 10,551 changed nets
-# took about 40 minutes, and the detailed router then routed the whole design again (pin access 17 minutes, the first
+# took about 30 minutes, and the detailed router then routed the whole design again (pin access 17 minutes, the first
 # iteration at the pace and memory of a first route; run 42), so the stage costs more than a route of its own. Off,
 # the router's database goes to the fill stage as it is.
 ECO ?= 0

@@ -1,0 +1,99 @@
+Closure runs 40 to 42
+=====================
+
+Run 40 is ``make signoff THREADS=8 SIGNOFF_ARGS="--release --record"`` in a fresh clone of the repository, with
+``build/`` empty, on the 15-core machine with 47 GB of memory and a 48 GB swap file. Runs 41 and 42 ran beside it on
+copies of earlier databases, to learn what the stages after the tree would do an hour before run 40 reached them. The
+three decided two changes to the flow while run 40 was under way, so run 40 was restarted twice at the stage that
+changed, each time with ``make`` on the pulled clone, which kept every stage whose inputs had not changed:
+
+=================================== ============ ===========================================================
+part of run 40                      commit       stages
+=================================== ============ ===========================================================
+first start, 02:04 UTC              1aea7c3      synthesis to the clock tree; global route stopped at 25 min
+restart at global route, 03:56      9bb1a3e      global route (setup repair only) and detailed route
+restart at the route stage          efae6ba      ECO off, fill, final, views and sign-off
+=================================== ============ ===========================================================
+
+Stages of run 40
+----------------
+
+=============================== ========== ===============================================================
+stage                           time       result
+=============================== ========== ===============================================================
+synthesis                       7 min 6 s
+floorplan, macros, taps, grid   3 min 40 s
+global placement                8 min 25 s
+resizing, detailed placement    20 min 43 s
+and placement repair
+placement checks                15 min     (the three modes' timing on the placed database)
+clock tree and repair           28 min 34 s identical to run 35: the same trunks, tree and scan order;
+                                           setup 0.0 ps, hold -34.0 ps (TNS -0.1 ns) from placement
+=============================== ========== ===============================================================
+
+The clock tree's database is the same as run 35's in every figure that its log prints (trunks, leaf drivers, scan
+links, group arrivals, 8,089 hold endpoints at the 15 ps margin of which the repair fixed what 103 buffers could), so
+the run repeats exactly at eight threads up to this stage.
+
+Run 41: the routing stages on run 35's tree
+-------------------------------------------
+
+Run 41 ran ``do-5_1_grt`` of 1aea7c3 (the clock wire rule of run 38, setup repair, then hold repair with
+``-max_iterations 600``) at six threads on a copy of run 35's ``4_cts.odb``, beside run 40:
+
+============================= ========== ===================================================================
+step                          time       result
+============================= ========== ===================================================================
+pin access                    13 min 53 s
+global route                  11 min 59 s no overflow; 1,752,375 um; M2 61%, M3 51%, M4 57%, M6 45%, M7 2%
+repair_design                 12 min 57 s 386 slew and 1 capacitance violations; 732 buffers, 94 resized
+setup repair                  28 min 10 s -229.1 ps on 835 endpoints to -4.0 ps on 1 endpoint (634 resized, 68
+                                         buffers, 2 clones, 26 pin swaps)
+hold repair                   44 min,    2,087 endpoints, TNS -8.4 ns to -0.21 ns at 1,240 iterations, worst
+                              stopped    -39.9 ps at ``compress.payload_6[35]`` throughout
+============================= ========== ===================================================================
+
+``-max_iterations 600`` did not bound the hold repair: it went on past 600 iterations, and we stopped it at 1,240.
+Each hold move at global route re-routes its nets incrementally before the next endpoint, which is where the time goes.
+
+Run 42: the ECO stage on run 39's routed database
+-------------------------------------------------
+
+Run 42 ran the ECO stage (``flow/eco.tcl``) on run 39's routed database, which had no repair at global route, so
+that its repair had much to do. The first try (two threads) extracted in the same session as the repair. A stored
+OpenROAD issue (11471, "extract_parasitics corrupts the routing it measures") reports that ``extract_parasitics``
+re-encodes the routed wires of the database it measures and that the re-encoding is not geometry-preserving: a
+DRC-clean route read 599 violations once written back. The ECO wrote its database after extracting, so we stopped
+the first try and split the stage: ``flow/eco_extract.tcl`` extracts and writes the SPEF in a session that writes no
+database, and ``flow/eco.tcl`` reads that SPEF into a fresh load. The second try (four threads) ran the new stage:
+
+============================= ========== ===================================================================
+step                          time       result
+============================= ========== ===================================================================
+extraction                    5 min 36 s setup -328.5 ps (TNS -85.8 ns) at SS; hold -27.1 ps at SS and
+                                         -32.6 ps (TNS -7.8 ns) at FF
+repair_design                 minutes    567 slew and 6 capacitance violations; 688 buffers, 136 resized
+setup repair                  about      878 endpoints, -239.0 ps to -114.9 ps; ``-max_iterations 20`` did
+                              15 min     not bound it (897 iterations)
+hold repair                   minutes    2,514 endpoints, -38.1 ps (TNS -8.4 ns) to -21.7 ps (TNS -0.21 ns);
+                                         611 hold buffers
+legalization                  minutes    5,421 cells new or resized, only they moved (max 17 um)
+incremental global route      about      10,551 nets on the changed cells (no figure printed; the time is
+                              30 min     between our reads of the log)
+detailed route                stopped    pin access of the whole design 16 min 55 s; guides of every net
+                                         (1,758,582); the first iteration at 20% after 7 min at 24.4 GB
+============================= ========== ===================================================================
+
+The repair itself is quick on the routed database: with the parasitics read from a SPEF, a move does not re-route
+anything, and the hold repair that took most of an hour at global route (run 41) took minutes here. But the router
+does not route only the changed nets: given the routed database, it ran pin access over the whole design and its
+first iteration at the pace and memory of a first route. With the incremental global route, the stage would cost
+more than the detailed route itself (1 h 28 min in run 39), so it was stopped, and the ECO stage is now off unless
+``ECO=1`` is given (efae6ba).
+
+What run 40 does with this
+--------------------------
+
+Global route repairs setup only (9bb1a3e), since its hold repair costs most of an hour; the ECO was meant to take
+the hold repair with the routed clock, and is off after run 42. So run 40 goes to sign-off with the hold misses that
+the tree leaves and the global routes' clock spread adds; they are listed below with their figures.
