@@ -1,6 +1,8 @@
 SIGNOFF_CONFIG := signoff/gordes_itu.toml
 THREADS ?= 4
-# Extra options of the sign-off run of make signoff: the release run adds --release --record.
+# Extra options of the sign-off run of make signoff. signoff refuses --release and --record in one run (run 40): a run
+# with --record writes runs/signoff.csv, which is committed, and the release run, SIGNOFF_ARGS=--release from a clean
+# checkout of that commit, compares its figures with the record.
 SIGNOFF_ARGS ?=
 
 .PHONY: all bench model checks ci ci-function ci-flow ci-early signoff clean

@@ -29,7 +29,22 @@ and placement repair
 placement checks                15 min     (the three modes' timing on the placed database)
 clock tree and repair           28 min 34 s identical to run 35: the same trunks, tree and scan order;
                                            setup 0.0 ps, hold -34.0 ps (TNS -0.1 ns) from placement
+global route with setup repair  53 min 56 s pin access 7 min 52 s, global route 10 min 23 s (no overflow,
+(eight threads)                            1,752,375 um, the same usage by layer as run 41), repair_design
+                                           10 min 3 s (the same 386 slew and 1 capacitance violations),
+                                           setup repair 22 min 55 s (-229.1 ps to -4.0 ps, as run 41);
+                                           after it setup -21.2 ps (TNS -0.16 ns) and hold -53.7 ps (TNS
+                                           -10.0 ns) over both corners with the global routes' parasitics
+detailed route (fourteen        54 min 12 s pin access 5 min 31 s; iterations 0 to 6: 44,727, 6,180, 4,623,
+threads)                                   85, 17, 17 and 0 violations (14 min 29 s, 15 min 40 s, 10 min 29 s,
+                                           3 min 57 s, then under 2 min each); peak 28.1 GB, no swap
+route stage (ECO off), fill,    about      ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
+final report, GDS               14 min
 =============================== ========== ===============================================================
+
+The router converged to zero violations in 54 minutes at fourteen threads, against 1 h 28 min at eight in run 39 and
+iteration 0 alone taking 1 h 23 min at six (46 GB) in run 16. The global route, and so the router's input, is the
+same as run 41's up to its hold repair, which run 40 no longer makes (below).
 
 The clock tree's database is the same as run 35's in every figure that its log prints (trunks, leaf drivers, scan
 links, group arrivals, 8,089 hold endpoints at the 15 ps margin of which the repair fixed what 103 buffers could), so

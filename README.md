@@ -92,8 +92,10 @@ with its constraint and floorplan checks (`flow/place_check.tcl`, `scripts/check
 `signoff run --early` on the placed database. A whole `.ci/run` passed in 35 min 24 s on eight threads
 (`runs/ci_time.rst`), against the 20 minutes aimed at.
 
-The back end needs more memory than the flow before it: the detailed router held 46 GB in its first iteration at
-this size, whatever its thread count. On a machine with less, give it swap space.
+The back end needs more memory than the flow before it: the detailed router peaked at 26.7 GB at eight threads
+(run 39) and 28.1 GB at fourteen (run 40), against 46 GB in run 16, before the power grid and placement changed. On a machine
+with less, give it swap space. `ROUTE_THREADS` sets the router's thread count apart from `THREADS`; run 40 used
+`make signoff THREADS=8 ROUTE_THREADS=14`, and a run repeats exactly only at the same counts.
 
 | command | what it does |
 |---|---|
@@ -103,11 +105,11 @@ this size, whatever its thread count. On a machine with less, give it swap space
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3` |
+| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; `ECO=1` adds the ECO stage on the routed database (off: the router routes the whole design again after it, run 42) |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
-| `make signoff` | everything to GDS, the views, then `signoff run` whole and every own check; fails if any of them fails. `SIGNOFF_ARGS="--release --record"` makes it the release run |
+| `make signoff` | everything to GDS, the views, then `signoff run` whole and every own check; fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds the record is the release run (signoff refuses both in one run) |
 
 ## Layout of the repository
 
