@@ -7,12 +7,12 @@ macros, on a die of 273.132 x 181.980 um fixed at RTL freeze. The ports, channel
 the Gordes-ITU interface document, whose interface rules the EE, the DC and the AXI4-Lite master must keep. These
 notes give what the chip needs around the block.
 
-The block is not signed off. The routed figures below come from run 16, a ``make signoff`` from a clean checkout of
-f6fd03a on the first frozen RTL of ae51631, with the stock clock tree and the router stopped after its first iteration.
-Later runs judged the clock tree and the power grid on parts of the design without a detailed route, and the closure
-run 35 took the RTL of be3ce3e through placement, the planned tree and global routing. No routed database of the
-current RTL and flow exists yet, so the views and routed figures here are still run 16's, and each table says which
-run a figure comes from. Figures that rest on the SRAMs' typical-only views are marked as estimates.
+The block is not signed off. Run 40 is the first ``make signoff`` of the current RTL (be3ce3e) and flow with a
+converged route: our own clock trunks and planned tree, scan reordering, global routing with setup repair, and a
+detailed route with zero violations (run record Closure runs 40 to 42). The committed views come from run 40, and so
+do the routed clock, drop and power figures marked with it. Where a section still gives run 16's figures (a
+``make signoff`` of f6fd03a on the first frozen RTL, with the stock clock tree and the router stopped after its
+first iteration), it says so. Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
@@ -75,12 +75,19 @@ run 19, clock gates as leaf drivers, placed   366.9 ps     82.4 ps   250.9 ps   
 run 29, own trunk and tree, placed            353.3 ps     79.8 ps
 run 35, own trunk and tree, placed            366.5 ps     77.1 ps   268.8 ps     75.3 ps
 run 38, run 35's tree at global route         400.7 ps     106.4 ps
+run 40, own trunk and tree, routed, SPEF      402.3 ps     110.3 ps  291.7 ps     95.6 ps
+run 40, Liberty view, min and max arrival     255.8 to               175.7 to
+                                              409.8 ps                298.8 ps
 budget                                        350 ps       80 ps     350 ps       80 ps
 ============================================= ============ ========= ============ =========
 
 Runs 19 and 29 were built on the placement of run 14 and estimate the clock wires on M5, and neither was routed.
 Run 35 built the same tree on the closure run's own placement, and run 38 read it with the global routes'
-parasitics, with the clock nets on M5 to M7 and the trunk's rule on the tree's upper levels.
+parasitics, with the clock nets on M5 to M7 and the trunk's rule on the tree's upper levels. Run 40 built the
+same tree as run 35 and routed it in detail: ``clk`` reaches its registers 291.9 to 402.3 ps after the port at SS
+(mean 342.2 ps) and its SRAM clock pins 345.4 to 365.0 ps; ``cfg_clk`` 310.9 to 326.7 ps. The worst clock pin slew
+is 220.0 ps, at the input of ``group1_mux_tree_2``. Both the insertion and the skew miss their budgets, so the DRAM
+controller's balancing should use the Liberty view's arcs, not the budget.
 Run 29 is a trial of our own trunk and planned tree (run record Clock trunks and a planned tree). In run 16
 ``cfg_clk`` read 471.1 ps at SS and the scan clocks 518.2 to 630.1 ps in shift.
 
@@ -212,6 +219,8 @@ shift, run 16                 ``make ir-shift``, typical libraries,  40.1, 0.6 m
                               0.5 toggles a cycle at 200 MHz
 functional, run 19 tree       vectorless, 0.2 toggles a cycle, no    105, 18 mW     123 mW    154 mW
                               credit for clock gating
+functional, run 40, routed    ``make ir-func``, vectorless as run 19 106.3, 18.0 mW 124.3 mW  155.4 mW
+shift, run 40, routed         ``make ir-shift``, as run 16           35.3, 0.6 mW   35.9 mW   44.8 mW
 ============================= ====================================== ============== ========= =============
 
 The vectorless figure takes every data pin at 0.2 toggles a cycle and every clock at the full rate, and we use it
@@ -220,18 +229,19 @@ workload's power on the final tree.
 
 Drop by rail (VDD, VSS) at the workload's power:
 
-====== ================ ================ ==================== ====================
-mode   run 16, routed   run 20, new grid run 20 at 1.25 times limit at 1.25 times
-====== ================ ================ ==================== ====================
-func   4.10%, 2.57%     1.46%, 1.60%     1.83%, 2.00%         3%
-shift  0.38%, 0.48%     0.52%, 0.58%     0.65%, 0.72%         3%
-====== ================ ================ ==================== ====================
+====== ================ ================ ==================== ================ ==================== ==============
+mode   run 16, routed   run 20, new grid run 20 at 1.25 times run 40, routed   run 40 at 1.25 times limit at 1.25
+====== ================ ================ ==================== ================ ==================== ==============
+func   4.10%, 2.57%     1.46%, 1.60%     1.83%, 2.00%         1.43%, 1.34%     1.79%, 1.68%         3%
+shift  0.38%, 0.48%     0.52%, 0.58%     0.65%, 0.72%         0.39%, 0.39%     0.49%, 0.49%         3%
+====== ================ ================ ==================== ================ ==================== ==============
 
 Run 16 failed in ``func`` at the four tag macros stacked in the middle of the north row, which draw 3.5 mW each,
 14 mW in 351 um2. Run 20 rebuilt the grid on run 16's routed database, with a grid of its own over the tag macros,
 M8 and M9 straps at a 6 um pitch and the bump array phased to the stack, and recomputed the drop with run 16's
-power. That grid has not yet
-been placed, routed or signed off. The IR maps of both modes will be written from the final routed database.
+power. Run 40 placed and routed that grid with the new design: ``make ir-func`` and ``make ir-shift`` on its final
+database read the drops above, and ``make pictures`` draws the maps (``runs/ir_func.png``, ``runs/ir_shift.png``).
+The functional map's worst tiles lie in the west half of the core and along the west edge, not at the tag macros.
 
 Bump phase
 ~~~~~~~~~~
@@ -252,7 +262,8 @@ Abstracts and hand-off views
 
 ``make views`` writes every view from the final routed database with committed scripts, and ``make signoff`` runs it
 before the sign-off command. The LEF and the two Liberty views are also committed in ``views/``, and sign-off
-compares them with the rebuilt ones. The committed views come from run 16.
+compares them with the rebuilt ones. The committed views come from run 40's final database (commit 48847b3); its
+sign-off run still compared run 16's views, which the commit then replaced.
 
 ======================== ================================= ====================================================
 view                     file                              how it is made
@@ -340,37 +351,30 @@ BIST
    after the flush.
 3. Poll STATUS until BIST_BUSY is 0, then read BIST_RESULT (1 pass, 2 fail) and BIST_FAIL (one bit a macro).
 
-A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 16's final
-netlist.
+A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 40's final
+netlist (``scripts/bist_netlist.sh``).
 
 Known limitations
 -----------------
 
-The block is not signed off. Each miss below stands in the pending list of sign-off with its figure, from run 16
+The block is not signed off. Each miss below stands in the pending list of sign-off with its figure, from run 40
 unless stated:
 
 =================== ===================================================================================================
 item                figure
 =================== ===================================================================================================
-timing              func setup -399 ps at SS (2,229 endpoints, core reset to clock gate enables) and -250 ps at
-                    ``ee_rsp_valid``, func hold -55 ps at SS and -79 ps at FF on scan inputs, shift setup -86 ps and
-                    hold -95 ps. The leaf-gate tree read -141 ps setup and -37 ps hold at global route (run 19).
-clock tree          ``clk`` 535 ps of insertion and 141 ps of skew at SS with the SPEF (370 ps and 124 ps at FF), scan
-                    clocks up to 630 ps and 175 ps at SS. Run 19 read 367 ps and 82 ps from placement.
-clocks              port register skew 57 ps against 47 ps at SS (341 of 1,347), clock pin slew 126 ps against 60 ps
-                    at the typical corner (24 pins)
-electrical          6,530 pins over the slew limit at SS, worst 0.75 ns, and one output at 27.4 fF against 23.0 fF
-static drop         func 4.10% on VDD and 2.57% on VSS against 2.4%, at the tag macros (the run 20 grid reads 1.46%
-                    and 1.60%, estimate)
-routing, DRC, LVS   the router stopped after iteration 0 with 72,704 violations, leaving 40 of 44 routing items,
-                    17 DRC rules on the sampled windows and 3,983 LVS shorts, VDD to VSS among them
+timing              func setup -64.9 ps at SS (313 endpoints in the base-delta encoders); hold -35.0 ps at SS and
+                    -54.8 ps at FF (841 endpoints in func, 51 in shift, 443 in capture). Run 16: -399 ps and -95 ps.
+clock tree          ``clk`` 402.3 ps of insertion and 110.3 ps of skew at SS with the SPEF (291.7 ps and 95.6 ps at
+                    FF); scan clocks up to 425.6 ps and 120.5 ps in shift at SS
+electrical          813 pins over the slew limit at SS, worst 0.56 ns, and two drivers at 24.8 fF against 23.04 fF
+DRC                 one rule beyond a stock block's: V7.AUX.1, 14 markers over the tag macro stack's own grid
 mutants             25 of 30 caught (83%) against a bar of 85%, on the current bench and RTL
 =================== ===================================================================================================
 
 The views have these limits (run record Hand-off views from run 16):
 
-- They come from run 16, with the stock tree, the router's leftovers, the old reset scheme and its timing misses,
-  and must be written again from the closure run's database.
+- They come from run 40, with the timing, clock and electrical misses above.
 - The Liberty views model func only. Shift and capture at the chip level need the netlist with the mode SDCs.
 - ``write_timing_model`` gives VDD and VSS as plain inputs without capacitance, and its setup and hold values are
   scalars, not tables on the input slew.
@@ -384,10 +388,8 @@ The views have these limits (run record Hand-off views from run 16):
 
 Other limits:
 
-- The reset distribution of be3ce3e has not yet been placed or timed, and the interface does not yet bound how many
-  edges a neighbour may take to enter its own reset (R30).
-- The grid of run 20 and the bump phase were judged on run 16's placement, stock tree and power only.
-- No IR map has been written yet. Both maps come from the final routed database.
+- The interface does not yet bound how many edges a neighbour may take to enter its own reset (R30).
+- The bump phase was judged on run 16's and run 40's databases only.
 - The SRAM macros have typical-only views. Paths through them are timed with a 10% derate, so their slack is an
   estimate, and so is every power and drop figure.
 - ``HASH_LANES`` = 8 does not elaborate at the top level (the specification, Limitations).

@@ -370,3 +370,30 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 0 (converged, 1 h 28 min)
      -
      - `closure_run35.rst`
+   * - 40
+     - ``make signoff`` in a fresh clone (1aea7c3, restarted at global route on 9bb1a3e and at the route stage on dd01454), eight threads, router at fourteen; sign-off run with ``--record``
+     - -64.9 (routed, SPEF)
+     - -5.9
+     - -54.8 ps at FF
+     - 0
+     - 0 (converged, 54 min)
+     -
+     - `closure_run40.rst`
+   * - 41
+     - global route of 1aea7c3 on run 35's tree database, six threads; hold repair stopped after 44 min
+     - -4.0 (setup repair)
+     -
+     - -39.9 ps
+     - 0
+     -
+     -
+     - `closure_run40.rst`
+   * - 42
+     - the ECO stage on run 39's routed database; stopped in its detailed route, which routed the whole design again
+     - -114.9 (after repair)
+     -
+     - -21.7 ps (after repair)
+     -
+     -
+     -
+     - `closure_run40.rst`

@@ -112,3 +112,52 @@ What run 40 does with this
 Global route repairs setup only (9bb1a3e), since its hold repair costs most of an hour; the ECO was meant to take
 the hold repair with the routed clock, and is off after run 42. So run 40 goes to sign-off with the hold misses that
 the tree leaves and the global routes' clock spread adds; they are listed below with their figures.
+
+Sign-off
+--------
+
+``make signoff`` asked for ``--release --record`` in one run, which signoff refuses (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``). The make went on with the views and the own
+checks, and we ran ``signoff run signoff/gordes_itu.toml --record --out build/signoff/record -j 8`` in the same clone
+(dd01454). So no release run exists yet; ``make signoff`` now documents the two runs apart.
+
+The own checks of ``make signoff`` on run 40 (35 min):
+
+============================== ==================================================================================
+check                          result
+============================== ==================================================================================
+``scripts/four_state.sh``      pass
+``scripts/check_slvt.py``      pass: 15,347 SLVT cells, 10.54% of the final netlist (at most 28%)
+``scripts/check_floorplan.py`` pass: 0 failures
+``scripts/clock_tree_report``  fail: ``clk`` 291.9 to 402.3 ps, 110.3 ps skew at SS; 196.0 to 291.7 ps, 95.6 ps at
+                               FF; ``cfg_clk`` 310.9 to 326.7 ps; SRAM clock pins 345.4 to 365.0 ps; worst clock
+                               pin slew 220.0 ps at ``group1_mux_tree_2/A``. In shift at SS: scan_clk0 402.9 ps
+                               and 90.5 ps, scan_clk1 409.8 and 120.5, scan_clk2 354.7 and 50.1, scan_clk3 425.6
+                               and 100.8
+``make ir-shift``              pass: 0.39% on each rail at 35.9 mW, 0.49% at 1.25 times
+``scripts/scan_shift.sh``      pass: 16 chains shifted, 64 bits each, 0 mismatches; groups 5,461 / 5,661 /
+                               5,935 / 5,779 flops (-4.34% to +3.96%)
+``scripts/bist_netlist.sh``    pass on ``6_final.v``
+============================== ==================================================================================
+
+``make ir-func`` (run by ``make pictures`` beside it): 1.43% on VDD and 1.34% on VSS at 124.3 mW, 1.79% and 1.68% at
+1.25 times, against 3%; the worst tiles lie in the west half of the core, not at the tag macros as in run 16.
+
+The sign-off run's items, as it printed them:
+
+- Passed: size, placement, structure, design, bench (20 of 20), equiv, coverage, grid, crossings, gatesim (24 of 24),
+  parasitics, corners, power, rtl.
+- lvs: 7 of 8 items passed; the one failure is the pending row, which no longer has a miss under it (the route's
+  metal and vias trace to the cells' pins with no short or open). The row is removed.
+- electrical: 813 pins over the slew limit at SS (worst 0.56 ns at ``_102943_/B``, 0.44 ns at ``dc_wr_valid``), 23 at
+  TT, 21 at FF; two drivers at 24.8 fF against 23.04 fF. Run 16: 6,530 pins, 0.75 ns, 27.4 fF.
+- slack: 44 of 54 items passed. func setup -64.9 ps at SS (313 of 48,735 endpoints, TNS -5.9 ns, from
+  ``compress.in_line`` into ``u_base2_delta1``); hold -35.0 ps at SS (3 endpoints; ``ee_wr_addr[10]`` to its port
+  register), -39.9 ps at TT (62), -54.8 ps at FF (841, 8.0 ns), worst from ``compress.u_base4_delta1.fits_zero[3]`` to
+  ``compress.payload_6[35]``, the endpoint that run 41's hold repair could not move; shift and capture hold -54.8 ps at
+  FF (51 and 443 endpoints). Shift setup passes.
+- drc: 3 of 4 items; one rule beyond a stock block's, V7.AUX.1 ("V7 must be inside M7 and M8"), 14 markers at
+  (132.4, 169.1) um and along that row, over the tag macro stack where its own grid meets the M8 straps.
+- mutants: 25 of 30 (83.3%, bar 85%); sign-off proved one more mutant equivalent. Survivors 9, 17, 19, 20, 28 as before.
+- rebuilt: the clone still held run 16's LEF and Liberty views, which differ from the rebuilt ones; 48847b3 commits
+  run 40's.

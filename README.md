@@ -8,39 +8,38 @@ Otherwise the line is stored raw and its tag goes to a spill region of DRAM, cac
 metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. The block is one flat level,
 `gordes_itu`, in the ASAP7 kit at 1.06 GHz (943 ps), with four staggered 200 MHz scan groups.
 
-![placed layout, each unit's flops in their own colour](runs/placed.png)
+![routed layout of run 40: macros, power straps, and the router's violation markers (none left)](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit be3ce3e, which changed the reset distribution after
-the first freeze (ae51631) to meet timing at the ports. The last `make signoff` that ran to the end is run 16 (commit
-f6fd03a, the first frozen RTL, the stock clock tree, the router stopped after its first iteration): its sign-off
-results stand in `runs/clean_signoff_run16.rst` and `signoff/pending`. The closure run 35 (`make final` in a fresh
-clone of 17d8d34, `runs/closure_run35.rst`) rebuilt the new RTL through placement, our own clock trunks and planned
-tree with scan reordering, and global routing with repair, and was stopped in its hold repair at global route, whose
-cause (the clock wires) the flow now fixes (runs 36 to 38). Run 39 routed run 38's global route in detail and
-converged to zero router violations, but it was not repaired at global route or read by sign-off, so no routed
-figure of the new RTL, tree or grid is signed off. Runs 35 to 39 were made from commit 17d8d34, with the clock wire rule of
-9524a0e added by hand in runs 37 to 39; the table names the run and commit of every other figure.
+The design is **not signed off**. The RTL is frozen at commit be3ce3e. Run 40 is the first `make signoff` of the
+current RTL and flow to reach GDS with a converged route: a fresh clone of 1aea7c3 with an empty `build/`, restarted
+by `make` at global route on 9bb1a3e and at the route stage on dd01454, each time keeping the stages whose inputs had
+not changed (`runs/closure_run40.rst`). Its sign-off run was made with `--record` from the clone at dd01454, since
+signoff refuses `--release` and `--record` in one run; no release run exists yet. Figures below name their run; the
+run 40 figures come from dd01454 (the committed views and pictures from 48847b3, which holds them).
 
 ## Targets and results
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | bench `workload`, 10a7398 | met |
-| read latency, first DC beat to last EE beat | at most 15 cycles | 12 | bench `latency`, 10a7398 | met |
-| rate with every spill access missing | stated, no limit | 13.322 cycles per line | bench `cache`, 10a7398 | stated |
-| bench, coverage | every run passes; 90% lines and branches | 20 of 20 items; coverage passes | `signoff run --only ...`, 10a7398 | met |
-| mutants | 85% of the draw (26 of 30), 14 of 20 control | 25 of 30 (83%) | `signoff run --only mutants`, 10a7398 | open (`signoff/pending`, `tb/README.rst`) |
+| rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | run 40 sign-off, bench `workload` | met |
+| read latency, first DC beat to last EE beat | at most 15 cycles | 12 | run 40 sign-off, bench `latency` | met |
+| rate with every spill access missing | stated, no limit | 13.322 cycles per line | run 40 sign-off, bench `cache` | stated |
+| bench, coverage | every run passes; 90% lines and branches | 20 of 20 items; coverage 3 of 3 | run 40 sign-off | met |
+| mutants | 85% of the draw (26 of 30), 14 of 20 control | 25 of 30 (83.3%; one more proved equivalent) | run 40 sign-off | open (`signoff/pending`, `tb/README.rst`) |
 | starting utilization, outline | 53%, 3:2 | 53.0%, 269.9 x 179.8 um core, 273.1 x 182.0 um die | frozen at RTL freeze | met |
-| SLVT share | at most 28% of cells | 15.2% at synthesis | `scripts/check_slvt.py`, run 16 | met at synthesis |
-| scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%) | `flow/scan_stitch.tcl`, run 35, 17d8d34 | met |
-| placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35, 17d8d34 | met |
-| setup and hold after routing, every mode | slack at least 0 | run 16: func setup -399 ps, hold -55 ps (SS) and -79 ps (FF), shift setup -86 ps, hold -95 ps; run 35 at global route: setup -37.1 ps | run 16, f6fd03a; run 35 | open |
-| core clock insertion delay at SS | at most 350 ps | 366.5 ps from placement; 535 ps routed with the stock tree | run 35 tree; run 16 | open |
-| core clock skew at SS | at most 80 ps | 77.1 ps from placement, 152 ps at global route (106 ps with the clock wire rule, run 38); 141 ps routed with the stock tree | run 35, 36, 38; run 16 | open |
-| static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.46% VDD, 1.60% VSS at the workload's power on the new grid (estimate on run 16's database); 4.10% and 2.57% on run 16's grid | run 20; run 16 | open until routed |
-| static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.65% VDD, 0.72% VSS at 1.25 times (estimate) | run 20 | met as an estimate |
-| DRC, LVS, routing | clean | run 16: 17 DRC rules, 3,983 LVS shorts, 40 of 44 routing items from 72,704 router violations after iteration 0; run 39: the router converged to 0 violations in 1 h 28 min (not yet checked by sign-off) | run 16; run 39 | open |
+| SLVT share | at most 28% of cells | 10.54% (15,347 cells) in the final netlist | `scripts/check_slvt.py`, run 40 | met |
+| scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains | `scripts/scan_shift.sh`, run 40 | met |
+| placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; run 40 repeats it (the same tree) | met |
+| setup and hold after routing, every mode | slack at least 0 | func setup -64.9 ps at SS (313 endpoints); hold -35.0 ps at SS, -54.8 ps at FF (841 endpoints in func); shift and capture hold -54.8 ps at FF; run 16: -399 ps, -95 ps | run 40 sign-off | open |
+| core clock insertion delay at SS, routed, SPEF | at most 350 ps | 402.3 ps (clk 291.9 to 402.3 ps); 535 ps in run 16 | `scripts/clock_tree_report.sh`, run 40 | open |
+| core clock skew at SS, routed, SPEF | at most 80 ps | 110.3 ps at SS, 95.6 ps at FF; 141 ps in run 16 | `scripts/clock_tree_report.sh`, run 40 | open |
+| scan clocks in shift at SS | 350 ps, 80 ps | scan_clk0 402.9/90.5, scan_clk1 409.8/120.5, scan_clk2 354.7/50.1, scan_clk3 425.6/100.8 ps | `scripts/clock_tree_report.sh`, run 40 | open |
+| static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.79% VDD, 1.68% VSS (1.43%, 1.34% at 124.3 mW); sign-off `ir`: 1.46% VDD, 1.60% VSS at 84.3 mW against 2.4% | `make ir-func` and the sign-off run, run 40 | met |
+| static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.49% VSS (35.9 mW) | `make ir-shift`, run 40 | met |
+| detailed route | converges, about 3 hours, no swap | 0 violations after 6 iterations, 54 min at 14 threads, peak 28.1 GB | run 40 | met |
+| DRC, LVS, routing | clean | LVS clean (metal traced to the pins); DRC one rule beyond a stock block, V7.AUX.1, 14 markers over the tag macro grid; the routing item had not ended when this was written | run 40 sign-off | open (DRC) |
 | CI time | about 20 min | 35 min 24 s, passing | `.ci/run`, e66e02d | open |
+| make signoff from a clean checkout | about five hours | stage times add to about 3 h 45 min up to the views; the own checks took 35 min and the sign-off run over 65 min (run 40, restarted twice, `runs/closure_run40.rst`) | run 40 | open |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -52,27 +51,31 @@ and the Python reference model with its vectors (`model/`, `tests/cases/`); the 
 at be3ce3e; the self-checking bench with twelve runs; constraints for `func`, `shift` and `capture`; synthesis without
 unused cells; the flow through placement with the frozen outline, macro row, pins, power grid with bumps, scan
 replacement and stitching and the scan enable tree; the placed timing target; our own clock trunks and planned tree
-with scan reordering by leaf; repair at global route; CI through global placement with the early sign-off run,
-passing. The ECO stage on the routed database (`flow/eco.tcl`), the hand-off views (`make views`) and the pictures
-of the routed layout and drop maps (`make pictures`) are written, but only the views have run on a routed database
-(run 16's), and the pictures only on a stand-in design.
+with scan reordering by leaf; global routing with setup repair and the clock wire rule; a detailed route that
+converges to zero violations in under an hour (run 40); both modes' static drop on the routed database; the hand-off
+views of run 40 (`views/`, rebuilt by `make views`, read back in OpenROAD); CI through global placement with the
+early sign-off run, passing.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- A converged detailed route of the new design, and every check that rests on it (routing, DRC, LVS, electrical,
-  the extracted timing and clock tree, the functional drop on the new grid). Run 35 was stopped in its hold repair
-  at global route. Run 39 routed the global route of run 38 in detail: iteration 0 took 23 min at eight threads and
-  25 GB (run 16: 1 h 23 min and 46 GB) and left 44,615 violations; it converged to zero violations in its sixth
-  iteration, 1 h 28 min from the step's start, at a peak of 26.7 GB without swap (`runs/closure_run35.rst`). Its
-  DRC, LVS and timing were not read. Its global route had no repair, so its timing says nothing about the flow's.
-- The clock tree. Our tree meets the skew from placement but misses the insertion by 16.5 ps at SS, and the global
-  routes spread the arrivals further (runs 36 to 38). The flow now gives the tree's upper levels the trunk's rule
-  and keeps the clock nets on M5 to M7; no run has yet been routed with it.
-- Hold at global route: the spread above put 3,438 endpoints on hold repair in run 35, which took over an hour.
-- Mutants: 25 of 30. The five survivors change no output for any input the specification allows.
+- Timing after routing (`signoff/pending`, slack): func setup -64.9 ps at SS on 313 endpoints in the base-delta
+  encoders, and hold -35.0 ps at SS and -54.8 ps at FF (841 endpoints in func, fewer in shift and capture). Hold is
+  repaired after the tree against placement estimates of the clock, and the routed clock spreads further. The three
+  attempts at a later hold repair each failed on run time (runs 35, 41 and 42, `runs/closure_run40.rst`), so global
+  route repairs setup only and the ECO stage is off (`make ECO=1` runs it, at the cost of a second detailed route).
+- The clock tree: 402.3 ps of insertion and 110.3 ps of skew at SS routed (350 ps, 80 ps), worst clock pin slew
+  220 ps at a tree net; the scan clocks likewise (`scripts/clock_tree_report.sh`, run 40).
+- Electrical: 813 pins over the slew limit at SS (worst 0.56 ns) and two drivers at 24.8 fF against 23.04 fF; nothing
+  repairs after the detailed route while the ECO is off.
+- DRC: one rule, V7.AUX.1 (V7 not enclosed by M7 and M8), 14 markers over the tag macro stack's own grid.
+- The sign-off run's routing item had not ended when this was written; its row in `signoff/pending` is still run 16's.
+- Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
+  input the specification allows (`tb/README.rst`); the RTL is not changed to remove a mutant.
 - CI takes 35 minutes, against the 20 aimed at; the early sign-off run is 14 of them.
-- The hand-off views, IR maps and release 1.0 come from a routed database that has not been signed off yet. The
-  committed views in `views/` are still those of run 16.
+- Release 1.0: run 40's sign-off run was made with `--record`, so no `--release` run exists. It needs a clean checkout
+  of the commit that holds run 40's record and views.
+- `-max_iterations` did not bound OpenROAD's hold repair at global route, nor either repair in the ECO (runs 41 and
+  42); the comment in `flow/global_route.tcl` says "over 45 minutes" where the run shows 44.
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
   as the SRAMs' whole power, so sign-off's functional power counts the macros twice.
 - Eight hash lanes no longer elaborate at the top level (see the specification's limitations).
