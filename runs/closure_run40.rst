@@ -161,3 +161,29 @@ The sign-off run's items, as it printed them:
 - mutants: 25 of 30 (83.3%, bar 85%); sign-off proved one more mutant equivalent. Survivors 9, 17, 19, 20, 28 as before.
 - rebuilt: the clone still held run 16's LEF and Liberty views, which differ from the rebuilt ones; 48847b3 commits
   run 40's.
+- routing: 6 of 7 items; the one failure is the pending row, with nothing under it. ir: 1.46% on VDD and 1.60% on VSS
+  at 84.3 mW against 2.4%, with only the pending row failing. clocks: 36 of 37, only the pending row failing (the port
+  register skew and clock pin slew at the typical corner pass). These three rows and lvs's are removed.
+- goals passed (4 cycles per line); levels, faults, frozen, antenna N/A; record wrote 16 figures to
+  ``runs/signoff.csv``.
+
+The whole run took 1 h 16 min at ``-j 8``. Its verdict line::
+
+    SIGNOFF FAIL gordes_itu (not signed off): 19 passed; failed: routing, ir, lvs, clocks, rebuilt; open: mutants,
+    drc, slack, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+lock was N/A only because the clone lies outside the project's own folder. The figures line: 4 cycles per line,
+latency 12, 120,309 synthesized cells, 22,848 um2 of cells, 1,451,900 um of wire, 84.3 mW, setup -64.9 ps, hold
+-54.8 ps, 148,147 timed endpoints.
+
+What comes next, from these figures
+-----------------------------------
+
+- Hold: the repair after the tree works against placement estimates of the clock, and the global routes spread the
+  arrivals from 77 ps to 106 ps and the route to 110 ps. A hold margin at the tree that covers the spread, with the
+  repair's buffers placed before routing, costs no second route; the worst endpoint (``compress.payload_6[35]``) sits
+  where the short and the long path share the last stage, so it needs its own look.
+- The clock: the worst clock pin slew (220 ps at the input of ``group1_mux_tree_2``) and the spread come from the
+  tree's long upper nets; more of the tree on the trunk's rule, or shorter upper nets, are the places to look.
+- DRC V7.AUX.1 over the tag macro grid: the stack's own grid and the M8 straps.
+- Electrical: 813 slew pins after routing, with no repair after the route while the ECO is off.

@@ -15,7 +15,15 @@ current RTL and flow to reach GDS with a converged route: a fresh clone of 1aea7
 by `make` at global route on 9bb1a3e and at the route stage on dd01454, each time keeping the stages whose inputs had
 not changed (`runs/closure_run40.rst`). Its sign-off run was made with `--record` from the clone at dd01454, since
 signoff refuses `--release` and `--record` in one run; no release run exists yet. Figures below name their run; the
-run 40 figures come from dd01454 (the committed views and pictures from 48847b3, which holds them).
+run 40 figures come from dd01454 (the committed views and pictures from 48847b3, which holds them). The sign-off
+run's verdict:
+
+    SIGNOFF FAIL gordes_itu (not signed off): 19 passed; failed: routing, ir, lvs, clocks, rebuilt; open: mutants,
+    drc, slack, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+routing, ir, lvs and clocks failed only on pending rows with nothing left under them, and rebuilt on run 16's views
+still in the clone; the rows are removed and run 40's views committed since, so the misses that remain are those
+open: mutants, drc, slack and electrical. `runs/signoff.csv` is run 40's record.
 
 ## Targets and results
 
@@ -37,9 +45,9 @@ run 40 figures come from dd01454 (the committed views and pictures from 48847b3,
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.79% VDD, 1.68% VSS (1.43%, 1.34% at 124.3 mW); sign-off `ir`: 1.46% VDD, 1.60% VSS at 84.3 mW against 2.4% | `make ir-func` and the sign-off run, run 40 | met |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.49% VSS (35.9 mW) | `make ir-shift`, run 40 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations after 6 iterations, 54 min at 14 threads, peak 28.1 GB | run 40 | met |
-| DRC, LVS, routing | clean | LVS clean (metal traced to the pins); DRC one rule beyond a stock block, V7.AUX.1, 14 markers over the tag macro grid; the routing item had not ended when this was written | run 40 sign-off | open (DRC) |
+| DRC, LVS, routing | clean | routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck); DRC one rule beyond a stock block, V7.AUX.1, 14 markers over the tag macro grid | run 40 sign-off | open (DRC) |
 | CI time | about 20 min | 35 min 24 s, passing | `.ci/run`, e66e02d | open |
-| make signoff from a clean checkout | about five hours | stage times add to about 3 h 45 min up to the views; the own checks took 35 min and the sign-off run over 65 min (run 40, restarted twice, `runs/closure_run40.rst`) | run 40 | open |
+| make signoff from a clean checkout | about five hours | stage times add to about 3 h 45 min up to the views; the own checks took 35 min and the sign-off run 1 h 16 min (run 40, restarted twice, `runs/closure_run40.rst`) | run 40 | open |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -68,7 +76,6 @@ Open, each with its figure in `signoff/pending` or above:
 - Electrical: 813 pins over the slew limit at SS (worst 0.56 ns) and two drivers at 24.8 fF against 23.04 fF; nothing
   repairs after the detailed route while the ECO is off.
 - DRC: one rule, V7.AUX.1 (V7 not enclosed by M7 and M8), 14 markers over the tag macro stack's own grid.
-- The sign-off run's routing item had not ended when this was written; its row in `signoff/pending` is still run 16's.
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`); the RTL is not changed to remove a mutant.
 - CI takes 35 minutes, against the 20 aimed at; the early sign-off run is 14 of them.
