@@ -33,18 +33,27 @@ checks: synth
 FINAL_ODB = $(BACKEND_RESULTS)/6_final.odb
 FINAL_NETLIST = $(BACKEND_RESULTS)/6_final.v
 # The placement checks write the floorplan report that scripts/check_floorplan.py reads. The hand-off views are built
-# first, since sign-off compares the committed abstracts with them.
+# first, three at a time (each is one single-threaded OpenROAD session), since sign-off compares the committed
+# abstracts with them. The own checks read only the final database and netlist and write under build/, so they run
+# beside the sign-off run (which takes THREADS cores), each logged to build/signoff/own_checks.log and printed after.
+OWN_CHECKS_LOG = build/signoff/own_checks.log
+
 signoff: place final
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -j 3 views || status=1; \
+	mkdir -p $(dir $(OWN_CHECKS_LOG)); \
+	( own=0; \
+	  bash scripts/four_state.sh --elaborated || own=1; \
+	  python3 scripts/check_slvt.py $(FINAL_NETLIST) || own=1; \
+	  python3 scripts/check_floorplan.py || own=1; \
+	  bash scripts/clock_tree_report.sh $(FINAL_ODB) $(BACKEND_RESULTS)/6_final.spef || own=1; \
+	  $(MAKE) --no-print-directory ir-shift || own=1; \
+	  bash scripts/scan_shift.sh $(FINAL_NETLIST) $(BACKEND_RESULTS)/scan.chains || own=1; \
+	  bash scripts/bist_netlist.sh $(FINAL_NETLIST) || own=1; \
+	  exit $$own ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full -j $(THREADS) || status=1; \
-	bash scripts/four_state.sh --elaborated || status=1; \
-	python3 scripts/check_slvt.py $(FINAL_NETLIST) || status=1; \
-	python3 scripts/check_floorplan.py || status=1; \
-	bash scripts/clock_tree_report.sh $(FINAL_ODB) $(BACKEND_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory ir-shift || status=1; \
-	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(BACKEND_RESULTS)/scan.chains || status=1; \
-	bash scripts/bist_netlist.sh $(FINAL_NETLIST) || status=1; \
+	wait $$own_checks || { status=1; echo "make signoff: an own check failed (see below)"; }; \
+	cat $(OWN_CHECKS_LOG); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
