@@ -10,14 +10,15 @@ notes give what the chip needs around the block.
 The block is not signed off. Run 40 is the first ``make signoff`` of the current RTL (be3ce3e) and flow with a
 converged route: our own clock trunks and planned tree, scan reordering, global routing with setup repair, and a
 detailed route with zero violations (run record Closure runs 40 to 42). The committed views come from run 40, and so
-do the routed clock, drop and power figures marked with it. Where a section still gives run 16's figures (a
-``make signoff`` of f6fd03a on the first frozen RTL, with the stock clock tree and the router stopped after its
-first iteration), it says so. Figures that rest on the SRAMs' typical-only views are marked as estimates.
+do the pin, clock, scan, drop and power figures below, each marked with its run. Run 16's figures (a ``make signoff``
+of f6fd03a on the first frozen RTL, with the stock clock tree and the router stopped after its first iteration) are
+kept beside them for comparison, or where run 40 has no such figure, and are marked as run 16's. Figures that rest on
+the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
 
-The pin sides follow the data flow. The LEF of run 16, read back with the kit's technology LEF, gives:
+The pin sides follow the data flow. The LEF of run 40, read back with the kit's technology LEF, gives:
 
 =============================================== ============================= ===== ====
 interface                                       edge                          layer pins
@@ -29,9 +30,10 @@ interface                                       edge                          la
 clocks, resets, AXI4-Lite, test                 south, x from 0.8 to 44.9 um  M5    148
 =============================================== ============================= ===== ====
 
-The supply pins are the M9 straps, 33 shapes of VDD and 34 of VSS. Signals route on M1 to M7 inside the block, and
-M8 and M9 carry power only. The LEF blocks every layer over the whole outline, so the chip routes no signal across
-the block and reaches its grid only at the M9 supply pins.
+Every signal pin has the same name, layer and shape as in run 16's LEF. The supply pins are the M9 straps, 45 shapes
+of VDD and 45 of VSS in run 40 (33 and 34 in run 16, before the grid was rebuilt). Signals route on M1 to M7 inside
+the block, and M8 and M9 carry power only. The LEF blocks every layer over the whole outline, so the chip routes no
+signal across the block and reaches its grid only at the M9 supply pins.
 
 Clocks
 ------
@@ -48,7 +50,8 @@ clock              period   source                                          at t
 ================== ======== =============================================== ==========================
 
 Every path between ``clk`` and ``cfg_clk`` is timed as one ``clk`` period, and buffers at the root of the block's
-``cfg_clk`` tree bring its mean register arrival to that of ``clk``. The chip must therefore deliver both clocks to
+``cfg_clk`` tree bring its mean register arrival to that of ``clk``. In run 40 the mean register arrival at SS is
+342.2 ps for ``clk`` and 322.1 ps for ``cfg_clk`` (241.3 ps and 206.8 ps at FF). The chip must deliver both clocks to
 the pins with the same arrival, since any difference comes straight out of those paths.
 
 Insertion and balance with the DRAM controller
@@ -77,19 +80,35 @@ run 35, own trunk and tree, placed            366.5 ps     77.1 ps   268.8 ps   
 run 38, run 35's tree at global route         400.7 ps     106.4 ps
 run 40, own trunk and tree, routed, SPEF      402.3 ps     110.3 ps  291.7 ps     95.6 ps
 run 40, Liberty view, min and max arrival     255.8 to               175.7 to
-                                              409.8 ps                298.8 ps
+                                              375.9 ps                274.4 ps
 budget                                        350 ps       80 ps     350 ps       80 ps
 ============================================= ============ ========= ============ =========
 
 Runs 19 and 29 were built on the placement of run 14 and estimate the clock wires on M5, and neither was routed.
-Run 35 built the same tree on the closure run's own placement, and run 38 read it with the global routes'
-parasitics, with the clock nets on M5 to M7 and the trunk's rule on the tree's upper levels. Run 40 built the
-same tree as run 35 and routed it in detail: ``clk`` reaches its registers 291.9 to 402.3 ps after the port at SS
-(mean 342.2 ps) and its SRAM clock pins 345.4 to 365.0 ps; ``cfg_clk`` 310.9 to 326.7 ps. The worst clock pin slew
-is 220.0 ps, at the input of ``group1_mux_tree_2``. Both the insertion and the skew miss their budgets, so the DRAM
-controller's balancing should use the Liberty view's arcs, not the budget.
-Run 29 is a trial of our own trunk and planned tree (run record Clock trunks and a planned tree). In run 16
-``cfg_clk`` read 471.1 ps at SS and the scan clocks 518.2 to 630.1 ps in shift.
+Run 29 is a trial of our own trunk and planned tree (run record Clock trunks and a planned tree). Run 35 built the
+same tree on the closure run's own placement, and run 38 read it with the global routes' parasitics, with the clock
+nets on M5 to M7 and the trunk's rule on the tree's upper levels. Run 40 built the same tree as run 35 and routed it
+in detail. Its ``clk`` reaches the registers 291.9 to 402.3 ps after the port at SS (mean 342.2 ps), and the SRAM
+clock pins 345.4 to 365.0 ps after it. The worst clock pin slew is 220.0 ps, at the input of ``group1_mux_tree_2``.
+Both the insertion and the skew miss their budgets, so the DRAM controller's balancing should use the Liberty view's
+arcs, not the budget.
+
+The Liberty rows give the rising arcs. The falling ones reach 409.8 ps at SS and 298.8 ps at FF in run 40 (533.4 ps
+and 375.2 ps in run 16).
+
+The other clocks in the same report, with the scan clocks in shift:
+
+============= ================== ================== ==================
+clock         run 40, SS         run 40, FF         run 16, SS
+              insertion, skew    insertion, skew    insertion, skew
+============= ================== ================== ==================
+``cfg_clk``   326.7 ps, 15.8 ps  209.3 ps, 9.4 ps   471.1 ps, 10.4 ps
+``scan_clk0`` 402.9 ps, 90.5 ps  292.0 ps, 76.1 ps  630.1 ps, 175.0 ps
+``scan_clk1`` 409.8 ps, 120.5 ps 300.5 ps, 111.0 ps 518.2 ps, 69.6 ps
+``scan_clk2`` 354.7 ps, 50.1 ps  245.4 ps, 36.7 ps  565.3 ps, 74.7 ps
+``scan_clk3`` 425.6 ps, 100.8 ps 313.2 ps, 86.4 ps  535.2 ps, 82.2 ps
+budget        350 ps, 80 ps      350 ps, 80 ps      350 ps, 80 ps
+============= ================== ================== ==================
 
 Port budgets
 ------------
@@ -115,8 +134,10 @@ because the neighbours capture on the same pulse. In shift the functional ports 
 since the tester observes only ``test_so``. ``rst_n`` and ``cfg_rst_n`` are asynchronous and reach only the first
 stage of their synchronizers, bounded by one period of their clock (943 ps and 1,886 ps, 2.0 ns in capture).
 
-Sign-off holds the port registers within 47 ps of the mean arrival at SS. Run 16, with the stock tree, read 57 ps on
-341 of its 1,347 port registers.
+Sign-off holds the port registers within 47 ps of their mean arrival at SS. In run 40 the farthest of the 1,344
+``clk`` port registers lies 45.7 ps from the mean at SS (``arbiter.dc_rd_addr[9]``), and none is over. The mean
+arrival from which the budgets count is 317.8 ps for ``clk`` and 301.4 ps for ``cfg_clk`` at SS in run 40 (224.7 ps
+and 194.0 ps at FF). Run 16, with the stock tree, read 57 ps on 341 of its 1,347 port registers.
 
 The drivers and loads assumed at the ports are given in the interface document (Drivers and loads).
 
@@ -159,7 +180,8 @@ Edges 71 and 72 hold with KEY_VALID set and come from the bench's ``resets`` run
 still transfer at edge 3, and both ends then count it before the reset drops it. From edge 3 a valid of the block may
 fall without a transfer, which a neighbour must take as part of its own reset. A neighbour whose ``rst_n``
 synchronizer is deeper than two stages enters its reset later than that, and the interface does not yet bound how
-much later (Gordes-ITU design review, R30). Run 16 and its views predate this change.
+much later (Gordes-ITU design review, R30). Run 16 and its views predate this change, and run 40 and the committed
+views include it.
 
 Scan
 ----
@@ -169,27 +191,33 @@ and ``scan_clk0`` for the configuration domain, and ``test_se`` is the scan enab
 gate. The SRAM macros are disabled while ``test_se`` is 1 and are tested by BIST in functional mode.
 
 There are 16 chains in four groups. Chain c runs from ``test_si[c]`` to ``test_so[c]`` on ``scan_clk<c/4>``, and no
-chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are those of run 16,
-traced from its final netlist, and will be counted again on the closure run, since the reset change adds flops.
-The chain definition also gives each chain's length and inversion.
+chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are run 40's, from the
+chain definition traced from its final netlist (``gordes_itu.chains`` among the views), with run 16's beside them.
+The chain definition also gives each chain's order, length and inversion.
 
-===== ===================================================================================== ====== ============
-group units                                                                                 flops  chain length
-===== ===================================================================================== ====== ============
-0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,457  1,364, 1,365
-1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,658  1,414, 1,415
-2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,932  1,483
-3     ``meta_cache``, ``core_config``                                                       5,777  1,444, 1,445
-total                                                                                       22,824
-===== ===================================================================================== ====== ============
+===== ===================================================================================== ====== ============ ======
+group units                                                                                 flops  chain length run 16
+===== ===================================================================================== ====== ============ ======
+0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,461  1,366, 1,365 5,457
+1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,661  1,416, 1,415 5,658
+2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,935  1,484, 1,483 5,932
+3     ``meta_cache``, ``core_config``                                                       5,779  1,445, 1,444 5,777
+total                                                                                       22,836              22,824
+===== ===================================================================================== ====== ============ ======
 
-The groups lie within 4.4% of a quarter (5,706). A load takes 1,483 shifts, about 7.4 us at 200 MHz. The scan shift
-simulation of run 16 passed through all 16 chains of the final netlist with no mismatch.
+In run 40 the groups lie from 4.34% under to 3.96% over a quarter (5,709). The total is 12 flops over run 16's, and
+the reset change is the only change to the RTL between the two runs. A load takes 1,484 shifts, about 7.4 us at
+200 MHz. The scan shift simulation of run 40 shifted a pseudo-random sequence through all 16 chains of the final
+netlist, with the four groups staggered, and the 64 bits that left each chain after it was filled all matched. It
+runs without the cells' delays, so shift timing rests on sign-off (Known limitations). The simulation of run 16 also
+passed.
 
 The shift clocks are staggered by 1.25 ns so that the 24 instances do not all shift on one edge, which would exceed
 the tester supply and the package droop budget. The chip must keep that stagger and never shift the four groups on
-one edge. Capture edges are aligned at 100 MHz. In run 16 the four scan clocks reached the registers 518 to 630 ps
-after their pins at SS, so their latest arrivals differ by up to 112 ps.
+one edge. Capture edges are aligned at 100 MHz. In run 40 the four scan clocks reach the registers 289.3 to 425.6 ps
+after their pins at SS in shift, and their latest arrivals (354.7 to 425.6 ps) differ by up to 70.9 ps. In capture
+they reach the registers 270.5 to 393.0 ps after their pins at SS. In run 16 the latest arrivals in shift were 518 to
+630 ps, up to 112 ps apart.
 
 In shift and capture the six EE and DC handshake outputs carry scan state, so the neighbours must ignore them in test
 mode, or the chip holds the channel ends in reset. The tester must hold ``rst_n`` and ``cfg_rst_n`` high while it
@@ -206,8 +234,9 @@ ahead of the bumps is not part of it.
 
 The SRAMs count as 2.0 mW per 256x64 macro and 0.5 mW per 64x28 macro in functional mode and 0.05 mW each in shift,
 as the specification gives them. Sign-off adds these figures to each macro's own Liberty power (about 3.0 mW each at
-the typical corner in run 16), while our own estimate sets each macro to the figure alone. Every power and drop
-figure below therefore rests on the SRAMs' typical-only views and is an estimate.
+the typical corner in run 16). In run 40 its power gives the twelve macros 54.1 mW together, 18.0 mW of it the
+specification's figures. Our own estimate sets each macro to the figure alone. Every power and drop figure below
+therefore rests on the SRAMs' typical-only views and is an estimate.
 
 ============================= ====================================== ============== ========= =============
 workload                      how it was measured                    cells, SRAMs   total     at 1.25 times
@@ -215,6 +244,7 @@ workload                      how it was measured                    cells, SRAM
 functional mix, run 16        sign-off power on the final netlist    28.3, 54.1 mW  82.4 mW   103.0 mW
                               with the SPEF, the bench's
                               ``workload`` activity, typical corner
+functional mix, run 40        sign-off power, as run 16              30.3, 54.1 mW  84.3 mW   105.4 mW
 shift, run 16                 ``make ir-shift``, typical libraries,  40.1, 0.6 mW   40.7 mW   50.9 mW
                               0.5 toggles a cycle at 200 MHz
 functional, run 19 tree       vectorless, 0.2 toggles a cycle, no    105, 18 mW     123 mW    154 mW
@@ -224,8 +254,8 @@ shift, run 40, routed         ``make ir-shift``, as run 16           35.3, 0.6 m
 ============================= ====================================== ============== ========= =============
 
 The vectorless figure takes every data pin at 0.2 toggles a cycle and every clock at the full rate, and we use it
-only to load the grid with more cell current than run 16 had, not as the block's power. The closure run gives the
-workload's power on the final tree.
+only to load the grid with more cell current than run 16 had, not as the block's power. The workload's power on the
+final tree is sign-off's 84.3 mW of run 40, 1.9 mW over run 16's.
 
 Drop by rail (VDD, VSS) at the workload's power:
 
@@ -239,9 +269,14 @@ shift  0.38%, 0.48%     0.52%, 0.58%     0.65%, 0.72%         0.39%, 0.39%     0
 Run 16 failed in ``func`` at the four tag macros stacked in the middle of the north row, which draw 3.5 mW each,
 14 mW in 351 um2. Run 20 rebuilt the grid on run 16's routed database, with a grid of its own over the tag macros,
 M8 and M9 straps at a 6 um pitch and the bump array phased to the stack, and recomputed the drop with run 16's
-power. Run 40 placed and routed that grid with the new design: ``make ir-func`` and ``make ir-shift`` on its final
+power. Run 40 placed and routed that grid with the new design. ``make ir-func`` and ``make ir-shift`` on its final
 database read the drops above, and ``make pictures`` draws the maps (``runs/ir_func.png``, ``runs/ir_shift.png``).
-The functional map's worst tiles lie in the west half of the core and along the west edge, not at the tag macros.
+With the vectorless cell current and the SRAMs at their figures alone, the worst ``func`` points lie at clock tree
+cells, on VDD at (18.5, 87.2) um near the west edge and on VSS at (136.6, 63.2) um, not at the tag macros.
+
+Sign-off's own drop on run 40, at the workload's 84.3 mW with the macros counted as above, reads 1.46% on VDD and
+1.60% on VSS against 2.4% (1.83% and 2.00% at 1.25 times). Its worst points lie at the tag macros
+(``cache.gen_tag[1]`` on VDD, ``cache.gen_tag[0]`` on VSS).
 
 Bump phase
 ~~~~~~~~~~
@@ -262,8 +297,9 @@ Abstracts and hand-off views
 
 ``make views`` writes every view from the final routed database with committed scripts, and ``make signoff`` runs it
 before the sign-off command. The LEF and the two Liberty views are also committed in ``views/``, and sign-off
-compares them with the rebuilt ones. The committed views come from run 40's final database (commit 48847b3); its
-sign-off run still compared run 16's views, which the commit then replaced.
+compares them with the rebuilt ones. The committed views come from run 40's final database (commit 48847b3) and are
+identical to the files in run 40's build. Run 40's sign-off run still compared run 16's views, which that commit
+then replaced.
 
 ======================== ================================= ====================================================
 view                     file                              how it is made
@@ -285,25 +321,27 @@ Each Liberty view is written in a session that loads only its own corner's libra
 loaded the fast view took the slow clock-to-output. The session reads the functional constraints without the driving
 cell of the clock ports, since the model counts that cell into every arc and the chip's own clock driver would count
 it again. Written once with the ``BUFx8`` driver in a scratch run, run 16's SS view moved by 11.9 ps in every arc
-that we read. Clocks are
-propagated, and the arcs include the block's 5% derates.
+that we read. It has not been repeated on run 40's database. Clocks are propagated, and the arcs include the block's
+5% derates.
 
 ``make views`` reads each Liberty view back with the LEF into a small top and times one input and one output against
-a propagated 943 ps clock. For run 16:
+a propagated 943 ps clock. In run 40 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
+737 hold and 652 clock-to-output arcs, as in run 16. The arcs read back:
 
-================================================ ========== ==========
-figure                                           SS         FF
-================================================ ========== ==========
-``dc_rd_ready`` setup to ``clk``                 111.9 ps   -16.5 ps
-``dc_rd_ready`` hold to ``clk``                  302.3 ps   239.0 ps
-``clk`` to ``ee_rsp_valid``, max (fall)          1,179.8 ps 860.4 ps
-``clk`` to ``ee_rsp_valid``, min (rise)          1,146.0 ps 812.0 ps
-================================================ ========== ==========
+================================================ ============ ============ ============ ============
+figure                                           run 40, SS   run 40, FF   run 16, SS   run 16, FF
+================================================ ============ ============ ============ ============
+``dc_rd_ready`` setup to ``clk``                 67.9 ps      8.2 ps       111.9 ps     -16.5 ps
+``dc_rd_ready`` hold to ``clk``                  217.6 ps     184.1 ps     302.3 ps     239.0 ps
+``clk`` to ``ee_rsp_valid``, max                 455.6 ps     285.7 ps     1,179.8 ps   860.4 ps
+``clk`` to ``ee_rsp_valid``, min                 454.3 ps     285.3 ps     1,146.0 ps   812.0 ps
+================================================ ============ ============ ============ ============
 
-These arcs count from the ``clk`` pin, so they hold the block's insertion. The long hold times come from the input
-registers seeing the clock about 290 ps after the pin at SS, which the chip tree balances as above. The
-``ee_rsp_valid`` arcs come from the frozen RTL, in which that output was still an AND of its flop and the port
-reset.
+These arcs count from the ``clk`` pin, so they hold the block's insertion. The long hold times come from the port
+registers seeing the clock late (317.8 ps after the pin on average at SS in run 40, Port budgets), which the chip
+tree balances as above. In run 40 ``ee_rsp_valid`` comes straight from a flop, and its maximum is a rising edge and
+its minimum a falling one. Run 16's arcs come from the RTL before the reset change, in which that output was still
+an AND of its flop and the port reset, with the maximum on a falling edge.
 
 Software sequences
 ------------------
@@ -357,34 +395,73 @@ netlist (``scripts/bist_netlist.sh``).
 Known limitations
 -----------------
 
-The block is not signed off. Each miss below stands in the pending list of sign-off with its figure, from run 40
-unless stated:
+The block is not signed off. Run 40's sign-off run ended in ``SIGNOFF FAIL`` with mutants, drc, slack and
+electrical open, and our clock tree check failed on the same database. Each miss stands in the pending list of
+sign-off with its run 40 figure, and run 16's is given beside it:
 
-=================== ===================================================================================================
-item                figure
-=================== ===================================================================================================
-timing              func setup -64.9 ps at SS (313 endpoints in the base-delta encoders); hold -35.0 ps at SS and
-                    -54.8 ps at FF (841 endpoints in func, 51 in shift, 443 in capture). Run 16: -399 ps and -95 ps.
-clock tree          ``clk`` 402.3 ps of insertion and 110.3 ps of skew at SS with the SPEF (291.7 ps and 95.6 ps at
-                    FF); scan clocks up to 425.6 ps and 120.5 ps in shift at SS
-electrical          813 pins over the slew limit at SS, worst 0.56 ns, and two drivers at 24.8 fF against 23.04 fF
-DRC                 one rule beyond a stock block's: V7.AUX.1, 14 markers over the tag macro stack's own grid
-mutants             25 of 30 caught (83%) against a bar of 85%, on the current bench and RTL
-=================== ===================================================================================================
+=================== ================================================================ ==============================
+item                run 40                                                           run 16
+=================== ================================================================ ==============================
+timing              func setup -64.9 ps at SS (313 of 48,735 endpoints, TNS -5.9 ns, func setup -399 ps at SS,
+                    in the base-delta encoders). Hold -35.0 ps at SS and -54.8 ps at worst hold -95 ps (in shift)
+                    FF (841 endpoints in func, 51 in shift, 443 in capture). Shift
+                    setup passes.
+clock tree          ``clk`` 402.3 ps of insertion and 110.3 ps of skew at SS with    ``clk`` 534.9 ps and 141.4 ps,
+                    the SPEF (291.7 ps and 95.6 ps at FF), against 350 ps and 80 ps. scan clocks up to 630.1 ps and
+                    Scan clocks up to 425.6 ps and 120.5 ps in shift at SS. Worst    175.0 ps
+                    clock pin slew 220.0 ps.
+electrical          813 pins over the 0.32 ns slew limit at SS, worst 0.56 ns        6,530 pins, worst 0.75 ns, one
+                    (0.44 ns at the output ``dc_wr_valid``), and two drivers at      output at 27.4 fF
+                    24.8 fF against 23.04 fF
+DRC                 one rule beyond a stock block's, V7.AUX.1 (V7 not enclosed by M7 17 rules on the sampled
+                    and M8), 14 markers over the tag macro stack's own grid          windows
+mutants             25 of 30 caught (83.3%) against a bar of 85%, one more proved    24 of 30
+                    equivalent
+=================== ================================================================ ==============================
 
-The views have these limits (run record Hand-off views from run 16):
+Hold is repaired after the clock tree against placement estimates of the clock, and the routed clock spreads further.
+Global route repairs setup only and the ECO stage is off, because each later hold repair failed on run time (runs
+35, 41 and 42, run record Closure runs 40 to 42). Nothing repairs slew or capacitance after the detailed route while
+the ECO stage is off.
+
+These misses of run 16 are closed in run 40:
+
+=================== ================================================================ ==============================
+item                run 40                                                           run 16
+=================== ================================================================ ==============================
+routing             0 violations at the end of the detailed route, 0 shorts and 0    72,704 violations after the
+                    opens in sign-off                                                router's first iteration
+LVS                 0 shorts, 0 of 147,025 nets open (the GDS traced to the cells'   3,983 shorts, VDD to VSS among
+                    pins)                                                            them
+static drop, func   1.46% on VDD, 1.60% on VSS at the workload's power, against 2.4% 4.10%, 2.57%
+port register skew  45.7 ps at SS against 47 ps, none of 1,344 over                  57 ps on 341 of 1,347
+clock pin slew      44.2 ps at TT against 60 ps, none of 22,836 pins over            126 ps on 24 pins
+capture budgets     sdc passes 34 of 34 items                                        no budget on capture's
+                                                                                     functional ports
+=================== ================================================================ ==============================
+
+Run 40's sign-off run failed routing, ir, lvs and clocks only on their pending rows, which had nothing left under
+them, and rebuilt only on run 16's views, which its clone still held. The rows are removed and run 40's views are
+committed since.
+
+The views have these limits, first found on run 16's views (run record Hand-off views from run 16). An item that
+names run 40 was seen again in run 40's files:
 
 - They come from run 40, with the timing, clock and electrical misses above.
-- The Liberty views model func only. Shift and capture at the chip level need the netlist with the mode SDCs.
-- ``write_timing_model`` gives VDD and VSS as plain inputs without capacitance, and its setup and hold values are
-  scalars, not tables on the input slew.
-- The arcs already hold the block's 5% derates, so a chip-level derate on the block's cell applies them twice.
+- The Liberty views model func only (run 40 writes func at SS and FF). Shift and capture at the chip level need the
+  netlist with the mode SDCs.
+- ``write_timing_model`` gives VDD and VSS as plain inputs with a capacitance of 0, and its setup and hold values are
+  scalars, not tables on the input slew (run 40's SS view).
+- The arcs already hold the block's 5% derates, and 10% on the SRAMs (run 40's model constraints), so a chip-level
+  derate on the block's cell applies them twice.
 - With an ideal clock the model's clock tree path is taken off the arcs, so the block must be timed with propagated
-  clocks.
-- The kit's extraction rules hold one process corner, so both SPEF files are the same extraction.
-- The LEF blocks M8 and M9 over the whole outline as well as the signal layers.
-- The LEF has not been placed or routed in a chip flow, the netlist with supplies has not been through LVS, and the
-  mode SDCs and SPEF were not read back on their own.
+  clocks (run 16).
+- The kit's extraction rules hold one process corner, so both SPEF files are the same extraction (in run 40 both
+  names link to one file).
+- The LEF blocks M1 to M9 over the whole outline, the supply layers as well as the signal layers (run 40's read-back).
+- The LEF has not been placed or routed in a chip flow, the netlist with supplies has not been through LVS (the kit
+  has no LVS deck, and sign-off's lvs traces the GDS to the cells' pins), and the mode SDCs and SPEF were not read
+  back on their own.
 
 Other limits:
 
@@ -392,4 +469,12 @@ Other limits:
 - The bump phase was judged on run 16's and run 40's databases only.
 - The SRAM macros have typical-only views. Paths through them are timed with a 10% derate, so their slack is an
   estimate, and so is every power and drop figure.
+- Sign-off's functional power adds the specification's SRAM figures to the SRAMs' Liberty power, although the
+  specification gives those figures as the SRAMs' whole power, so it counts the macros twice (54.1 mW for the
+  twelve in run 40).
+- Run 40's sign-off run was made with ``--record``, so no release run exists yet. It needs a clean checkout of the
+  commit that holds run 40's record and views.
 - ``HASH_LANES`` = 8 does not elaborate at the top level (the specification, Limitations).
+- Two items of the block's own flow do not change the views. CI takes 35 min 24 s against the 20 minutes aimed at
+  (the run at e66e02d), and ``-max_iterations`` bounded neither OpenROAD's hold repair at global route nor either
+  repair in the ECO stage (runs 41 and 42).
