@@ -56,6 +56,7 @@ export MACRO_ROWS_HALO_Y = 1
 
 # POWER GRID
 export PDN_TCL = $(FLOW_REPO)/flow/pdn.tcl
+export POST_PDN_TCL = $(FLOW_REPO)/flow/pdn_vias.tcl
 
 # PLACEMENT
 # Just above the utilization at global placement (51%), so that the cells spread over the whole core. At 0.62 they

@@ -58,7 +58,7 @@ $(STAMPS)/macros: $(STAMPS)/macros.digest $(STAMPS)/floorplan
 
 # POWER GRID
 $(STAMPS)/grid.digest: FORCE
-	@$(DIGEST) $@ flow/pdn.tcl flow/bumps.tcl $(SETTINGS):POWER_GRID
+	@$(DIGEST) $@ flow/pdn.tcl flow/pdn_vias.tcl flow/bumps.tcl $(SETTINGS):POWER_GRID
 
 $(STAMPS)/grid: $(STAMPS)/grid.digest $(STAMPS)/macros
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
