@@ -397,3 +397,21 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run40.rst`
+   * - 43
+     - ``make signoff`` with ``--release`` in a fresh clone of 5de6b5b, eight threads, router at fourteen
+     - running
+     -
+     -
+     -
+     -
+     -
+     - `closure_run43.rst`
+   * - 44
+     - hold repair at global route with the global routes' parasitics held fixed, on run 40's global route database, six threads; not adopted
+     - -829.3 (after the incremental global route)
+     - -337.2
+     - -37.9 ps at FF
+     - 0
+     -
+     -
+     - `closure_run43.rst`

@@ -1,0 +1,98 @@
+Release run and closure attempts after run 40
+=============================================
+
+Run 43 is the release run. Beside it, run 44 tried the hold repair at global route once more, and two probes on
+copies of the RTL looked for a legal test that kills a surviving mutant. The grid's DRC marker was traced to its
+cause on run 40's grid database.
+
+Run 43: the release run
+-----------------------
+
+Run 43 is ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release`` in a fresh clone of 5de6b5b with an
+empty ``build/``, started at 08:18 UTC. 5de6b5b holds run 40's record and views and differs from run 40's flow only
+in the Makefile (the views three at a time, the own checks beside the sign-off run) and a comment, so its stages
+should repeat run 40's at the same thread counts. Synthesis gave the same netlist (same checksum as run 40's) and the
+tree ended with the same slack (``worst slack min -34.0``, ``tns min -98.3``).
+
+Its results are added when the run ends.
+
+Run 44: hold repair at global route with the parasitics held fixed
+------------------------------------------------------------------
+
+The hold repair at global route costs most of an hour (runs 35 and 41) because every move routes its nets again
+incrementally, and the ECO after the detailed route costs a second route (run 42). Run 44 tried a third place: at
+global route, with the global routes' parasitics written to a SPEF and read back, so that a move re-routes nothing,
+and one incremental global route after the repair. It ran on run 40's global route database (``5_1_grt.odb``) with
+six threads, in a scratch checkout, with a script of its own that re-runs the stage's global route (the database
+keeps the guides, and ``read_guides`` gives no parasitics: ``GRT-0008``).
+
+The first try estimated the parasitics from the global routes, read the SPEF and repaired. The repair kept the
+global routes as its parasitic source and so re-routed each move again, at 180 iterations in five minutes; we
+stopped it. The second try set the source to placement estimates after reading the SPEF (``est::set_parasitics_src
+placement``), so that only the nets a move changes are estimated again, from their placement.
+
+======================================== =============== =============== ================ ============
+step (run 44, second try)                setup SS (ps)   setup TNS SS    hold FF (ps)     hold TNS FF
+======================================== =============== =============== ================ ============
+global route of run 40's database        -172.6          -5.0 ns         -73.4            -23.1 ns
+same, from the SPEF                      -168.4          -3.3 ns         -73.6            -24.2 ns
+after the hold repair (10 min 18 s)      -168.4          -17.1 ns        -39.6            -0.1 ns
+after the incremental global route       -829.3          -337.2 ns       -37.9            -0.0 ns
+(4 min 42 s, 4,497 cells new or resized)
+a fresh global route of that database    -297.5          -87.5 ns        -62.2            -47.1 ns
+======================================== =============== =============== ================ ============
+
+The repair itself is quick: 2,468 endpoints, TNS from -24.2 ns to -0.1 ns in ten minutes, with only a few endpoints
+left at -39.6 ps (``RSZ-0064``, worst ``compress.payload_6[35]`` and the scan input of ``control.counters[115]``).
+But it does not carry to the routes. With placement estimates on the whole database, setup went from -67.9 ps
+(TNS -1.2 ns) before the repair to -123.1 ps (TNS -21.4 ns) after it; the worst path then runs from
+``compress.in_line[83]`` through a hold buffer on its output (97.5 ps) into the base-delta encoders. The hold
+buffers went onto the startpoints that the setup-critical encoder paths share with the short paths into
+``compress.payload_6``. The incremental global route then routed the new nets much longer than their placement
+estimate (-829.3 ps), and a fresh global route of the same netlist read -297.5 ps and hold at -62.2 ps again.
+
+Note also that the global route of the same database differs by run: run 40's stage ended at -21.2 ps setup and
+-53.7 ps hold (its incremental routes), where run 44's fresh global route of that database read -172.6 ps and
+-73.4 ps. A repair judged on one global route does not hold on another.
+
+The cause is the one that run 40 shows after the detailed route: the startpoints in ``compress.in_line`` drive both
+the encoders' long paths and short paths into ``compress.payload_6``, and the clock skew between those registers
+(110 ps across the tree) takes both the setup and the hold margin. We did not adopt the change. It is the fourth
+attempt at the hold misses after the tree; the next step is the skew in that region, not another repair.
+
+Supply vias on sliver overlaps (V7.AUX.1)
+-----------------------------------------
+
+Run 40's only DRC rule beyond a stock block, V7.AUX.1 ("V7 must be inside M7 and M8"), marks 14 cuts at y = 169.080
+to 169.092 um, x = 132.4 to 135.3 um. Read from the GDS there:
+
+- a tag macro grid M7 strap starts at y = 169.060 um, 20 nm below the end of the core's M8 strap (167.08 to
+  169.08 um);
+- pdngen still placed ``via7_8_544_8_1_7_78_78`` on that overlap: an M8 enclosure 8 nm tall and seven 32 nm cuts
+  from 169.060 to 169.092 um, which stand 12 nm past the M8 strap.
+
+A search of run 40's grid database for supply vias whose cuts are not inside their own metal found six such vias,
+all ``via7_8_544_8_1_7_78_78`` on VDD along y = 169.06 um (the 14 markers are two of them, inside the windows that
+sign-off samples). ``flow/pdn_vias.tcl`` (POST_PDN_TCL) now removes every supply via of that kind after pdngen and
+stops the stage if any is left. On run 40's grid database it removed the six and found none left. The strap ends
+keep their other vias. The change lands after the release commit and has not been through a full run, so sign-off
+has not yet seen the grid without these vias.
+
+Surviving mutants
+-----------------
+
+Two probes on copies of the RTL, each with one of the five surviving mutants (9, 17, 19, 20, 28) applied:
+
+- A stress run with the DC ready on ``dc_rd`` and ``dc_wr`` only 2 to 50% of the time while the EE issues 3,000 reads
+  and writes over 1,024 lines, with monitors on the hazard table's fill and the drain terms. Every mutated copy
+  passed it and all bench runs. The fullest hazard table held 12 entries and the highest entry granted was 11, which
+  led to the corrected bound in the survivors table (a grant sees at most 12 valid entries).
+- Every top-level output written at every clock edge for the twelve bench runs, the six random-start reset runs and
+  three stress variants, on the unmutated copy and on each mutated one, and compared. No output differs in any cycle,
+  valid or not, for any of the five. A copy whose free search skips entries 2 to 4 (so that grants reach entry 13)
+  with mutant 20 added differs from cycle 2,905 of ``stalls`` seed 1 and fails the bench at cycle 5,978, so the
+  comparison sees a change at the ports when there is one.
+
+So no check on the outputs, in valid cycles or idle ones, can catch these five under inputs the specification
+allows. The probes' copies and scripts were scratch work and are not kept; the survivors table in the bench notes
+has the reasons.
