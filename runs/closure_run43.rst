@@ -96,3 +96,34 @@ Two probes on copies of the RTL, each with one of the five surviving mutants (9,
 So no check on the outputs, in valid cycles or idle ones, can catch these five under inputs the specification
 allows. The probes' copies and scripts were scratch work and are not kept; the survivors table in the bench notes
 has the reasons.
+
+Where the routed clock spread comes from
+----------------------------------------
+
+Run 40's worst setup path (SS) and worst hold path (FF), read with one corner loaded and the final SPEF, each take
+one slow branch of the tree's second level:
+
+=============================== ====================================================== ===========================
+path                            clock branch (stage delay)                             slack
+=============================== ====================================================== ===========================
+setup, ``compress.in_line[297]`` launch: ``group0_mux_tree`` to ``group0_mux_tree_3``  -64.9 ps at SS
+to ``u_base2_delta1`` encoder   (102.7 ps); capture: ``group1_mux_tree`` to
+                                ``group1_mux_tree_1`` (33.2 ps)
+hold, ``u_base4_delta1``        launch: ``group1_mux_tree`` to ``group1_mux_tree_1``   -54.8 ps at FF
+``fits_zero[3]`` to             (21.9 ps); capture: ``group1_mux_tree`` to
+``compress.payload_6[35]``      ``group1_mux_tree_2`` (96.3 ps)
+=============================== ====================================================== ===========================
+
+The other branches of the same level take 20 to 40 ps. The second-level nets are long in the routed database: the
+net of ``group0_mux_tree`` (four loads from x = 50 to 243 um, all within y = 61 to 82 um) is routed over 1,565 um,
+``group1_mux_tree`` over 754 um, and ``group0_mux_tree_2`` over 942 um for four loads within 56 um of each other,
+against about 360 to 450 um for the other tree nets of that size. Their global route guides already leave the loads'
+span (``group0_mux_tree``'s reach y = 112 um), so the detours start in the global route. These nets carry the trunk's
+rule (double width and spacing) on M5 to M7. The clock pin slew of 220 ps at ``group1_mux_tree_2/A`` is the same net.
+
+The compressor's registers sit under all four leaves of groups 0 and 1: at SS ``compress.in_line`` reaches its
+registers at 338.5 to 389.4 ps, ``compress.payload_6`` at 305.8 to 396.6 ps and the base-delta encoders at 294.1 to
+401.5 ps. So the setup and the hold misses both come from these two branches, and run 44's hold buffers went onto
+paths that the same skew makes setup-critical. The next attempt is on the tree: shorter second-level nets (a
+buffer per branch near its load, or the global route keeping them straight), judged by these nets' lengths and the
+branch delays at global route.
