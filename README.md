@@ -46,7 +46,7 @@ open: mutants, drc, slack and electrical. `runs/signoff.csv` is run 40's record.
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.49% VSS (35.9 mW) | `make ir-shift`, run 40 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations after 6 iterations, 54 min at 14 threads, peak 28.1 GB | run 40 | met |
 | DRC, LVS, routing | clean | routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck); DRC one rule beyond a stock block, V7.AUX.1, 14 markers over the tag macro grid | run 40 sign-off | open (DRC) |
-| CI time | about 20 min | 35 min 24 s, passing | `.ci/run`, e66e02d | open |
+| CI time | about 20 min | 32 min 20 s, passing (35 min 24 s at e66e02d) | CI of the landing at 6d1788b | open |
 | make signoff from a clean checkout | about five hours | stage times add to about 3 h 45 min up to the views; the own checks took 35 min and the sign-off run 1 h 16 min (run 40, restarted twice, `runs/closure_run40.rst`) | run 40 | open |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -71,18 +71,28 @@ Open, each with its figure in `signoff/pending` or above:
   repaired after the tree against placement estimates of the clock, and the routed clock spreads further. The three
   attempts at a later hold repair each failed on run time (runs 35, 41 and 42, `runs/closure_run40.rst`), so global
   route repairs setup only and the ECO stage is off (`make ECO=1` runs it, at the cost of a second detailed route).
+  A fourth, the repair at global route with the parasitics held fixed (run 44), repaired hold in ten minutes but
+  took setup from -168 ps to -829 ps. Both the worst setup and the worst hold path run through two second-level
+  clock nets that the router took on long detours (`group0_mux_tree`, 1,565 um; `group1_mux_tree_2`'s branch at
+  96 ps), which is where the next attempt goes (`runs/closure_run43.rst`).
 - The clock tree: 402.3 ps of insertion and 110.3 ps of skew at SS routed (350 ps, 80 ps), worst clock pin slew
   220 ps at a tree net; the scan clocks likewise (`scripts/clock_tree_report.sh`, run 40).
 - Electrical: 813 pins over the slew limit at SS (worst 0.56 ns) and two drivers at 24.8 fF against 23.04 fF; nothing
   repairs after the detailed route while the ECO is off.
-- DRC: one rule, V7.AUX.1 (V7 not enclosed by M7 and M8), 14 markers over the tag macro stack's own grid.
+- DRC: one rule, V7.AUX.1 (V7 not enclosed by M7 and M8), 14 markers over the tag macro stack's own grid. The
+  cause is six via arrays that pdngen placed on a 20 nm overlap of tag macro M7 strap ends with an M8 strap;
+  `flow/pdn_vias.tcl` removes them after pdngen (eac3222, after the release commit), which no full run has used yet
+  (`runs/closure_run43.rst`).
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
-  input the specification allows (`tb/README.rst`); the RTL is not changed to remove a mutant.
-- CI takes 35 minutes, against the 20 aimed at; the early sign-off run is 14 of them.
+  input the specification allows (`tb/README.rst`). On copies of the RTL with each survivor, a stress run with the DC
+  mostly stalled and a cycle-by-cycle comparison of every output over all runs found no difference in any cycle
+  (`runs/closure_run43.rst`); the RTL is not changed to remove a mutant.
+- CI takes 32 minutes (the landing at 6d1788b), against the 20 aimed at. Synthesis and global placement take about
+  20 minutes before the placed checks and the early sign-off run can start (`runs/ci_time.rst`).
 - Release 1.0: run 40's sign-off run was made with `--record`, so no `--release` run exists. It needs a clean checkout
   of the commit that holds run 40's record and views.
 - `-max_iterations` did not bound OpenROAD's hold repair at global route, nor either repair in the ECO (runs 41 and
-  42); the comment in `flow/global_route.tcl` says "over 45 minutes" where the run shows 44.
+  42).
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
   as the SRAMs' whole power, so sign-off's functional power counts the macros twice.
 - Eight hash lanes no longer elaborate at the top level (see the specification's limitations).
@@ -99,8 +109,8 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/gordes_itu.toml --only lock,design,bench,coverage,mutants`, the flow through placement
 with its constraint and floorplan checks (`flow/place_check.tcl`, `scripts/check_floorplan.py`), and
-`signoff run --early` on the placed database. A whole `.ci/run` passed in 35 min 24 s on eight threads
-(`runs/ci_time.rst`), against the 20 minutes aimed at.
+`signoff run --early` on the placed database. The CI of the landing at 6d1788b passed in 32 min 20 s on eight
+threads (35 min 24 s at e66e02d, `runs/ci_time.rst`), against the 20 minutes aimed at.
 
 The back end needs more memory than the flow before it: the detailed router peaked at 26.7 GB at eight threads
 (run 39) and 28.1 GB at fourteen (run 40), against 46 GB in run 16, before the power grid and placement changed. On a machine
