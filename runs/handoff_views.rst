@@ -6,11 +6,9 @@ Hand-off views from run 16
 and ``flow/views_timing.tcl``. ``make signoff`` runs it before the sign-off command, whose ``rebuilt`` check compares
 the three abstracts committed in ``views/`` with the ones just written to ``build/views/``.
 
-The committed abstracts come from run 16, the clean ``make signoff`` of f6fd03a with the stock clock tree and the
-router stopped after iteration 0. We wrote them with ``VIEWS_SOURCE`` set to that run's results folder in its own
-clone, which makes the target skip the back end. They carry that database's timing misses and must be written again from the closure
-run's database: run ``make views`` there and copy ``gordes_itu.lef`` and both ``gordes_itu_func_*.lib`` from
-``build/views/`` to ``views/``.
+The committed abstracts come from run 40, the first ``make signoff`` of the current RTL and flow with a converged
+route (48847b3). Run 16's abstracts, from the stock clock tree and a router stopped after iteration 0, were the
+first to be written and read back; their figures stay below for comparison.
 
 The views
 ---------
@@ -108,6 +106,33 @@ the two constant response bits, and the supplies.
 
 Every arc that we read is shorter in the FF view, so that view did not take the slow delays. The hold times are long
 because the input registers see the clock 290 ps (SS) after the port, which the top must balance.
+
+Run 40's views
+--------------
+
+``make views`` on run 40's final database read back with ``VIEWS PASS`` at both corners. The LEF has the same die
+and the same 1,405 signal pins on the same layers and edges as run 16's; the rebuilt grid gives 45 M9 supply shapes
+a rail (33 and 34 in run 16). The SS Liberty view again has 1,407 pins with 2 clock tree path arcs, 739 setup, 737
+hold and 652 clock-to-output arcs.
+
+.. list-table:: Port arcs read back, run 40 (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``clk`` insertion, min and max (rise)
+     - 255.8, 375.9
+     - 175.7, 274.4
+   * - ``dc_rd_ready`` setup to ``clk``
+     - 67.9
+     - 8.2
+   * - ``dc_rd_ready`` hold to ``clk``
+     - 217.6
+     - 184.1
+
+The insertion is about 120 ps shorter than run 16's at SS, and so are the hold times of the input ports. The
+clock port driver was not written again for run 40, so the 11.9 ps below is run 16's figure.
 
 Clock port driver
 -----------------
