@@ -415,3 +415,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run43.rst`
+   * - 45
+     - two global routes of run 40's tree database, the trunk's rule on and off the 20 second-level clock nets, three threads each, no repair
+     - -238.1 (both)
+     - -62.2, -69.3
+     - -29.7, -48.0 ps at FF
+     - 0
+     -
+     -
+     - `closure_run43.rst`

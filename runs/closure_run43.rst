@@ -114,16 +114,34 @@ hold, ``u_base4_delta1``        launch: ``group1_mux_tree`` to ``group1_mux_tree
 ``compress.payload_6[35]``      ``group1_mux_tree_2`` (96.3 ps)
 =============================== ====================================================== ===========================
 
-The other branches of the same level take 20 to 40 ps. The second-level nets are long in the routed database: the
-net of ``group0_mux_tree`` (four loads from x = 50 to 243 um, all within y = 61 to 82 um) is routed over 1,565 um,
-``group1_mux_tree`` over 754 um, and ``group0_mux_tree_2`` over 942 um for four loads within 56 um of each other,
-against about 360 to 450 um for the other tree nets of that size. Their global route guides already leave the loads'
-span (``group0_mux_tree``'s reach y = 112 um), so the detours start in the global route. These nets carry the trunk's
-rule (double width and spacing) on M5 to M7. The clock pin slew of 220 ps at ``group1_mux_tree_2/A`` is the same net.
+The other branches of the same level take 20 to 40 ps. Each second-level buffer drives four children in a star
+whose arms differ: ``group0_mux_tree`` at (146.6, 71.3) um reaches ``group0_mux_tree_3`` and ``group0_mux_tree_0``
+about 97 um away on either side and the other two at 35 and 47 um, and ``group1_mux_tree`` at (136.0, 63.2) um
+reaches ``group1_mux_tree_2`` at (204.8, 33.2) um. The tree was balanced on M5 wire estimates at placement (77 ps of
+spread in run 35), and the long arms' routed RC is what grows. The clock pin slew of 220 ps at
+``group1_mux_tree_2/A`` is at the end of such an arm.
+
+Run 45 asked whether the trunk's rule (double width and spacing) on these nets makes the global router detour. Two
+global routes of run 40's tree database, side by side at three threads, one as the flow has it and one with the rule
+taken off the 20 second-level nets (the layers kept at M5 to M7):
+
+============================== ========================== ==========================
+figure at global route         rule on (as the flow)      rule off
+============================== ========================== ==========================
+``group0_mux_tree`` net        368.8 um                   369.4 um
+``group1_mux_tree`` net        331.2 um                   339.2 um
+``group0_mux_tree_2`` net      226.3 um                   226.3 um
+clk register arrivals          294.3 to 400.7 ps (106.4)  293.6 to 430.8 ps (137.2)
+hold at FF                     -29.7 ps, TNS -9.2 ns      -48.0 ps, TNS -27.6 ns
+setup at SS                    -238.1 ps, TNS -62.2 ns    -238.1 ps, TNS -69.3 ns
+============================== ========================== ==========================
+
+The global router does not detour these nets much with or without the rule (the net lengths are within 3%), and the
+rule takes 31 ps off the spread, so it stays. (These routes have no repair after the tree yet, so their setup is
+that of the tree's database, not of the stage.)
 
 The compressor's registers sit under all four leaves of groups 0 and 1: at SS ``compress.in_line`` reaches its
 registers at 338.5 to 389.4 ps, ``compress.payload_6`` at 305.8 to 396.6 ps and the base-delta encoders at 294.1 to
 401.5 ps. So the setup and the hold misses both come from these two branches, and run 44's hold buffers went onto
-paths that the same skew makes setup-critical. The next attempt is on the tree: shorter second-level nets (a
-buffer per branch near its load, or the global route keeping them straight), judged by these nets' lengths and the
-branch delays at global route.
+paths that the same skew makes setup-critical. The next attempt is on the tree: second-level arms of equal length, or a repeater on each long
+arm so that its delay rests on cells rather than on the routed RC, judged by the branch delays at global route.

@@ -72,9 +72,11 @@ Open, each with its figure in `signoff/pending` or above:
   attempts at a later hold repair each failed on run time (runs 35, 41 and 42, `runs/closure_run40.rst`), so global
   route repairs setup only and the ECO stage is off (`make ECO=1` runs it, at the cost of a second detailed route).
   A fourth, the repair at global route with the parasitics held fixed (run 44), repaired hold in ten minutes but
-  took setup from -168 ps to -829 ps. Both the worst setup and the worst hold path run through two second-level
-  clock nets that the router took on long detours (`group0_mux_tree`, 1,565 um; `group1_mux_tree_2`'s branch at
-  96 ps), which is where the next attempt goes (`runs/closure_run43.rst`).
+  took setup from -168 ps to -829 ps. Both the worst setup and the worst hold path run through the long arms of
+  two second-level clock buffers (`group0_mux_tree` to `group0_mux_tree_3`, 102.7 ps at SS; `group1_mux_tree` to
+  `group1_mux_tree_2`, 96.3 ps at FF, against 20 to 40 ps on the short arms); the global router does not detour
+  them, and the trunk's rule on them takes 31 ps off the spread (run 45). Equal arms or a repeater on each long arm
+  is the next attempt (`runs/closure_run43.rst`).
 - The clock tree: 402.3 ps of insertion and 110.3 ps of skew at SS routed (350 ps, 80 ps), worst clock pin slew
   220 ps at a tree net; the scan clocks likewise (`scripts/clock_tree_report.sh`, run 40).
 - Electrical: 813 pins over the slew limit at SS (worst 0.56 ns) and two drivers at 24.8 fF against 23.04 fF; nothing
