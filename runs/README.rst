@@ -398,12 +398,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run40.rst`
    * - 43
-     - ``make signoff`` with ``--release`` in a fresh clone of 5de6b5b, eight threads, router at fourteen
-     - running
-     -
-     -
-     -
-     -
+     - ``make signoff`` with ``--release`` in a fresh clone of 5de6b5b, eight threads, router at fourteen; 4 h 53 min, repeats run 40 exactly
+     - -64.9 (routed, SPEF)
+     - -5.9
+     - -54.8 ps at FF
+     - 0
+     - 0 (converged, 55 min)
      -
      - `closure_run43.rst`
    * - 44

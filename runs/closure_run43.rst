@@ -14,7 +14,37 @@ in the Makefile (the views three at a time, the own checks beside the sign-off r
 should repeat run 40's at the same thread counts. Synthesis gave the same netlist (same checksum as run 40's) and the
 tree ended with the same slack (``worst slack min -34.0``, ``tns min -98.3``).
 
-Its results are added when the run ends.
+The run ended at 13:11 UTC, 4 h 53 min after it started, with no restart. It reproduced run 40 exactly: the final
+netlist and DEF are the same files, the SPEF differs only in its date line, and the views equal the committed ones
+byte for byte. The sign-off run's record check found all 18 figures within 2% of ``runs/signoff.csv`` (run 40's).
+Its verdict line::
+
+    SIGNOFF FAIL gordes_itu (not signed off): 25 passed; failed: mutants, drc, slack, electrical; not applicable:
+    lock, frozen, antenna, levels, faults
+
+With ``--release`` the pending rows do not hold a check open, so the four open checks fail. Their figures are run
+40's to the digit: setup -64.9 ps at SS (313 endpoints), hold -54.8 ps at FF (841 endpoints in func), 813 slew pins
+at SS, V7.AUX.1 with 14 markers, mutants 25 of 30. ``lock`` is not applicable in a clone outside the project's
+folder, which has no locked limits beside it. Every own check passed except ``scripts/clock_tree_report.sh`` (clk
+402.3 ps, 110.3 ps at SS, as run 40): four-state, SLVT share 10.54%, floorplan, shift drop 0.49% a rail at 1.25
+times, scan shift through 16 chains, and BIST on the final netlist.
+
+=================================== ============ ====================================================
+stage                               wall time    notes
+=================================== ============ ====================================================
+synthesis                           6 min        Yosys 5 min 41 s
+floorplan, macros, grid             4 min
+global placement                    9 min        placer 7 min 44 s
+resizing and detailed placement     18 min
+placement checks                    15 min       three modes, one after another
+clock tree                          30 min
+global route                        61 min       run 44 shared the cores (run 40: 54 min)
+detailed route                      55 min       14 threads, peak 27.0 GB, 0 violations after 6 iterations
+route stage, fill, final report     14 min
+views                               6 min        three at a time
+sign-off run (own checks beside)    75 min       ``-j 8``
+total                               4 h 53 min
+=================================== ============ ====================================================
 
 Run 44: hold repair at global route with the parasitics held fixed
 ------------------------------------------------------------------
