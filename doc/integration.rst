@@ -472,9 +472,9 @@ Other limits:
 - Sign-off's functional power adds the specification's SRAM figures to the SRAMs' Liberty power, although the
   specification gives those figures as the SRAMs' whole power, so it counts the macros twice (54.1 mW for the
   twelve in run 40).
-- Run 40's sign-off run was made with ``--record``, so no release run exists yet. It needs a clean checkout of the
-  commit that holds run 40's record and views.
+- The release run (run 43, a clean checkout of 5de6b5b) reproduced run 40's database and views exactly and is not
+  signed off: setup, hold, slew, one DRC rule and the mutation score fail, as listed above.
 - ``HASH_LANES`` = 8 does not elaborate at the top level (the specification, Limitations).
-- Two items of the block's own flow do not change the views. CI takes 35 min 24 s against the 20 minutes aimed at
-  (the run at e66e02d), and ``-max_iterations`` bounded neither OpenROAD's hold repair at global route nor either
+- Two items of the block's own flow do not change the views. CI takes 32 min 20 s against the 20 minutes aimed at
+  (the landing at 6d1788b), and ``-max_iterations`` bounded neither OpenROAD's hold repair at global route nor either
   repair in the ECO stage (runs 41 and 42).

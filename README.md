@@ -10,20 +10,20 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ![routed layout of run 40: macros, power straps, and the router's violation markers (none left)](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit be3ce3e. Run 40 is the first `make signoff` of the
-current RTL and flow to reach GDS with a converged route: a fresh clone of 1aea7c3 with an empty `build/`, restarted
-by `make` at global route on 9bb1a3e and at the route stage on dd01454, each time keeping the stages whose inputs had
-not changed (`runs/closure_run40.rst`). Its sign-off run was made with `--record` from the clone at dd01454, since
-signoff refuses `--release` and `--record` in one run; no release run exists yet. Figures below name their run; the
-run 40 figures come from dd01454 (the committed views and pictures from 48847b3, which holds them). The sign-off
-run's verdict:
+The design is **not signed off**. The RTL is frozen at commit be3ce3e. Run 43 is the release run: `make signoff
+THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of 5de6b5b with an empty `build/`, in 4 h 53 min
+without a restart. It reproduced run 40 exactly (the same final netlist, DEF, SPEF apart from its date line, and
+views), so the figures below, which name run 40, are also run 43's; run 40's record (`runs/signoff.csv`, made with
+`--record` because signoff refuses both options in one run) matched run 43 on all 18 figures. The release run's
+verdict:
 
-    SIGNOFF FAIL gordes_itu (not signed off): 19 passed; failed: routing, ir, lvs, clocks, rebuilt; open: mutants,
-    drc, slack, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF FAIL gordes_itu (not signed off): 25 passed; failed: mutants, drc, slack, electrical; not applicable:
+    lock, frozen, antenna, levels, faults
 
-routing, ir, lvs and clocks failed only on pending rows with nothing left under them, and rebuilt on run 16's views
-still in the clone; the rows are removed and run 40's views committed since, so the misses that remain are those
-open: mutants, drc, slack and electrical. `runs/signoff.csv` is run 40's record.
+Every own check passed except `scripts/clock_tree_report.sh` (clock insertion and skew). Each miss stands in
+`signoff/pending` with its figure, its cause and the attempts made (`runs/closure_run40.rst`,
+`runs/closure_run43.rst`). Commits after 5de6b5b change documents and records, and one flow script: the grid hook
+of eac3222, which removes the vias behind the DRC miss and has not been through a full run yet.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ open: mutants, drc, slack and electrical. `runs/signoff.csv` is run 40's record.
 | detailed route | converges, about 3 hours, no swap | 0 violations after 6 iterations, 54 min at 14 threads, peak 28.1 GB | run 40 | met |
 | DRC, LVS, routing | clean | routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck); DRC one rule beyond a stock block, V7.AUX.1, 14 markers over the tag macro grid | run 40 sign-off | open (DRC) |
 | CI time | about 20 min | 32 min 20 s, passing (35 min 24 s at e66e02d) | CI of the landing at 6d1788b | open |
-| make signoff from a clean checkout | about five hours | stage times add to about 3 h 45 min up to the views; the own checks took 35 min and the sign-off run 1 h 16 min (run 40, restarted twice, `runs/closure_run40.rst`) | run 40 | open |
+| make signoff from a clean checkout | about five hours | 4 h 53 min without a restart: 3 h 32 min to the final database, views 6 min, sign-off run 75 min with the own checks beside it (`runs/closure_run43.rst`) | run 43, 5de6b5b | met |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -60,7 +60,7 @@ at be3ce3e; the self-checking bench with twelve runs; constraints for `func`, `s
 unused cells; the flow through placement with the frozen outline, macro row, pins, power grid with bumps, scan
 replacement and stitching and the scan enable tree; the placed timing target; our own clock trunks and planned tree
 with scan reordering by leaf; global routing with setup repair and the clock wire rule; a detailed route that
-converges to zero violations in under an hour (run 40); both modes' static drop on the routed database; the hand-off
+converges to zero violations in under an hour (runs 40 and 43); `make signoff` from a clean checkout in under five hours (run 43); both modes' static drop on the routed database; the hand-off
 views of run 40 (`views/`, rebuilt by `make views`, read back in OpenROAD); CI through global placement with the
 early sign-off run, passing.
 
@@ -91,8 +91,9 @@ Open, each with its figure in `signoff/pending` or above:
   (`runs/closure_run43.rst`); the RTL is not changed to remove a mutant.
 - CI takes 32 minutes (the landing at 6d1788b), against the 20 aimed at. Synthesis and global placement take about
   20 minutes before the placed checks and the early sign-off run can start (`runs/ci_time.rst`).
-- Release 1.0: run 40's sign-off run was made with `--record`, so no `--release` run exists. It needs a clean checkout
-  of the commit that holds run 40's record and views.
+- Release 1.0: run 43 is the release run of 5de6b5b, not signed off. The integration notes at that commit still gave
+  run 16's figures in places (brought to run 40 in bd6cc12), and `runs/signoff.csv` is run 40's record, which run 43
+  matched exactly but did not write itself.
 - `-max_iterations` did not bound OpenROAD's hold repair at global route, nor either repair in the ECO (runs 41 and
   42).
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
