@@ -104,7 +104,7 @@ to 169.092 um, x = 132.4 to 135.3 um. Read from the GDS there:
 A search of run 40's grid database for supply vias whose cuts are not inside their own metal found six such vias,
 all ``via7_8_544_8_1_7_78_78`` on VDD along y = 169.06 um (the 14 markers are two of them, inside the windows that
 sign-off samples). ``flow/pdn_vias.tcl`` (POST_PDN_TCL) now removes every supply via of that kind after pdngen and
-stops the stage if any is left. On run 40's grid database it removed the six and found none left. The strap ends
+stops the stage if any is left. On run 40's grid database it removed the six and found none left, and ``make grid`` of f63d716 removed the same six in the flow's own grid stage. The strap ends
 keep their other vias. The change lands after the release commit and has not been through a full run, so sign-off
 has not yet seen the grid without these vias.
 
