@@ -69,6 +69,12 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+# Every repair_design of the flow (after placement and at global route) works to 20% under the slew limit and 10% under
+# the capacitance limit. Run 40 left 813 pins over the slew limit at SS with the extracted parasitics, 573 of them
+# within 6% of it and 730 within 12%, and two drivers 8% over the capacitance limit: the global route's estimate,
+# against which the stage repaired, reads those nets lighter than the routed wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_REPO)/flow/pre_resize.tcl
