@@ -23,10 +23,24 @@ foreach inst [$block getInsts] {
 # setup endpoints at -239 ps) the setup repair took about 15 minutes at four threads to reach -115 ps, and the hold
 # repair took minutes for 2,514 endpoints, TNS -8.4 ns to -0.2 ns (run 42). -max_iterations did not bound either
 # repair there, so none is given.
+# ECO_REPAIRS names the repairs to make, of design (slew, capacitance and fanout), setup and hold; all three unless
+# it is given.
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
+foreach repair $repairs {
+  if {[lsearch -exact {design setup hold} $repair] < 0} {
+    utl::error FLW 964 "ECO_REPAIRS names $repair; it takes design, setup and hold."
+  }
+}
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {"design" in $repairs} {
+  repair_design -verbose
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 
 # LEGALIZE ONLY WHAT CHANGED
 # Cells that kept their master and place are locked, so that the legalizer moves only new and resized cells and the

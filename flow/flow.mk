@@ -87,34 +87,37 @@ $(STAMPS)/place-check.digest: FORCE
 	@$(DIGEST) $@ flow/place_check.tcl flow/floorplan_report.tcl constraints/func.sdc constraints/shift.sdc \
 	    constraints/capture.sdc
 
+# The three modes run side by side, each in a single-threaded session with a log of its own, and their FLW lines are
+# printed once all three have ended. One after another they took 15 min on the legal database (run 43).
+# $(call place_checks,database,log stem,grid check arguments)
+define place_checks
+status=0; \
+pids=""; \
+for mode in func shift capture; do \
+    $(OPENROAD)=$(CURDIR)/flow/place_check.tcl PLACED_ODB=$(1) GRID_CHECK_ARGS=$(3) \
+        CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc RUN_LOG_NAME_STEM=$(2)_$$mode \
+        > $(FLOW_WORK)/$(2)_$$mode.out 2>&1 & \
+    pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+grep -h "FLW-09" $(FLOW_WORK)/$(2)_func.out $(FLOW_WORK)/$(2)_shift.out $(FLOW_WORK)/$(2)_capture.out; \
+exit $$status
+endef
+
 $(STAMPS)/place-check: $(STAMPS)/place-check.digest $(STAMPS)/place
 	$(OPENROAD)=$(CURDIR)/flow/floorplan_report.tcl PLACED_ODB=$(PLACED_ODB) RUN_LOG_NAME_STEM=3_6_floorplan_report
-	for mode in func shift capture; do \
-	    $(OPENROAD)=$(CURDIR)/flow/place_check.tcl PLACED_ODB=$(PLACED_ODB) CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	        RUN_LOG_NAME_STEM=3_7_place_check_$$mode || exit 1; \
-	done
+	$(call place_checks,$(PLACED_ODB),3_7_place_check,)
 	touch $@
 
 # CI
-# CI holds the globally placed design to the same checks, with the three modes side by side. The cells are not
-# legal yet, so the grid check leaves them out. Each mode writes its own log, and its FLW lines are printed once all
-# three have ended.
+# CI holds the globally placed design to the same checks. The cells are not legal yet, so the grid check leaves them
+# out.
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 $(STAMPS)/ci-check: $(STAMPS)/place-check.digest $(STAMPS)/place-gp
 	$(OPENROAD)=$(CURDIR)/flow/floorplan_report.tcl PLACED_ODB=$(GLOBAL_PLACED_ODB) \
 	    RUN_LOG_NAME_STEM=3_6_floorplan_report_gp
-	status=0; \
-	pids=""; \
-	for mode in func shift capture; do \
-	    $(OPENROAD)=$(CURDIR)/flow/place_check.tcl PLACED_ODB=$(GLOBAL_PLACED_ODB) GRID_CHECK_ARGS=-floorplanning \
-	        CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc RUN_LOG_NAME_STEM=3_7_place_check_gp_$$mode \
-	        > $(FLOW_WORK)/ci_check_$$mode.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "FLW-09" $(FLOW_WORK)/ci_check_func.log $(FLOW_WORK)/ci_check_shift.log $(FLOW_WORK)/ci_check_capture.log; \
-	exit $$status
+	$(call place_checks,$(GLOBAL_PLACED_ODB),3_7_place_check_gp,-floorplanning)
 	touch $@
 
 # PICTURE
