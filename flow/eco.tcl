@@ -93,9 +93,12 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 }
 if {[dict size $nets] > 0} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} break
-    if {$attempt == 3 || ![regexp {DRT-1231} $message] ||
-        ![regexp {[Pp]in ([^ ]+)/[^/ ]+ (\([^)]*\) )?does not have} $message -> cell_name]} {
+    # The router's error carries only its id (DRT-1231), so the pin is read from the router's output, which tee
+    # keeps while the log gets it as before. Run 48 stopped in its third iteration on such a pin (an SI pin beside
+    # new hold buffers) because this step read the error's own text.
+    if {![catch {tee -variable output [list detailed_route {*}$arguments]} message]} break
+    if {$attempt == 3 || $message ne "DRT-1231" ||
+        ![regexp {DRT-1231\] [Pp]in ([^ ]+)/[^/ ]+ (\([^)]*\) )?does not have} $output -> cell_name]} {
       error $message
     }
     set cell [$block findInst $cell_name]
