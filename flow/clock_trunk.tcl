@@ -39,32 +39,16 @@ proc leaf_weight {load} {
   return [expr {max(1, [llength [[$output getNet] getITerms]] - 1)}]
 }
 
-# Two halves of equal count, split at the median x (index 1) or y (index 2)
-proc split_at_median {loads index} {
-  set sorted [lsort -real -index $index $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
-
-# The tree is planned from the leaf drivers up. Each level splits its leaf drivers into four parts of equal count:
-# in halves across the wider side of their box, and each half across the other side, so that the four parts lie
-# two by two around the parent as in an H-tree. A last-level buffer sits at the centre of its leaf drivers, and
-# every buffer above it at the centre of the box around its four children, so the four branches of a buffer are of
-# about equal length. Run 40 split both times across the wider side: a group spread along the die then had its four
-# children in a row, with branches of 34 to 107 um from one buffer (group0_mux_tree), and the long branches were
-# the slowest clock paths of the block.
+# The tree is planned from the leaf drivers up. Each level splits its leaf drivers into four parts of equal count.
+# A last-level buffer sits at the centre of its leaf drivers, and every buffer above it at the centre of the box
+# around its four children, which keeps the longest branch below it as short as it can be.
 proc tree_plan {loads levels} {
   if {$levels == 1} {
     return [list {*}[cluster_centre $loads] $loads]
   }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set first [expr {$width >= $height ? 1 : 2}]
   set children [list]
-  foreach half [split_at_median $loads $first] {
-    foreach part [split_at_median $half [expr {3 - $first}]] {
+  foreach half [split_halves $loads] {
+    foreach part [split_halves $half] {
       if {[llength $part]} {
         lappend children [tree_plan $part [expr {$levels - 1}]]
       }
