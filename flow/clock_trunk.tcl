@@ -6,8 +6,8 @@ set trunk_step 120.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set tree_cell BUFx16f_ASAP7_75t_SL
 
-# Levels below the root. Every leaf driver of a core group sits exactly three buffers below its root. The
-# configuration group has 20 leaf drivers.
+# Levels below the root. Every leaf driver of a core group sits exactly three buffers below its root, and one more
+# below the arm buffers that the roots drive (see ARMS OF THE ROOTS). The configuration group has 20 leaf drivers.
 set core_levels 3
 set config_levels 1
 
@@ -136,6 +136,32 @@ foreach mux {group0_mux group1_mux group2_mux group3_mux config_mux} {
   set summary "%s: trunk of %.1f um with %d buffers to (%.1f, %.1f), %d tree buffers over %d leaf drivers of %d flops."
   utl::info FLW 980 [format $summary $mux [expr {$length / double($dbu)}] $count [expr {$end_x / double($dbu)}] \
     [expr {$end_y / double($dbu)}] $buffers [llength $loads] $flops]
+}
+
+# ARMS OF THE ROOTS
+# A core group's root drives its four children over about 330 um of wire. The far children then charge the near
+# ones' wire through the star's shared trunk: on run 43's routed database group1_mux_tree's far arms reached 220 ps
+# of slew and arrived 65 ps after its near arm. Each child of a core root therefore gets a buffer of its own beside
+# the root, so that each arm's wire has its own driver; every register of a core group gains the same one stage.
+# Tried on run 43's tree at global route without repair (run 50): register arrivals 289.8 to 392.2 ps against 294.3
+# to 400.7 ps, the far arms' slew 110 ps at most, hold TNS at FF -1.4 ns against -9.2 ns, setup TNS at SS -31.1 ns
+# against -62.2 ns.
+foreach mux {group0_mux group1_mux group2_mux group3_mux} {
+  set root [$block findInst ${mux}_tree]
+  set root_net [[$root findITerm Y] getNet]
+  lassign [$root getLocation] x y
+  set children [list]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend children $iterm
+    }
+  }
+  set index 0
+  foreach iterm $children {
+    $iterm disconnect
+    $iterm connect [clock_buffer $block $tree_master ${mux}_arm_$index $root_net $x $y]
+    incr index
+  }
 }
 detailed_placement
 

@@ -13,12 +13,13 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # The tree is balanced on clock wires estimated on M5. Routed as signals, the long nets of its two upper levels
 # detoured on the lower layers, and the register arrivals of clk spread over 152 ps at global route against 77 ps
 # at the tree, which left hold misses on 3,438 endpoints. The clock nets keep to M5 to M7, and the upper levels take
-# the trunk's rule, which brought the spread to 106 ps (runs 36 to 38).
+# the trunk's rule, which brought the spread to 106 ps (runs 36 to 38). The roots' arm buffers drive upper-level nets
+# too.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach inst [$block getInsts] {
-  if {[regexp {^(group[0-3]|config)_mux_tree(_[0-9]+)?$} [$inst getName]]} {
+  if {[regexp {^(group[0-3]|config)_mux_(tree(_[0-9]+)?|arm_[0-9]+)$} [$inst getName]]} {
     [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
   }
 }
