@@ -424,3 +424,57 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run43.rst`
+   * - 46
+     - run 40's and a two-by-two tree plan built on run 43's placed database, placement estimates, no repair, two threads each
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run47.rst`
+   * - 47
+     - ``make signoff`` of e195e07 (two-by-two plan, repair margins, grid hook) in a clean clone, eight threads, router at fourteen, ``--record``; 3 h 49 min
+     - -113.5 (routed, SPEF)
+     - -11.6
+     - -52.9 ps at FF
+     - 0
+     - 0 (converged, 35 min); sign-off DRC clean
+     - 23,157
+     - `closure_run47.rst`
+   * - 48
+     - the ECO stage (slew and hold) on run 43's routed database, six threads; stopped on DRT-1231 in the router's third iteration
+     - -64.9 (before)
+     - -5.9 (before)
+     - -54.8 ps at FF (before)
+     -
+     - 10,102 after iteration 1
+     -
+     - `closure_run47.rst`
+   * - 49
+     - global route of run 47's tree database, no repair, three threads
+     - -242.3
+     - -37.9
+     - -45.1 ps at FF
+     - 0
+     -
+     -
+     - `closure_run47.rst`
+   * - 50
+     - global route of run 43's tree database with a buffer for each arm of the core roots, no repair, three threads
+     - -221.3
+     - -31.1
+     - -34.3 ps at FF
+     - 0
+     -
+     -
+     - `closure_run47.rst`
+   * - 51
+     - ``make signoff`` of a137872 (run 40's plan with the arm buffers, repair margins, grid hook) in a clean clone, ``--record``; started 17:57 UTC, not ended when landed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run47.rst`

@@ -22,8 +22,16 @@ verdict:
 
 Every own check passed except `scripts/clock_tree_report.sh` (clock insertion and skew). Each miss stands in
 `signoff/pending` with its figure, its cause and the attempts made (`runs/closure_run40.rst`,
-`runs/closure_run43.rst`). Commits after 5de6b5b change documents and records, and one flow script: the grid hook
-of eac3222, which removes the vias behind the DRC miss and has not been through a full run yet.
+`runs/closure_run43.rst`).
+
+Since the release commit the flow has changed, and no full run of the current flow has ended yet
+(`runs/closure_run47.rst`). Run 47 (`make signoff` of e195e07 from a clean clone, 3 h 49 min) took the grid hook
+and the repair margins through sign-off: DRC came out clean and the slew misses fell from 813 pins to 24, but its
+two-by-two clock tree plan spread the clock further (setup -113.5 ps, port skew over its limit), so that plan was
+reverted (8536fc5). The current flow (a137872) has run 40's plan with a buffer for each arm of the core roots, which
+halved the setup total and took the hold total from -9.2 to -1.4 ns at global route (run 50). Run 51, its
+`make signoff` with `--record`, started from a clean clone of a137872 and had not ended at this landing; the figures
+below stay those of run 40 and the release run, with run 47's where it shows the effect of a change.
 
 ## Targets and results
 
@@ -45,7 +53,8 @@ of eac3222, which removes the vias behind the DRC miss and has not been through 
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.79% VDD, 1.68% VSS (1.43%, 1.34% at 124.3 mW); sign-off `ir`: 1.46% VDD, 1.60% VSS at 84.3 mW against 2.4% | `make ir-func` and the sign-off run, run 40 | met |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.49% VSS (35.9 mW) | `make ir-shift`, run 40 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations after 6 iterations, 54 min at 14 threads, peak 28.1 GB | run 40 | met |
-| DRC, LVS, routing | clean | routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck); DRC one rule beyond a stock block, V7.AUX.1, 14 markers over the tag macro grid | run 40 sign-off | open (DRC) |
+| DRC, LVS, routing | clean | routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck); DRC one rule beyond a stock block, V7.AUX.1, 14 markers over the tag macro grid (run 40); no rule beyond a stock block's with the grid hook (run 47) | run 40 sign-off; run 47, e195e07 | met with the grid hook (run 47); the release run predates it |
+| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | 813 pins over the slew limit at SS (0.56 ns), two drivers at 24.8 fF against 23.04 fF (run 40); 24 pins at SS (0.399 ns), none at TT and FF, no capacitance miss with the repair margins (run 47) | run 40 sign-off; run 47, e195e07 | open |
 | CI time | about 20 min | 32 min 20 s, passing (35 min 24 s at e66e02d) | CI of the landing at 6d1788b | open |
 | make signoff from a clean checkout | about five hours | 4 h 53 min without a restart: 3 h 32 min to the final database, views 6 min, sign-off run 75 min with the own checks beside it (`runs/closure_run43.rst`) | run 43, 5de6b5b | met |
 
@@ -75,23 +84,31 @@ Open, each with its figure in `signoff/pending` or above:
   took setup from -168 ps to -829 ps. Both the worst setup and the worst hold path run through the long arms of
   two second-level clock buffers (`group0_mux_tree` to `group0_mux_tree_3`, 102.7 ps at SS; `group1_mux_tree` to
   `group1_mux_tree_2`, 96.3 ps at FF, against 20 to 40 ps on the short arms); the global router does not detour
-  them, and the trunk's rule on them takes 31 ps off the spread (run 45). Equal arms or a repeater on each long arm
-  is the next attempt (`runs/closure_run43.rst`).
+  them, and the trunk's rule on them takes 31 ps off the spread (run 45). Equal arms (a two-by-two plan, runs 46,
+  47 and 49) made it worse: the far arms are slow because they charge the near arms' wire through the star's shared
+  trunk, not for their length. A buffer for each arm of the core roots (run 50, at global route without repair)
+  took the hold total at FF from -9.2 to -1.4 ns and the setup total at SS from -62.2 to -31.1 ns; it is in the
+  flow (a137872), and run 51 is its first full run (`runs/closure_run47.rst`).
 - The clock tree: 402.3 ps of insertion and 110.3 ps of skew at SS routed (350 ps, 80 ps), worst clock pin slew
-  220 ps at a tree net; the scan clocks likewise (`scripts/clock_tree_report.sh`, run 40).
-- Electrical: 813 pins over the slew limit at SS (worst 0.56 ns) and two drivers at 24.8 fF against 23.04 fF; nothing
-  repairs after the detailed route while the ECO is off.
-- DRC: one rule, V7.AUX.1 (V7 not enclosed by M7 and M8), 14 markers over the tag macro stack's own grid. The
-  cause is six via arrays that pdngen placed on a 20 nm overlap of tag macro M7 strap ends with an M8 strap;
-  `flow/pdn_vias.tcl` removes them after pdngen (eac3222, after the release commit), which no full run has used yet
-  (`runs/closure_run43.rst`).
+  220 ps at a tree net; the scan clocks likewise (`scripts/clock_tree_report.sh`, run 40). The arm buffers moved the
+  latest register 8.5 ps earlier and the spread from 106.4 to 102.4 ps at global route (run 50).
+- Electrical: run 47, with every repair of the flow working to 20% under the slew limit and 10% under the
+  capacitance limit, left 24 pins over the slew limit at SS (worst 0.399 ns) and none at TT or FF, against 813 pins
+  and two capacitance misses in run 40. The ECO stage's slew and hold repair on run 43's routed database (run 48)
+  repaired 224 nets in minutes, but its detailed route costs as much as the first and stopped on `DRT-1231`; the
+  stage's retry is mended (0886a20) and the stage stays off by default.
+- DRC: closed by the grid hook (`flow/pdn_vias.tcl`, eac3222), which removes the six via arrays that pdngen placed on
+  a 20 nm overlap of tag macro M7 strap ends with an M8 strap: run 47's sign-off found no rule beyond a stock block's,
+  and the pending row is gone. The release run (43) predates the hook and still shows V7.AUX.1.
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`). On copies of the RTL with each survivor, a stress run with the DC
   mostly stalled and a cycle-by-cycle comparison of every output over all runs found no difference in any cycle
   (`runs/closure_run43.rst`); the RTL is not changed to remove a mutant.
 - CI takes 32 minutes (the landing at 6d1788b), against the 20 aimed at. Synthesis and global placement take about
   20 minutes before the placed checks and the early sign-off run can start (`runs/ci_time.rst`).
-- Release 1.0: run 43 is the release run of 5de6b5b, not signed off. The integration notes at that commit still gave
+- Release 1.0: run 43 is the release run of 5de6b5b, not signed off. The flow has changed since (the grid hook, the
+  repair margins, the arm buffers), so a new record run (run 51, not ended at this landing) and then a release run
+  from a clean checkout of the commit holding its record are still to be made. The integration notes at that commit still gave
   run 16's figures in places (brought to run 40 in bd6cc12), and `runs/signoff.csv` is run 40's record, which run 43
   matched exactly but did not write itself.
 - `-max_iterations` did not bound OpenROAD's hold repair at global route, nor either repair in the ECO (runs 41 and
