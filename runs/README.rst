@@ -478,3 +478,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run47.rst`
+   * - 52
+     - ``.ci/run`` in a fresh clone of a137872, eight threads, empty ``HOME``; passed in 18 min 45 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci_time.rst`

@@ -134,3 +134,36 @@ The path is the flow to global placement (21 min) and then the early run (14 min
 are sign-off's own work, and they are most of the 15 min over the 20 min aimed at. Starting the early run on the
 synthesized netlist beside the placement would take the placement off the path, but it would then judge no chains,
 taps or pins, so CI keeps the placed database. CI's time stays open at 35 min.
+
+a137872, run 52
+---------------
+
+``.ci/run`` ran once more in a fresh clone of a137872 with an empty ``HOME`` and ``THREADS=8``, from 17:46 UTC. Run
+47's sign-off run shared the machine for its first 8 minutes and run 51's synthesis and floorplan for its last 8. It
+passed::
+
+    ci: 18 min 45 s, exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended after
+     - result
+   * - function checks (design 8 s, bench 32 s, coverage 40 s, mutants 293 s)
+     - 5 min
+     - open: mutants 25 of 30, as pending; lock not applicable in a clone without the locked limits
+   * - synthesis, floorplan, macros, grid, global placement (grid 79 s with the via hook, placer 219 s)
+     - 11 min
+     - pass
+   * - placed checks (func, shift, capture) and ``scripts/check_floorplan.py``
+     - 12 min
+     - pass (0 floorplan failures)
+   * - ``signoff run --early`` on the globally placed database
+     - 19 min
+     - pass (``SIGNOFF PARTIAL``): placement 11 s, exceptions, constrained and sdc 472 s
+
+Every step took about half its time at e66e02d, the flow and the CI steps alike, with the same work: the machine
+was less loaded (at e66e02d a closure run was placing the design at eight threads beside CI for the whole run). So
+the 20 minutes are met on this machine when it is not shared with a placement, and CI's time depends on what runs
+beside it. The landing's own CI gives the figure on its machine.
