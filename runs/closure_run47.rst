@@ -107,8 +107,8 @@ detailed route, iteration 2     stopped      ``DRT-1231``: ``cache.writeback.gen
                                              has no access point
 =============================== ============ =========================================================
 
-The router kept the routed nets (its first iterations skip nets that have wires) but still worked the whole die
-at the pace of a first route, and the 4,081 new cells in the routed rows gave nearly 40,000 violations to repair. The
+The router worked the whole die at the pace of a first route (18 min 27 s for its first iteration at six threads,
+29.5 GB), and the 4,081 new cells in the routed rows left nearly 40,000 violations for the later iterations. The
 stage's retry on ``DRT-1231`` did not fire: the error carries only its id, and the retry looked for the pin in it.
 0886a20 reads the pin from the router's output instead (tried on a stand-in route that raises the error). At this
 size the ECO costs as much as the detailed route, so it stays off by default; its hold repair would need far fewer
@@ -151,8 +151,10 @@ load pin                  slew (ps)    arrival (ps) distance
 ========================= ============ ============ ==========
 
 ``group0_mux_tree`` reads the same (191.4 ps of slew and 250.6 ps at its far arm, 95.5 ps and 211.9 ps at its
-near one). The far arms share the trunk of the star's wire and charge through it the other arms' capacitance, so
-their RC is far above a lone wire of that length. Run 50 gives each arm a driver of its own.
+near one). A lone wire of 100 um with these figures (about 17 Ohm and 0.18 fF per um) would add about 20 ps to
+its far end, not 65 ps. Our reading, from the Elmore delay of a star and not from the routed topology: one driver
+charges all 65 fF, and the far arms see the shared part of the wire with the other arms' capacitance behind it. Run
+50 tests that by giving each arm a driver of its own. (The distance column is the Manhattan distance from the root.)
 
 Run 50: a buffer for each arm of the core roots, at global route
 ----------------------------------------------------------------
