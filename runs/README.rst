@@ -487,3 +487,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `ci_time.rst`
+   * - 53
+     - global route of run 51's tree database (arm buffers built in the tree hook), no repair, four threads
+     - -240.6
+     - -38.3
+     - -38.2 ps at FF
+     - 0
+     -
+     -
+     - `closure_run47.rst`

@@ -182,5 +182,31 @@ Run 51: make signoff of a137872
 
 Run 51 is ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of a137872 (run 40's
 tree plan with the arm buffers, the repair margins, the grid hook, the placement checks side by side), started at
-17:57 UTC. It is the candidate for the record and then the release. It had not ended when this record was written;
-its stages are kept in its build folder, so the run can go on from the stage it reached.
+17:57 UTC. It is the candidate for the record and then the release. Its placement is run 47's (the same database
+checksums after global placement, resizing and detailed placement), in 17 min instead of 25 on a less loaded machine.
+Its tree stage took 14 min and ended at setup -1.2 ps and hold -20.2 ps (TNS -76 ps) on placement estimates, against
+0.0 ps and -34.0 ps (TNS -98 ps) in run 43, with the group means at 315.3 to 335.7 ps and the latest register at
+367.2 ps. It had not ended when this record was written; its stages are kept in its build folder, so the run can go
+on from the stage it reached.
+
+Run 53: run 51's tree at global route
+-------------------------------------
+
+Run 53 globally routed run 51's tree database as runs 45, 49 and 50 did, with no repair, four threads:
+
+================================== ============================ ============================
+figure at global route             run 40's tree (run 45)       run 51's tree (arm buffers)
+================================== ============================ ============================
+clk register arrivals              294.3 to 400.7 ps (106.4)    284.9 to 397.8 ps (112.9)
+far-arm slew at the children       not read                     up to 123.6 ps
+hold at FF                         -29.7 ps, TNS -9.2 ns        -38.2 ps, TNS -10.6 ns
+setup at SS                        -238.1 ps, TNS -62.2 ns      -240.6 ps, TNS -38.3 ns
+================================== ============================ ============================
+
+Built into the tree hook, the arm buffers keep the setup total's gain but not run 50's hold gain. In run 50 they were
+added after the tree stage had balanced the groups against ``cfg_clk`` and set the port budgets' reference, so every
+core register moved one buffer later against those; most of the hold total that fell there lies on paths that this
+shift helps, not on the skew inside the core. In run 51 the balance steps run after the arms and take that shift
+back. The spread inside the core is no better (group 1's far arms still arrive about 40 ps after its near arm), so
+the arm buffers are not the fix for the clock tree's skew; what they leave is a shorter setup total and far arms at
+half the slew. Run 51 goes on with them, since its setup figure is still to be read after the detailed route.

@@ -28,8 +28,10 @@ Since the release commit the flow has changed, and no full run of the current fl
 (`runs/closure_run47.rst`). Run 47 (`make signoff` of e195e07 from a clean clone, 3 h 49 min) took the grid hook
 and the repair margins through sign-off: DRC came out clean and the slew misses fell from 813 pins to 24, but its
 two-by-two clock tree plan spread the clock further (setup -113.5 ps, port skew over its limit), so that plan was
-reverted (8536fc5). The current flow (a137872) has run 40's plan with a buffer for each arm of the core roots, which
-halved the setup total and took the hold total from -9.2 to -1.4 ns at global route (run 50). Run 51, its
+reverted (8536fc5). The current flow (a137872) has run 40's plan with a buffer for each arm of the core roots. Added
+to run 43's tree it halved the setup total and took the hold total from -9.2 to -1.4 ns at global route (run 50),
+but built into the tree hook, whose balance steps then re-align the groups, it keeps only the setup gain (-38.3 ns
+against -62.2 ns) and leaves hold and the spread as they were (run 53). Run 51, its
 `make signoff` with `--record`, started from a clean clone of a137872 and had not ended at this landing; the figures
 below stay those of run 40 and the release run, with run 47's where it shows the effect of a change.
 
@@ -87,12 +89,14 @@ Open, each with its figure in `signoff/pending` or above:
   `group1_mux_tree_2`, 96.3 ps at FF, against 20 to 40 ps on the short arms); the global router does not detour
   them, and the trunk's rule on them takes 31 ps off the spread (run 45). Equal arms (a two-by-two plan, runs 46,
   47 and 49) made it worse: the far arms are slow because they charge the near arms' wire through the star's shared
-  trunk, not for their length. A buffer for each arm of the core roots (run 50, at global route without repair)
-  took the hold total at FF from -9.2 to -1.4 ns and the setup total at SS from -62.2 to -31.1 ns; it is in the
-  flow (a137872), and run 51 is its first full run (`runs/closure_run47.rst`).
+  trunk, not for their length (our reading of the routed delays). A buffer for each arm of the core roots, in the
+  flow since a137872, takes the setup total at global route from -62.2 to -38.3 ns but leaves hold at FF where it
+  was (-38.2 ps, TNS -10.6 ns; run 53); run 50's larger hold gain came from shifting the core clock against the
+  other clocks and port references, which the flow's balance steps undo. Run 51 is its first full run
+  (`runs/closure_run47.rst`).
 - The clock tree: 402.3 ps of insertion and 110.3 ps of skew at SS routed (350 ps, 80 ps), worst clock pin slew
-  220 ps at a tree net; the scan clocks likewise (`scripts/clock_tree_report.sh`, run 40). The arm buffers moved the
-  latest register 8.5 ps earlier and the spread from 106.4 to 102.4 ps at global route (run 50).
+  220 ps at a tree net; the scan clocks likewise (`scripts/clock_tree_report.sh`, run 40). With the arm buffers in
+  the hook the spread at global route is 112.9 ps against 106.4 (run 53): they do not fix the skew.
 - Electrical: run 47, with every repair of the flow working to 20% under the slew limit and 10% under the
   capacitance limit, left 24 pins over the slew limit at SS (worst 0.399 ns) and none at TT or FF, against 813 pins
   and two capacitance misses in run 40. The ECO stage's slew and hold repair on run 43's routed database (run 48)
