@@ -143,9 +143,11 @@ foreach mux {group0_mux group1_mux group2_mux group3_mux config_mux} {
 # ones' wire through the star's shared trunk: on run 43's routed database group1_mux_tree's far arms reached 220 ps
 # of slew and arrived 65 ps after its near arm. Each child of a core root therefore gets a buffer of its own beside
 # the root, so that each arm's wire has its own driver; every register of a core group gains the same one stage.
-# Tried on run 43's tree at global route without repair (run 50): register arrivals 289.8 to 392.2 ps against 294.3
+# Added to run 43's tree at global route without repair (run 50): register arrivals 289.8 to 392.2 ps against 294.3
 # to 400.7 ps, the far arms' slew 110 ps at most, hold TNS at FF -1.4 ns against -9.2 ns, setup TNS at SS -31.1 ns
-# against -62.2 ns.
+# against -62.2 ns. Built here, with the balance steps after it (run 53): arrivals 284.9 to 397.8 ps, hold TNS
+# -10.6 ns, setup TNS -38.3 ns. Run 50's hold gain came from the core clock's shift against the other clocks and
+# port references, which those steps undo; the setup gain stays.
 foreach mux {group0_mux group1_mux group2_mux group3_mux} {
   set root [$block findInst ${mux}_tree]
   set root_net [[$root findITerm Y] getNet]
