@@ -186,8 +186,11 @@ tree plan with the arm buffers, the repair margins, the grid hook, the placement
 checksums after global placement, resizing and detailed placement), in 17 min instead of 25 on a less loaded machine.
 Its tree stage took 14 min and ended at setup -1.2 ps and hold -20.2 ps (TNS -76 ps) on placement estimates, against
 0.0 ps and -34.0 ps (TNS -98 ps) in run 43, with the group means at 315.3 to 335.7 ps and the latest register at
-367.2 ps. It had not ended when this record was written; its stages are kept in its build folder, so the run can go
-on from the stage it reached.
+367.2 ps. Its global route stage took 28 min (run 47: 69 min): repair_design on 494 nets with 967 buffers, and the
+setup repair took 591 endpoints to +0.036 ps in 5 min. After the stage's incremental global route it read setup
+-84.6 ps (TNS -0.45 ns) and hold -44.6 ps (TNS -12.2 ns), against -21.2 ps (TNS -0.16 ns) and -53.7 ps (TNS -10.0
+ns) in run 43. Its detailed route started at 19:03 UTC. The run had not ended when this record was written; its
+stages are kept in its build folder, so the run can go on from the stage it reached.
 
 Run 53: run 51's tree at global route
 -------------------------------------
