@@ -470,7 +470,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run47.rst`
    * - 51
-     - ``make signoff`` of a137872 (run 40's plan with the arm buffers, repair margins, grid hook) in a clean clone, ``--record``; started 17:57 UTC, not ended when landed
+     - ``make signoff`` of a137872 (run 40's plan with the arm buffers, repair margins, grid hook) in a clean clone, ``--record``; started 17:57 UTC; final database at 19:47 UTC (route converged, 0 violations), sign-off run not ended when landed
      -
      -
      -

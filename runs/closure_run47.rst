@@ -189,8 +189,9 @@ Its tree stage took 14 min and ended at setup -1.2 ps and hold -20.2 ps (TNS -76
 367.2 ps. Its global route stage took 28 min (run 47: 69 min): repair_design on 494 nets with 967 buffers, and the
 setup repair took 591 endpoints to +0.036 ps in 5 min. After the stage's incremental global route it read setup
 -84.6 ps (TNS -0.45 ns) and hold -44.6 ps (TNS -12.2 ns), against -21.2 ps (TNS -0.16 ns) and -53.7 ps (TNS -10.0
-ns) in run 43. Its detailed route started at 19:03 UTC. The run had not ended when this record was written; its
-stages are kept in its build folder, so the run can go on from the stage it reached.
+ns) in run 43. Its detailed route ran from 19:03 to about 19:40 UTC and converged to 0 violations (peak 27.4 GB), and
+the final database, GDS and views were written by 19:47 UTC, when its sign-off run began. The run had not ended when
+this record was written; its stages are kept in its build folder, so only the sign-off run is left to make.
 
 Run 53: run 51's tree at global route
 -------------------------------------
