@@ -7,18 +7,22 @@ macros, on a die of 273.132 x 181.980 um fixed at RTL freeze. The ports, channel
 the Gordes-ITU interface document, whose interface rules the EE, the DC and the AXI4-Lite master must keep. These
 notes give what the chip needs around the block.
 
-The block is not signed off. Run 40 is the first ``make signoff`` of the current RTL (be3ce3e) and flow with a
-converged route: our own clock trunks and planned tree, scan reordering, global routing with setup repair, and a
-detailed route with zero violations (run record Closure runs 40 to 42). The committed views come from run 40, and so
-do the pin, clock, scan, drop and power figures below, each marked with its run. Run 16's figures (a ``make signoff``
-of f6fd03a on the first frozen RTL, with the stock clock tree and the router stopped after its first iteration) are
-kept beside them for comparison, or where run 40 has no such figure, and are marked as run 16's. Figures that rest on
-the SRAMs' typical-only views are marked as estimates.
+The block is not signed off. Run 51 is the latest ``make signoff`` of the current RTL (be3ce3e) and flow, in a clean
+clone of a137872. Its flow builds our own clock trunks and planned tree, with a buffer for each arm of the four core
+clock roots, reorders the scan chains, repairs slew and capacitance with a margin, removes the grid vias behind run
+40's DRC markers, repairs setup at global route, and routes in detail to zero violations. The run records "Closure
+attempts after the release run: tree plan, repair margins, grid vias, ECO" and "Run 51 through sign-off, the slew ECO
+on its database, and the release run" describe its stages and its sign-off run. The committed views come from run 51,
+and so do the pin, clock, scan, drop and power figures below, each marked with its run. Run 40, the first such run
+with a converged route (run record Closure runs 40 to 42), is given beside them for comparison. A figure that was
+measured only on an earlier run is marked with that run and was not repeated on run 51. The release run of run 51's
+flow is run 55, made from the commit that holds these notes. Figures that rest on the SRAMs' typical-only views are
+marked as estimates.
 
 Outline and pins
 ----------------
 
-The pin sides follow the data flow. The LEF of run 40, read back with the kit's technology LEF, gives:
+The pin sides follow the data flow. The LEF of run 51, read back with the kit's technology LEF, gives:
 
 =============================================== ============================= ===== ====
 interface                                       edge                          layer pins
@@ -30,10 +34,12 @@ interface                                       edge                          la
 clocks, resets, AXI4-Lite, test                 south, x from 0.8 to 44.9 um  M5    148
 =============================================== ============================= ===== ====
 
-Every signal pin has the same name, layer and shape as in run 16's LEF. The supply pins are the M9 straps, 45 shapes
-of VDD and 45 of VSS in run 40 (33 and 34 in run 16, before the grid was rebuilt). Signals route on M1 to M7 inside
-the block, and M8 and M9 carry power only. The LEF blocks every layer over the whole outline, so the chip routes no
-signal across the block and reaches its grid only at the M9 supply pins.
+Every signal pin has the same name, layer and shape as in the LEFs of runs 16 and 40. The supply pins are the M9
+straps, 45 shapes of VDD and 45 of VSS in runs 40 and 51 (33 and 34 in run 16, before the grid was rebuilt). Signals
+route on M1 to M7 inside the block, and M8 and M9 carry power only. The LEF blocks every layer from the south edge up
+to y = 181.811 um, so the chip routes no signal across the block and reaches its grid only at the M9 supply pins. The
+strip of 0.169 um above it, along the north edge, is not blocked in run 51's LEF (0.256 um in run 40's), and the chip
+should cover it with a routing blockage of its own.
 
 Clocks
 ------
@@ -50,9 +56,10 @@ clock              period   source                                          at t
 ================== ======== =============================================== ==========================
 
 Every path between ``clk`` and ``cfg_clk`` is timed as one ``clk`` period, and buffers at the root of the block's
-``cfg_clk`` tree bring its mean register arrival to that of ``clk``. In run 40 the mean register arrival at SS is
-342.2 ps for ``clk`` and 322.1 ps for ``cfg_clk`` (241.3 ps and 206.8 ps at FF). The chip must deliver both clocks to
-the pins with the same arrival, since any difference comes straight out of those paths.
+``cfg_clk`` tree bring its mean register arrival to that of ``clk``. In run 51 the mean late register arrival at SS
+is 330.0 ps for ``clk`` and 322.1 ps for ``cfg_clk`` (230.3 ps and 206.7 ps at FF), against 342.2 ps and 322.1 ps in
+run 40. The chip must deliver both clocks to the pins with the same arrival, since any difference comes straight out
+of those paths.
 
 Insertion and balance with the DRAM controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -60,9 +67,9 @@ Insertion and balance with the DRAM controller
 The clock lands at the south-west corner, the corner farthest from the macros and the east datapath. The insertion
 delay of ``clk`` is capped at 350 ps at SS with at most 80 ps of skew, so that the DC's channel registers can be
 clocked at the same time as the block's port registers without a long delay in the DC's own tree. We balance to the
-mean arrival at the block's port registers, not to the ``clk`` pin. Both port budgets are counted from that arrival
-(Port budgets), so a difference d between the DC's register clock and the block's mean arrival moves d of margin from
-one side of each channel to the other, in setup and in hold alike. The EE side is balanced the same way.
+mean arrival at the block's registers, not to the ``clk`` pin. Both port budgets are counted from that arrival (Port
+budgets), so a difference d between the DC's register clock and the block's mean arrival moves d of margin from one
+side of each channel to the other, in setup and in hold alike. The EE side is balanced the same way.
 
 The chip timer gets the block's insertion from the Liberty view, as ``min clock tree path`` and ``max clock tree
 path`` arcs on ``clk`` and ``cfg_clk``, and the reference register of each mode from the mode SDC. The block must be
@@ -72,51 +79,52 @@ timed with propagated clocks, because with an ideal clock OpenSTA takes the mode
 ``clk`` at SS unless stated                   insertion    skew      FF insertion FF skew
 ============================================= ============ ========= ============ =========
 run 16, stock tree, routed, with the SPEF     534.9 ps     141.4 ps  370.4 ps     123.5 ps
-run 16, Liberty view, min and max arrival     290.7 to               195.2 to
-                                              497.5 ps                348.5 ps
-run 19, clock gates as leaf drivers, placed   366.9 ps     82.4 ps   250.9 ps     63.9 ps
-run 29, own trunk and tree, placed            353.3 ps     79.8 ps
 run 35, own trunk and tree, placed            366.5 ps     77.1 ps   268.8 ps     75.3 ps
-run 38, run 35's tree at global route         400.7 ps     106.4 ps
 run 40, own trunk and tree, routed, SPEF      402.3 ps     110.3 ps  291.7 ps     95.6 ps
 run 40, Liberty view, min and max arrival     255.8 to               175.7 to
                                               375.9 ps                274.4 ps
+run 53, run 51's tree at global route         397.8 ps     112.9 ps
+run 51, with arm buffers, routed, SPEF        398.1 ps     114.2 ps  282.9 ps     90.4 ps
+run 51, Liberty view, min and max arrival     249.3 to               171.3 to
+                                              372.4 ps                266.2 ps
 budget                                        350 ps       80 ps     350 ps       80 ps
 ============================================= ============ ========= ============ =========
 
-Runs 19 and 29 were built on the placement of run 14 and estimate the clock wires on M5, and neither was routed.
-Run 29 is a trial of our own trunk and planned tree (run record Clock trunks and a planned tree). Run 35 built the
-same tree on the closure run's own placement, and run 38 read it with the global routes' parasitics, with the clock
-nets on M5 to M7 and the trunk's rule on the tree's upper levels. Run 40 built the same tree as run 35 and routed it
-in detail. Its ``clk`` reaches the registers 291.9 to 402.3 ps after the port at SS (mean 342.2 ps), and the SRAM
-clock pins 345.4 to 365.0 ps after it. The worst clock pin slew is 220.0 ps, at the input of ``group1_mux_tree_2``.
-Both the insertion and the skew miss their budgets, so the DRAM controller's balancing should use the Liberty view's
+Run 35 built our own trunk and planned tree on the closure run's placement, with the clock wires estimated on M5,
+and met the skew budget there. The spread grows once the clock is routed. Run 40 routed the same tree, and run 51
+added a ``BUFx16f`` beside each of the four core roots for each of its arms. Run 53 read run 51's tree after global
+routing, without repair, and its spread is already that of the routed run. In run 51 ``clk`` reaches the registers
+283.9 to 398.1 ps after the port at SS (mean 330.0 ps), and the SRAM clock pins 328.5 to 351.9 ps after it. The worst
+clock pin slew is 136.3 ps, at the input of ``group1_mux_tree_3`` (220.0 ps at ``group1_mux_tree_2`` in run 40). Both
+the insertion and the skew miss their budgets, so the DRAM controller's balancing should use the Liberty view's
 arcs, not the budget.
 
-The Liberty rows give the rising arcs. The falling ones reach 409.8 ps at SS and 298.8 ps at FF in run 40 (533.4 ps
-and 375.2 ps in run 16).
+The Liberty rows give the rising arcs. The falling ones reach 404.3 ps at SS and 286.5 ps at FF in run 51 (409.8 ps
+and 298.8 ps in run 40).
 
 The other clocks in the same report, with the scan clocks in shift:
 
 ============= ================== ================== ==================
-clock         run 40, SS         run 40, FF         run 16, SS
+clock         run 51, SS         run 51, FF         run 40, SS
               insertion, skew    insertion, skew    insertion, skew
 ============= ================== ================== ==================
-``cfg_clk``   326.7 ps, 15.8 ps  209.3 ps, 9.4 ps   471.1 ps, 10.4 ps
-``scan_clk0`` 402.9 ps, 90.5 ps  292.0 ps, 76.1 ps  630.1 ps, 175.0 ps
-``scan_clk1`` 409.8 ps, 120.5 ps 300.5 ps, 111.0 ps 518.2 ps, 69.6 ps
-``scan_clk2`` 354.7 ps, 50.1 ps  245.4 ps, 36.7 ps  565.3 ps, 74.7 ps
-``scan_clk3`` 425.6 ps, 100.8 ps 313.2 ps, 86.4 ps  535.2 ps, 82.2 ps
+``cfg_clk``   326.6 ps, 15.7 ps  210.3 ps, 10.4 ps  326.7 ps, 15.8 ps
+``scan_clk0`` 390.9 ps, 99.7 ps  260.3 ps, 64.4 ps  402.9 ps, 90.5 ps
+``scan_clk1`` 402.6 ps, 103.4 ps 286.6 ps, 89.0 ps  409.8 ps, 120.5 ps
+``scan_clk2`` 371.0 ps, 71.1 ps  257.4 ps, 58.0 ps  354.7 ps, 50.1 ps
+``scan_clk3`` 401.7 ps, 89.2 ps  286.0 ps, 71.2 ps  425.6 ps, 100.8 ps
 budget        350 ps, 80 ps      350 ps, 80 ps      350 ps, 80 ps
 ============= ================== ================== ==================
 
 Port budgets
 ------------
 
-Every port is registered at the pin. A budget is the share of the period that lies outside the block, counted from
-the mean clock arrival at the block's port registers, so the block's insertion delay is not part of it. The
-constraints take as reference the register whose clock arrival is nearest that mean at every corner, and the
-delivered mode SDCs name it.
+Every output is driven from a flop. Most inputs are registered at the pin, but a few pass through logic first. The EE
+address inputs are compared with the range registers before their registers, and the DC's two ready inputs reach the
+enables of clock gates (for ``dc_wr_ready``, those of the arbiter's write registers). A budget is the share of the
+period that lies outside the block, counted from the mean clock arrival at the block's registers, so the block's
+insertion delay is not part of it. The constraints take as reference the register whose clock arrival is nearest that
+mean at every corner, and the delivered mode SDCs name it (``decompress.in_line[172]`` for ``clk`` in run 51).
 
 ========================== ======== ======== =========== ======== ===========================
 interface                  period   outside  uncertainty inside   reference
@@ -134,10 +142,18 @@ because the neighbours capture on the same pulse. In shift the functional ports 
 since the tester observes only ``test_so``. ``rst_n`` and ``cfg_rst_n`` are asynchronous and reach only the first
 stage of their synchronizers, bounded by one period of their clock (943 ps and 1,886 ps, 2.0 ns in capture).
 
-Sign-off holds the port registers within 47 ps of their mean arrival at SS. In run 40 the farthest of the 1,344
-``clk`` port registers lies 45.7 ps from the mean at SS (``arbiter.dc_rd_addr[9]``), and none is over. The mean
-arrival from which the budgets count is 317.8 ps for ``clk`` and 301.4 ps for ``cfg_clk`` at SS in run 40 (224.7 ps
-and 194.0 ps at FF). Run 16, with the stock tree, read 57 ps on 341 of its 1,347 port registers.
+Sign-off holds every port register within 5% of the period (47.15 ps) of the mean arrival, at every corner, and
+takes each register's arrival midway between its early and late arrival. The mean from which the budgets count is
+305.9 ps for ``clk`` and 301.3 ps for ``cfg_clk`` at SS in run 51 (214.3 ps and 193.9 ps at FF), against 317.8 ps and
+301.4 ps in run 40. It lies below the late arrivals of the clock tree report (Clocks).
+
+In run 51 two of the 1,346 ``clk`` port registers are over at SS, so the item fails. ``decompress.out_line[447]`` lies
+52.9 ps after the mean (358.8 ps), and ``compress.payload_3[42]`` 47.2 ps. Both are the last flops of chains 6 and 5
+in group 1, and the only port that either reaches is its chain's ``test_so``. The farthest EE or DC channel register
+is ``write_in.port_data[206]``, 40.6 ps before the mean. At TT and FF the farthest register lies 44.3 ps and 39.6 ps
+from the mean, and none is over. In run 40 the farthest of 1,344 port registers lay 45.7 ps from the mean at SS
+(``arbiter.dc_rd_addr[9]``), and none was over. The register names, and the figure for the channel registers, come
+from the clock arrivals and port paths that sign-off wrote for func at SS in run 51. No timer was run again for them.
 
 The drivers and loads assumed at the ports are given in the interface document (Drivers and loads).
 
@@ -180,8 +196,8 @@ Edges 71 and 72 hold with KEY_VALID set and come from the bench's ``resets`` run
 still transfer at edge 3, and both ends then count it before the reset drops it. From edge 3 a valid of the block may
 fall without a transfer, which a neighbour must take as part of its own reset. A neighbour whose ``rst_n``
 synchronizer is deeper than two stages enters its reset later than that, and the interface does not yet bound how
-much later (Gordes-ITU design review, R30). Run 16 and its views predate this change, and run 40 and the committed
-views include it.
+much later (Gordes-ITU design review, R30). Run 16 and its views predate this change, and runs 40 and 51 and the
+committed views include it.
 
 Scan
 ----
@@ -191,9 +207,9 @@ and ``scan_clk0`` for the configuration domain, and ``test_se`` is the scan enab
 gate. The SRAM macros are disabled while ``test_se`` is 1 and are tested by BIST in functional mode.
 
 There are 16 chains in four groups. Chain c runs from ``test_si[c]`` to ``test_so[c]`` on ``scan_clk<c/4>``, and no
-chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are run 40's, from the
-chain definition traced from its final netlist (``gordes_itu.chains`` among the views), with run 16's beside them.
-The chain definition also gives each chain's order, length and inversion.
+chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are run 51's, the same as
+run 40's, from the chain definition traced from its final netlist (``gordes_itu.chains`` among the views), with run
+16's beside them. The chain definition also gives each chain's order, length and inversion.
 
 ===== ===================================================================================== ====== ============ ======
 group units                                                                                 flops  chain length run 16
@@ -205,19 +221,18 @@ group units                                                                     
 total                                                                                       22,836              22,824
 ===== ===================================================================================== ====== ============ ======
 
-In run 40 the groups lie from 4.34% under to 3.96% over a quarter (5,709). The total is 12 flops over run 16's, and
-the reset change is the only change to the RTL between the two runs. A load takes 1,484 shifts, about 7.4 us at
-200 MHz. The scan shift simulation of run 40 shifted a pseudo-random sequence through all 16 chains of the final
-netlist, with the four groups staggered, and the 64 bits that left each chain after it was filled all matched. It
-runs without the cells' delays, so shift timing rests on sign-off (Known limitations). The simulation of run 16 also
-passed.
+In run 51 the groups lie from 4.34% under to 3.96% over a quarter (5,709). The total is 12 flops over run 16's, and
+the reset change is the only change to the RTL since run 16. A load takes 1,484 shifts, about 7.4 us at 200 MHz. The
+scan shift simulation of run 51 shifted a pseudo-random sequence through all 16 chains of the final netlist, with the
+four groups staggered, and the 64 bits that left each chain after it was filled all matched. It runs without the
+cells' delays, so shift timing rests on sign-off (Known limitations). The simulations of runs 16 and 40 also passed.
 
 The shift clocks are staggered by 1.25 ns so that the 24 instances do not all shift on one edge, which would exceed
 the tester supply and the package droop budget. The chip must keep that stagger and never shift the four groups on
-one edge. Capture edges are aligned at 100 MHz. In run 40 the four scan clocks reach the registers 289.3 to 425.6 ps
-after their pins at SS in shift, and their latest arrivals (354.7 to 425.6 ps) differ by up to 70.9 ps. In capture
-they reach the registers 270.5 to 393.0 ps after their pins at SS. In run 16 the latest arrivals in shift were 518 to
-630 ps, up to 112 ps apart.
+one edge. Capture edges are aligned at 100 MHz. In run 51 the four scan clocks reach the registers 291.2 to 402.6 ps
+after their pins at SS in shift, and their latest arrivals (371.0 to 402.6 ps) differ by up to 31.6 ps. In capture
+they reach the registers 277.1 to 374.8 ps after their pins at SS. In run 40 the latest arrivals in shift were 354.7
+to 425.6 ps, up to 70.9 ps apart.
 
 In shift and capture the six EE and DC handshake outputs carry scan state, so the neighbours must ignore them in test
 mode, or the chip holds the channel ends in reset. The tester must hold ``rst_n`` and ``cfg_rst_n`` high while it
@@ -234,49 +249,53 @@ ahead of the bumps is not part of it.
 
 The SRAMs count as 2.0 mW per 256x64 macro and 0.5 mW per 64x28 macro in functional mode and 0.05 mW each in shift,
 as the specification gives them. Sign-off adds these figures to each macro's own Liberty power (about 3.0 mW each at
-the typical corner in run 16). In run 40 its power gives the twelve macros 54.1 mW together, 18.0 mW of it the
+the typical corner in run 16). In run 51 its power gives the twelve macros 54.1 mW together, 18.0 mW of it the
 specification's figures. Our own estimate sets each macro to the figure alone. Every power and drop figure below
 therefore rests on the SRAMs' typical-only views and is an estimate.
 
 ============================= ====================================== ============== ========= =============
 workload                      how it was measured                    cells, SRAMs   total     at 1.25 times
 ============================= ====================================== ============== ========= =============
-functional mix, run 16        sign-off power on the final netlist    28.3, 54.1 mW  82.4 mW   103.0 mW
+functional mix, run 40        sign-off power on the final netlist    30.3, 54.1 mW  84.3 mW   105.4 mW
                               with the SPEF, the bench's
                               ``workload`` activity, typical corner
-functional mix, run 40        sign-off power, as run 16              30.3, 54.1 mW  84.3 mW   105.4 mW
-shift, run 16                 ``make ir-shift``, typical libraries,  40.1, 0.6 mW   40.7 mW   50.9 mW
+functional mix, run 51        sign-off power, as run 40              30.6, 54.1 mW  84.6 mW   105.8 mW
+functional, run 40, routed    ``make ir-func``, vectorless, 0.2      106.3, 18.0 mW 124.3 mW  155.4 mW
+                              toggles a cycle, no credit for clock
+                              gating
+functional, run 51, routed    ``make ir-func``, as run 40            107.1, 18.0 mW 125.1 mW  156.3 mW
+shift, run 40, routed         ``make ir-shift``, typical libraries,  35.3, 0.6 mW   35.9 mW   44.8 mW
                               0.5 toggles a cycle at 200 MHz
-functional, run 19 tree       vectorless, 0.2 toggles a cycle, no    105, 18 mW     123 mW    154 mW
-                              credit for clock gating
-functional, run 40, routed    ``make ir-func``, vectorless as run 19 106.3, 18.0 mW 124.3 mW  155.4 mW
-shift, run 40, routed         ``make ir-shift``, as run 16           35.3, 0.6 mW   35.9 mW   44.8 mW
+shift, run 51, routed         ``make ir-shift``, as run 40           35.6, 0.6 mW   36.2 mW   45.2 mW
 ============================= ====================================== ============== ========= =============
 
 The vectorless figure takes every data pin at 0.2 toggles a cycle and every clock at the full rate, and we use it
-only to load the grid with more cell current than run 16 had, not as the block's power. The workload's power on the
-final tree is sign-off's 84.3 mW of run 40, 1.9 mW over run 16's.
+only to load the grid with more cell current than the workload draws, not as the block's power. The workload's power
+on the final tree is sign-off's 84.6 mW of run 51, 0.3 mW over run 40's.
 
 Drop by rail (VDD, VSS) at the workload's power:
 
-====== ================ ================ ==================== ================ ==================== ==============
-mode   run 16, routed   run 20, new grid run 20 at 1.25 times run 40, routed   run 40 at 1.25 times limit at 1.25
-====== ================ ================ ==================== ================ ==================== ==============
-func   4.10%, 2.57%     1.46%, 1.60%     1.83%, 2.00%         1.43%, 1.34%     1.79%, 1.68%         3%
-shift  0.38%, 0.48%     0.52%, 0.58%     0.65%, 0.72%         0.39%, 0.39%     0.49%, 0.49%         3%
-====== ================ ================ ==================== ================ ==================== ==============
+====== ================ ================ ==================== ==============
+mode   run 40, routed   run 51, routed   run 51 at 1.25 times limit at 1.25
+====== ================ ================ ==================== ==============
+func   1.43%, 1.34%     1.44%, 1.29%     1.80%, 1.61%         3%
+shift  0.39%, 0.39%     0.39%, 0.35%     0.49%, 0.44%         3%
+====== ================ ================ ==================== ==============
 
-Run 16 failed in ``func`` at the four tag macros stacked in the middle of the north row, which draw 3.5 mW each,
-14 mW in 351 um2. Run 20 rebuilt the grid on run 16's routed database, with a grid of its own over the tag macros,
-M8 and M9 straps at a 6 um pitch and the bump array phased to the stack, and recomputed the drop with run 16's
-power. Run 40 placed and routed that grid with the new design. ``make ir-func`` and ``make ir-shift`` on its final
-database read the drops above, and ``make pictures`` draws the maps (``runs/ir_func.png``, ``runs/ir_shift.png``).
-With the vectorless cell current and the SRAMs at their figures alone, the worst ``func`` points lie at clock tree
-cells, on VDD at (18.5, 87.2) um near the west edge and on VSS at (136.6, 63.2) um, not at the tag macros.
+Run 16 failed in ``func`` with 4.10% on VDD and 2.57% on VSS, at the four tag macros stacked in the middle of the
+north row, which draw 3.5 mW each, 14 mW in 351 um2. Run 20 rebuilt the grid on run 16's routed database, with a grid
+of its own over the tag macros, M8 and M9 straps at a 6 um pitch and the bump array phased to the stack, and read
+1.46% and 1.60% with run 16's power. Run 40 placed and routed that grid with the new design. Run 51 adds the via hook,
+which removes the six ``via7_8`` arrays at the tag macro stack whose cuts stood outside their own metal, the cause of
+run 40's DRC markers. ``make ir-func`` and ``make ir-shift`` on run 51's final database read the drops above, and
+``make pictures`` draws their maps (``runs/ir_func.png``, ``runs/ir_shift.png``). With the vectorless cell current
+and the SRAMs at their figures alone, the worst ``func`` points of run 51 lie at clock cells, not at the tag macros.
+On VDD it is a clock gate at (19.2, 79.1) um near the west edge, and on VSS a clock tree buffer at (158.8, 79.4) um,
+as read from the voltage files that ``make ir-func`` wrote.
 
-Sign-off's own drop on run 40, at the workload's 84.3 mW with the macros counted as above, reads 1.46% on VDD and
-1.60% on VSS against 2.4% (1.83% and 2.00% at 1.25 times). Its worst points lie at the tag macros
-(``cache.gen_tag[1]`` on VDD, ``cache.gen_tag[0]`` on VSS).
+Sign-off's own drop on run 51, at the workload's 84.6 mW with the macros counted as above, reads 1.61% on VDD and
+1.60% on VSS against 2.4% (2.02% and 2.00% at 1.25 times). Its worst points lie at the tag macros
+(``cache.gen_tag[1]`` on VDD, ``cache.gen_tag[0]`` on VSS). Run 40 read 1.46% and 1.60% there.
 
 Bump phase
 ~~~~~~~~~~
@@ -297,9 +316,9 @@ Abstracts and hand-off views
 
 ``make views`` writes every view from the final routed database with committed scripts, and ``make signoff`` runs it
 before the sign-off command. The LEF and the two Liberty views are also committed in ``views/``, and sign-off
-compares them with the rebuilt ones. The committed views come from run 40's final database (commit 48847b3) and are
-identical to the files in run 40's build. Run 40's sign-off run still compared run 16's views, which that commit
-then replaced.
+compares them with the rebuilt ones. The committed views come from run 51's final database and are identical to the
+files in run 51's build. Run 51's sign-off run still compared run 40's views, which its clone of a137872 held, so its
+``rebuilt`` check failed on all three files.
 
 ======================== ================================= ====================================================
 view                     file                              how it is made
@@ -321,27 +340,28 @@ Each Liberty view is written in a session that loads only its own corner's libra
 loaded the fast view took the slow clock-to-output. The session reads the functional constraints without the driving
 cell of the clock ports, since the model counts that cell into every arc and the chip's own clock driver would count
 it again. Written once with the ``BUFx8`` driver in a scratch run, run 16's SS view moved by 11.9 ps in every arc
-that we read. It has not been repeated on run 40's database. Clocks are propagated, and the arcs include the block's
-5% derates.
+that we read. It has not been repeated on the databases of runs 40 and 51. Clocks are propagated, and the arcs
+include the block's 5% derates.
 
 ``make views`` reads each Liberty view back with the LEF into a small top and times one input and one output against
-a propagated 943 ps clock. In run 40 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
-737 hold and 652 clock-to-output arcs, as in run 16. The arcs read back:
+a propagated 943 ps clock. In run 51 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
+737 hold and 652 clock-to-output arcs, as in runs 16 and 40. The arcs read back, which equal the committed views'
+tables (``ee_rsp_valid`` at its 4 fF load):
 
 ================================================ ============ ============ ============ ============
-figure                                           run 40, SS   run 40, FF   run 16, SS   run 16, FF
+figure                                           run 51, SS   run 51, FF   run 40, SS   run 40, FF
 ================================================ ============ ============ ============ ============
-``dc_rd_ready`` setup to ``clk``                 67.9 ps      8.2 ps       111.9 ps     -16.5 ps
-``dc_rd_ready`` hold to ``clk``                  217.6 ps     184.1 ps     302.3 ps     239.0 ps
-``clk`` to ``ee_rsp_valid``, max                 455.6 ps     285.7 ps     1,179.8 ps   860.4 ps
-``clk`` to ``ee_rsp_valid``, min                 454.3 ps     285.3 ps     1,146.0 ps   812.0 ps
+``dc_rd_ready`` setup to ``clk``                 94.2 ps      21.5 ps      67.9 ps      8.2 ps
+``dc_rd_ready`` hold to ``clk``                  200.6 ps     162.0 ps     217.6 ps     184.1 ps
+``clk`` to ``ee_rsp_valid``, max                 455.0 ps     283.8 ps     455.6 ps     285.7 ps
+``clk`` to ``ee_rsp_valid``, min                 454.3 ps     283.5 ps     454.3 ps     285.3 ps
 ================================================ ============ ============ ============ ============
 
-These arcs count from the ``clk`` pin, so they hold the block's insertion. The long hold times come from the port
-registers seeing the clock late (317.8 ps after the pin on average at SS in run 40, Port budgets), which the chip
-tree balances as above. In run 40 ``ee_rsp_valid`` comes straight from a flop, and its maximum is a rising edge and
-its minimum a falling one. Run 16's arcs come from the RTL before the reset change, in which that output was still
-an AND of its flop and the port reset, with the maximum on a falling edge.
+These arcs count from the ``clk`` pin, so they hold the block's insertion. The long hold times come from the registers
+seeing the clock late (305.9 ps after the pin on average at SS in run 51, Port budgets), which the chip tree balances
+as above. ``ee_rsp_valid`` comes straight from a flop, and its maximum is a rising edge and its minimum a falling one.
+The setup time of ``dc_rd_ready`` grew by 26.3 ps at SS from run 40. That of ``dc_wr_ready``, the input behind run
+51's worst setup path (Known limitations), grew from 49.5 ps to 117.5 ps at SS, as the two views' tables give it.
 
 Software sequences
 ------------------
@@ -389,76 +409,108 @@ BIST
    after the flush.
 3. Poll STATUS until BIST_BUSY is 0, then read BIST_RESULT (1 pass, 2 fail) and BIST_FAIL (one bit a macro).
 
-A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 40's final
-netlist (``scripts/bist_netlist.sh``).
+A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 51's final
+netlist (``scripts/bist_netlist.sh``), as it did on run 40's.
 
 Known limitations
 -----------------
 
-The block is not signed off. Run 40's sign-off run ended in ``SIGNOFF FAIL`` with mutants, drc, slack and
-electrical open, and our clock tree check failed on the same database. Each miss stands in the pending list of
-sign-off with its run 40 figure, and run 16's is given beside it:
+The block is not signed off. Run 51's sign-off run ended in ``SIGNOFF FAIL``, with mutants, slack and electrical
+open and clocks failed on the port register skew, and our clock tree check failed on the same database. Each miss
+stands in the pending list of sign-off with its run 51 figure, and run 40's is given beside it:
 
-=================== ================================================================ ==============================
-item                run 40                                                           run 16
-=================== ================================================================ ==============================
-timing              func setup -64.9 ps at SS (313 of 48,735 endpoints, TNS -5.9 ns, func setup -399 ps at SS,
-                    in the base-delta encoders). Hold -35.0 ps at SS and -54.8 ps at worst hold -95 ps (in shift)
-                    FF (841 endpoints in func, 51 in shift, 443 in capture). Shift
-                    setup passes.
-clock tree          ``clk`` 402.3 ps of insertion and 110.3 ps of skew at SS with    ``clk`` 534.9 ps and 141.4 ps,
-                    the SPEF (291.7 ps and 95.6 ps at FF), against 350 ps and 80 ps. scan clocks up to 630.1 ps and
-                    Scan clocks up to 425.6 ps and 120.5 ps in shift at SS. Worst    175.0 ps
-                    clock pin slew 220.0 ps.
-electrical          813 pins over the 0.32 ns slew limit at SS, worst 0.56 ns        6,530 pins, worst 0.75 ns, one
-                    (0.44 ns at the output ``dc_wr_valid``), and two drivers at      output at 27.4 fF
-                    24.8 fF against 23.04 fF
-DRC                 one rule beyond a stock block's, V7.AUX.1 (V7 not enclosed by M7 17 rules on the sampled
-                    and M8), 14 markers over the tag macro stack's own grid          windows
-mutants             25 of 30 caught (83.3%) against a bar of 85%, one more proved    24 of 30
-                    equivalent
-=================== ================================================================ ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - item
+     - run 51
+     - run 40
+   * - timing
+     - func setup -85.7 ps at SS (317 of 48,734 endpoints, TNS -4.9 ns). The four worst paths run from ``dc_wr_ready``
+       to the enables of one write-group clock gate in the arbiter, and the next (-65.1 ps) lie in the base-delta
+       encoders. Of the failing endpoints, 179 lie in the compressor and 90 in the metadata cache. Setup passes at TT
+       and FF and in shift and capture. Hold -39.2 ps at SS, -35.6 ps at TT and -43.3 ps at FF in func (15, 197 and
+       766 endpoints, TNS -10.7 ns at FF), and -21.8 ps in shift and -27.0 ps in capture at FF (32 and 346 endpoints).
+       Output hold passes.
+     - func setup -64.9 ps at SS (313 endpoints, TNS -5.9 ns, in the base-delta encoders). Hold -35.0 ps at SS and
+       -54.8 ps at FF (841 endpoints in func, 51 in shift, 443 in capture)
+   * - clock tree
+     - ``clk`` 398.1 ps of insertion and 114.2 ps of skew at SS with the SPEF (282.9 ps and 90.4 ps at FF), against
+       350 ps and 80 ps. Scan clocks up to 402.6 ps and 103.4 ps in shift at SS. Worst clock pin slew 136.3 ps.
+     - ``clk`` 402.3 ps and 110.3 ps (291.7 ps and 95.6 ps at FF), scan clocks up to 425.6 ps and 120.5 ps, worst
+       clock pin slew 220.0 ps
+   * - port register skew
+     - 52.9 ps at SS against 47.15 ps, 2 of 1,346 over, both behind ``test_so`` (Port budgets). Met at TT and FF.
+     - 45.7 ps, none of 1,344 over
+   * - electrical
+     - 50 pins over the 0.32 ns slew limit at SS, worst 0.437 ns, 7 at TT (0.339 ns) and 5 at FF (0.335 ns). No
+       output port is over, and no pin is over its capacitance limit.
+     - 813 pins at SS, worst 0.56 ns (0.44 ns at the output ``dc_wr_valid``), and two drivers at 24.8 fF against
+       23.04 fF
+   * - mutants
+     - 25 of 30 caught (83.3%) against a bar of 85%, one more proved equivalent
+     - the same
 
 Hold is repaired after the clock tree against placement estimates of the clock, and the routed clock spreads further.
-Global route repairs setup only and the ECO stage is off, because each later hold repair failed on run time (runs
-35, 41 and 42, run record Closure runs 40 to 42). Nothing repairs slew or capacitance after the detailed route while
-the ECO stage is off.
+Global route repairs setup only and the ECO stage is off, because each later hold repair failed on run time or in its
+route (runs 35, 41, 42 and 48, in the run records "Closure runs 40 to 42" and "Closure attempts after the release run:
+tree plan, repair margins, grid vias, ECO"). The flow's slew and capacitance repair works with margins of 20% and 10%
+since run 47, which took the slew misses from 813 pins in run 40 to 50 in run 51. Nothing repairs them after the
+detailed route while the ECO stage is off.
 
-These misses of run 16 are closed in run 40:
+These items pass in run 51:
 
-=================== ================================================================ ==============================
-item                run 40                                                           run 16
-=================== ================================================================ ==============================
-routing             0 violations at the end of the detailed route, 0 shorts and 0    72,704 violations after the
-                    opens in sign-off                                                router's first iteration
-LVS                 0 shorts, 0 of 147,025 nets open (the GDS traced to the cells'   3,983 shorts, VDD to VSS among
-                    pins)                                                            them
-static drop, func   1.46% on VDD, 1.60% on VSS at the workload's power, against 2.4% 4.10%, 2.57%
-port register skew  45.7 ps at SS against 47 ps, none of 1,344 over                  57 ps on 341 of 1,347
-clock pin slew      44.2 ps at TT against 60 ps, none of 22,836 pins over            126 ps on 24 pins
-capture budgets     sdc passes 34 of 34 items                                        no budget on capture's
-                                                                                     functional ports
-=================== ================================================================ ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
 
-Run 40's sign-off run failed routing, ir, lvs and clocks only on their pending rows, which had nothing left under
-them, and rebuilt only on run 16's views, which its clone still held. The rows are removed and run 40's views are
-committed since.
+   * - item
+     - run 51
+     - run 40
+   * - DRC
+     - no rule beyond a stock block's (99,584 markers in 16 rules that stock blocks break too, on 107 of the die's
+       532 windows)
+     - V7.AUX.1 (V7 not enclosed by M7 and M8), 14 markers over the tag macro stack's own grid
+   * - capacitance
+     - 0 pins over, worst 18.97 fF against 23.04 fF
+     - two drivers at 24.8 fF
+   * - routing
+     - 0 violations at the end of the detailed route, 0 shorts and 0 of 149,357 signal nets open in sign-off
+     - the same, 0 violations
+   * - LVS
+     - 0 shorts, 0 of 149,359 nets open (the GDS traced to the cells' pins)
+     - 0 shorts, 0 of 147,025 nets open
+   * - static drop, func
+     - 1.61% on VDD, 1.60% on VSS at the workload's power, against 2.4%
+     - 1.46%, 1.60%
+   * - register clock pin slew
+     - 43.1 ps at TT against 60 ps, none of 22,836 pins over
+     - 44.2 ps
+   * - capture budgets
+     - sdc passes 34 of 34 items
+     - the same
+
+Run 51's sign-off run also failed drc, only on its pending row, which had nothing left under it, and rebuilt,
+because its clone still held run 40's views. The row has been removed since, and run 51's views replace run 40's in
+``views/``.
 
 The views have these limits, first found on run 16's views (run record Hand-off views from run 16). An item that
-names run 40 was seen again in run 40's files:
+names run 51 was seen again in run 51's files:
 
-- They come from run 40, with the timing, clock and electrical misses above.
-- The Liberty views model func only (run 40 writes func at SS and FF). Shift and capture at the chip level need the
+- They come from run 51, with the timing, clock and electrical misses above.
+- The Liberty views model func only (run 51 writes func at SS and FF). Shift and capture at the chip level need the
   netlist with the mode SDCs.
 - ``write_timing_model`` gives VDD and VSS as plain inputs with a capacitance of 0, and its setup and hold values are
-  scalars, not tables on the input slew (run 40's SS view).
-- The arcs already hold the block's 5% derates, and 10% on the SRAMs (run 40's model constraints), so a chip-level
+  scalars, not tables on the input slew (run 51's SS view).
+- The arcs already hold the block's 5% derates, and 10% on the SRAMs (run 51's model constraints), so a chip-level
   derate on the block's cell applies them twice.
 - With an ideal clock the model's clock tree path is taken off the arcs, so the block must be timed with propagated
   clocks (run 16).
-- The kit's extraction rules hold one process corner, so both SPEF files are the same extraction (in run 40 both
+- The kit's extraction rules hold one process corner, so both SPEF files are the same extraction (in run 51 both
   names link to one file).
-- The LEF blocks M1 to M9 over the whole outline, the supply layers as well as the signal layers (run 40's read-back).
+- The LEF blocks M1 to M9, the supply layers as well as the signal layers, up to 0.169 um from the north edge (run
+  51's read-back and LEF).
 - The LEF has not been placed or routed in a chip flow, the netlist with supplies has not been through LVS (the kit
   has no LVS deck, and sign-off's lvs traces the GDS to the cells' pins), and the mode SDCs and SPEF were not read
   back on their own.
@@ -466,15 +518,14 @@ names run 40 was seen again in run 40's files:
 Other limits:
 
 - The interface does not yet bound how many edges a neighbour may take to enter its own reset (R30).
-- The bump phase was judged on run 16's and run 40's databases only.
+- The bump phase was compared with other phases only on run 20's grid. Runs 40 and 51 were read at the chosen phase.
 - The SRAM macros have typical-only views. Paths through them are timed with a 10% derate, so their slack is an
   estimate, and so is every power and drop figure.
 - Sign-off's functional power adds the specification's SRAM figures to the SRAMs' Liberty power, although the
   specification gives those figures as the SRAMs' whole power, so it counts the macros twice (54.1 mW for the
-  twelve in run 40).
-- The release run (run 43, a clean checkout of 5de6b5b) reproduced run 40's database and views exactly and is not
-  signed off: setup, hold, slew, one DRC rule and the mutation score fail, as listed above.
+  twelve in runs 40 and 51).
+- No release run of run 51's flow has been made yet. The release run of run 40's flow (run 43, a clean checkout of
+  5de6b5b) reproduced run 40's database and views exactly.
 - ``HASH_LANES`` = 8 does not elaborate at the top level (the specification, Limitations).
-- Two items of the block's own flow do not change the views. CI takes 32 min 20 s against the 20 minutes aimed at
-  (the landing at 6d1788b), and ``-max_iterations`` bounded neither OpenROAD's hold repair at global route nor either
-  repair in the ECO stage (runs 41 and 42).
+- ``-max_iterations`` bounded neither OpenROAD's hold repair at global route nor either repair in the ECO stage (runs
+  41 and 42). This is a limit of the block's own flow and does not change the views.

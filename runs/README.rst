@@ -470,14 +470,14 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run47.rst`
    * - 51
-     - ``make signoff`` of a137872 (run 40's plan with the arm buffers, repair margins, grid hook) in a clean clone, ``--record``; started 17:57 UTC; final database at 19:47 UTC (route converged, 0 violations), sign-off run not ended when landed
-     -
-     -
-     -
-     -
-     -
-     -
-     - `closure_run47.rst`
+     - ``make signoff`` of a137872 (run 40's plan with the arm buffers, repair margins, grid hook) in a clean clone, ``--record``; route converged to 0 violations; sign-off run made again in the same build after the session's end cut it (``SIGNOFF FAIL``: clocks; drc and rebuilt on stale files; slack, electrical, mutants open)
+     - -85.7 (routed, SPEF)
+     - -4.9
+     - -43.3 ps at FF
+     - 0
+     - 0 (converged, 32 min); sign-off DRC clean
+     - 23,136
+     - `closure_run51.rst`
    * - 52
      - ``.ci/run`` in a fresh clone of a137872, eight threads, empty ``HOME``; passed in 18 min 45 s
      -
@@ -496,3 +496,21 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run47.rst`
+   * - 54
+     - ECO stage, slew and capacitance repair only (``ECO_REPAIRS=design``), on run 51's routed database, six threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run51.rst`
+   * - 55
+     - release run: ``make signoff`` with ``--release`` in a clean clone of the commit holding run 51's record and views
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run51.rst`

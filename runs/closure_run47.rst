@@ -191,7 +191,8 @@ setup repair took 591 endpoints to +0.036 ps in 5 min. After the stage's increme
 -84.6 ps (TNS -0.45 ns) and hold -44.6 ps (TNS -12.2 ns), against -21.2 ps (TNS -0.16 ns) and -53.7 ps (TNS -10.0
 ns) in run 43. Its detailed route ran from 19:03 to about 19:40 UTC and converged to 0 violations (peak 27.4 GB), and
 the final database, GDS and views were written by 19:47 UTC, when its sign-off run began. The run had not ended when
-this record was written; its stages are kept in its build folder, so only the sign-off run is left to make.
+this record was written; its stages are kept in its build folder, so only the sign-off run is left to make. Its
+sign-off run is recorded in ``closure_run51.rst``.
 
 Run 53: run 51's tree at global route
 -------------------------------------

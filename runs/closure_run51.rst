@@ -1,0 +1,89 @@
+Run 51 through sign-off, the slew ECO on its database, and the release run
+=========================================================================
+
+Run 51 is the first full run of the current flow (a137872): run 40's tree plan with a buffer for each arm of the four
+core clock roots, the repair margins and the grid hook. Its stages up to the views are recorded in
+``closure_run47.rst``. This record gives its sign-off run, the pictures and views taken from it, run 54 (the ECO
+stage's slew repair on its routed database) and run 55 (the release run).
+
+Run 51: the sign-off run
+------------------------
+
+``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of a137872, from 17:57 UTC. The
+first try of its sign-off run was cut off with the session at about 19:50 UTC. The same command in the same clone
+then found every stage up to date (each stage's inputs are compared by content) and made only the views check, the
+sign-off run and the own checks, from 20:08 to 20:59 UTC. Stage times from the flow's logs:
+
+============================ ========== =========
+stage                        time       peak
+============================ ========== =========
+synthesis                    3.3 min    1.0 GB
+floorplan, macros, grid      3.2 min    1.5 GB
+placement and its checks     17.4 min   2.2 GB
+clock tree                   13.9 min   3.0 GB
+global route with repair     28.2 min   5.4 GB
+detailed route, 14 threads   31.6 min   28.1 GB
+fill, final report, GDS      7.8 min    5.6 GB
+views                        about 5 min
+sign-off run, own checks     51 min
+============================ ========== =========
+
+The sign-off run's verdict::
+
+    SIGNOFF FAIL gordes_itu (not signed off): 22 passed; failed: drc, clocks, rebuilt; open: mutants, slack,
+    electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+``drc`` failed only on ``nothing fails under the pending row gordes_itu:drc: remove the row``; the row was removed
+after run 47 on main, but a137872 still held it. ``rebuilt`` compared run 40's committed views with run 51's. Both are
+settled by committing run 51's views and the pending file without the row. ``clocks`` is a new miss:
+
+    fail port_skew/func/SS/clk: 0.052902 ns (at most 0.04715), decompress.out_line[447]$_DFF_P_/CLK at 0.3588,
+    mean 0.3059; 2 of 1346 port registers over
+
+================================= ================================== ==================================
+figure                            run 40 (run 43 repeated it)        run 51
+================================= ================================== ==================================
+setup, func, SS                   -64.9 ps, 313 endpoints, -5.9 ns   -85.7 ps, 317 endpoints, -4.9 ns
+hold, func, SS                    -35.0 ps, 3 endpoints              -39.2 ps, 15 endpoints
+hold, func, FF                    -54.8 ps, 841 endpoints, -8.0 ns   -43.3 ps, 766 endpoints, -10.7 ns
+hold, shift and capture, FF       -54.8 ps                           -21.8 ps and -27.0 ps
+slew misses, SS, TT, FF           813, 23, 21 pins                   50, 7, 5 pins (worst 0.437 ns)
+capacitance misses                2 drivers, 24.8 fF                 none (worst 18.9 fF of 23.04)
+port register spread, clk, SS     45.7 ps                            52.9 ps (2 of 1,346 over 47.15)
+clk insertion and skew, SS        291.9 to 402.3 ps, 110.3 ps        283.9 to 398.1 ps, 114.2 ps
+worst clock pin slew, SS          220.0 ps                           136.3 ps
+DRC                               V7.AUX.1, 14 markers               no rule beyond a stock block's
+functional power (sign-off)       84.3 mW                            84.6 mW
+static drop, func, 1.25 times     1.79% VDD, 1.68% VSS               1.80% VDD, 1.62% VSS
+cell area                         22,848 um2                         23,136 um2
+================================= ================================== ==================================
+
+The worst setup endpoint moved from the base-delta encoders to a write-group clock gate's enable, reached from the
+``dc_wr_ready`` input. The port register spread follows the core clock. Sign-off measures it from the mean arrival of
+all ``clk`` registers, which fell from 317.8 to 305.9 ps at SS with the arm buffers, while the latest port register
+(363.5 ps in run 40, 358.8 ps now) stayed on the far arms. The two registers over the bar are the last flops of scan
+chains 6 and 5 (``decompress.out_line[447]`` at 52.9 ps and ``compress.payload_3[42]`` at 47.2 ps, flop 1414 of 1415
+in ``gordes_itu.chains``), whose only port is ``test_so``; the farthest EE or DC channel register,
+``write_in.port_data[206]``, is 40.6 ps from the mean. The scan clocks read 371.0 to 402.6 ps of insertion in shift at SS (run 40: 354.7 to 425.6 ps).
+
+``make pictures`` in run 51's clone afterwards drew ``routed.png`` (no router marker), ``ir_func.png`` (1.80% VDD,
+1.62% VSS at 1.25 times, 156.3 mW vectorless) and ``ir_shift.png`` (0.49% VDD, 0.44% VSS). The own checks passed
+but for ``scripts/clock_tree_report.sh``; the scan shift simulation shifted all 16 chains with no mismatch, and BIST
+passed on the final netlist.
+
+Run 54: the slew ECO on run 51's routed database
+------------------------------------------------
+
+Run 54 runs the ECO stage (``flow/eco.tcl`` with ``ECO_REPAIRS=design``) on a copy of run 51's
+``5_2_route_pre_eco.odb`` in a scratch work folder, six threads, to see whether the slew misses that the flow's
+global-route estimates leave can be repaired on the extracted database at the cost of a small second route. The
+extraction before the ECO read what sign-off read (hold -39.2 ps at SS and -43.3 ps at FF; setup -95.0 ps at SS
+against sign-off's -85.7 ps). The repair found 13 nets over the slew limit, resized 2 cells and inserted 10 buffers,
+and 28 nets were routed again. Its result was not known when the release commit was made.
+
+Run 55: the release run
+-----------------------
+
+``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release`` in a clean clone of the commit that holds run
+51's record, views and pictures, with an empty ``build/``. The flow is run 51's (only a comment differs), so the run
+is expected to repeat it. Its result was not known when the release commit was made.
