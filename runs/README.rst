@@ -497,12 +497,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run47.rst`
    * - 54
-     - ECO stage, slew and capacitance repair only (``ECO_REPAIRS=design``), on run 51's routed database, six threads
-     -
-     -
-     -
-     -
-     -
+     - ECO stage, slew and capacitance repair only (``ECO_REPAIRS=design``), on run 51's routed database, six threads; 43 min; slew misses 50 to 8 pins (OpenSTA, own extraction)
+     - -95.0 (own extraction)
+     - -5.2
+     - -43.2 ps at FF
+     - 0
+     - 0 (converged, 4 iterations)
      -
      - `closure_run51.rst`
    * - 55

@@ -74,12 +74,43 @@ passed on the final netlist.
 Run 54: the slew ECO on run 51's routed database
 ------------------------------------------------
 
-Run 54 runs the ECO stage (``flow/eco.tcl`` with ``ECO_REPAIRS=design``) on a copy of run 51's
+Run 54 ran the ECO stage (``flow/eco.tcl`` with ``ECO_REPAIRS=design``) on a copy of run 51's
 ``5_2_route_pre_eco.odb`` in a scratch work folder, six threads, to see whether the slew misses that the flow's
-global-route estimates leave can be repaired on the extracted database at the cost of a small second route. The
-extraction before the ECO read what sign-off read (hold -39.2 ps at SS and -43.3 ps at FF; setup -95.0 ps at SS
-against sign-off's -85.7 ps). The repair found 13 nets over the slew limit, resized 2 cells and inserted 10 buffers,
-and 28 nets were routed again. Its result was not known when the release commit was made.
+global-route estimates leave can be repaired on the extracted database at the cost of a small second route. It
+took 43 min from 21:00 UTC, with the extractions before and after.
+
+The extraction before the ECO read what sign-off read (hold -39.2 ps at SS and -43.3 ps at FF; setup -95.0 ps at SS
+against sign-off's -85.7 ps), and OpenSTA on it counted the same 50 slew misses as sign-off at SS. The repair and
+the route::
+
+    [INFO RSZ-0034] Found 13 slew violations.
+    [INFO RSZ-0039] Resized 2 instances.
+    [INFO RSZ-0038] Inserted 10 buffers in 13 nets.
+    [INFO FLW-0961] 12 cells new or resized, 28 nets to route again.
+    [INFO DRT-0199]   Number of violations = 334.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Pin access took 9 min and the four iterations 23 min at a peak of 29.3 GB, although only 28 nets were routed again:
+the router's first iteration walks the whole die whatever the number of changed nets. No ``DRT-1231`` stop came.
+
+================================= ============================ ============================
+figure (OpenSTA, own extraction)  before the ECO               after the ECO
+================================= ============================ ============================
+slew misses, every corner         50 pins, worst 437.0 ps      8 pins, worst 339.4 ps
+capacitance misses                none                         none
+setup, SS                         -95.0 ps, TNS -5.0 ns        -95.0 ps, TNS -5.2 ns
+hold, FF                          -43.3 ps, TNS -10.6 ns       -43.2 ps, TNS -10.6 ns
+detailed route violations         0                            0
+================================= ============================ ============================
+
+The eight left are three SE pins of clock gate clones (``_198531__clone_91`` to ``_95``, 321.7 to 335.1 ps, the
+misses that sign-off reads at FF), ``_153329_/A2`` (339.4 ps), ``_153312_/Y``, ``load_slew13520/A`` and
+``wire25351/A``. The ECO's ``repair_design`` runs without a slew margin, and the nets that it buffered were routed
+again with wires longer than their estimate. The ECO's database was not taken through fill, GDS and a sign-off run,
+so these are our own figures, not sign-off's. The stage stays off by default: the release run was already under way
+with run 51's flow, and the next step is the same stage with ``repair_design -slew_margin 20``.
 
 Run 55: the release run
 -----------------------

@@ -100,8 +100,10 @@ Open, each with its figure in `signoff/pending` or above:
 - Electrical: run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
   capacitance limit, left 50 pins over the slew limit at SS (worst 0.437 ns), 7 at TT and 5 at FF, and no
   capacitance miss, against 813 pins and two capacitance misses in run 40. The flow repairs against global-route
-  estimates, which read these nets lighter than the extraction does. The ECO stage's slew repair on run 51's routed
-  database is run 54 (`runs/closure_run51.rst`).
+  estimates, which read these nets lighter than the extraction does. The ECO stage with slew repair only, on run
+  51's routed database (run 54), repaired 13 nets and routed them again to zero violations in 43 min, which left 8
+  pins over in OpenSTA (worst 0.339 ns) against 50; it was not taken through sign-off and stays off by default
+  (`runs/closure_run51.rst`).
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`). On copies of the RTL with each survivor, a stress run with the DC
   mostly stalled and a cycle-by-cycle comparison of every output over all runs found no difference in any cycle
