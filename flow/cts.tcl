@@ -68,9 +68,6 @@ foreach sram_clock $::sram_clocks {
 detailed_placement
 global_connect
 
-# SCAN ORDER
-source [file join [file dirname [info script]] scan_reorder.tcl]
-
 # CONSTRAINTS WITH THE TREE
 # The port delays refer to the mean clock arrival at the registers, which the constraints measure only once the
 # tree is marked built. The flow has dropped SDC_FILE by this stage, so the path comes under a name of its own.
@@ -81,6 +78,12 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_group_balance.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# SCAN ORDER
+# The chain tails are chosen by their estimated clock arrival, so the order follows the balance of the groups,
+# which moved group 1's tails 20 ps later when it came first (run 56).
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 
 # SCAN PATHS
 # Functional mode holds test_se at 0, which hides every scan path from hold repair. Shift mode clocks each chain

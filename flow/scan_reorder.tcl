@@ -3,6 +3,10 @@
 # leaves, and the skew between leaves becomes hold on SI. Each chain keeps its flops and ends, and is stitched again
 # leaf by leaf: the leaves in a nearest-neighbour tour from the scan input, the flops of a leaf in a nearest-neighbour
 # walk. A synchronizer's two stages stay together, first stage first, so the first stage feeds only its second.
+# The last flop of a chain drives test_so, so sign-off holds it to the port register bar (47 ps from the mean clock
+# arrival). The tour therefore ends on a leaf that arrives just before the mean of all registers (run 51: two tails
+# at 47.2 and 52.9 ps). On run 51's tree, every register estimated 0 to 15 ps before the mean routed within -27 to
+# +10 ps of it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] scan_common.tcl]
@@ -42,6 +46,19 @@ proc scan_successor {net} {
   return [list]
 }
 
+# Estimated clock arrival of every register, in ps, by instance name.
+proc scan_clock_arrivals {} {
+  sta::find_timing_cmd 0
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[$path arrival] * 1e12}]
+    }
+  }
+  return $arrivals
+}
+
 # The flow sources its hooks inside a procedure, so the block is looked up again here rather than shared.
 proc scan_reorder {} {
   set block [ord::get_db_block]
@@ -54,6 +71,9 @@ proc scan_reorder {} {
   set pairs 0
   set wire_before 0
   set wire_after 0
+  set arrivals [scan_clock_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set tails [list]
   while {[set scan_in [$block findBTerm "test_si\[$chains\]"]] ne "NULL"} {
     set chain $chains
     incr chains
@@ -116,11 +136,43 @@ proc scan_reorder {} {
       dict set centres $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
     }
 
+    # Tail leaf
+    # Of the leaves that arrive 0 to 15 ps before the mean, the one nearest the scan output; without one, the leaf
+    # nearest 7 ps before the mean.
+    set leaf_arrival [dict create]
+    dict for {leaf members} $leaves {
+      set name [[lindex $members 0 end] getName]
+      if {![dict exists $arrivals $name]} {
+        utl::error FLW 973 "Chain $chain: no clock arrival at $name."
+      }
+      dict set leaf_arrival $leaf [dict get $arrivals $name]
+    }
+    set output_position [scan_centre $output_buffer]
+    set tail ""
+    dict for {leaf arrival} $leaf_arrival {
+      set offset [expr {$arrival - $mean}]
+      if {$offset > 0 || $offset < -15} continue
+      set distance [scan_distance $output_position [dict get $centres $leaf]]
+      if {$tail eq "" || $distance < $tail_distance} {
+        set tail $leaf
+        set tail_distance $distance
+      }
+    }
+    if {$tail eq ""} {
+      dict for {leaf arrival} $leaf_arrival {
+        set miss [expr {abs($arrival - $mean + 7)}]
+        if {$tail eq "" || $miss < $tail_miss} {
+          set tail $leaf
+          set tail_miss $miss
+        }
+      }
+    }
+
     # Leaf tour, then a walk inside each leaf
     set position [scan_centre $input_buffer]
     set order [list]
-    set remaining [dict keys $leaves]
-    while {[llength $remaining]} {
+    set remaining [lsearch -all -inline -not -exact [dict keys $leaves] $tail]
+    while {[llength $remaining] || $tail ne ""} {
       set best ""
       foreach leaf $remaining {
         set distance [scan_distance $position [dict get $centres $leaf]]
@@ -128,6 +180,10 @@ proc scan_reorder {} {
           set best $leaf
           set best_distance $distance
         }
+      }
+      if {$best eq ""} {
+        set best $tail
+        set tail ""
       }
       set remaining [lsearch -all -inline -not -exact $remaining $best]
       set members [dict get $leaves $best]
@@ -183,6 +239,7 @@ proc scan_reorder {} {
       if {[[$a findITerm CLK] getNet] eq [[$b findITerm CLK] getNet]} { incr same_after }
       set wire_after [expr {$wire_after + [scan_distance [scan_centre $a] [scan_centre $b]]}]
     }
+    lappend tails [expr {[dict get $arrivals [[lindex $order end] getName]] - $mean}]
     incr links [expr {[llength $order] - 1}]
     if {[llength $order] != [llength $flops]} {
       utl::error FLW 970 "Chain $chain: [llength $flops] flops before the new order and [llength $order] after."
@@ -191,6 +248,8 @@ proc scan_reorder {} {
   utl::info FLW 971 [format "Scan chains in leaf order: %d of %d links within one leaf, %d before; %.0f um between\
 flops, %.0f um before; %d synchronizer pairs kept; %d buffers removed from the old scan paths." $same_after $links \
     $same_before [expr {$wire_after / double($dbu)}] [expr {$wire_before / double($dbu)}] $pairs $removed]
+  utl::info FLW 974 [format "Chain tails from %.1f to %.1f ps against the mean clock arrival of %.1f ps." \
+    [tcl::mathfunc::min {*}$tails] [tcl::mathfunc::max {*}$tails] $mean]
 }
 
 scan_reorder

@@ -112,6 +112,59 @@ again with wires longer than their estimate. The ECO's database was not taken th
 so these are our own figures, not sign-off's. The stage stays off by default: the release run was already under way
 with run 51's flow, and the next step is the same stage with ``repair_design -slew_margin 20``.
 
+Runs 56 to 58: chain tails chosen by their clock arrival
+--------------------------------------------------------
+
+Sign-off's port register bar covers the last flop of each scan chain, since it drives ``test_so``. In run 51 the
+three chain tails of group 1 that the leaf tour happened to end on arrived 47.0 to 52.9 ps after the mean at SS
+routed, and two of them broke the bar. On run 51's tree-stage database, with the clock wires estimated on M5, the
+estimated arrivals follow the routed ones (correlation 0.79 over 22,617 registers), and every register estimated 0 to
+15 ps before the mean routed within -27.4 to +10.2 ps of it (4,932 registers). The reorder (``flow/scan_reorder.tcl``)
+therefore takes, for each chain, the leaf nearest the scan output among those estimated 0 to 15 ps before the mean,
+and tours the other leaves first. It needs the constraints and the propagated tree, so it moved after them in
+``flow/cts.tcl``.
+
+Each probe ran the tree stage on run 51's placed database, four threads (22 to 24 min). Tails against the mean of
+all registers, estimated at the end of the tree stage:
+
+=========================================== ========================== ===================
+tail choice                                 chain tails                scan wire
+=========================================== ========================== ===================
+run 51, as the tour ends                    -28.6 to +24.8 ps          73,636 um
+run 56, near the chain's own mean           -33.5 to +14.7 ps          75,074 um
+run 57, near the mean, before the balance   -27.5 to +19.7 ps          75,333 um
+run 58, near the mean, after the balance    -14.7 to -0.8 ps           75,333 um
+=========================================== ========================== ===================
+
+Run 56 stopped once on ``FLW-0973`` (no clock arrival at ``registers.s_axi_rdata[0]``), since the first version read
+only ``clk`` registers and chain 0 holds ``cfg_clk`` ones; the arrivals now come from every register. Runs 56 and 57
+chose before the group balance, which then moved group 1 (chains 4 to 7) 20 ps later with its two delay buffers, so
+run 58 reorders after the balance.
+
+Run 58 then went through global route with repair, four threads (52 min, beside the release run's detailed route).
+Figures of the stage's own report, and chain tails with the global routes' parasitics at SS:
+
+================================= ================================ ================================
+figure at global route            run 51                           run 58
+================================= ================================ ================================
+chain tails against the mean      -37.4 to +55.8 ps                -33.7 to +19.4 ps
+setup, stage report               -84.6 ps, TNS -0.45 ns           -2.3 ps, TNS -0.005 ns
+hold, stage report                -44.6 ps, TNS -12.2 ns           -56.7 ps, TNS -14.7 ns
+hold at SS alone                  -41.3 ps                         -38.9 ps
+repair_design                     494 nets, 967 buffers            498 nets, 977 buffers
+================================= ================================ ================================
+
+The tails are where they were aimed, and the farthest (chain 15, -33.7 ps) is as far as run 51's
+``write_in.port_data[206]`` routed (-40.6 ps), within the bar. The setup and hold changes come from the repairs
+taking other turns on a database whose scan nets changed, not from the tails; the worst setup paths of run 51 (the
+``arbiter.wr_group[4]`` clock gate enables) are not among run 58's worst. The worse hold total at FF is a cost to
+watch in the next full run. The change is in the flow after the release commit and has not been through a full run.
+
+Run 59: the ECO with the flow's margins
+---------------------------------------
+
+RUN59_TEXT
+
 Run 55: the release run
 -----------------------
 

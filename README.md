@@ -95,8 +95,10 @@ Open, each with its figure in `signoff/pending` or above:
 - Port register spread: 52.9 ps at SS against 47.15 ps, 2 of 1,346 registers over (run 51). Both are the last flops
   of scan chains 5 and 6, whose only port is their chain's `test_so`; the farthest register of an EE or DC channel
   is 40.6 ps from the mean. Run 40 met it at 45.7 ps. With the arm buffers the mean arrival of the `clk` registers
-  came 11.9 ps earlier while the latest stayed, so this follows the core clock spread. No attempt has been made at
-  it on its own.
+  came 11.9 ps earlier while the latest stayed, so this follows the core clock spread. Since the release commit, the
+  scan reorder ends each chain on a leaf that arrives just before the mean (runs 56 to 58): at global route the
+  chain tails lie within -33.7 to +19.4 ps of the mean, against up to +55.8 ps in run 51, with setup at -2.3 ps
+  and hold at FF at -56.7 ps. It has not been through a full run.
 - Electrical: run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
   capacitance limit, left 50 pins over the slew limit at SS (worst 0.437 ns), 7 at TT and 5 at FF, and no
   capacitance miss, against 813 pins and two capacitance misses in run 40. The flow repairs against global-route
