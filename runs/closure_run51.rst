@@ -163,7 +163,9 @@ watch in the next full run. The change is in the flow after the release commit a
 Run 59: the ECO with the flow's margins
 ---------------------------------------
 
-RUN59_TEXT
+Run 59 repeats run 54 with the flow's margins given to the ECO's ``repair_design`` (``-slew_margin 20
+-cap_margin 10``, as every other repair of the flow), on the same database and with run 54's extraction before the
+ECO, six threads. It was running when this record was written.
 
 Run 55: the release run
 -----------------------

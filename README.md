@@ -12,10 +12,11 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 The design is **not signed off**. The RTL is frozen at commit be3ce3e. The figures below come from run 51, `make
 signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of a137872 with an empty `build/`, whose
-record is `runs/signoff.csv` and whose views are in `views/`. This commit carries run 51's flow unchanged (later
-commits touched only a comment in `flow/clock_trunk.tcl`, records and documents). The release run, `make signoff
-THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of this commit, is run 55; its verdict is added
-here when it ends. Run 51's sign-off run ended in:
+record is `runs/signoff.csv` and whose views are in `views/`. The release commit, d8ed375, carries run 51's flow
+unchanged apart from a comment in `flow/clock_trunk.tcl`. The release run, `make signoff THREADS=8 ROUTE_THREADS=14
+SIGNOFF_ARGS=--release` in a clean clone of d8ed375, is run 55; its verdict is added here when it ends. Commits after
+d8ed375 change the scan reorder's chain tails (58fcfac) and the ECO's repair margins, which have been judged at
+global route and on run 51's routed database but not through a full run. Run 51's sign-off run ended in:
 
     SIGNOFF FAIL gordes_itu (not signed off): 22 passed; failed: drc, clocks, rebuilt; open: mutants, slack,
     electrical; not applicable: lock, frozen, antenna, levels, faults, record
