@@ -41,7 +41,7 @@ $(STAMPS)/droute.digest: FORCE
 	@$(DIGEST) $@ $(SETTINGS):ROUTING
 
 $(STAMPS)/route.digest: FORCE
-	@$(DIGEST) $@ flow/eco.tcl flow/eco_extract.tcl ECO=$(ECO)
+	@$(DIGEST) $@ flow/eco.tcl flow/eco_extract.tcl ECO=$(ECO) ECO_REPAIRS=$(ECO_REPAIRS)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -65,13 +65,16 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # iteration at the pace and memory of a first route; run 42), so the stage costs more than a route of its own. Off,
 # the router's database goes to the fill stage as it is.
 ECO ?= 0
+# Slew and capacitance only: a hold repair there placed 3,794 buffers and its route did not end (run 48).
+ECO_REPAIRS ?= design
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
 ifeq ($(ECO),1)
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_before ECO_ODB=5_2_route_pre_eco.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_before.spef ECO_LABEL=routed
-	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	    ECO_REPAIRS='$(ECO_REPAIRS)'
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_LABEL="after the ECO"
 else

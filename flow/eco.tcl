@@ -32,8 +32,10 @@ foreach repair $repairs {
   }
 }
 global_route -start_incremental
+# The repair keeps the flow's slew and capacitance margins, since the nets that it buffers are routed again with
+# wires longer than their estimate (run 54: without them, 50 slew misses fell to 8, not to none).
 if {"design" in $repairs} {
-  repair_design -verbose
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0 -repair_tns 100

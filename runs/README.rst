@@ -514,3 +514,39 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run51.rst`
+   * - 56
+     - tree stage on run 51's placed database, chain tails chosen near their chain's own mean arrival, four threads; stopped once on ``FLW-0973`` (``cfg_clk`` registers), then ran; tails -33.5 to +14.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run51.rst`
+   * - 57
+     - as run 56, tails near the mean of all registers, chosen before the group balance; tails -27.5 to +19.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run51.rst`
+   * - 58
+     - as run 57, chosen after the group balance (58fcfac), then global route with repair, four threads; tails -33.7 to +19.4 ps at global route
+     - -2.3 (global route)
+     - -0.005
+     - -56.7 ps at FF
+     - 0
+     -
+     -
+     - `closure_run51.rst`
+   * - 59
+     - ECO stage as run 54 with the flow's slew and capacitance margins, six threads; 58 min; slew misses 50 to 6 pins (OpenSTA, own extraction)
+     - -100.7 (own extraction)
+     - -5.9
+     - -46.5 ps at FF
+     - 0
+     - 0 (converged, 4 iterations)
+     -
+     - `closure_run51.rst`

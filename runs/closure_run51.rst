@@ -163,9 +163,35 @@ watch in the next full run. The change is in the flow after the release commit a
 Run 59: the ECO with the flow's margins
 ---------------------------------------
 
-Run 59 repeats run 54 with the flow's margins given to the ECO's ``repair_design`` (``-slew_margin 20
+Run 59 repeated run 54 with the flow's margins given to the ECO's ``repair_design`` (``-slew_margin 20
 -cap_margin 10``, as every other repair of the flow), on the same database and with run 54's extraction before the
-ECO, six threads. It was running when this record was written.
+ECO, six threads. It took 58 min, beside the release run's sign-off run::
+
+    [INFO RSZ-0034] Found 243 slew violations.
+    [INFO RSZ-0039] Resized 45 instances.
+    [INFO RSZ-0038] Inserted 267 buffers in 206 nets.
+    [INFO FLW-0961] 312 cells new or resized, 613 nets to route again.
+    [INFO DRT-0199]   Number of violations = 6271.
+    [INFO DRT-0199]   Number of violations = 242.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+
+================================= ============================ ============================ ============================
+figure (OpenSTA, own extraction)  before the ECO               run 54, no margin            run 59, margins
+================================= ============================ ============================ ============================
+slew misses, every corner         50 pins, worst 437.0 ps      8 pins, worst 339.4 ps       6 pins, worst 335.4 ps
+setup, SS                         -95.0 ps, TNS -5.0 ns        -95.0 ps, TNS -5.2 ns        -100.7 ps, TNS -5.9 ns
+hold, FF                          -43.3 ps, TNS -10.6 ns       -43.2 ps, TNS -10.6 ns       -46.5 ps, TNS -11.2 ns
+detailed route                    0 violations                 4 iterations, 23 min         4 iterations, 36 min
+================================= ============================ ============================ ============================
+
+The margin took two more pins off and cost 5.7 ps of setup and 3.2 ps of hold. What is left is not a matter of
+margin: four of the six are SE pins of the write-group clock gate clones (``_198531__clone_91`` to ``_95``, 321.9 to
+335.4 ps), which hang on one scan enable net that neither the flow's repairs nor the ECO's buffer, and the other two
+are ``load_slew13520/A`` and ``wire25351/A``, inputs of buffers that repair itself placed. The next step is at the
+cause: a scan enable branch of its own for the clock gate clones in ``flow/clock_gate_clones.tcl``. The ECO stage
+stays off by default; ``make ECO=1`` now runs it with slew and capacitance repair only (``ECO_REPAIRS``), with the
+flow's margins.
 
 Run 55: the release run
 -----------------------

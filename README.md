@@ -105,7 +105,9 @@ Open, each with its figure in `signoff/pending` or above:
   capacitance miss, against 813 pins and two capacitance misses in run 40. The flow repairs against global-route
   estimates, which read these nets lighter than the extraction does. The ECO stage with slew repair only, on run
   51's routed database (run 54), repaired 13 nets and routed them again to zero violations in 43 min, which left 8
-  pins over in OpenSTA (worst 0.339 ns) against 50; it was not taken through sign-off and stays off by default
+  pins over in OpenSTA (worst 0.339 ns) against 50. With the flow's margins (run 59) it left 6 pins at a cost of 5.7
+  ps of setup; four of them are SE pins of the write-group clock gate clones on one scan enable net that no repair
+  buffers, the cause to fix next. Neither was taken through sign-off, and the stage stays off by default
   (`runs/closure_run51.rst`).
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`). On copies of the RTL with each survivor, a stress run with the DC
@@ -152,7 +154,7 @@ counts.
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; `ECO=1` adds the ECO stage on the routed database (off: the router routes the whole design again after it, run 42) |
+| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; `ECO=1` adds the ECO stage on the routed database, slew and capacitance repair with the flow's margins (`ECO_REPAIRS`), off by default (runs 54 and 59) |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
