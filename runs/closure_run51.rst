@@ -105,8 +105,8 @@ hold, FF                          -43.3 ps, TNS -10.6 ns       -43.2 ps, TNS -10
 detailed route violations         0                            0
 ================================= ============================ ============================
 
-The eight left are three SE pins of clock gate clones (``_198531__clone_91`` to ``_95``, 321.7 to 335.1 ps, the
-misses that sign-off reads at FF), ``_153329_/A2`` (339.4 ps), ``_153312_/Y``, ``load_slew13520/A`` and
+The eight left are four SE pins of the compress stage's clock gate clones (``_198531__clone_91`` to ``_95``, 321.7
+to 335.1 ps, the misses that sign-off reads at FF), ``_153329_/A2`` (339.4 ps), ``_153312_/Y``, ``load_slew13520/A`` and
 ``wire25351/A``. The ECO's ``repair_design`` runs without a slew margin, and the nets that it buffered were routed
 again with wires longer than their estimate. The ECO's database was not taken through fill, GDS and a sign-off run,
 so these are our own figures, not sign-off's. The stage stays off by default: the release run was already under way
@@ -186,10 +186,11 @@ detailed route                    0 violations                 4 iterations, 23 
 ================================= ============================ ============================ ============================
 
 The margin took two more pins off and cost 5.7 ps of setup and 3.2 ps of hold. What is left is not a matter of
-margin: four of the six are SE pins of the write-group clock gate clones (``_198531__clone_91`` to ``_95``, 321.9 to
-335.4 ps), which hang on one scan enable net that neither the flow's repairs nor the ECO's buffer, and the other two
-are ``load_slew13520/A`` and ``wire25351/A``, inputs of buffers that repair itself placed. The next step is at the
-cause: a scan enable branch of its own for the clock gate clones in ``flow/clock_gate_clones.tcl``. The ECO stage
+margin: four of the six are SE pins of clones of the compress stage's clock gate (``_198531_``, enabled by
+``compress.stage_valid``; ``_198531__clone_91`` to ``_95``, 321.9 to 335.4 ps), 23 of which share one scan enable
+net behind a single repair buffer (``wire25494``), and the other two are ``load_slew13520/A`` and ``wire25351/A``,
+inputs of buffers that repair itself placed. The next step is at the cause: scan enable branches of their own for
+the clock gate clones in ``flow/clock_gate_clones.tcl``. The ECO stage
 stays off by default; ``make ECO=1`` now runs it with slew and capacitance repair only (``ECO_REPAIRS``), with the
 flow's margins.
 

@@ -106,8 +106,8 @@ Open, each with its figure in `signoff/pending` or above:
   estimates, which read these nets lighter than the extraction does. The ECO stage with slew repair only, on run
   51's routed database (run 54), repaired 13 nets and routed them again to zero violations in 43 min, which left 8
   pins over in OpenSTA (worst 0.339 ns) against 50. With the flow's margins (run 59) it left 6 pins at a cost of 5.7
-  ps of setup; four of them are SE pins of the write-group clock gate clones on one scan enable net that no repair
-  buffers, the cause to fix next. Neither was taken through sign-off, and the stage stays off by default
+  ps of setup; four of them are SE pins of the compress stage's clock gate clones, 23 of which share one scan enable
+  net behind a single buffer, the cause to fix next. Neither was taken through sign-off, and the stage stays off by default
   (`runs/closure_run51.rst`).
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`). On copies of the RTL with each survivor, a stress run with the DC
