@@ -16,7 +16,8 @@ on its database, and the release run" describe its stages and its sign-off run. 
 and so do the pin, clock, scan, drop and power figures below, each marked with its run. Run 40, the first such run
 with a converged route (run record Closure runs 40 to 42), is given beside them for comparison. A figure that was
 measured only on an earlier run is marked with that run and was not repeated on run 51. The release run of run 51's
-flow is run 55, made from the commit that holds these notes. Figures that rest on the SRAMs' typical-only views are
+flow is run 55, made from d8ed375. It repeated run 51 exactly and ended in SIGNOFF FAIL (mutants, slack, clocks and
+electrical), so the block is not signed off. Figures that rest on the SRAMs' typical-only views are
 marked as estimates.
 
 Outline and pins

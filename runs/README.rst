@@ -506,13 +506,13 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run51.rst`
    * - 55
-     - release run: ``make signoff`` with ``--release`` in a clean clone of the commit holding run 51's record and views
-     -
-     -
-     -
-     -
-     -
-     -
+     - release run: ``make signoff`` with ``--release`` in a clean clone of d8ed375 (run 51's record and views), 3 h 29 min; repeated run 51 exactly; ``SIGNOFF FAIL`` (mutants, slack, clocks, electrical)
+     - -85.7 (routed, SPEF)
+     - -4.9
+     - -43.3 ps at FF
+     - 0
+     - 0; sign-off DRC clean
+     - 23,136
      - `closure_run51.rst`
    * - 56
      - tree stage on run 51's placed database, chain tails chosen near their chain's own mean arrival, four threads; stopped once on ``FLW-0973`` (``cfg_clk`` registers), then ran; tails -33.5 to +14.7 ps
@@ -548,5 +548,14 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - -46.5 ps at FF
      - 0
      - 0 (converged, 4 iterations)
+     -
+     - `closure_run51.rst`
+   * - 60
+     - ``make signoff`` of 3020133 (chain tails by clock arrival) in a clean clone, ``--record``; started 00:28 UTC, not ended at landing
+     -
+     -
+     -
+     -
+     -
      -
      - `closure_run51.rst`

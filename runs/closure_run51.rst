@@ -197,6 +197,35 @@ flow's margins.
 Run 55: the release run
 -----------------------
 
-``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release`` in a clean clone of the commit that holds run
-51's record, views and pictures, with an empty ``build/``. The flow is run 51's (only a comment differs), so the run
-is expected to repeat it. Its result was not known when the release commit was made.
+``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release`` in a clean clone of d8ed375, which holds run 51's
+record, views, pictures and notes, with an empty ``build/``, from 21:16:47 to 00:45:27 UTC (3 h 29 min). Runs 54 and
+56 to 59 ran beside it on up to six threads, so its stages ran slower than run 51's:
+
+============================ ========== ==========
+stage                        run 55     run 51
+============================ ========== ==========
+synthesis to placement       29 min     24 min
+clock tree                   18 min     14 min
+global route with repair     37 min     28 min
+detailed route, 14 threads   45 min     32 min
+fill, final report, views    13 min     13 min
+sign-off run, own checks     66 min     51 min
+============================ ========== ==========
+
+It repeated run 51 exactly: the final netlist, DEF and scan chains are byte for byte run 51's, and so is the SPEF
+apart from its date line. Sign-off's ``rebuilt`` passed on the committed views (3 of 3) and ``record`` on all 18
+figures of run 51's ``runs/signoff.csv``. The verdict::
+
+    SIGNOFF FAIL gordes_itu (not signed off): 25 passed; failed: mutants, slack, clocks, electrical; not applicable:
+    lock, frozen, antenna, levels, faults
+
+With ``--release`` the pending rows do not make a check open, so the four checks with misses fail. Their figures
+are run 51's (the slack, electrical, port register and mutant rows of ``signoff/pending``). DRC passed. Every own
+check passed except ``scripts/clock_tree_report.sh``.
+
+Run 60: the chain tails through a full run
+------------------------------------------
+
+``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of 3020133 (the chain tails of
+run 58, the ECO's margins with the stage off), from 00:28 UTC. Its placement should repeat run 51's, since nothing
+before the tree stage changed. It had not ended when this record was written.

@@ -10,23 +10,33 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ![routed layout of run 51: macros, power straps, and the router's violation markers (none left)](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit be3ce3e. The figures below come from run 51, `make
-signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of a137872 with an empty `build/`, whose
-record is `runs/signoff.csv` and whose views are in `views/`. The release commit, d8ed375, carries run 51's flow
-unchanged apart from a comment in `flow/clock_trunk.tcl`. The release run, `make signoff THREADS=8 ROUTE_THREADS=14
-SIGNOFF_ARGS=--release` in a clean clone of d8ed375, is run 55; its verdict is added here when it ends. Commits after
-d8ed375 change the scan reorder's chain tails (58fcfac) and the ECO's repair margins, which have been judged at
-global route and on run 51's routed database but not through a full run. Run 51's sign-off run ended in:
+The design is **not signed off**. The RTL is frozen at commit be3ce3e. The release commit is d8ed375, and its release
+run is run 55: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of d8ed375 with an
+empty `build/`, in 3 h 29 min with probes beside it. Its verdict:
+
+    SIGNOFF FAIL gordes_itu (not signed off): 25 passed; failed: mutants, slack, clocks, electrical; not applicable:
+    lock, frozen, antenna, levels, faults
+
+With `--release` nothing may be open, so the misses listed in `signoff/pending` count as failures. Every own check
+passed except `scripts/clock_tree_report.sh` (clock insertion and skew). Each miss stands in `signoff/pending` with
+its figure, its cause and the attempts made (`runs/closure_run51.rst` and the records it names).
+
+The figures below come from run 51, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone
+of a137872, whose flow d8ed375 carries unchanged apart from a comment in `flow/clock_trunk.tcl`. Run 55 repeated it
+exactly: the same final netlist, DEF, scan chains and SPEF apart from its date line, `rebuilt` passed on run 51's
+committed views, and `record` on all 18 figures of `runs/signoff.csv`, run 51's record (signoff does not let a
+release run write the record itself). Run 51's own sign-off run, with the pending rows, ended in:
 
     SIGNOFF FAIL gordes_itu (not signed off): 22 passed; failed: drc, clocks, rebuilt; open: mutants, slack,
     electrical; not applicable: lock, frozen, antenna, levels, faults, record
 
-Of these, `drc` failed only on the pending row that this commit removes (the deck found no rule beyond a stock
-block's) and `rebuilt` only because run 51's clone still held run 40's views, which this commit replaces with run 51's.
-`clocks` is a real miss: two port registers of `clk` arrive 52.9 and 47.2 ps after the mean register arrival at SS,
-against 47.15 ps (2 of 1,346). Every own check passed except `scripts/clock_tree_report.sh` (clock insertion and skew). Each miss stands in
-`signoff/pending` with its figure, its cause and the attempts made (`runs/closure_run51.rst` and the records it
-names).
+There `drc` failed only on a pending row that d8ed375 removes (the deck found no rule beyond a stock block's), and
+`rebuilt` only because a137872 still held run 40's views. `clocks` is a real miss: two port registers of `clk`
+arrive 52.9 and 47.2 ps after the mean register arrival at SS, against 47.15 ps (2 of 1,346).
+
+Commits after d8ed375 change the scan reorder's chain tails (58fcfac) and the ECO's repair margins (b937494). They
+have been judged at global route and on run 51's routed database, not through a full run. Run 60, `make signoff`
+with `--record` in a clean clone of 3020133, started at 00:28 UTC and had not ended at this landing.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
@@ -59,7 +69,7 @@ port register spread now misses its bar by 5.8 ps.
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 51 sign-off | met |
 | electrical (slew, capacitance) | within the Liberty limits in every mode and corner | 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 51 sign-off | open |
 | CI time | about 20 min | 18 min 45 s, passing, in a fresh clone on this machine (run 52, a137872); the landing CI at 6d1788b took 32 min 20 s, and 35 min 24 s at e66e02d beside a placement run | `.ci/run`, run 52 (`runs/ci_time.rst`) | met on this machine; the landing CI gives its own figure |
-| make signoff from a clean checkout | about five hours | 1 h 50 min to the views, then the sign-off run with the own checks beside it, 51 min (the first try of that run was cut by the end of a session and run again in the same build) | run 51, a137872 | met |
+| make signoff from a clean checkout | about five hours | 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 55, d8ed375; run 51 | met |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -116,8 +126,8 @@ Open, each with its figure in `signoff/pending` or above:
 - CI: `.ci/run` passed in 18 min 45 s in a fresh clone of a137872 on this machine (run 52), against the 20 aimed
   at; at e66e02d, with a placement run beside it for its whole length, it took 35 min 24 s, and the landing CI at
   6d1788b took 32 min 20 s (`runs/ci_time.rst`). What runs beside CI sets its time.
-- Release 1.0: run 55, the release run of this commit, is still to end. The block will not be signed off by it,
-  since the misses above remain.
+- Release 1.0: made from the best routed flow, not signed off. Run 55, the release run of d8ed375, ended in SIGNOFF
+  FAIL with mutants, slack, clocks and electrical failed, the misses above.
 - `-max_iterations` did not bound OpenROAD's hold repair at global route, nor either repair in the ECO (runs 41 and
   42).
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
