@@ -59,7 +59,13 @@ cell area                         22,848 um2                         23,136 um2
 ================================= ================================== ==================================
 
 The worst setup endpoint moved from the base-delta encoders to a write-group clock gate's enable, reached from the
-``dc_wr_ready`` input. The port register spread follows the core clock. Sign-off measures it from the mean arrival of
+``dc_wr_ready`` input. Read in the release run's ``setup.rpt`` (func, SS), the path starts at the port's 470 ps budget after
+the reference register (330.4 ps), goes through ``input283``, an OR2 with 26 loads (``_137455_``), an OA21 and
+``rebuffer25801``, and then spends 102 ps on the wire to the clone's ENA (306 ps of slew at the pin). The clone
+sees its clock at 262 ps, 68 ps before the reference register, so the enable has 68 ps less than a register beside
+it would. The clones of ``arbiter.wr_group[4].gate`` stand by their registers across the die, and one repair buffer
+drives four of them. A buffer tree for the enable of each cloned gate, placed with the clones, is the next step; the
+setup repair at global route did not build one. The port register spread follows the core clock. Sign-off measures it from the mean arrival of
 all ``clk`` registers, which fell from 317.8 to 305.9 ps at SS with the arm buffers, while the latest port register
 (363.5 ps in run 40, 358.8 ps now) stayed on the far arms. The two registers over the bar are the last flops of scan
 chains 6 and 5 (``decompress.out_line[447]`` at 52.9 ps and ``compress.payload_3[42]`` at 47.2 ps, flop 1414 of 1415
