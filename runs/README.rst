@@ -551,7 +551,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run51.rst`
    * - 60
-     - ``make signoff`` of 3020133 (chain tails by clock arrival) in a clean clone, ``--record``; started 00:28 UTC, not ended at landing
+     - ``make signoff`` of 3020133 (chain tails by clock arrival) in a clean clone, ``--record``; started 00:28 UTC; placement equal to run 51's, tree stage equal to run 58's; in global route at landing
      -
      -
      -

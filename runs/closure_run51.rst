@@ -234,4 +234,7 @@ Run 60: the chain tails through a full run
 
 ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of 3020133 (the chain tails of
 run 58, the ECO's margins with the stage off), from 00:28 UTC. Its placement should repeat run 51's, since nothing
-before the tree stage changed. It had not ended when this record was written.
+before the tree stage changed. Its placed database is byte for byte run 51's, and its tree-stage database
+(``4_cts.odb``, eight threads) is byte for byte run 58's (four threads), with the same chain tails (-14.5 to -3.4 ps
+estimated) and the same slack after the tree (setup +0.1 ps, hold -20.2 ps, TNS -67 ps). It was in global route at
+01:25 UTC and had not ended when this record was written; its build keeps every finished stage.
