@@ -60,13 +60,15 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # The ECO stage repairs the routed database with its extracted parasitics and routes the changed nets again. It
 # writes the database that the fill stage takes. The extractions before and after run in sessions of their own,
 # which write no database (see flow/eco_extract.tcl).
-# The stage is off unless ECO=1 is given. After its repair, the incremental global route of the 10,551 changed nets
-# took about 30 minutes, and the detailed router then routed the whole design again (pin access 17 minutes, the first
-# iteration at the pace and memory of a first route; run 42), so the stage costs more than a route of its own. Off,
-# the router's database goes to the fill stage as it is.
-ECO ?= 0
-# Slew and capacitance only: a hold repair there placed 3,794 buffers and its route did not end (run 48).
-ECO_REPAIRS ?= design
+# The stage is on unless ECO=0 is given; off, the router's database goes to the fill stage as it is. On run 42's
+# route the incremental global route of 10,551 changed nets took about 30 minutes and the detailed router then routed
+# the whole design again, and run 48's hold repair placed 3,794 buffers whose route stopped on DRT-1231 (the retry
+# in flow/eco.tcl mends that). On run 51's routed database, with the routes of the flow since, the repairs read
+# (run 61's probe, OpenSTA on the ECO's own extraction, before legalizing): slew and capacitance, 243 nets; hold at
+# the fast corner -43.3 to -3.0 ps (TNS -11.0 ns to -6.9 ps) for 0.9% of cell area, setup staying at -63.5 ps; setup
+# then -63.5 to about -34 ps. The slew repair alone took run 51's 50 slew misses to 6 (run 59).
+ECO ?= 1
+ECO_REPAIRS ?= design setup hold
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute

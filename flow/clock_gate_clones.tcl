@@ -24,7 +24,64 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN ENABLE OF THE LEAF GATES
+# A gate's SE pin hangs on the scan enable tree's leaf next to where synthesis left the gate, and its copies took
+# that one net across the core: in run 51, 23 copies of one gate shared one scan enable net of 49 fF behind one
+# buffer, whose far pins read 335 ps of slew at SS after routing. The resizer's estimate of that net stayed under the
+# limit, so no repair split it, after the tree or in the ECO. Every scan flop's SE and every gate's SE is test_se
+# through buffers, so each leaf gate takes instead the scan enable leaf net that most of its cluster's flops share.
+# The walk up a net's buffers to its port tells that the two nets carry the same signal.
+proc net_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc cluster_scan_enable {cluster fallback} {
+  if {$fallback eq "NULL" || [net_source $fallback] ne "test_se"} {
+    return $fallback
+  }
+  set counts [dict create]
+  foreach load $cluster {
+    set se [[[lindex $load 0] getInst] findITerm SE]
+    if {$se eq "NULL"} continue
+    set net [$se getNet]
+    if {$net eq "NULL"} continue
+    dict incr counts [$net getName]
+  }
+  set best ""
+  set best_count 0
+  dict for {name count} $counts {
+    if {$count > $best_count} {
+      set best $name
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    return $fallback
+  }
+  set net [[ord::get_db_block] findNet $best]
+  if {[net_source $net] ne "test_se"} {
+    return $fallback
+  }
+  return $net
+}
+
 set clones 0
+set moved_se 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
@@ -35,22 +92,38 @@ foreach gate $gates {
   lassign [cluster_centre [lindex $clusters 0]] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  set gate_se [[$gate findITerm SE] getNet]
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
     set name "[$gate getName]_clone_$index"
     set inputs [dict create]
-    foreach pin {CLK ENA SE} {
+    foreach pin {CLK ENA} {
       set net [[$gate findITerm $pin] getNet]
       if {$net ne "NULL"} {
         dict set inputs $pin $net
       }
     }
+    set se [cluster_scan_enable $cluster $gate_se]
+    if {$se ne "NULL"} {
+      dict set inputs SE $se
+      if {$se ne $gate_se} {
+        incr moved_se
+      }
+    }
     leaf_driver $block $clone_master $name $inputs GCLK "${name}_gclk" $cluster
     incr clones
   }
+  set se [cluster_scan_enable [lindex $clusters 0] $gate_se]
+  if {$se ne $gate_se} {
+    set se_pin [$gate findITerm SE]
+    $se_pin disconnect
+    $se_pin connect $se
+    incr moved_se
+  }
 }
 utl::info FLW 951 "[llength $gates] clock gates split into [expr {[llength $gates] + $clones}] leaf gates of $clone_cell."
+utl::info FLW 975 "$moved_se leaf gates moved to the scan enable leaf of their cluster's flops."
 
 # UNGATED LOADS
 # The flops and SRAMs that the mode muxes clock directly get leaf buffers over the same clusters, so that every

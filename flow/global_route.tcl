@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # 41, with the clock wire rule, 2,087 endpoints for 44 minutes, past the 600 iterations given to -max_iterations,
 # with its worst endpoint at -39.9 ps throughout. On the routed database, with extracted parasitics, the ECO stage
 # repaired 2,514 hold endpoints (TNS -8.4 ns to -0.2 ns) in minutes (run 42), but its detailed route then routed the
-# whole design again, so the ECO stage is off by default (make ECO=1). This stage repairs setup only. The flow sources this hook inside a procedure; the procedure
+# whole design again. The ECO stage repairs hold on the routed database (flow/backend.mk); this stage repairs setup only. The flow sources this hook inside a procedure; the procedure
 # below replaces the flow's own in the global namespace.
 rename repair_timing_helper stock_repair_timing_helper
 proc repair_timing_helper {args} {
