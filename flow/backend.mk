@@ -41,7 +41,7 @@ $(STAMPS)/droute.digest: FORCE
 	@$(DIGEST) $@ $(SETTINGS):ROUTING
 
 $(STAMPS)/route.digest: FORCE
-	@$(DIGEST) $@ flow/eco.tcl flow/eco_extract.tcl ECO=$(ECO) ECO_REPAIRS=$(ECO_REPAIRS)
+	@$(DIGEST) $@ flow/eco.tcl flow/eco_extract.tcl ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)'
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
