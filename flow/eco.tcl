@@ -88,7 +88,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # ROUTE THE CHANGED NETS
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The wires of every
-# net on that pin's cell are then removed too, and the router runs again.
+# net on that pin's cell are then removed too, and the router runs again. Run 63 stopped so twice, on two cells of
+# verify.buffer[0] among new hold buffers, each time in the third iteration, so a second stop removes every signal
+# net's wires and the router routes the whole design again from the global routes.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -107,12 +109,23 @@ if {[dict size $nets] > 0} {
     if {$cell eq "NULL"} {
       error $message
     }
-    utl::warn FLW 962 "Routing again without the wires of the nets on $cell_name."
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {$attempt == 1} {
+      utl::warn FLW 962 "Routing again without the wires of the nets on $cell_name."
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
+    } else {
+      set removed 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+      utl::warn FLW 965 "Stopped again at $cell_name: routing all $removed signal nets again from the global routes."
     }
   }
 } else {
