@@ -551,11 +551,38 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run51.rst`
    * - 60
-     - ``make signoff`` of 3020133 (chain tails by clock arrival) in a clean clone, ``--record``; started 00:28 UTC; placement equal to run 51's, tree stage equal to run 58's; in global route at landing
+     - ``make signoff`` of 3020133 (chain tails by clock arrival) in a clean clone, ``--record``; stopped in global route with the session, then went on from the stages that had ended; ``SIGNOFF FAIL`` (open: slack, electrical, mutants; the port register row is stale: every port register within the bar)
+     - -79.3 (sign-off)
+     - -4.13
+     - -54.4 ps at FF
+     - 0
+     - 0 (converged)
+     - 23,134
+     - `closure_run60.rst`
+   * - 61
+     - probe: the ECO stage's slew, hold and setup repairs on run 51's routed database, without legalizing or routing, four threads, 16 min; hold at FF -43.3 to -3.0 ps, then setup -65.1 to -3.7 ps (own extraction, optimistic for changed nets)
+     - -3.7 (own extraction)
+     - -0.004
+     - -14.3 ps at FF
+     -
+     -
+     -
+     - `closure_run60.rst`
+   * - 62
+     - tree stage on run 51's placed database with each leaf clock gate on its cluster's scan enable leaf (9374c0a), four threads; 2,239 leaf gates moved; stopped in global route, since run 63 repeats it
      -
      -
      -
      -
      -
      -
-     - `closure_run51.rst`
+     - `closure_run60.rst`
+   * - 63
+     - ``make signoff`` of 424d107 (scan enable leaves of the leaf gates, the ECO stage on with slew, setup and hold repair), ``--record``, with ``build/`` seeded from run 60's placement; started 02:31 UTC
+     - -60.1 (global route)
+     - -1.66
+     - -40.2 ps at FF (global route)
+     - 0
+     -
+     -
+     - `closure_run60.rst`

@@ -31,12 +31,21 @@ release run write the record itself). Run 51's own sign-off run, with the pendin
     electrical; not applicable: lock, frozen, antenna, levels, faults, record
 
 There `drc` failed only on a pending row that d8ed375 removes (the deck found no rule beyond a stock block's), and
-`rebuilt` only because a137872 still held run 40's views. `clocks` is a real miss: two port registers of `clk`
-arrive 52.9 and 47.2 ps after the mean register arrival at SS, against 47.15 ps (2 of 1,346).
+`rebuilt` only because a137872 still held run 40's views. `clocks` was a real miss: two port registers of `clk`
+arrived 52.9 and 47.2 ps after the mean register arrival at SS, against 47.15 ps (2 of 1,346).
 
-Commits after d8ed375 change the scan reorder's chain tails (58fcfac) and the ECO's repair margins (b937494). They
-have been judged at global route and on run 51's routed database, not through a full run. Run 60, `make signoff`
-with `--record` in a clean clone of 3020133, started at 00:28 UTC and had not ended at this landing.
+Since d8ed375 the scan reorder ends each chain on a leaf that arrives just before the mean (58fcfac). Run 60, `make
+signoff` with `--record` in a clean clone of 3020133, took that through sign-off: every port register is now within
+the bar at every corner, and its only `clocks` failure is the stale pending row, which is removed. Its verdict:
+
+    SIGNOFF FAIL gordes_itu (not signed off): 23 passed; failed: clocks, rebuilt; open: mutants, slack, electrical;
+    not applicable: lock, frozen, antenna, levels, faults, record
+
+with setup -79.3 ps at SS, hold -54.4 ps at FF and 46 slew pins (worst 0.540 ns, SE pins of clock gate copies)
+(`runs/closure_run60.rst`). Its record and views are not committed: the flow has changed since. 9374c0a puts each
+leaf clock gate on the scan enable leaf of its own flops, the cause of the SE slew misses, and turns the ECO stage on
+with slew, setup and hold repair on the routed database (on run 51's route it took hold at FF from -43.3 to -3.0 ps
+and setup from -65.1 to -3.7 ps before legalizing, run 61). Run 63 takes both through `make signoff --record`.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
@@ -57,8 +66,8 @@ port register spread now misses its bar by 5.8 ps.
 | SLVT share | at most 28% of cells | 10.40% in the final netlist | `scripts/check_slvt.py`, run 51 | met |
 | scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains shifted with no mismatch | `scripts/scan_shift.sh`, run 51 | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; runs 40 and 51 place the same way | met |
-| setup and hold after routing, every mode | slack at least 0 | func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 51 sign-off | open |
-| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | 52.9 ps at SS on `clk` (2 of 1,346 over), 44.3 ps at TT, 39.6 ps at FF; run 40: 45.7 ps | run 51 sign-off | open |
+| setup and hold after routing, every mode | slack at least 0 | run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 51 sign-off | open |
+| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | within 47.15 ps at every corner (no item fails); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 60 sign-off (3020133) | met |
 | core clock insertion delay at SS, routed, SPEF | at most 350 ps | 398.1 ps (clk 283.9 to 398.1 ps); run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, run 51 | open |
 | core clock skew at SS, routed, SPEF | at most 80 ps | 114.2 ps at SS, 90.4 ps at FF; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, run 51 | open |
 | scan clocks in shift at SS | 350 ps, 80 ps | scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, run 51 | open |
@@ -67,7 +76,7 @@ port register spread now misses its bar by 5.8 ps.
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.44% VSS (45.2 mW at 1.25 times) | `make ir-shift`, run 51 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations, 31.6 min at 14 threads, peak 28.1 GB | run 51 | met |
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 51 sign-off | met |
-| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 51 sign-off | open |
+| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 51 sign-off | open |
 | CI time | about 20 min | 18 min 45 s, passing, in a fresh clone on this machine (run 52, a137872); the landing CI at 6d1788b took 32 min 20 s, and 35 min 24 s at e66e02d beside a placement run | `.ci/run`, run 52 (`runs/ci_time.rst`) | met on this machine; the landing CI gives its own figure |
 | make signoff from a clean checkout | about five hours | 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 55, d8ed375; run 51 | met |
 
@@ -89,11 +98,14 @@ on this machine (run 52); DRC, clean in sign-off with the grid hook (runs 47 and
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Timing after routing (`signoff/pending`, slack): func setup -85.7 ps at SS on 317 endpoints (the worst from
-  `dc_wr_ready` to a write-group clock gate enable), and hold -39.2 ps at SS and -43.3 ps at FF (766 endpoints in
+- Timing after routing (`signoff/pending`, slack): run 60 read func setup -79.3 ps at SS (268 endpoints, the worst
+  from `compress.stage_line[80]`, launched through group 1's far clock arm 111 ps after its capture register's
+  clock) and hold -54.4 ps at FF (866 endpoints). The ECO stage's setup and hold repair on the routed database is
+  the fifth attempt at hold (run 61 on run 51's route; run 63 through a full run). Run 51 read func setup -85.7 ps
+  at SS on 317 endpoints (the worst from `dc_wr_ready` to a write-group clock gate enable), and hold -39.2 ps at SS and -43.3 ps at FF (766 endpoints in
   func, fewer in shift and capture). Hold is repaired after the tree against placement estimates of the clock, and
   the routed clock spreads further. The three attempts at a later hold repair each failed on run time (runs 35, 41
-  and 42, `runs/closure_run40.rst`), so global route repairs setup only and the ECO stage is off by default. A
+  and 42, `runs/closure_run40.rst`), so global route repairs setup only and hold waits for the ECO stage. A
   fourth, the repair at global route with the parasitics held fixed (run 44), repaired hold in ten minutes but took
   setup from -168 ps to -829 ps, and a fifth, the ECO's hold repair on a routed database (run 48), placed 3,794 hold
   buffers and its route did not finish. The worst setup and hold paths run through the long arms of the
@@ -103,22 +115,16 @@ Open, each with its figure in `signoff/pending` or above:
 - The clock tree: 398.1 ps of insertion and 114.2 ps of skew at SS routed (350 ps, 80 ps), and the scan clocks
   likewise (`scripts/clock_tree_report.sh`, run 51). The far arms of the second-level stars arrive about 40 ps after
   the near ones; the arm buffers halved the far arms' slew (220 to 136 ps) but not the spread.
-- Port register spread: 52.9 ps at SS against 47.15 ps, 2 of 1,346 registers over (run 51). Both are the last flops
-  of scan chains 5 and 6, whose only port is their chain's `test_so`; the farthest register of an EE or DC channel
-  is 40.6 ps from the mean. Run 40 met it at 45.7 ps. With the arm buffers the mean arrival of the `clk` registers
-  came 11.9 ps earlier while the latest stayed, so this follows the core clock spread. Since the release commit, the
-  scan reorder ends each chain on a leaf that arrives just before the mean (runs 56 to 58): at global route the
-  chain tails lie within -33.7 to +19.4 ps of the mean, against up to +55.8 ps in run 51, with setup at -2.3 ps
-  and hold at FF at -56.7 ps. It has not been through a full run.
-- Electrical: run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
+- Electrical: run 60 left 46 pins over the slew limit at SS (worst 0.540 ns, SE pins of another gate's copies).
+  Since 9374c0a each leaf clock gate takes the scan enable leaf of its own flops (run 62) and the ECO stage repairs
+  slew on the routed database by default; run 63 takes both through sign-off. Run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
   capacitance limit, left 50 pins over the slew limit at SS (worst 0.437 ns), 7 at TT and 5 at FF, and no
   capacitance miss, against 813 pins and two capacitance misses in run 40. The flow repairs against global-route
   estimates, which read these nets lighter than the extraction does. The ECO stage with slew repair only, on run
   51's routed database (run 54), repaired 13 nets and routed them again to zero violations in 43 min, which left 8
   pins over in OpenSTA (worst 0.339 ns) against 50. With the flow's margins (run 59) it left 6 pins at a cost of 5.7
   ps of setup; four of them are SE pins of the compress stage's clock gate clones, 23 of which share one scan enable
-  net behind a single buffer, the cause to fix next. Neither was taken through sign-off, and the stage stays off by default
-  (`runs/closure_run51.rst`).
+  net behind a single buffer, the cause to fix next. Neither was taken through sign-off (`runs/closure_run51.rst`).
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`). On copies of the RTL with each survivor, a stress run with the DC
   mostly stalled and a cycle-by-cycle comparison of every output over all runs found no difference in any cycle
@@ -164,7 +170,7 @@ counts.
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, setup and hold repair on its extraction (`ECO_REPAIRS`, default `design setup hold`; `ECO=0` leaves it out; on by default since run 61, slew only in runs 54 and 59) |
+| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, setup and hold repair on its extraction (`ECO_REPAIRS`, default `design setup hold`; `ECO=0` leaves it out; on by default since run 63, slew only in runs 54 and 59) |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
