@@ -66,9 +66,12 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # in flow/eco.tcl mends that). On run 51's routed database, with the routes of the flow since, the repairs read
 # (run 61's probe, OpenSTA on the ECO's own extraction, before legalizing): slew and capacitance, 243 nets; hold at
 # the fast corner -43.3 to -3.0 ps (TNS -11.0 ns to -6.9 ps) for 0.9% of cell area, setup staying at -63.5 ps; setup
-# then -63.5 to about -34 ps. The slew repair alone took run 51's 50 slew misses to 6 (run 59).
+# then -63.5 to -3.7 ps. The slew repair alone took run 51's 50 slew misses to 6 (run 59). Through a full run (run
+# 63), the hold repair's buffers crowded the compress stage (x 150 to 210 um, y 30 to 60 um): the route of the 6,610
+# changed nets stopped twice on DRT-1231 and ended its 64 iterations with 4,669 violations, 3,279 of them there, and
+# setup fell from -90.8 to -163.7 ps while hold at FF rose from -36.0 to -9.8 ps. So hold is not repaired here.
 ECO ?= 1
-ECO_REPAIRS ?= design setup hold
+ECO_REPAIRS ?= design
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute

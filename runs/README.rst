@@ -578,11 +578,20 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run60.rst`
    * - 63
-     - ``make signoff`` of 424d107 (scan enable leaves of the leaf gates, the ECO stage on with slew, setup and hold repair), ``--record``, with ``build/`` seeded from run 60's placement; started 02:31 UTC
-     - -60.1 (global route)
-     - -1.66
-     - -40.2 ps at FF (global route)
+     - ``make signoff`` of 424d107 (scan enable leaves of the leaf gates, the ECO stage on with slew, setup and hold repair), ``--record``, with ``build/`` seeded from run 60's placement, 02:31 to 06:36 UTC; the ECO's route stopped twice on ``DRT-1231`` and then ended with 4,669 violations, 3,279 of them where the hold buffers crowd the compress stage; stopped before fill and sign-off
+     - -163.7 (after the ECO, own extraction; -90.8 before)
+     - -27.3
+     - -9.8 ps at FF (-36.0 before)
      - 0
+     - 4,669 (ECO route, not converged)
+     -
+     - `closure_run60.rst`
+   * - 64
+     - ECO stage with slew and setup repair only on run 63's routed database, 14 threads, from 06:35 UTC
+     -
+     -
+     -
+     -
      -
      -
      - `closure_run60.rst`

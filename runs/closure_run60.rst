@@ -99,8 +99,8 @@ setup repair                      -14.3 ps, TNS -64.7 ps         -3.7 ps, TNS -3
 The setup figure before any repair is run 54's, on the same extraction; the 206 nets that ``repair_design``
 buffered have no parasitics after it, which accounts for part of the 30 ps. The hold repair found 1,858 endpoints under the margin and added 0.9% of cell area; the setup repair resized 311
 cells (201 of them to a faster threshold), swapped pins on 25 and cloned 5. The ECO stage's order is slew, setup,
-then hold, so that hold is repaired last against the setup slack. On these figures the ECO stage is on by default
-with all three repairs since 9374c0a.
+then hold, so that hold is repaired last against the setup slack. On these figures the ECO stage was turned on by default
+with all three repairs in 9374c0a; after run 63 it keeps slew and capacitance repair only.
 
 Run 62: the leaf gates on their cluster's scan enable leaf
 ----------------------------------------------------------
@@ -115,8 +115,8 @@ placed database at four threads (stopped at global route, since run 63 repeats i
     [INFO FLW-0975] 2239 leaf gates moved to the scan enable leaf of their cluster's flops.
     [INFO FLW-0974] Chain tails from -14.4 to -3.4 ps against the mean clock arrival of 324.4 ps.
 
-Run 63: both through a full run
--------------------------------
+Run 63: both through the flow, up to the ECO
+--------------------------------------------
 
 ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clone of 424d107 from 02:31 UTC, with its
 ``build/`` seeded from run 60's, so that synthesis, floorplan and placement (whose inputs are unchanged) were kept
@@ -126,4 +126,32 @@ setup -60.1 ps (TNS -1.66 ns), hold -40.2 ps (TNS -5.5 ns), against run 60's -2.
 route converged to 0 violations; the ECO stage then read, on its own extraction, setup -90.8 ps (TNS -7.8 ns) at SS
 and hold -36.0 ps (TNS -3.3 ns) at FF, and changed 3,518 cells, with 6,610 nets to route again. The router stopped in
 its third iteration on ``DRT-1231`` (``verify.buffer[0].high_held[147]$_DFF_P_/SE``), and the stage's retry removed
-that cell's wires and routed again.
+that cell's wires and routed again. The second route stopped the same way in its third iteration
+(``verify.buffer[0].low_held[169]$_DFF_P_/D``), and the third ran its 64 iterations to the end without converging::
+
+    [INFO DRT-0199]   Number of violations = 28529.
+    [INFO DRT-0199]   Number of violations = 6510.
+    [INFO DRT-0199]   Number of violations = 5143.
+    ...
+    [INFO DRT-0199]   Number of violations = 4669.
+
+Of the 4,669 markers in ``5_route_drc_eco.rpt``, 3,279 lie in one 60 by 30 um window (x 150 to 210 um, y 30 to 60
+um), where the compress stage's registers and the copies of its clock gates stand and where the worst hold endpoints
+(``compress.stage_line``) were; by type, mostly shorts and end-of-line keep-out on M2. The hold buffers were
+legalized into the free sites there and crowded its M2 and M3. The extraction after the ECO, on that unconverged
+route, read:
+
+================================= ============================== ==============================
+figure (OpenSTA, own extraction)  routed, before the ECO         after the ECO
+================================= ============================== ==============================
+setup, SS                         -90.8 ps, TNS -7.8 ns          -163.7 ps, TNS -27.3 ns
+hold, SS                          -16.5 ps                       +20.5 ps
+hold, FF                          -36.0 ps, TNS -3.3 ns          -9.8 ps, TNS -0.1 ns
+detailed route                    0 violations                   4,669 violations
+================================= ============================== ==============================
+
+The hold repair on the routed database does what it should for hold, but at this density its buffers cannot be
+routed where the misses gather, and setup then falls by 73 ps. The run was stopped at 06:36 UTC before fill and
+sign-off, since a route with 4,669 violations gives no sign-off figure worth its 90 minutes. The ECO stage keeps slew
+and capacitance repair by default, without hold; a second ``DRT-1231`` stop now routes every signal net again from
+the global routes (b770cf4), as the second and third stops here show the one-cell retry is not enough.

@@ -44,8 +44,10 @@ the bar at every corner, and its only `clocks` failure is the stale pending row,
 with setup -79.3 ps at SS, hold -54.4 ps at FF and 46 slew pins (worst 0.540 ns, SE pins of clock gate copies)
 (`runs/closure_run60.rst`). Its record and views are not committed: the flow has changed since. 9374c0a puts each
 leaf clock gate on the scan enable leaf of its own flops, the cause of the SE slew misses, and turns the ECO stage on
-with slew, setup and hold repair on the routed database (on run 51's route it took hold at FF from -43.3 to -3.0 ps
-and setup from -65.1 to -3.7 ps before legalizing, run 61). Run 63 takes both through `make signoff --record`.
+by default. With setup and hold repair on the routed database (on run 51's route it took hold at FF from -43.3 to
+-3.0 ps and setup from -65.1 to -3.7 ps before legalizing, run 61), run 63's ECO route did not converge: the hold
+buffers crowd the compress stage, 4,669 violations were left, and setup fell to -163.7 ps. The ECO stage therefore
+repairs slew and capacitance only by default. No full run of the current flow has reached sign-off.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
@@ -101,7 +103,9 @@ Open, each with its figure in `signoff/pending` or above:
 - Timing after routing (`signoff/pending`, slack): run 60 read func setup -79.3 ps at SS (268 endpoints, the worst
   from `compress.stage_line[80]`, launched through group 1's far clock arm 111 ps after its capture register's
   clock) and hold -54.4 ps at FF (866 endpoints). The ECO stage's setup and hold repair on the routed database is
-  the fifth attempt at hold (run 61 on run 51's route; run 63 through a full run). Run 51 read func setup -85.7 ps
+  the fifth attempt at hold: on run 51's route it took hold at FF to -3.0 ps before routing (run 61), but through the
+  flow (run 63) its buffers crowded the compress stage, the route ended with 4,669 violations and setup fell to
+  -163.7 ps, so the stage repairs no hold. Run 51 read func setup -85.7 ps
   at SS on 317 endpoints (the worst from `dc_wr_ready` to a write-group clock gate enable), and hold -39.2 ps at SS and -43.3 ps at FF (766 endpoints in
   func, fewer in shift and capture). Hold is repaired after the tree against placement estimates of the clock, and
   the routed clock spreads further. The three attempts at a later hold repair each failed on run time (runs 35, 41
@@ -117,7 +121,7 @@ Open, each with its figure in `signoff/pending` or above:
   the near ones; the arm buffers halved the far arms' slew (220 to 136 ps) but not the spread.
 - Electrical: run 60 left 46 pins over the slew limit at SS (worst 0.540 ns, SE pins of another gate's copies).
   Since 9374c0a each leaf clock gate takes the scan enable leaf of its own flops (run 62) and the ECO stage repairs
-  slew on the routed database by default; run 63 takes both through sign-off. Run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
+  slew on the routed database by default; neither has been through sign-off yet (run 63 stopped at the ECO). Run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
   capacitance limit, left 50 pins over the slew limit at SS (worst 0.437 ns), 7 at TT and 5 at FF, and no
   capacitance miss, against 813 pins and two capacitance misses in run 40. The flow repairs against global-route
   estimates, which read these nets lighter than the extraction does. The ECO stage with slew repair only, on run
@@ -170,7 +174,7 @@ counts.
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, setup and hold repair on its extraction (`ECO_REPAIRS`, default `design setup hold`; `ECO=0` leaves it out; on by default since run 63, slew only in runs 54 and 59) |
+| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, setup and hold repair on its extraction (`ECO_REPAIRS`, default `design`, slew and capacitance only; `ECO=0` leaves it out; on by default since 9374c0a; hold repair there did not route in run 63) |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
