@@ -101,20 +101,31 @@ if {[dict size $nets] > 0} {
     # keeps while the log gets it as before. Run 48 stopped in its third iteration on such a pin (an SI pin beside
     # new hold buffers) because this step read the error's own text.
     if {![catch {tee -variable output [list detailed_route {*}$arguments]} message]} break
-    if {$attempt == 3 || $message ne "DRT-1231" ||
-        ![regexp {DRT-1231\] [Pp]in ([^ ]+)/[^/ ]+ (\([^)]*\) )?does not have} $output -> cell_name]} {
+    # Several pins can be named in one iteration (run 64: two flops in its third iteration); each one's cell counts.
+    set cell_names [list]
+    foreach {-> cell_name} [regexp -all -inline {DRT-1231\] [Pp]in ([^ ]+)/[^/ ]+ (?:\([^)]*\) )?does not have} \
+        $output] {
+      lappend cell_names $cell_name
+    }
+    if {$attempt == 3 || $message ne "DRT-1231" || ![llength $cell_names]} {
       error $message
     }
-    set cell [$block findInst $cell_name]
-    if {$cell eq "NULL"} {
-      error $message
+    set cells [list]
+    foreach cell_name [lsort -unique $cell_names] {
+      set cell [$block findInst $cell_name]
+      if {$cell eq "NULL"} {
+        error $message
+      }
+      lappend cells $cell
     }
     if {$attempt == 1} {
-      utl::warn FLW 962 "Routing again without the wires of the nets on $cell_name."
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+      foreach cell $cells {
+        utl::warn FLW 962 "Routing again without the wires of the nets on [$cell getName]."
+        foreach iterm [$cell getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
         }
       }
     } else {
@@ -125,7 +136,7 @@ if {[dict size $nets] > 0} {
           incr removed
         }
       }
-      utl::warn FLW 965 "Stopped again at $cell_name: routing all $removed signal nets again from the global routes."
+      utl::warn FLW 965 "Stopped again at [join $cell_names {, }]: routing all $removed signal nets again from the global routes."
     }
   }
 } else {
