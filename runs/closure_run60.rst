@@ -155,3 +155,26 @@ routed where the misses gather, and setup then falls by 73 ps. The run was stopp
 sign-off, since a route with 4,669 violations gives no sign-off figure worth its 90 minutes. The ECO stage keeps slew
 and capacitance repair by default, without hold; a second ``DRT-1231`` stop now routes every signal net again from
 the global routes (b770cf4), as the second and third stops here show the one-cell retry is not enough.
+
+Run 64: the ECO with slew and setup repair on run 63's route
+------------------------------------------------------------
+
+Run 64 runs ``flow/eco.tcl`` with ``ECO_REPAIRS="design setup"`` on a copy of run 63's ``5_2_route_pre_eco.odb``
+and run 63's extraction before the ECO, in a scratch work folder, 14 threads, from 06:35 UTC. The same extraction,
+read in OpenSTA before any repair, has 27 slew misses over every corner and none on an SE pin of a clock gate copy
+(run 51: 50, run 60 in sign-off: 46 at SS, the worst on such pins), so the scan enable leaves of the leaf gates did
+what they were for; what remains are inputs of a few scan enable leaf buffers (up to 351.7 ps), logic inputs (up to
+359.7 ps) and the ``dc_wr_last`` output (322.7 ps). The repairs::
+
+    [INFO RSZ-0051] Resized 217 instances: 68 up, 0 up match, 0 down, 149 VT
+    [INFO RSZ-0043] Swapped pins on 33 instances.
+    [INFO RSZ-0049] Cloned 2 instances.
+    [INFO FLW-0961] 538 cells new or resized, 1233 nets to route again.
+    [INFO DRT-0199]   Number of violations = 9323.
+    [INFO DRT-0199]   Number of violations = 579.
+    [ERROR DRT-1231] Pin compress.payload_6\[98\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin cache.gen_slot\[3\].gen_beat\[0\].beat_data\[39\]$_DFF_P_/SE does not have access point
+
+It stopped in its third iteration on two flops at once, with no hold buffer in the design: the stops follow the
+ECO's moves, not only the hold buffers' crowding. The stage's retry cleared the first cell's nets only; since
+803767b it clears every cell named. The retry was routing at this landing.
