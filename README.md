@@ -121,7 +121,9 @@ Open, each with its figure in `signoff/pending` or above:
   the near ones; the arm buffers halved the far arms' slew (220 to 136 ps) but not the spread.
 - Electrical: run 60 left 46 pins over the slew limit at SS (worst 0.540 ns, SE pins of another gate's copies).
   Since 9374c0a each leaf clock gate takes the scan enable leaf of its own flops (run 62) and the ECO stage repairs
-  slew on the routed database by default; neither has been through sign-off yet (run 63 stopped at the ECO). Run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
+  slew on the routed database by default. Run 63's route before its ECO reads 27 slew misses over every corner in
+  OpenSTA on the flow's own extraction, none on a gate copy's SE pin (run 51 read 50 there); neither change has
+  been through sign-off yet (run 63 stopped at the ECO). Run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
   capacitance limit, left 50 pins over the slew limit at SS (worst 0.437 ns), 7 at TT and 5 at FF, and no
   capacitance miss, against 813 pins and two capacitance misses in run 40. The flow repairs against global-route
   estimates, which read these nets lighter than the extraction does. The ECO stage with slew repair only, on run
