@@ -70,8 +70,8 @@ port register spread now misses its bar by 5.8 ps.
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; runs 40 and 51 place the same way | met |
 | setup and hold after routing, every mode | slack at least 0 | run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 51 sign-off | open |
 | port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | within 47.15 ps at every corner (no item fails); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 60 sign-off (3020133) | met |
-| core clock insertion delay at SS, routed, SPEF | at most 350 ps | 398.1 ps (clk 283.9 to 398.1 ps); run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, run 51 | open |
-| core clock skew at SS, routed, SPEF | at most 80 ps | 114.2 ps at SS, 90.4 ps at FF; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, run 51 | open |
+| core clock insertion delay at SS, routed, SPEF | at most 350 ps | 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, run 51 | open |
+| core clock skew at SS, routed, SPEF | at most 80 ps | 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, run 51 | open |
 | scan clocks in shift at SS | 350 ps, 80 ps | scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, run 51 | open |
 | clock pin slew at TT | at most 60 ps | 43.1 ps | run 51 sign-off, `clocks` | met |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.80% VDD, 1.62% VSS at 156.3 mW (`make ir-func`, vectorless); sign-off `ir`: 1.61% VDD, 1.60% VSS at 84.6 mW against 2.4% | `make pictures` and the sign-off run, run 51 | met |
