@@ -176,5 +176,14 @@ what they were for; what remains are inputs of a few scan enable leaf buffers (u
     [ERROR DRT-1231] Pin cache.gen_slot\[3\].gen_beat\[0\].beat_data\[39\]$_DFF_P_/SE does not have access point
 
 It stopped in its third iteration on two flops at once, with no hold buffer in the design: the stops follow the
-ECO's moves, not only the hold buffers' crowding. The stage's retry cleared the first cell's nets only; since
-803767b it clears every cell named. The retry was routing at this landing.
+ECO's moves, not only the hold buffers' crowding. The stage's retry cleared the first cell's nets only (since
+803767b it clears every cell named), and the second route stopped in its third iteration on the other flop::
+
+    [INFO DRT-0199]   Number of violations = 9853.
+    [INFO DRT-0199]   Number of violations = 1067.
+    [ERROR DRT-1231] Pin cache.gen_slot\[3\].gen_beat\[0\].beat_data\[39\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0965] Stopped again at cache.gen_slot\[3\].gen_beat\[0\].beat_data\[39\]$_DFF_P_: routing all
+    148241 signal nets again from the global routes.
+
+The third route, of every signal net from the global routes, started at 07:36 UTC and was running at this landing.
+Each stop has cost about 25 minutes, so the ECO stage's time is set by these stops, not by the number of changed nets.
