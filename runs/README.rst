@@ -587,7 +587,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run60.rst`
    * - 64
-     - ECO stage with slew and setup repair only on run 63's routed database, 14 threads, from 06:35 UTC; before it, 27 slew misses (own extraction), none on a clock gate copy's SE pin; 538 cells changed, 1,233 nets; the route stopped on ``DRT-1231`` in its third iteration twice (two flops), and the third route, of every signal net, was running at landing
+     - ECO stage with slew and setup repair only on run 63's routed database, 14 threads, from 06:35 UTC; before it, 27 slew misses (own extraction), none on a clock gate copy's SE pin; 538 cells changed, 1,233 nets; the route stopped on ``DRT-1231`` in its third iteration twice (two flops), and the third route, of every signal net, ended with 984 violations (07:36 to 08:23 UTC), then the session ended on a Tcl error after writing the database
      -
      -
      -

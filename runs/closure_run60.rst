@@ -185,5 +185,21 @@ ECO's moves, not only the hold buffers' crowding. The stage's retry cleared the 
     [WARNING FLW-0965] Stopped again at cache.gen_slot\[3\].gen_beat\[0\].beat_data\[39\]$_DFF_P_: routing all
     148241 signal nets again from the global routes.
 
-The third route, of every signal net from the global routes, started at 07:36 UTC and was running at this landing.
-Each stop has cost about 25 minutes, so the ECO stage's time is set by these stops, not by the number of changed nets.
+The third route, of every signal net from the global routes, ran from 07:36 to 08:23 UTC and did not converge::
+
+    [INFO DRT-0199]   Number of violations = 45419.
+    [INFO DRT-0199]   Number of violations = 7353.
+    [INFO DRT-0199]   Number of violations = 5684.
+    [INFO DRT-0199]   Number of violations = 1076.
+    [INFO DRT-0199]   Number of violations = 990.
+    [INFO DRT-0199]   Number of violations = 985.
+    ...
+    [INFO DRT-0199]   Number of violations = 984.
+
+After ``write_db`` of ``5_2_route.odb`` the session ended on ``Error: eco.tcl, 138 invalid command name
+"db::dbWire_destroy"``, whose cause was not found (line 138 of the script read at the start is not a call of that
+name). The extraction after the ECO and the slew count did not run. So the ECO with setup repair did not route
+either, even without hold buffers: each stop cost about 25 minutes, and the route of every net left 984 violations,
+where run 63's own first route of the same database had converged. The ECO stage keeps its default of slew and
+capacitance repair only, which on run 51's route converged in four iterations (run 59) but has not been through a
+full run since the scan enable change.

@@ -47,7 +47,9 @@ leaf clock gate on the scan enable leaf of its own flops, the cause of the SE sl
 by default. With setup and hold repair on the routed database (on run 51's route it took hold at FF from -43.3 to
 -3.0 ps and setup from -65.1 to -3.7 ps before legalizing, run 61), run 63's ECO route did not converge: the hold
 buffers crowd the compress stage, 4,669 violations were left, and setup fell to -163.7 ps. The ECO stage therefore
-repairs slew and capacitance only by default. No full run of the current flow has reached sign-off.
+repairs slew and capacitance only by default. With slew and setup repair only, on run 63's route (run 64), the ECO's
+route stopped twice on `DRT-1231` and the route of every net then ended with 984 violations. No full run of the
+current flow has reached sign-off.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
