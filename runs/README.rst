@@ -595,3 +595,39 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run60.rst`
+   * - 65
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of b692eab (scan enable leaves of the leaf gates, ECO stage with slew and capacitance repair), 09:09 to 13:31 UTC; global route identical to run 63's (-60.1 ps, -40.2 ps); ECO 340 cells and 649 nets, routed clean; ``SIGNOFF FAIL``: 24 passed; failed: rebuilt; open: mutants, slack, electrical; clocks passed
+     - -91.4 (sign-off)
+     - -7.99
+     - -35.6 ps at FF (538 endpoints)
+     - 0
+     - 0 (drc passed)
+     - 23,121
+     - `closure_run65.rst`
+   * - 66
+     - probe: hold repair on run 63's routed database with its extraction, legalized, not routed, three threads each, with and without the library's hold buffers (HB1xp67 to HB4xp67)
+     -
+     -
+     - -36.0 to +3.6 ps (2,513 BUFx2) and to -0.5 ps (1,772 HB4xp67 and 19 BUFx2)
+     -
+     -
+     - +183 um2
+     - `closure_run65.rst`
+   * - 67
+     - probe: what-if in OpenSTA on run 60's routed database with sign-off's libraries, extraction and ``func.sdc``, one corner a session: group 1's root delay buffers removed
+     - -79.3 (one removed), -93.8 (both)
+     - -7.9, -13.0
+     - -54.4 to -40.0 ps at FF (one), -25.3 ps (both)
+     -
+     -
+     -
+     - `closure_run65.rst`
+   * - 68
+     - probe: the ECO stage on run 63's routed database with group 1's second root delay buffer removed and hold repair with the hold buffers freed, eight threads, from 14:18 UTC
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run65.rst`

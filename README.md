@@ -48,8 +48,21 @@ by default. With setup and hold repair on the routed database (on run 51's route
 -3.0 ps and setup from -65.1 to -3.7 ps before legalizing, run 61), run 63's ECO route did not converge: the hold
 buffers crowd the compress stage, 4,669 violations were left, and setup fell to -163.7 ps. The ECO stage therefore
 repairs slew and capacitance only by default. With slew and setup repair only, on run 63's route (run 64), the ECO's
-route stopped twice on `DRT-1231` and the route of every net then ended with 984 violations. No full run of the
-current flow has reached sign-off.
+route stopped twice on `DRT-1231` and the route of every net then ended with 984 violations.
+
+Run 65 is the current flow through sign-off: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a
+clean clone of b692eab with an empty `build/`, 4 h 29 min with probes beside it until global route
+(`runs/closure_run65.rst`). Its ECO stage (slew and capacitance repair) changed 340 cells and routed clean. Its
+verdict:
+
+    SIGNOFF FAIL gordes_itu (not signed off): 24 passed; failed: rebuilt; open: mutants, slack, electrical;
+    not applicable: lock, frozen, antenna, levels, faults, record
+
+`clocks` passed, `rebuilt` compared run 51's committed views, and run 65's record (`runs/signoff.csv`) and views
+(`views/`) are committed with it, so the figures in the table below name run 65 where it measured them. Against run
+60: slew misses 46 to 15 pins at SS (worst 0.540 to 0.351 ns, none on a clock gate's SE pin any more), hold at FF
+-54.4 to -35.6 ps (866 to 538 endpoints), clk skew 118.5 to 103.6 ps, but setup -79.3 to -91.4 ps. A release run of
+the commit that holds this record has not been made; the release is still d8ed375.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
@@ -70,19 +83,19 @@ port register spread now misses its bar by 5.8 ps.
 | SLVT share | at most 28% of cells | 10.40% in the final netlist | `scripts/check_slvt.py`, run 51 | met |
 | scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains shifted with no mismatch | `scripts/scan_shift.sh`, run 51 | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; runs 40 and 51 place the same way | met |
-| setup and hold after routing, every mode | slack at least 0 | run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 51 sign-off | open |
+| setup and hold after routing, every mode | slack at least 0 | run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 65 sign-off (b692eab) | open |
 | port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | within 47.15 ps at every corner (no item fails); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 60 sign-off (3020133) | met |
-| core clock insertion delay at SS, routed, SPEF | at most 350 ps | 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, run 51 | open |
-| core clock skew at SS, routed, SPEF | at most 80 ps | 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, run 51 | open |
-| scan clocks in shift at SS | 350 ps, 80 ps | scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, run 51 | open |
+| core clock insertion delay at SS, routed, SPEF | at most 350 ps | run 65: 386.4 ps (clk 282.8 to 386.4 ps); run 51: 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, run 65 (b692eab) | open |
+| core clock skew at SS, routed, SPEF | at most 80 ps | run 65: 103.6 ps at SS, 78.1 ps at FF; run 51: 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, run 65 (b692eab) | open |
+| scan clocks in shift at SS | 350 ps, 80 ps | run 65: scan_clk0 403.9/107.2, scan_clk1 391.2/86.3, scan_clk2 378.3/79.6, scan_clk3 406.9/95.0 ps; run 51: scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, runs 65 and 51 | open |
 | clock pin slew at TT | at most 60 ps | 43.1 ps | run 51 sign-off, `clocks` | met |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.80% VDD, 1.62% VSS at 156.3 mW (`make ir-func`, vectorless); sign-off `ir`: 1.61% VDD, 1.60% VSS at 84.6 mW against 2.4% | `make pictures` and the sign-off run, run 51 | met |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.44% VSS (45.2 mW at 1.25 times) | `make ir-shift`, run 51 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations, 31.6 min at 14 threads, peak 28.1 GB | run 51 | met |
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 51 sign-off | met |
-| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 51 sign-off | open |
+| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 65: 15 pins over the slew limit at SS, 12 at TT and FF (0.351 ns on `_123816_/A`), no capacitance miss; run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 65 sign-off (b692eab) | open |
 | CI time | about 20 min | 18 min 45 s, passing, in a fresh clone on this machine (run 52, a137872); the landing CI at 6d1788b took 32 min 20 s, and 35 min 24 s at e66e02d beside a placement run | `.ci/run`, run 52 (`runs/ci_time.rst`) | met on this machine; the landing CI gives its own figure |
-| make signoff from a clean checkout | about five hours | 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 55, d8ed375; run 51 | met |
+| make signoff from a clean checkout | about five hours | 4 h 29 min for run 65 (b692eab, with the ECO stage, probes beside it until global route: placement ended at 43 min, tree 25 min, global route 40 min, detailed route 54 min, ECO 33 min, final 9 min, views and sign-off 65 min); 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 55, d8ed375; run 51 | met |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -96,13 +109,17 @@ unused cells; the flow through placement with the frozen outline, macro row, pin
 replacement and stitching and the scan enable tree; the placed timing target; our own clock trunks and planned tree
 with scan reordering by leaf; global routing with setup repair and the clock wire rule; a detailed route that
 converges to zero violations in about half an hour (runs 40, 43, 47 and 51); `make signoff` from a clean checkout in
-under five hours; both modes' static drop on the routed database; the hand-off views of run 51 (`views/`, rebuilt by
+under five hours; both modes' static drop on the routed database; the hand-off views of run 65 (`views/`, rebuilt by
 `make views`, read back in OpenROAD); CI through global placement with the early sign-off run, passing in 18 min 45 s
 on this machine (run 52); DRC, clean in sign-off with the grid hook (runs 47 and 51).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Timing after routing (`signoff/pending`, slack): run 60 read func setup -79.3 ps at SS (268 endpoints, the worst
+- Timing after routing (`signoff/pending`, slack): run 65 read func setup -91.4 ps at SS and hold -35.6 ps at FF
+  (538 endpoints). Run 67 finds group 1 the late group after routing (mean 374 ps at SS against 314 to 332 ps),
+  though the tree stage's estimate gave it two root delay buffers; removing one of them on run 60's route took hold
+  at FF from -54.4 to -40.0 ps at the same worst setup, so the group balance's estimate is the next cause to fix.
+  Run 60 read func setup -79.3 ps at SS (268 endpoints, the worst
   from `compress.stage_line[80]`, launched through group 1's far clock arm 111 ps after its capture register's
   clock) and hold -54.4 ps at FF (866 endpoints). The ECO stage's setup and hold repair on the routed database is
   the fifth attempt at hold: on run 51's route it took hold at FF to -3.0 ps before routing (run 61), but through the
@@ -121,7 +138,9 @@ Open, each with its figure in `signoff/pending` or above:
 - The clock tree: 398.1 ps of insertion and 114.2 ps of skew at SS routed (350 ps, 80 ps), and the scan clocks
   likewise (`scripts/clock_tree_report.sh`, run 51). The far arms of the second-level stars arrive about 40 ps after
   the near ones; the arm buffers halved the far arms' slew (220 to 136 ps) but not the spread.
-- Electrical: run 60 left 46 pins over the slew limit at SS (worst 0.540 ns, SE pins of another gate's copies).
+- Electrical: run 65, with both changes below through sign-off, left 15 pins over the slew limit at SS, 12 at TT
+  and 12 at FF (worst 0.351 ns on `_123816_/A`, a data pin), none on a clock gate copy's SE pin; their own cause is
+  not yet read. Run 60 left 46 pins over the slew limit at SS (worst 0.540 ns, SE pins of another gate's copies).
   Since 9374c0a each leaf clock gate takes the scan enable leaf of its own flops (run 62) and the ECO stage repairs
   slew on the routed database by default. Run 63's route before its ECO reads 27 slew misses over every corner in
   OpenSTA on the flow's own extraction, none on a gate copy's SE pin (run 51 read 50 there); neither change has
