@@ -108,4 +108,6 @@ Run 68
 ------
 
 The ECO stage on run 63's routed database with group 1's second root delay buffer removed and hold repair with the
-hold buffers freed, eight threads, started at 14:18 UTC after run 65. Its result is not in this record.
+hold buffers freed, eight threads, started at 14:18 UTC after run 65. It stopped at once with ``invalid command
+name "NULL"``: it named the buffer by run 60's instance name (group1_mux_delay_113594), and in run 63's database,
+as in run 65's, that buffer is group1_mux_delay_113526. It has no result yet.
