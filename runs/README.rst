@@ -623,7 +623,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run65.rst`
    * - 68
-     - probe: the ECO stage on run 63's routed database with group 1's second root delay buffer removed and hold repair with the hold buffers freed, eight threads, from 14:18 UTC; stopped at its start on an instance name of run 60's database (run 63's differs), no result
+     - probe: the ECO stage on run 63's routed database with group 1's second root delay buffer removed and hold repair with the hold buffers freed, eight threads, from 14:18 UTC; first start stopped on an instance name of run 60's database; started again at 14:38 UTC: hold repair -36.0 to +6.0 ps with 1,613 cells, then the incremental global route stopped with congestion (GRT-0116)
      -
      -
      -

@@ -110,4 +110,16 @@ Run 68
 The ECO stage on run 63's routed database with group 1's second root delay buffer removed and hold repair with the
 hold buffers freed, eight threads, started at 14:18 UTC after run 65. It stopped at once with ``invalid command
 name "NULL"``: it named the buffer by run 60's instance name (group1_mux_delay_113594), and in run 63's database,
-as in run 65's, that buffer is group1_mux_delay_113526. It has no result yet.
+as in run 65's, that buffer is group1_mux_delay_113526. Started again at 14:38 UTC with that name::
+
+    [INFO FLW-0999] Probe: removed group1_mux_delay_113526, 1 loads onto net13524.
+    [INFO RSZ-0046] Found 2572 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -35.950 | -1374.870 | compress.in_line[307]$_DFF_P_/SI
+        final |       5 |       5 |            0 |    +0.6% |   5.971 |   0.000 | compress.u_base8_delta1.base[31]$_DFF_P_/D
+    [INFO FLW-0961] 1613 cells new or resized, 3139 nets to route again.
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+On this route the removal left hold at -35.95 ps (run 67's gain was read on run 60's route, whose group 1 had the
+larger lag). The repair reached +6.0 ps for 0.6% of area (1,613 new cells; the resizer's count of five is its last
+pass), legalization moved them up to 10.9 um, and the incremental global route then ended with congestion, so the
+probe stopped before detailed routing. This is the sixth attempt at hold, and it fails at global route.
