@@ -70,6 +70,9 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # 63), the hold repair's buffers crowded the compress stage (x 150 to 210 um, y 30 to 60 um): the route of the 6,610
 # changed nets stopped twice on DRT-1231 and ended its 64 iterations with 4,669 violations, 3,279 of them there, and
 # setup fell from -90.8 to -163.7 ps while hold at FF rose from -36.0 to -9.8 ps. So hold is not repaired here.
+# After repair_design, flow/eco.tcl repairs again, one net at a time and with shorter wires, each net whose extracted
+# slew still breaks the limit less the margin (routes that detour; run 71: 64 nets, 30 buffers and 41 resized cells,
+# and no slew miss left at sign-off).
 ECO ?= 1
 ECO_REPAIRS ?= design
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl

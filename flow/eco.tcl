@@ -36,6 +36,46 @@ global_route -start_incremental
 # wires longer than their estimate (run 54: without them, 50 slew misses fell to 8, not to none).
 if {"design" in $repairs} {
   repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # NETS THAT THE ROUTE MADE LONGER
+  # repair_design buffers a net from its Steiner estimate, so a net whose route detours keeps its slew. In run 65,
+  # net11776 (seven loads about 95 um from their driver, the first net of the worst setup path) was routed over
+  # 181 um, and scan_enable_branch_82005 (36 scan enable leaves) over 183 um; both kept 0.35 to 0.36 ns of slew at
+  # SS through this repair (limit 0.32 ns), and 115 of the 353 failing setup endpoints started behind the first.
+  # Each net whose extracted slew still breaks the limit less the margin is repaired again alone, with the wire
+  # length cut to routed_wire_length, so that it gets repeaters along its length. Nets that repair_design changed
+  # have no parasitics here and are not listed. The scan enable's case analysis is lifted for this step, as at
+  # placement, since the resizer skips a constant net; it and the Liberty limit are put back after it.
+  set routed_wire_length 40.0
+  set slew_limit 320.0
+  set slew_report $::env(REPORTS_DIR)/eco_routed_slew.rpt
+  unset_case_analysis [get_ports test_se]
+  set_max_transition [expr {$slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] [current_design]
+  report_check_types -max_slew -violators > $slew_report
+  set long_nets [dict create]
+  set handle [open $slew_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+      set escaped [string map {[ \\[ ] \\]} $name]
+      set pin [get_pins -quiet $escaped]
+      set net [expr {$pin eq "" ? [get_nets $escaped] : [get_nets -of_objects $pin]}]
+      if {$net eq ""} {
+        utl::error FLW 966 "No net found for the slew report's pin $name."
+      }
+      dict set long_nets [get_full_name $net] $net
+    } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+      utl::error FLW 967 "Unread line in $slew_report: $line"
+    }
+  }
+  close $handle
+  set length [sta::distance_ui_sta $routed_wire_length]
+  dict for {name net} $long_nets {
+    rsz::repair_net_cmd $net $length $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+  }
+  set_max_transition $slew_limit [current_design]
+  set_case_analysis 0 [get_ports test_se]
+  utl::info FLW 968 "[dict size $long_nets] nets over the slew limit less its margin after repair_design, repaired\
+    again with wires of at most $routed_wire_length um."
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
