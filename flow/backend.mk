@@ -72,9 +72,10 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # setup fell from -90.8 to -163.7 ps while hold at FF rose from -36.0 to -9.8 ps. So hold is not repaired here.
 # After repair_design, flow/eco.tcl repairs again, one net at a time and with shorter wires, each net whose extracted
 # slew still breaks the limit less the margin (routes that detour; run 71: 64 nets, 30 buffers and 41 resized cells,
-# and no slew miss left at sign-off).
+# and no slew miss left at sign-off). Setup is then repaired by resizing and threshold swaps only (sizing): on run
+# 71's route, -90.7 to -48.4 ps at SS before legalizing (run 74).
 ECO ?= 1
-ECO_REPAIRS ?= design
+ECO_REPAIRS ?= design sizing
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute

@@ -23,12 +23,13 @@ foreach inst [$block getInsts] {
 # setup endpoints at -239 ps) the setup repair took about 15 minutes at four threads to reach -115 ps, and the hold
 # repair took minutes for 2,514 endpoints, TNS -8.4 ns to -0.2 ns (run 42). -max_iterations did not bound either
 # repair there, so none is given.
-# ECO_REPAIRS names the repairs to make, of design (slew, capacitance and fanout), setup and hold; all three unless
+# ECO_REPAIRS names the repairs to make, of design (slew, capacitance and fanout), sizing (setup repair by resizing
+# and threshold swaps only), setup and hold; design, setup and hold unless
 # it is given.
 set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
 foreach repair $repairs {
-  if {[lsearch -exact {design setup hold} $repair] < 0} {
-    utl::error FLW 964 "ECO_REPAIRS names $repair; it takes design, setup and hold."
+  if {[lsearch -exact {design sizing setup hold} $repair] < 0} {
+    utl::error FLW 964 "ECO_REPAIRS names $repair; it takes design, sizing, setup and hold."
   }
 }
 global_route -start_incremental
@@ -76,6 +77,16 @@ if {"design" in $repairs} {
   set_case_analysis 0 [get_ports test_se]
   utl::info FLW 968 "[dict size $long_nets] nets over the slew limit less its margin after repair_design, repaired\
     again with wires of at most $routed_wire_length um."
+}
+# SETUP BY SIZING
+# Run 65's setup misses are hops across the compress unit, whose registers spread over most of the die's width
+# (run 71). Setup repair with buffering and cloning crowded the routed database (runs 63 and 64); resizing and
+# threshold swaps alone add no net. On run 71's routed database with its extraction this took setup at SS from
+# -90.7 to -48.4 ps (TNS -8.15 to -0.34 ns) by resizing 304 cells, with hold at FF -35.0 to -35.4 ps (run 74,
+# before legalizing).
+if {"sizing" in $repairs} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -verbose
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
