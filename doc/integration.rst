@@ -20,11 +20,11 @@ flow is run 55, made from d8ed375. It repeated run 51 exactly and ended in SIGNO
 electrical), so the block is not signed off. Figures that rest on the SRAMs' typical-only views are
 marked as estimates.
 
-Since run 65 (``make signoff`` of b692eab with ``--record``, run record "Runs 65 to 68"), the committed views
-(``views/``: LEF and the Liberty views at SS and FF) come from run 65's routed database. Its pins are those of run
-51's LEF; its obstruction ends at 181.805 um, 0.175 um below the north edge. The figures below were not brought to
-run 65 and still name run 51 unless they say otherwise; run 65's timing, clock and electrical figures are in the
-README and that record.
+Since run 73 (``make signoff`` of b28c858 with ``--record``, resumed on run 65's build; run record "Runs 69 to
+75"), the committed Liberty views at SS and FF come from run 73's routed database; its LEF is byte for byte run 65's.
+Its pins are those of run 51's LEF; its obstruction ends at 181.805 um, 0.175 um below the north edge. The figures
+below were not brought to run 73 and still name run 51 unless they say otherwise; run 73's timing, clock and
+electrical figures are in the README and that record.
 
 Outline and pins
 ----------------

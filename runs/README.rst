@@ -631,3 +631,66 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run65.rst`
+   * - 69
+     - release run: ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release`` in a clean clone of 866fab3 (run 65's record and views), 15:11 to 19:39 UTC; repeated run 65 (``rebuilt`` and ``record`` passed); ``SIGNOFF FAIL``: 26 passed; failed: mutants, slack, electrical
+     - -91.4 (sign-off)
+     - -7.99
+     - -35.6 ps at FF (538 endpoints)
+     - 0
+     - 0 (drc passed)
+     - 23,121
+     - `closure_run69.rst`
+   * - 70
+     - probe: the nets behind run 65's 15 slew misses (OpenSTA with sign-off's libraries and extraction), and the ECO's ``repair_design`` on run 65's routed database with and without the case analysis on ``test_se``, then the single-net repair with 40 um wires; not legalized or routed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_run69.rst`
+   * - 71
+     - probe: the ECO stage with the single-net repair of routed long nets (b28c858) on a copy of run 65's build, six threads, then fill, final, GDS and ``signoff run --only timing``: 411 cells, 794 nets, routed to 0 violations; electrical has no miss left, slack open, clocks passed
+     - -90.7 (sign-off)
+     - -8.07
+     - -35.0 ps at FF (526 endpoints)
+     - 0
+     - 0
+     -
+     - `closure_run69.rst`
+   * - 72
+     - probe: what-if in OpenSTA on run 71's signed-off database and extraction, group 1's root delay buffer group1_mux_delay_113526 removed
+     - -110.8
+     - -12.59
+     - -35.0 ps at FF (TNS -3.78 to -1.53 ns)
+     -
+     -
+     -
+     - `closure_run69.rst`
+   * - 73
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` of b28c858 in a clone whose ``build/`` is a copy of run 65's: the stage digests matched through detailed routing, so the run redid the ECO stage, final, views and sign-off, 18:00 to 20:12 UTC; ECO 411 cells and 794 nets, routed clean; ``SIGNOFF FAIL``: 24 passed; failed: electrical (its stale pending row only), rebuilt (run 65's views); open: mutants, slack; no slew or capacitance miss
+     - -90.7 (sign-off)
+     - -8.07
+     - -35.0 ps at FF (526 endpoints)
+     - 0
+     - 0 (drc passed)
+     - 23,124
+     - `closure_run69.rst`
+   * - 74
+     - probe: setup repair by resizing and threshold swaps only on run 71's routed database with its extraction, three threads; 304 cells resized, not legalized or routed (two starts without the incremental global route crashed in ``swapMaster``)
+     - -48.4 (own extraction)
+     - -0.34
+     - -35.4 ps at FF
+     -
+     -
+     -
+     - `closure_run69.rst`
+   * - 75
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` of 9efe97e (ECO with the single-net slew repair and setup repair by sizing) in a clone whose ``build/`` is a copy of run 65's, from 18:42 UTC
+     - running
+     -
+     -
+     -
+     -
+     -
+     - `closure_run69.rst`

@@ -10,22 +10,24 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ![routed layout of run 51: macros, power straps, and the router's violation markers (none left)](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit be3ce3e. The release commit is d8ed375, and its release
-run is run 55: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of d8ed375 with an
-empty `build/`, in 3 h 29 min with probes beside it. Its verdict:
+The design is **not signed off**. The RTL is frozen at commit be3ce3e. The release commit is 866fab3, and its release
+run is run 69: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of 866fab3 with an
+empty `build/`, 4 h 28 min with other runs beside it (`runs/closure_run69.rst`). It repeated run 65, whose record and
+views 866fab3 holds (`rebuilt` and `record` passed). Its verdict:
 
-    SIGNOFF FAIL gordes_itu (not signed off): 25 passed; failed: mutants, slack, clocks, electrical; not applicable:
+    SIGNOFF FAIL gordes_itu (not signed off): 26 passed; failed: mutants, slack, electrical; not applicable:
     lock, frozen, antenna, levels, faults
 
 With `--release` nothing may be open, so the misses listed in `signoff/pending` count as failures. Every own check
 passed except `scripts/clock_tree_report.sh` (clock insertion and skew). Each miss stands in `signoff/pending` with
-its figure, its cause and the attempts made (`runs/closure_run51.rst` and the records it names).
+its figure, its cause and the attempts made (`runs/closure_run69.rst` and the records it names). The release before,
+d8ed375 (release run 55), is described below.
 
-The figures below come from run 51, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone
-of a137872, whose flow d8ed375 carries unchanged apart from a comment in `flow/clock_trunk.tcl`. Run 55 repeated it
-exactly: the same final netlist, DEF, scan chains and SPEF apart from its date line, `rebuilt` passed on run 51's
-committed views, and `record` on all 18 figures of `runs/signoff.csv`, run 51's record (signoff does not let a
-release run write the record itself). Run 51's own sign-off run, with the pending rows, ended in:
+Run 51 was `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of a137872, whose flow
+d8ed375 carries unchanged apart from a comment in `flow/clock_trunk.tcl`. Run 55 repeated it exactly: the same final
+netlist, DEF, scan chains and SPEF apart from its date line, `rebuilt` passed on run 51's committed views, and
+`record` on all 18 figures of `runs/signoff.csv`, run 51's record (signoff does not let a release run write the
+record itself). Run 51's own sign-off run, with the pending rows, ended in:
 
     SIGNOFF FAIL gordes_itu (not signed off): 22 passed; failed: drc, clocks, rebuilt; open: mutants, slack,
     electrical; not applicable: lock, frozen, antenna, levels, faults, record
@@ -62,7 +64,24 @@ verdict:
 (`views/`) are committed with it, so the figures in the table below name run 65 where it measured them. Against run
 60: slew misses 46 to 15 pins at SS (worst 0.540 to 0.351 ns, none on a clock gate's SE pin any more), hold at FF
 -54.4 to -35.6 ps (866 to 538 endpoints), clk skew 118.5 to 103.6 ps, but setup -79.3 to -91.4 ps. A release run of
-the commit that holds this record has not been made; the release is still d8ed375.
+the commit that holds this record is run 69 (above).
+
+Since 866fab3 the ECO stage repairs again, one net at a time with wires of at most 40 um, each net whose extracted
+slew still breaks the limit less its margin after `repair_design`: run 65's last slew misses were routes that detour
+(`net11776` routed over 181 um for loads 98 um away, a scan enable branch over 183 um), which `repair_design` judges
+by their Steiner estimate (runs 70 and 71). Run 73, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`
+of b28c858 in a clean clone whose `build/` is a copy of run 65's (the stage digests matched up to detailed routing,
+so it redid the ECO stage, final, views and sign-off), left no slew or capacitance miss. Its verdict:
+
+    SIGNOFF FAIL gordes_itu (not signed off): 24 passed; failed: electrical, rebuilt; open: mutants, slack;
+    not applicable: lock, frozen, antenna, levels, faults, record
+
+`electrical` failed only on its pending row, now removed, and `rebuilt` on run 65's views; run 73's views and record
+are committed, and the table below names run 73 where it measured a figure. Setup stayed at -90.7 ps: the misses are
+hops across the compress unit, whose registers spread over most of the die's width. 9efe97e adds setup repair by
+resizing and threshold swaps only to the ECO stage (run 74: -90.7 to -48.4 ps on run 71's route before legalizing);
+run 75, `make signoff` of 9efe97e resumed the same way, had not ended when this was written, so the views and record
+committed are run 73's and belong to b28c858's ECO stage, not yet to the one at 9efe97e.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
@@ -83,19 +102,19 @@ port register spread now misses its bar by 5.8 ps.
 | SLVT share | at most 28% of cells | 10.40% in the final netlist | `scripts/check_slvt.py`, run 51 | met |
 | scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains shifted with no mismatch | `scripts/scan_shift.sh`, run 51 | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; runs 40 and 51 place the same way | met |
-| setup and hold after routing, every mode | slack at least 0 | run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 65 sign-off (b692eab) | open |
+| setup and hold after routing, every mode | slack at least 0 | run 73: func setup -90.7 ps at SS (353 endpoints, TNS -8.07 ns), hold -15.3 ps at SS, -26.5 ps at TT, -35.0 ps at FF (526 endpoints, TNS -3.78 ns), shift and capture hold -35.0 ps at FF; run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 73 sign-off (b28c858) | open |
 | port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | within 47.15 ps at every corner (no item fails); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 60 sign-off (3020133) | met |
-| core clock insertion delay at SS, routed, SPEF | at most 350 ps | run 65: 386.4 ps (clk 282.8 to 386.4 ps); run 51: 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, run 65 (b692eab) | open |
-| core clock skew at SS, routed, SPEF | at most 80 ps | run 65: 103.6 ps at SS, 78.1 ps at FF; run 51: 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, run 65 (b692eab) | open |
+| core clock insertion delay at SS, routed, SPEF | at most 350 ps | run 73: 386.7 ps; run 65: 386.4 ps (clk 282.8 to 386.4 ps); run 51: 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
+| core clock skew at SS, routed, SPEF | at most 80 ps | run 73: 103.7 ps at SS, 78.3 ps at FF; run 65: 103.6 ps at SS, 78.1 ps at FF; run 51: 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
 | scan clocks in shift at SS | 350 ps, 80 ps | run 65: scan_clk0 403.9/107.2, scan_clk1 391.2/86.3, scan_clk2 378.3/79.6, scan_clk3 406.9/95.0 ps; run 51: scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, runs 65 and 51 | open |
 | clock pin slew at TT | at most 60 ps | 43.1 ps | run 51 sign-off, `clocks` | met |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.80% VDD, 1.62% VSS at 156.3 mW (`make ir-func`, vectorless); sign-off `ir`: 1.61% VDD, 1.60% VSS at 84.6 mW against 2.4% | `make pictures` and the sign-off run, run 51 | met |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.44% VSS (45.2 mW at 1.25 times) | `make ir-shift`, run 51 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations, 31.6 min at 14 threads, peak 28.1 GB | run 51 | met |
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 51 sign-off | met |
-| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 65: 15 pins over the slew limit at SS, 12 at TT and FF (0.351 ns on `_123816_/A`), no capacitance miss; run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 65 sign-off (b692eab) | open |
+| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 73: no pin over the slew or capacitance limit in any mode or corner; run 65: 15 pins over the slew limit at SS, 12 at TT and FF (0.351 ns on `_123816_/A`), no capacitance miss; run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 73 sign-off (b28c858) | met |
 | CI time | about 20 min | 18 min 45 s, passing, in a fresh clone on this machine (run 52, a137872); the landing CI at 6d1788b took 32 min 20 s, and 35 min 24 s at e66e02d beside a placement run | `.ci/run`, run 52 (`runs/ci_time.rst`) | met on this machine; the landing CI gives its own figure |
-| make signoff from a clean checkout | about five hours | 4 h 29 min for run 65 (b692eab, with the ECO stage, probes beside it until global route: placement ended at 43 min, tree 25 min, global route 40 min, detailed route 54 min, ECO 33 min, final 9 min, views and sign-off 65 min); 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 55, d8ed375; run 51 | met |
+| make signoff from a clean checkout | about five hours | 4 h 28 min for the release run 69 (866fab3, with runs 70 to 75 beside it; sign-off run 95 min); 4 h 29 min for run 65 (b692eab, with the ECO stage, probes beside it until global route: placement ended at 43 min, tree 25 min, global route 40 min, detailed route 54 min, ECO 33 min, final 9 min, views and sign-off 65 min); 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 69, 866fab3; run 65; run 55 | met |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -109,13 +128,19 @@ unused cells; the flow through placement with the frozen outline, macro row, pin
 replacement and stitching and the scan enable tree; the placed timing target; our own clock trunks and planned tree
 with scan reordering by leaf; global routing with setup repair and the clock wire rule; a detailed route that
 converges to zero violations in about half an hour (runs 40, 43, 47 and 51); `make signoff` from a clean checkout in
-under five hours; both modes' static drop on the routed database; the hand-off views of run 65 (`views/`, rebuilt by
+under five hours; both modes' static drop on the routed database; the hand-off views of run 73 (`views/`, rebuilt by
 `make views`, read back in OpenROAD); CI through global placement with the early sign-off run, passing in 18 min 45 s
-on this machine (run 52); DRC, clean in sign-off with the grid hook (runs 47 and 51).
+on this machine (run 52); DRC, clean in sign-off with the grid hook (runs 47 and 51); electrical: no slew or
+capacitance miss in any mode or corner since the ECO stage's single-net repair of routed long nets (run 73; run 65
+had 15 slew pins at SS, run 60 46, run 40 813).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Timing after routing (`signoff/pending`, slack): run 65 read func setup -91.4 ps at SS and hold -35.6 ps at FF
+- Timing after routing (`signoff/pending`, slack): run 73 read func setup -90.7 ps at SS (353 endpoints) and hold
+  -35.0 ps at FF (526 endpoints). The setup misses are hops across the compress unit, whose registers spread over
+  most of the die's width; setup repair by resizing only took run 71's route to -48.4 ps before legalizing (run 74),
+  and run 75 takes it through the flow. Removing one of group 1's root delay buffers on run 71's route leaves hold
+  at -35.0 ps and costs 20 ps of setup (run 72). Run 65 read func setup -91.4 ps at SS and hold -35.6 ps at FF
   (538 endpoints). Run 67 finds group 1 the late group after routing (mean 374 ps at SS against 314 to 332 ps),
   though the tree stage's estimate gave it two root delay buffers; removing one of them on run 60's route took hold
   at FF from -54.4 to -40.0 ps at the same worst setup, so the group balance's estimate is the next cause to fix.
@@ -135,23 +160,9 @@ Open, each with its figure in `signoff/pending` or above:
   second-level clock buffers; equal arms (a two-by-two plan, runs 46, 47 and 49) made it worse, and a buffer for
   each arm of the core roots (a137872, run 51) took the setup total down and hold at FF from -54.8 to -43.3 ps, but
   not the worst setup endpoint (`runs/closure_run47.rst`, `runs/closure_run51.rst`).
-- The clock tree: 398.1 ps of insertion and 114.2 ps of skew at SS routed (350 ps, 80 ps), and the scan clocks
-  likewise (`scripts/clock_tree_report.sh`, run 51). The far arms of the second-level stars arrive about 40 ps after
+- The clock tree: 386.7 ps of insertion and 103.7 ps of skew at SS routed (350 ps, 80 ps; run 73), 398.1 ps and
+  114.2 ps in run 51, and the scan clocks likewise (`scripts/clock_tree_report.sh`). The far arms of the second-level stars arrive about 40 ps after
   the near ones; the arm buffers halved the far arms' slew (220 to 136 ps) but not the spread.
-- Electrical: run 65, with both changes below through sign-off, left 15 pins over the slew limit at SS, 12 at TT
-  and 12 at FF (worst 0.351 ns on `_123816_/A`, a data pin), none on a clock gate copy's SE pin; their own cause is
-  not yet read. Run 60 left 46 pins over the slew limit at SS (worst 0.540 ns, SE pins of another gate's copies).
-  Since 9374c0a each leaf clock gate takes the scan enable leaf of its own flops (run 62) and the ECO stage repairs
-  slew on the routed database by default. Run 63's route before its ECO reads 27 slew misses over every corner in
-  OpenSTA on the flow's own extraction, none on a gate copy's SE pin (run 51 read 50 there); neither change has
-  been through sign-off yet (run 63 stopped at the ECO). Run 51, with every repair of the flow working to 20% under the slew limit and 10% under the
-  capacitance limit, left 50 pins over the slew limit at SS (worst 0.437 ns), 7 at TT and 5 at FF, and no
-  capacitance miss, against 813 pins and two capacitance misses in run 40. The flow repairs against global-route
-  estimates, which read these nets lighter than the extraction does. The ECO stage with slew repair only, on run
-  51's routed database (run 54), repaired 13 nets and routed them again to zero violations in 43 min, which left 8
-  pins over in OpenSTA (worst 0.339 ns) against 50. With the flow's margins (run 59) it left 6 pins at a cost of 5.7
-  ps of setup; four of them are SE pins of the compress stage's clock gate clones, 23 of which share one scan enable
-  net behind a single buffer, the cause to fix next. Neither was taken through sign-off (`runs/closure_run51.rst`).
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`). On copies of the RTL with each survivor, a stress run with the DC
   mostly stalled and a cycle-by-cycle comparison of every output over all runs found no difference in any cycle
@@ -159,8 +170,9 @@ Open, each with its figure in `signoff/pending` or above:
 - CI: `.ci/run` passed in 18 min 45 s in a fresh clone of a137872 on this machine (run 52), against the 20 aimed
   at; at e66e02d, with a placement run beside it for its whole length, it took 35 min 24 s, and the landing CI at
   6d1788b took 32 min 20 s (`runs/ci_time.rst`). What runs beside CI sets its time.
-- Release 1.0: made from the best routed flow, not signed off. Run 55, the release run of d8ed375, ended in SIGNOFF
-  FAIL with mutants, slack, clocks and electrical failed, the misses above.
+- Releases: made from the best routed flow, not signed off. Run 69, the release run of 866fab3, ended in SIGNOFF
+  FAIL with mutants, slack and electrical failed (run 65's misses); run 55, the release run of d8ed375, with mutants,
+  slack, clocks and electrical.
 - `-max_iterations` did not bound OpenROAD's hold repair at global route, nor either repair in the ECO (runs 41 and
   42).
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
@@ -197,7 +209,7 @@ counts.
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, setup and hold repair on its extraction (`ECO_REPAIRS`, default `design`, slew and capacitance only; `ECO=0` leaves it out; on by default since 9374c0a; hold repair there did not route in run 63) |
+| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, then the nets still over the slew limit less its margin one by one with shorter wires, setup repair by resizing only, and setup and hold repair on its extraction (`ECO_REPAIRS`, default `design sizing` since 9efe97e; `ECO=0` leaves it out; on by default since 9374c0a; hold repair there did not route in run 63) |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
