@@ -177,4 +177,24 @@ Run 75: make signoff of 9efe97e, resumed on run 65's build
 
 As run 73, in a clean clone of 9efe97e with a copy of run 65's build, from 18:42 UTC.
 
-It had not ended when this record was committed; its result is added when it ends.
+The ECO stage's log::
+
+    [INFO FLW-0968] 64 nets over the slew limit less its margin after repair_design, repaired again with wires of at most 40.0 um.
+    [INFO RSZ-0094] Found 350 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 398 instances: 260 up, 0 up match, 0 down, 138 VT
+        final |       0 |     398 |        0 |      0 |     0 |    +0.0% |  -34.041 |    -6892.7 |     -104.5 |      5 | ...
+    [INFO FLW-0961] 719 cells new or resized, 1685 nets to route again.
+    [ERROR DRT-1231] Pin cache.engine_entry\[16\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0962] Routing again without the wires of the nets on cache.engine_entry\[16\]$_DFF_P_.
+    [ERROR DRT-1231] Pin compress.payload_6\[98\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin cache.gen_slot\[3\].gen_beat\[0\].beat_data\[39\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0965] Stopped again at ...: routing all 147868 signal nets again from the global routes.
+
+In the session, with the changed nets unextracted, the sizing reached -34.0 ps (TNS -6.9 ns; the resizer's own
+figures). The router's first pass over the 1,685 changed nets (iteration 0: 10,827 violations, iteration 1: 588) was
+slowed by swap while runs 69 and 73 signed off, and its router was held with SIGSTOP from 19:15 to 19:39 UTC. It then
+stopped on ``DRT-1231`` at a flop's SE pin; after the retry without that cell's wires (iteration 0: 11,562,
+iteration 1: 1,288) it stopped again on two more flops' pins, and from 20:18 UTC the stage routes every signal net
+again from the global routes, as run 63's ECO did. Why these pins lost their access points was not read; run 64's
+ECO with setup repair stopped the same way. The run had not ended when this record was committed; its result is added when it
+ends.

@@ -80,8 +80,9 @@ so it redid the ECO stage, final, views and sign-off), left no slew or capacitan
 are committed, and the table below names run 73 where it measured a figure. Setup stayed at -90.7 ps: the misses are
 hops across the compress unit, whose registers spread over most of the die's width. 9efe97e adds setup repair by
 resizing and threshold swaps only to the ECO stage (run 74: -90.7 to -48.4 ps on run 71's route before legalizing);
-run 75, `make signoff` of 9efe97e resumed the same way, had not ended when this was written, so the views and record
-committed are run 73's and belong to b28c858's ECO stage, not yet to the one at 9efe97e.
+run 75, `make signoff` of 9efe97e resumed the same way, stopped twice on `DRT-1231` in the ECO's route and then
+routes every signal net again from the global routes; it had not ended when this was written, so the views and
+record committed are run 73's and belong to b28c858's ECO stage, not yet to the one at 9efe97e.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
