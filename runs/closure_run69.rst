@@ -152,6 +152,10 @@ cell area                         23,121 um2                         23,124 um2
 ``clocks``, ``routing``, ``drc``, ``lvs`` and ``ir`` passed. Of the own checks, ``scripts/clock_tree_report.sh``
 failed at SS as before (clk 386.7 ps, 103.7 ps); the others passed.
 
+``make pictures THREADS=4`` in run 73's clone afterwards drew ``runs/routed.png`` (no marker in the ECO route's
+report), ``runs/ir_func.png`` (1.85% VDD, 1.61% VSS at 1.25 times, 156.0 mW vectorless) and ``runs/ir_shift.png``
+(0.50% VDD, 0.44% VSS).
+
 Run 74: setup repair by resizing only
 -------------------------------------
 

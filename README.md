@@ -8,7 +8,7 @@ Otherwise the line is stored raw and its tag goes to a spill region of DRAM, cac
 metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. The block is one flat level,
 `gordes_itu`, in the ASAP7 kit at 1.06 GHz (943 ps), with four staggered 200 MHz scan groups.
 
-![routed layout of run 51: macros, power straps, and the router's violation markers (none left)](runs/routed.png)
+![routed layout of run 73: macros, power straps, and the ECO route's violation markers (none left)](runs/routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit be3ce3e. The release commit is 866fab3, and its release
 run is run 69: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of 866fab3 with an
@@ -109,8 +109,8 @@ port register spread now misses its bar by 5.8 ps.
 | core clock skew at SS, routed, SPEF | at most 80 ps | run 73: 103.7 ps at SS, 78.3 ps at FF; run 65: 103.6 ps at SS, 78.1 ps at FF; run 51: 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
 | scan clocks in shift at SS | 350 ps, 80 ps | run 65: scan_clk0 403.9/107.2, scan_clk1 391.2/86.3, scan_clk2 378.3/79.6, scan_clk3 406.9/95.0 ps; run 51: scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, runs 65 and 51 | open |
 | clock pin slew at TT | at most 60 ps | 43.1 ps | run 51 sign-off, `clocks` | met |
-| static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | 1.80% VDD, 1.62% VSS at 156.3 mW (`make ir-func`, vectorless); sign-off `ir`: 1.61% VDD, 1.60% VSS at 84.6 mW against 2.4% | `make pictures` and the sign-off run, run 51 | met |
-| static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.49% VDD, 0.44% VSS (45.2 mW at 1.25 times) | `make ir-shift`, run 51 | met |
+| static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | run 73: 1.85% VDD, 1.61% VSS at 156.0 mW (`make ir-func`, vectorless); run 51: 1.80% VDD, 1.62% VSS at 156.3 mW; sign-off `ir`: 1.61% VDD, 1.60% VSS at 84.6 mW against 2.4% | `make pictures`, runs 73 and 51; the sign-off run, run 51 | met |
+| static IR drop, shift, at 1.25 times the power | at most 3% per rail | run 73: 0.50% VDD, 0.44% VSS (45.1 mW at 1.25 times); run 51: 0.49% VDD, 0.44% VSS (45.2 mW) | `make ir-shift`, runs 73 and 51 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations, 31.6 min at 14 threads, peak 28.1 GB | run 51 | met |
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 51 sign-off | met |
 | electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 73: no pin over the slew or capacitance limit in any mode or corner; run 65: 15 pins over the slew limit at SS, 12 at TT and FF (0.351 ns on `_123816_/A`), no capacitance miss; run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 73 sign-off (b28c858) | met |
