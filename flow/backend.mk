@@ -72,10 +72,12 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # setup fell from -90.8 to -163.7 ps while hold at FF rose from -36.0 to -9.8 ps. So hold is not repaired here.
 # After repair_design, flow/eco.tcl repairs again, one net at a time and with shorter wires, each net whose extracted
 # slew still breaks the limit less the margin (routes that detour; run 71: 64 nets, 30 buffers and 41 resized cells,
-# and no slew miss left at sign-off). Setup is then repaired by resizing and threshold swaps only (sizing): on run
-# 71's route, -90.7 to -48.4 ps at SS before legalizing (run 74).
+# and no slew miss left at sign-off). Setup repair by resizing and threshold swaps only (ECO_REPAIRS=design sizing)
+# took run 71's route from -90.7 to -48.4 ps before legalizing (run 74), but through the flow (run 75) its route
+# stopped twice on DRT-1231, then routed every net again and ended with 1,294 violations, at -101.3 ps of setup
+# (own extraction). So the stage does not resize for setup by default.
 ECO ?= 1
-ECO_REPAIRS ?= design sizing
+ECO_REPAIRS ?= design
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute

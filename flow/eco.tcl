@@ -83,7 +83,9 @@ if {"design" in $repairs} {
 # (run 71). Setup repair with buffering and cloning crowded the routed database (runs 63 and 64); resizing and
 # threshold swaps alone add no net. On run 71's routed database with its extraction this took setup at SS from
 # -90.7 to -48.4 ps (TNS -8.15 to -0.34 ns) by resizing 304 cells, with hold at FF -35.0 to -35.4 ps (run 74,
-# before legalizing).
+# before legalizing). Through the flow (run 75: 398 cells resized) the route of the changed nets stopped twice on
+# DRT-1231, the route of every net then ended with 1,294 violations, and setup read -101.3 ps, so it is off by
+# default.
 if {"sizing" in $repairs} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -verbose

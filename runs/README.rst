@@ -686,11 +686,11 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      - `closure_run69.rst`
    * - 75
-     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` of 9efe97e (ECO with the single-net slew repair and setup repair by sizing) in a clone whose ``build/`` is a copy of run 65's, from 18:42 UTC
-     - running
-     -
-     -
-     -
-     -
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` of 9efe97e (ECO with the single-net slew repair and setup repair by sizing) in a clone whose ``build/`` is a copy of run 65's, 18:42 to 21:21 UTC; 398 cells resized; the ECO route stopped twice on ``DRT-1231``, then routed every net and ended with 1,294 violations; stopped during its sign-off run; figures from the ECO's own extraction
+     - -101.3 (own extraction)
+     - -5.8
+     - -38.7 ps at FF
+     - 0
+     - 1,294 (router)
      -
      - `closure_run69.rst`

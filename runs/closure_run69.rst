@@ -173,8 +173,8 @@ incremental global route; with it::
 
 against -90.7 ps (TNS -8.15 ns) and -35.0 ps (TNS -3.57 ns) before; 304 cells changed their master (the resizer's
 373 counts moves). The resized cells' nets keep their extraction, with the new pin capacitances; the database was
-not legalized or routed in this run. 9efe97e makes it the ECO stage's second repair (``ECO_REPAIRS = design
-sizing``).
+not legalized or routed in this run. 9efe97e made it the ECO stage's second repair (``ECO_REPAIRS = design
+sizing``); after run 75 it is off again.
 
 Run 75: make signoff of 9efe97e, resumed on run 65's build
 ----------------------------------------------------------
@@ -200,5 +200,18 @@ slowed by swap while runs 69 and 73 signed off, and its router was held with SIG
 stopped on ``DRT-1231`` at a flop's SE pin; after the retry without that cell's wires (iteration 0: 11,562,
 iteration 1: 1,288) it stopped again on two more flops' pins, and from 20:18 UTC the stage routes every signal net
 again from the global routes, as run 63's ECO did. Why these pins lost their access points was not read; run 64's
-ECO with setup repair stopped the same way. The run had not ended when this record was committed; its result is added when it
-ends.
+ECO with setup repair stopped the same way.
+
+The route of every net took 36 min 54 s (peak 26.6 GB) and stopped improving at 1,294 violations from about its
+tenth iteration to its 64th. The extraction after the ECO (flow log ``5_2_eco_after``, which read sign-off's figures
+exactly in runs 65 and 73)::
+
+    [INFO FLW-0960] after the ECO, slow: setup -101.3 ps, hold -20.2 ps, setup TNS -5.8 ns, hold TNS -0.1 ns
+    [INFO FLW-0960] after the ECO, fast: setup 151.9 ps, hold -38.7 ps, setup TNS 0.0 ns, hold TNS -4.6 ns
+
+So the sizing lowered the setup total (-8.1 to -5.8 ns) but not the worst endpoint, which the new route made worse
+(-90.7 to -101.3 ps), and the route did not converge. The run was stopped at 21:21 UTC during its sign-off run,
+which could only have failed on routing and DRC. This is the seventh attempt at setup, and it fails like runs 63 and
+64: an ECO that changes cells across the compress unit does not route again on this database. The ECO stage's
+default goes back to ``design`` (the option ``sizing`` stays, off), so the flow at the head of the branch makes the
+repairs of run 73.

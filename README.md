@@ -78,11 +78,11 @@ so it redid the ECO stage, final, views and sign-off), left no slew or capacitan
 
 `electrical` failed only on its pending row, now removed, and `rebuilt` on run 65's views; run 73's views and record
 are committed, and the table below names run 73 where it measured a figure. Setup stayed at -90.7 ps: the misses are
-hops across the compress unit, whose registers spread over most of the die's width. 9efe97e adds setup repair by
+hops across the compress unit, whose registers spread over most of the die's width. 9efe97e added setup repair by
 resizing and threshold swaps only to the ECO stage (run 74: -90.7 to -48.4 ps on run 71's route before legalizing);
-run 75, `make signoff` of 9efe97e resumed the same way, stopped twice on `DRT-1231` in the ECO's route and then
-routes every signal net again from the global routes; it had not ended when this was written, so the views and
-record committed are run 73's and belong to b28c858's ECO stage, not yet to the one at 9efe97e.
+through the flow (run 75, `make signoff` of 9efe97e resumed the same way) the ECO's route stopped twice on
+`DRT-1231`, routed every net again and ended with 1,294 violations, at -101.3 ps of setup (TNS -8.1 to -5.8 ns), so
+the stage's default is `design` again, the repairs of run 73, whose views and record are committed.
 
 Against run 40 (the flow of the last release, run 43), run 51 adds the grid hook, the repair margins and a buffer
 for each arm of the core clock roots. DRC is clean, the slew misses fell from 813 pins to 50 and the capacitance
@@ -140,7 +140,7 @@ Open, each with its figure in `signoff/pending` or above:
 - Timing after routing (`signoff/pending`, slack): run 73 read func setup -90.7 ps at SS (353 endpoints) and hold
   -35.0 ps at FF (526 endpoints). The setup misses are hops across the compress unit, whose registers spread over
   most of the die's width; setup repair by resizing only took run 71's route to -48.4 ps before legalizing (run 74),
-  and run 75 takes it through the flow. Removing one of group 1's root delay buffers on run 71's route leaves hold
+  but through the flow (run 75) its route did not converge (1,294 violations) and setup read -101.3 ps. Removing one of group 1's root delay buffers on run 71's route leaves hold
   at -35.0 ps and costs 20 ps of setup (run 72). Run 65 read func setup -91.4 ps at SS and hold -35.6 ps at FF
   (538 endpoints). Run 67 finds group 1 the late group after routing (mean 374 ps at SS against 314 to 332 ps),
   though the tree stage's estimate gave it two root delay buffers; removing one of them on run 60's route took hold
@@ -210,7 +210,7 @@ counts.
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, then the nets still over the slew limit less its margin one by one with shorter wires, setup repair by resizing only, and setup and hold repair on its extraction (`ECO_REPAIRS`, default `design sizing` since 9efe97e; `ECO=0` leaves it out; on by default since 9374c0a; hold repair there did not route in run 63) |
+| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, then the nets still over the slew limit less its margin one by one with shorter wires; setup repair by resizing only (`sizing`; its route did not converge in run 75), and setup and hold repair on its extraction (`ECO_REPAIRS`, default `design`, slew and capacitance only; `ECO=0` leaves it out; on by default since 9374c0a; hold repair there did not route in run 63) |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
