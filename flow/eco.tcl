@@ -23,13 +23,13 @@ foreach inst [$block getInsts] {
 # setup endpoints at -239 ps) the setup repair took about 15 minutes at four threads to reach -115 ps, and the hold
 # repair took minutes for 2,514 endpoints, TNS -8.4 ns to -0.2 ns (run 42). -max_iterations did not bound either
 # repair there, so none is given.
-# ECO_REPAIRS names the repairs to make, of design (slew, capacitance and fanout), sizing (setup repair by resizing
-# and threshold swaps only), setup and hold; design, setup and hold unless
-# it is given.
+# ECO_REPAIRS names the repairs to make, of design (slew, capacitance and fanout), vt (setup repair by threshold
+# swaps only), skew (useful skew, flow/eco_skew.tcl), sizing (setup repair by resizing and threshold swaps), setup
+# and hold; design, setup and hold unless it is given.
 set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
 foreach repair $repairs {
-  if {[lsearch -exact {design sizing setup hold} $repair] < 0} {
-    utl::error FLW 964 "ECO_REPAIRS names $repair; it takes design, sizing, setup and hold."
+  if {[lsearch -exact {design vt skew sizing setup hold} $repair] < 0} {
+    utl::error FLW 964 "ECO_REPAIRS names $repair; it takes design, vt, skew, sizing, setup and hold."
   }
 }
 global_route -start_incremental
@@ -78,6 +78,18 @@ if {"design" in $repairs} {
   utl::info FLW 968 "[dict size $long_nets] nets over the slew limit less its margin after repair_design, repaired\
     again with wires of at most $routed_wire_length um."
 }
+# SETUP BY THRESHOLD SWAPS
+# The kit's threshold flavours of a cell differ only in the implant layer, so a swap leaves pins and routes valid
+# and the swapped cells are neither legalized nor routed again. On run 73's route with its extraction this took
+# setup at SS from -90.7 to -79.1 ps and TNS from -8.15 to -1.87 ns with 282 swaps (run 77).
+if {"vt" in $repairs} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -verbose
+}
+if {"skew" in $repairs} {
+  source [file join [file dirname [info script]] eco_skew.tcl]
+}
+
 # SETUP BY SIZING
 # Run 65's setup misses are hops across the compress unit, whose registers spread over most of the die's width
 # (run 71). Setup repair with buffering and cloning crowded the routed database (runs 63 and 64); resizing and
@@ -98,13 +110,19 @@ if {"hold" in $repairs} {
 }
 
 # LEGALIZE ONLY WHAT CHANGED
-# Cells that kept their master and place are locked, so that the legalizer moves only new and resized cells and the
-# routed wires of the rest stay valid.
+# Cells that kept their footprint and place are locked, so that the legalizer moves only new and resized cells and
+# the routed wires of the rest stay valid. A cell's footprint is its master's name without the threshold flavour.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
+foreach name [dict keys $before] {
+  dict set before $name [lreplace [dict get $before $name] 0 0 [footprint [lindex [dict get $before $name] 0]]]
+}
 set changed [list]
 set locked [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [footprint [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -121,7 +139,7 @@ set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set moved [expr {![dict exists $before $name] || [dict get $before $name] ne
-    [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+    [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]}]
   if {!$moved} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
