@@ -82,9 +82,10 @@ if {"design" in $repairs} {
 # The kit's threshold flavours of a cell differ only in the implant layer, so a swap leaves pins and routes valid
 # and the swapped cells are neither legalized nor routed again. On run 73's route with its extraction this took
 # setup at SS from -90.7 to -79.1 ps and TNS from -8.15 to -1.87 ns with 282 swaps (run 77).
+# The resizer's last pass sizes cells up whatever the sequence (run 78: 14 of 254 moves), so it is skipped.
 if {"vt" in $repairs} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -verbose
+    -skip_pin_swap -skip_last_gasp -verbose
 }
 if {"skew" in $repairs} {
   source [file join [file dirname [info script]] eco_skew.tcl]
@@ -160,8 +161,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ROUTE THE CHANGED NETS
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The wires of every
 # net on that pin's cell are then removed too, and the router runs again. Run 63 stopped so twice, on two cells of
-# verify.buffer[0] among new hold buffers, each time in the third iteration, so a second stop removes every signal
-# net's wires and the router routes the whole design again from the global routes.
+# verify.buffer[0] among new hold buffers, each time in the third iteration. Routing every signal net again from the
+# global routes after the second stop never converged (runs 63 and 75: 4,669 and 1,294 violations left), so
+# each of the first four stops removes only the named cells' wires, and the fifth routes every net again.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -178,7 +180,7 @@ if {[dict size $nets] > 0} {
         $output] {
       lappend cell_names $cell_name
     }
-    if {$attempt == 3 || $message ne "DRT-1231" || ![llength $cell_names]} {
+    if {$attempt == 6 || $message ne "DRT-1231" || ![llength $cell_names]} {
       error $message
     }
     set cells [list]
@@ -189,7 +191,7 @@ if {[dict size $nets] > 0} {
       }
       lappend cells $cell
     }
-    if {$attempt == 1} {
+    if {$attempt < 5} {
       foreach cell $cells {
         utl::warn FLW 962 "Routing again without the wires of the nets on [$cell getName]."
         foreach iterm [$cell getITerms] {
