@@ -75,11 +75,12 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # and no slew miss left at sign-off). Setup repair by resizing and threshold swaps only (ECO_REPAIRS=design sizing)
 # took run 71's route from -90.7 to -48.4 ps before legalizing (run 74), but through the flow (run 75) its route
 # stopped twice on DRT-1231, then routed every net again and ended with 1,294 violations, at -101.3 ps of setup
-# (own extraction). So the stage does not resize for setup by default. Threshold swaps alone leave every route
-# valid, and useful skew on early capture registers adds a few buffers on leaf clock nets: together they took run
-# 73's route from -90.7 to -67.6 ps (TNS -8.15 to -0.97 ns) before legalizing, hold unchanged (run 77).
+# (own extraction). So the stage does not resize for setup by default. Threshold swaps (vt) and useful skew on early
+# capture registers (skew) took run 73's route from -90.7 to -67.6 ps (TNS -8.15 to -0.97 ns) before legalizing,
+# hold unchanged (run 77), but through the flow (runs 78 and 79) the route of the changed nets stopped on DRT-1231 at
+# compress.payload_5[100]/SI and cache beat_data[39]/SE and then stayed at 1,374 violations, so both are off.
 ECO ?= 1
-ECO_REPAIRS ?= design vt skew
+ECO_REPAIRS ?= design
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute

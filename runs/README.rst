@@ -694,3 +694,39 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 1,294 (router)
      -
      - `closure_run69.rst`
+   * - 76
+     - release run: ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release`` in a clean clone of 7c837b1 with an empty ``build/``, 21:53 to 02:02 UTC (4 h 9 min, ECO session held 41 min for run 78); repeated run 73 (``rebuilt`` and ``record`` 18/18 passed); SIGNOFF FAIL on mutants and slack
+     - -90.7 (sign-off)
+     - -8.07
+     - -35.0 ps at FF (526 endpoints)
+     - 0
+     - 0 (drc passed)
+     - 23,124
+     - `closure_run76.rst`
+   * - 77
+     - probe: threshold swaps, then useful skew on early capture registers, on run 73's routed database with its extraction, four threads; 282 swaps, 14 delay buffers for 45 registers, not legalized or routed
+     - -67.6 (own extraction)
+     - -0.97
+     - -35.0 ps at FF
+     -
+     -
+     -
+     - `closure_run76.rst`
+   * - 78
+     - ``make signoff ... --record`` of 3cc583b (ECO with threshold swaps and useful skew) on a copy of run 73's build; 254 resized (14 up), 16 skew buffers; ECO route stopped twice on ``DRT-1231``, then began the route of every net; stopped
+     - -41.4 (ECO session, changed nets without wires)
+     - -0.18
+     - -37.3 ps at FF (same)
+     - 0
+     - stopped
+     -
+     - `closure_run76.rst`
+   * - 79
+     - ``make signoff ... --record`` of b9d427b (swaps without the last pass, four retries on ``DRT-1231``) on run 78's build; 247 swaps, 18 skew buffers; two ``DRT-1231`` stops, then 1,374 violations held; stopped before extraction
+     - -45.8 (ECO session, changed nets without wires)
+     - -0.36
+     - -37.3 ps at FF (same)
+     - 0
+     - 1,374 (router)
+     -
+     - `closure_run76.rst`

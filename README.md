@@ -10,17 +10,19 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ![routed layout of run 73: macros, power straps, and the ECO route's violation markers (none left)](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit be3ce3e. The release commit is 866fab3, and its release
-run is run 69: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of 866fab3 with an
-empty `build/`, 4 h 28 min with other runs beside it (`runs/closure_run69.rst`). It repeated run 65, whose record and
-views 866fab3 holds (`rebuilt` and `record` passed). Its verdict:
+The design is **not signed off**. The RTL is frozen at commit be3ce3e. The release commit is 7c837b1, and its release
+run is run 76: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of 7c837b1 with an
+empty `build/`, 4 h 9 min with other runs beside it (`runs/closure_run76.rst`). It repeated run 73, whose record and
+views 7c837b1 holds (`rebuilt` and `record` passed). Its verdict:
 
-    SIGNOFF FAIL gordes_itu (not signed off): 26 passed; failed: mutants, slack, electrical; not applicable:
-    lock, frozen, antenna, levels, faults
+    SIGNOFF FAIL gordes_itu (not signed off): 27 passed; failed: mutants, slack; not applicable: lock, frozen,
+    antenna, levels, faults
 
 With `--release` nothing may be open, so the misses listed in `signoff/pending` count as failures. Every own check
 passed except `scripts/clock_tree_report.sh` (clock insertion and skew). Each miss stands in `signoff/pending` with
-its figure, its cause and the attempts made (`runs/closure_run69.rst` and the records it names). The release before,
+its figure, its cause and the attempts made (`runs/closure_run76.rst` and the records it names). HEAD's flow makes the
+same repairs as 7c837b1 (the ECO stage's new `vt` and `skew` options are off after runs 78 and 79). The release run
+69 of 866fab3 (run 65's flow) ended in `SIGNOFF FAIL` on mutants, slack and electrical; the release before it,
 d8ed375 (release run 55), is described below.
 
 Run 51 was `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of a137872, whose flow
@@ -103,7 +105,7 @@ port register spread now misses its bar by 5.8 ps.
 | SLVT share | at most 28% of cells | 10.40% in the final netlist | `scripts/check_slvt.py`, run 51 | met |
 | scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains shifted with no mismatch | `scripts/scan_shift.sh`, run 51 | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; runs 40 and 51 place the same way | met |
-| setup and hold after routing, every mode | slack at least 0 | run 73: func setup -90.7 ps at SS (353 endpoints, TNS -8.07 ns), hold -15.3 ps at SS, -26.5 ps at TT, -35.0 ps at FF (526 endpoints, TNS -3.78 ns), shift and capture hold -35.0 ps at FF; run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps | run 73 sign-off (b28c858) | open |
+| setup and hold after routing, every mode | slack at least 0 | run 73, repeated by the release run 76 from a clean checkout: func setup -90.7 ps at SS (353 endpoints, TNS -8.07 ns), hold -15.3 ps at SS, -26.5 ps at TT, -35.0 ps at FF (526 endpoints, TNS -3.78 ns), shift and capture hold -35.0 ps at FF; run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps; eighth setup attempt (threshold swaps and useful skew in the ECO, runs 77 to 79): -67.6 ps before legalizing, but its ECO route did not converge | runs 73 and 76 sign-off (b28c858, 7c837b1) | open |
 | port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | within 47.15 ps at every corner (no item fails); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 60 sign-off (3020133) | met |
 | core clock insertion delay at SS, routed, SPEF | at most 350 ps | run 73: 386.7 ps; run 65: 386.4 ps (clk 282.8 to 386.4 ps); run 51: 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
 | core clock skew at SS, routed, SPEF | at most 80 ps | run 73: 103.7 ps at SS, 78.3 ps at FF; run 65: 103.6 ps at SS, 78.1 ps at FF; run 51: 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
@@ -115,7 +117,7 @@ port register spread now misses its bar by 5.8 ps.
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 51 sign-off | met |
 | electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 73: no pin over the slew or capacitance limit in any mode or corner; run 65: 15 pins over the slew limit at SS, 12 at TT and FF (0.351 ns on `_123816_/A`), no capacitance miss; run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 73 sign-off (b28c858) | met |
 | CI time | about 20 min | 18 min 45 s, passing, in a fresh clone on this machine (run 52, a137872); the landing CI at 6d1788b took 32 min 20 s, and 35 min 24 s at e66e02d beside a placement run | `.ci/run`, run 52 (`runs/ci_time.rst`) | met on this machine; the landing CI gives its own figure |
-| make signoff from a clean checkout | about five hours | 4 h 28 min for the release run 69 (866fab3, with runs 70 to 75 beside it; sign-off run 95 min); 4 h 29 min for run 65 (b692eab, with the ECO stage, probes beside it until global route: placement ended at 43 min, tree 25 min, global route 40 min, detailed route 54 min, ECO 33 min, final 9 min, views and sign-off 65 min); 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 69, 866fab3; run 65; run 55 | met |
+| make signoff from a clean checkout | about five hours | 4 h 9 min for the release run 76 (7c837b1, with runs 77 to 79 beside it and its ECO session held 41 min); 4 h 28 min for the release run 69 (866fab3, with runs 70 to 75 beside it; sign-off run 95 min); 4 h 29 min for run 65 (b692eab, with the ECO stage, probes beside it until global route: placement ended at 43 min, tree 25 min, global route 40 min, detailed route 54 min, ECO 33 min, final 9 min, views and sign-off 65 min); 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 76, 7c837b1; run 69, 866fab3; run 65; run 55 | met |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -170,9 +172,11 @@ Open, each with its figure in `signoff/pending` or above:
   (`runs/closure_run43.rst`); the RTL is not changed to remove a mutant.
 - CI: `.ci/run` passed in 18 min 45 s in a fresh clone of a137872 on this machine (run 52), against the 20 aimed
   at; at e66e02d, with a placement run beside it for its whole length, it took 35 min 24 s, and the landing CI at
-  6d1788b took 32 min 20 s (`runs/ci_time.rst`). What runs beside CI sets its time.
-- Releases: made from the best routed flow, not signed off. Run 69, the release run of 866fab3, ended in SIGNOFF
-  FAIL with mutants, slack and electrical failed (run 65's misses); run 55, the release run of d8ed375, with mutants,
+  6d1788b took 32 min 20 s (`runs/ci_time.rst`); the landing CI of 7c837b1 took 24 min 51 s. What runs beside CI
+  sets its time.
+- Releases: made from the best routed flow, not signed off. Run 76, the release run of 7c837b1, ended in SIGNOFF
+  FAIL with mutants and slack failed (run 73's misses); run 69, the release run of 866fab3, with mutants, slack and
+  electrical (run 65's misses); run 55, the release run of d8ed375, with mutants,
   slack, clocks and electrical.
 - `-max_iterations` did not bound OpenROAD's hold repair at global route, nor either repair in the ECO (runs 41 and
   42).
