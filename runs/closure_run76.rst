@@ -98,8 +98,9 @@ up to four times without the named cells' wires before it routes every net again
 Run 79: make signoff of b9d427b, resumed on run 78's build
 ---------------------------------------------------------
 
-The same clone, moved to b9d427b, from 00:22 UTC; the ECO stage and everything after it ran again. Run 79's ECO
-route was to be held with SIGSTOP while run 76's ECO session ran.
+The same clone, moved to b9d427b, from 00:22 UTC; the ECO stage and everything after it ran again. Its ECO session
+was held with SIGSTOP from 00:26 to 00:38 UTC, while run 76's ECO session ran (the guard read the marker that it
+waited for in run 78's old log, so it held the session before its route).
 
 The ECO stage's log::
 
