@@ -1,5 +1,5 @@
-Runs 76 to 78: the release run of run 73's flow, and setup by threshold swaps and useful skew
-============================================================================================
+Runs 76 to 79: the release run of run 73's flow, and setup by threshold swaps and useful skew
+=============================================================================================
 
 Run 76 is the release run of 7c837b1, whose views and record are run 73's. Run 77 reads where run 73's setup misses
 end on the clock tree and tries two repairs on its routed database that leave the routes of the rest valid; run 78

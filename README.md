@@ -96,25 +96,25 @@ port register spread now misses its bar by 5.8 ps.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | run 51 sign-off, bench `workload` | met |
-| read latency, first DC beat to last EE beat | at most 15 cycles | 12 | run 51 sign-off, bench `latency` | met |
-| rate with every spill access missing | stated, no limit | 13.322 cycles per line | run 51 sign-off, bench `cache` | stated |
-| bench, coverage | every run passes; 90% lines and branches | 20 of 20 items; coverage 3 of 3 | run 51 sign-off | met |
-| mutants | 85% of the draw (26 of 30), 14 of 20 control | 25 of 30 (83.3%; one more proved equivalent) | run 51 sign-off | open (`signoff/pending`, `tb/README.rst`) |
+| rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | run 76 sign-off, bench `workload` | met |
+| read latency, first DC beat to last EE beat | at most 15 cycles | 12 | run 76 sign-off, bench `latency` | met |
+| rate with every spill access missing | stated, no limit | 13.322 cycles per line | run 76 sign-off, bench `cache` | stated |
+| bench, coverage | every run passes; 90% lines and branches | 20 of 20 items; lines 99.69%, branches 99.19% | run 76 sign-off | met |
+| mutants | 85% of the draw (26 of 30), 14 of 20 control | 25 of 30 (83.3%; one more proved equivalent); control 18 of 20 | run 76 sign-off | open (`signoff/pending`, `tb/README.rst`) |
 | starting utilization, outline | 53%, 3:2 | 53.0%, 269.9 x 179.8 um core, 273.1 x 182.0 um die | frozen at RTL freeze | met |
-| SLVT share | at most 28% of cells | 10.40% in the final netlist | `scripts/check_slvt.py`, run 51 | met |
-| scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains shifted with no mismatch | `scripts/scan_shift.sh`, run 51 | met |
+| SLVT share | at most 28% of cells | 10.49% in the final netlist | `scripts/check_slvt.py`, run 76 | met |
+| scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains shifted with no mismatch | `scripts/scan_shift.sh`, run 76 | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; runs 40 and 51 place the same way | met |
 | setup and hold after routing, every mode | slack at least 0 | run 73, repeated by the release run 76 from a clean checkout: func setup -90.7 ps at SS (353 endpoints, TNS -8.07 ns), hold -15.3 ps at SS, -26.5 ps at TT, -35.0 ps at FF (526 endpoints, TNS -3.78 ns), shift and capture hold -35.0 ps at FF; run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps; eighth setup attempt (threshold swaps and useful skew in the ECO, runs 77 to 79): -67.6 ps before legalizing, but its ECO route did not converge | runs 73 and 76 sign-off (b28c858, 7c837b1) | open |
-| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | within 47.15 ps at every corner (no item fails); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 60 sign-off (3020133) | met |
+| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | run 76: 36.4 ps at SS, 32.4 ps at TT, 30.8 ps at FF on `clk` (0 of 1,345 over); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 76 sign-off (7c837b1) | met |
 | core clock insertion delay at SS, routed, SPEF | at most 350 ps | run 73: 386.7 ps; run 65: 386.4 ps (clk 282.8 to 386.4 ps); run 51: 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
 | core clock skew at SS, routed, SPEF | at most 80 ps | run 73: 103.7 ps at SS, 78.3 ps at FF; run 65: 103.6 ps at SS, 78.1 ps at FF; run 51: 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
-| scan clocks in shift at SS | 350 ps, 80 ps | run 65: scan_clk0 403.9/107.2, scan_clk1 391.2/86.3, scan_clk2 378.3/79.6, scan_clk3 406.9/95.0 ps; run 51: scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, runs 65 and 51 | open |
-| clock pin slew at TT | at most 60 ps | 43.1 ps | run 51 sign-off, `clocks` | met |
+| scan clocks in shift at SS | 350 ps, 80 ps | run 76: scan_clk0 403.3/106.6, scan_clk1 391.6/86.6, scan_clk2 378.9/80.1, scan_clk3 406.9/94.8 ps; run 65: scan_clk0 403.9/107.2, scan_clk1 391.2/86.3, scan_clk2 378.3/79.6, scan_clk3 406.9/95.0 ps; run 51: scan_clk0 390.9/99.7, scan_clk1 402.6/103.4, scan_clk2 371.0/71.1, scan_clk3 401.7/89.2 ps | `scripts/clock_tree_report.sh`, runs 76, 65 and 51 | open |
+| clock pin slew at TT | at most 60 ps | 45.0 ps (run 51: 43.1 ps) | run 76 sign-off, `clocks` | met |
 | static IR drop, functional, at 1.25 times the power | at most 3% per rail (2.4% at the workload's power) | run 73: 1.85% VDD, 1.61% VSS at 156.0 mW (`make ir-func`, vectorless); run 51: 1.80% VDD, 1.62% VSS at 156.3 mW; sign-off `ir`: 1.61% VDD, 1.60% VSS at 84.6 mW against 2.4% | `make pictures`, runs 73 and 51; the sign-off run, run 51 | met |
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | run 73: 0.50% VDD, 0.44% VSS (45.1 mW at 1.25 times); run 51: 0.49% VDD, 0.44% VSS (45.2 mW) | `make ir-shift`, runs 73 and 51 | met |
-| detailed route | converges, about 3 hours, no swap | 0 violations, 31.6 min at 14 threads, peak 28.1 GB | run 51 | met |
-| DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 51 sign-off | met |
+| detailed route | converges, about 3 hours, no swap | 0 violations, 32 min 18 s at 14 threads, peak 28.0 GB (run 51: 31.6 min, 28.1 GB) | run 76 | met |
+| DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing and LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 76 sign-off | met |
 | electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 73: no pin over the slew or capacitance limit in any mode or corner; run 65: 15 pins over the slew limit at SS, 12 at TT and FF (0.351 ns on `_123816_/A`), no capacitance miss; run 60: 46 pins over the slew limit at SS, 19 at TT and FF (0.540 ns, SE pins of clock gate copies), no capacitance miss; run 51: 50 pins over the slew limit at SS (0.437 ns), 7 at TT, 5 at FF; no capacitance miss; run 40: 813 pins and two capacitance misses | run 73 sign-off (b28c858) | met |
 | CI time | about 20 min | 18 min 45 s, passing, in a fresh clone on this machine (run 52, a137872); the landing CI at 6d1788b took 32 min 20 s, and 35 min 24 s at e66e02d beside a placement run | `.ci/run`, run 52 (`runs/ci_time.rst`) | met on this machine; the landing CI gives its own figure |
 | make signoff from a clean checkout | about five hours | 4 h 9 min for the release run 76 (7c837b1, with runs 77 to 79 beside it and its ECO session held 41 min); 4 h 28 min for the release run 69 (866fab3, with runs 70 to 75 beside it; sign-off run 95 min); 4 h 29 min for run 65 (b692eab, with the ECO stage, probes beside it until global route: placement ended at 43 min, tree 25 min, global route 40 min, detailed route 54 min, ECO 33 min, final 9 min, views and sign-off 65 min); 3 h 29 min for the release run (run 55), with probes beside it: 29 min to placement, tree 18 min, global route 37 min, detailed route 45 min, final and views 13 min, sign-off run with the own checks 66 min; run 51 alone: 1 h 50 min to the views and 51 min of sign-off | run 76, 7c837b1; run 69, 866fab3; run 65; run 55 | met |
