@@ -41,7 +41,8 @@ $(STAMPS)/droute.digest: FORCE
 	@$(DIGEST) $@ $(SETTINGS):ROUTING
 
 $(STAMPS)/route.digest: FORCE
-	@$(DIGEST) $@ flow/eco.tcl flow/eco_skew.tcl flow/eco_extract.tcl ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)'
+	@$(DIGEST) $@ flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_extract.tcl ECO=$(ECO) \
+	    'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -78,9 +79,13 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # (own extraction). So the stage does not resize for setup by default. Threshold swaps (vt) and useful skew on early
 # capture registers (skew) took run 73's route from -90.7 to -67.6 ps (TNS -8.15 to -0.97 ns) before legalizing,
 # hold unchanged (run 77), but through the flow (runs 78 and 79) the route of the changed nets stopped on DRT-1231 at
-# compress.payload_5[100]/SI and cache beat_data[39]/SE and then stayed at 1,374 violations, so both are off.
+# compress.payload_5[100]/SI and cache beat_data[39]/SE and then stayed at 1,374 violations. The route of the
+# changed nets stopped so even in a session of its own after threshold swaps alone (run 80), while the route of every
+# net from the global routes after them converged to no violation in 39 minutes (run 81). So the ECO routes in a
+# session of its own (flow/eco_route.tcl), every signal net by default (ECO_ROUTE=all), and swaps thresholds.
 ECO ?= 1
-ECO_REPAIRS ?= design
+ECO_REPAIRS ?= design vt
+ECO_ROUTE ?= all
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
@@ -89,6 +94,8 @@ ifeq ($(ECO),1)
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_before.spef ECO_LABEL=routed
 	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	    ECO_REPAIRS='$(ECO_REPAIRS)'
+	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+	    ECO_ROUTE=$(ECO_ROUTE)
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_LABEL="after the ECO"
 else

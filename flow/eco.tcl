@@ -79,9 +79,9 @@ if {"design" in $repairs} {
     again with wires of at most $routed_wire_length um."
 }
 # SETUP BY THRESHOLD SWAPS
-# The kit's threshold flavours of a cell differ only in the implant layer, so a swap leaves pins and routes valid
-# and the swapped cells are neither legalized nor routed again. On run 73's route with its extraction this took
-# setup at SS from -90.7 to -79.1 ps and TNS from -8.15 to -1.87 ns with 282 swaps (run 77).
+# The kit's threshold flavours of a cell differ only in the implant layer, so a swapped cell keeps its place and is
+# not legalized. On run 73's route with its extraction this took setup at SS from -90.7 to -79.1 ps and TNS from
+# -8.15 to -1.87 ns with 282 swaps (run 77).
 # The resizer's last pass sizes cells up whatever the sequence (run 78: 14 of 254 moves), so it is skipped.
 if {"vt" in $repairs} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_buffering -skip_gate_cloning \
@@ -135,7 +135,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a changed or moved cell is routed again.
+# The wires of every net on a changed or moved cell are removed, for ECO_ROUTE=changed.
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,64 +158,5 @@ dict for {name net} $nets {
 utl::info FLW 961 "[llength $changed] cells new or resized, [dict size $nets] nets to route again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# ROUTE THE CHANGED NETS
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The wires of every
-# net on that pin's cell are then removed too, and the router runs again. Run 63 stopped so twice, on two cells of
-# verify.buffer[0] among new hold buffers, each time in the third iteration. Routing every signal net again from the
-# global routes after the second stop never converged (runs 63 and 75: 4,669 and 1,294 violations left), so
-# each of the first four stops removes only the named cells' wires, and the fifth routes every net again.
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {[dict size $nets] > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    # The router's error carries only its id (DRT-1231), so the pin is read from the router's output, which tee
-    # keeps while the log gets it as before. Run 48 stopped in its third iteration on such a pin (an SI pin beside
-    # new hold buffers) because this step read the error's own text.
-    if {![catch {tee -variable output [list detailed_route {*}$arguments]} message]} break
-    # Several pins can be named in one iteration (run 64: two flops in its third iteration); each one's cell counts.
-    set cell_names [list]
-    foreach {-> cell_name} [regexp -all -inline {DRT-1231\] [Pp]in ([^ ]+)/[^/ ]+ (?:\([^)]*\) )?does not have} \
-        $output] {
-      lappend cell_names $cell_name
-    }
-    if {$attempt == 6 || $message ne "DRT-1231" || ![llength $cell_names]} {
-      error $message
-    }
-    set cells [list]
-    foreach cell_name [lsort -unique $cell_names] {
-      set cell [$block findInst $cell_name]
-      if {$cell eq "NULL"} {
-        error $message
-      }
-      lappend cells $cell
-    }
-    if {$attempt < 5} {
-      foreach cell $cells {
-        utl::warn FLW 962 "Routing again without the wires of the nets on [$cell getName]."
-        foreach iterm [$cell getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-      }
-    } else {
-      set removed 0
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr removed
-        }
-      }
-      utl::warn FLW 965 "Stopped again at [join $cell_names {, }]: routing all $removed signal nets again from the global routes."
-    }
-  }
-} else {
-  utl::info FLW 963 "Nothing to route again."
-}
-global_connect
-
-# The timing after the ECO is read by flow/eco_extract.tcl on the written database.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The route runs in a session of its own (flow/eco_route.tcl).
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
