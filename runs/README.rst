@@ -730,3 +730,21 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 1,374 (router)
      -
      - `closure_run76.rst`
+   * - 80
+     - probe: threshold swaps alone (298) on run 73's routed database with its extraction, stale preferred access points of the swapped pins cleared, then ``detailed_route`` of the database in a session of its own at 12 threads; stopped on ``DRT-1231`` at ``compress.payload_6[98]/D`` (not swapped) in its third iteration
+     - -79.1 (resizer's figure, run 73's wires)
+     -
+     - -35.0 ps at FF
+     - 0
+     - 218 (router, second iteration)
+     -
+     - `closure_run80.rst`
+   * - 81
+     - probe: run 80's swaps with every signal wire removed, routed in a session of its own at 14 threads from the global routes; converged in 38 min 54 s, peak 27.4 GB
+     - -65.6 (own extraction)
+     - -1.7
+     - -37.8 ps at FF, -18.2 ps at SS
+     - 0
+     - 0 (router)
+     -
+     - `closure_run80.rst`

@@ -167,3 +167,35 @@ Every step took about half its time at e66e02d, the flow and the CI steps alike,
 was less loaded (at e66e02d a closure run was placing the design at eight threads beside CI for the whole run). So
 the 20 minutes are met on this machine when it is not shared with a placement, and CI's time depends on what runs
 beside it. The landing's own CI gives the figure on its machine.
+
+02bd998, this session's first hour
+----------------------------------
+
+``.ci/run`` ran in a fresh clone of 02bd998 with an empty ``HOME`` and ``THREADS=8``, from 03:51 UTC, to time its
+steps against the landing CI of 7c837b1 (24 min 51 s). Probes shared the machine: an OpenROAD session at up to four
+threads for its first 12 minutes, and a detailed route at 12 threads from its 16th minute (run 80). It passed::
+
+    ci: 33 min 49 s, exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended after
+     - result
+   * - function checks (bench 61 s, coverage 76 s, mutants 410 s)
+     - 7 min
+     - open: mutants 25 of 30, as pending; lock not applicable in a clone without the locked limits
+   * - synthesis (5 min 30 s), floorplan to grid (5 min 26 s), global placement (6 min 31 s, placer 180 s)
+     - 18 min
+     - pass
+   * - placed checks (func, shift, capture) and ``scripts/check_floorplan.py``
+     - 20 min
+     - pass
+   * - ``signoff run --early`` on the globally placed database
+     - 34 min
+     - pass (``SIGNOFF PARTIAL``): placement 25 s, exceptions, constrained and sdc 943 s
+
+The flow reached global placement in 18 min with only the first probe beside it, and the early run, with the route
+beside it, took twice its 472 s of run 52. A clean figure was not taken this session, so CI's time stays as the
+landing CI gives it.
