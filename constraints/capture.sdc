@@ -11,9 +11,10 @@ set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Every group mux selects its scan clock, the configuration domain takes scan_clk0, and every flop takes D.
+# Every group mux selects its scan clock and the configuration domain takes scan_clk0. test_se is left free, so that
+# its fall from shift to capture is timed to every SE pin and clock gate test enable, and each flop is timed from
+# both D and SI.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports test_se]
 
 # DRIVERS AND LOADS
 # Each data port is driven by the neighbouring block's port buffer and loads a register there across a short wire.
@@ -49,6 +50,11 @@ foreach group {0 1 2 3} {
     set_output_delay {*}$scan -max 2000 $scan_out
     set_output_delay {*}$scan -min 0 $scan_out
 }
+
+# test_se reaches every group, which the capture pulse reaches at once, so scan_clk0 is its reference.
+set scan [at_mean_arrival scan_clk0]
+set_input_delay {*}$scan -max 2000 [get_ports test_se]
+set_input_delay {*}$scan -min 0 [get_ports test_se]
 
 # FUNCTIONAL PORTS
 # The functional ports face registers of the neighbouring blocks, which capture on the same pulse, not the tester.

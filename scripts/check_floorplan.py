@@ -8,12 +8,15 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BASE = pathlib.Path(os.environ.get("FLOW_WORK", ROOT / "build/flow"))
 REPORT = BASE / "reports/asap7/gordes_itu/base/3_place_floorplan.json"
 OUTLINE = BASE / "objects/asap7/gordes_itu/base/outline.mk"
+CHAINS = BASE / "results/asap7/gordes_itu/base/scan.chains"
 SETTINGS = ROOT / "flow/config.mk"
 
 EDGE_TOLERANCE = 0.1
 CORNER_SPAN = 45.0
 UTILIZATION_TOLERANCE = 0.005
 CHANNEL = (7.0, 9.0)
+SCAN_GROUPS = 4
+GROUP_TOLERANCE = 0.05
 GLOBAL = os.environ.get("PLACE_STAGE") == "global"
 
 
@@ -39,7 +42,42 @@ def edge(box, die):
     return "inside"
 
 
-def check(report, outline, config):
+def group_failures(path, stitched_flops):
+    if not path.is_file():
+        return [f"chains are stitched but there is no chain definition at {path}"]
+    failures = []
+    stated = {}
+    counted = [0] * SCAN_GROUPS
+    chain_group = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0] == "design":
+            continue
+        if fields[0] == "group" and len(fields) == 6 and fields[4] == "flops":
+            stated[int(fields[1])] = int(fields[5])
+        elif fields[0] == "chain" and len(fields) >= 4 and fields[2] == "group":
+            chain_group[int(fields[1])] = int(fields[3])
+        elif fields[0] == "flop" and len(fields) == 5 and int(fields[1]) in chain_group:
+            counted[chain_group[int(fields[1])]] += 1
+        else:
+            failures.append(f"unreadable line in {path.name}: {line}")
+    if sorted(stated) != list(range(SCAN_GROUPS)):
+        failures.append(f"{path.name} states groups {sorted(stated)}, expected 0 to {SCAN_GROUPS - 1}")
+        return failures
+    total = sum(counted)
+    if total != stitched_flops:
+        failures.append(f"{path.name} chains {total} flops, the placed design stitches {stitched_flops}")
+    for group in range(SCAN_GROUPS):
+        if stated[group] != counted[group]:
+            failures.append(f"group {group} states {stated[group]} flops and chains {counted[group]}")
+        share = counted[group] * SCAN_GROUPS / total - 1.0 if total else 1.0
+        print(f"scan group {group}: {counted[group]} flops, {100.0 * share:+.2f} % from a quarter of {total}")
+        if abs(share) > GROUP_TOLERANCE:
+            failures.append(f"scan group {group} is {100.0 * share:+.2f} % from a quarter, outside 5 %")
+    return failures
+
+
+def check(report, outline, config, chains=CHAINS):
     failures = []
     die = report["die"]
     core = report["core"]
@@ -150,20 +188,28 @@ def check(report, outline, config):
         failures.append(f"flops without scan: {plain}")
     if report["scan_enable_elsewhere"]:
         failures.append(f"{report['scan_enable_elsewhere']} scan flops have SE off test_se")
-    if report["scan_input"].get("stitched"):
-        print("note: chains are stitched, group balance is judged by the chain definition check")
-    else:
-        print("note: chains are not stitched yet, so scan groups are not judged")
+    if report["scan_input"].get("unstitched"):
+        failures.append(f"{report['scan_input']['unstitched']} scan flops are not stitched")
+    failures += group_failures(chains, report["scan_input"].get("stitched", 0))
     return failures
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--chains":
+        path = pathlib.Path(sys.argv[2])
+        flops = sum(1 for line in path.read_text().splitlines() if line.startswith("flop ")) if path.is_file() else 0
+        failures = group_failures(path, flops)
+        for failure in failures:
+            print(f"FAIL {failure}")
+        print(f"scan groups: {len(failures)} failures in {path.name}")
+        sys.exit(1 if failures else 0)
     report_path = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else REPORT
     outline_path = pathlib.Path(sys.argv[2]) if len(sys.argv) > 2 else OUTLINE
+    chains_path = pathlib.Path(sys.argv[3]) if len(sys.argv) > 3 else CHAINS
     if not report_path.is_file():
         print(f"FAIL no floorplan report at {report_path}: make place writes it")
         sys.exit(1)
-    failures = check(json.loads(report_path.read_text()), settings(outline_path), settings(SETTINGS))
+    failures = check(json.loads(report_path.read_text()), settings(outline_path), settings(SETTINGS), chains_path)
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"floorplan: {len(failures)} failures in {report_path.name}")
