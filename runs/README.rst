@@ -748,3 +748,21 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 0 (router)
      -
      - `closure_run80.rst`
+   * - 82
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` of 6fd6497 resumed on run 73's build (ECO with threshold swaps, every net routed again); ended by the session's stop in the ECO route's third iteration, build lost with the machine
+     - -90.8 (before the ECO)
+     -
+     - -36.0 ps at FF (before the ECO)
+     -
+     - 6,642 (router, second iteration)
+     -
+     - `closure_run80.rst`
+   * - 83
+     - probe: sizing and useful skew in the ECO session on run 73's routed database (104 skew buffers, 255 cells resized); not routed before the stop
+     - -25.4 (resizer's figure, before legalizing)
+     - -0.08
+     -
+     -
+     -
+     -
+     - `closure_run80.rst`

@@ -67,7 +67,9 @@ In a clean clone of 6fd6497 whose ``build/`` is a copy of run 73's (its sign-off
 ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` from 06:04 UTC. Every digest matched up to
 detailed routing, so the run redid the ECO stage, from run 73's first detailed route, and everything after it.
 
-RUN82_RESULT
+The run did not finish. At the end of its session (about 06:45 UTC) its ECO route was in the third iteration with
+6,642 violations left after the second, and the stop ended it. The machine was then replaced, so its build, its
+logs and the probes' databases are gone. It gave no verdict, and no figure of it is used anywhere.
 
 Run 83: sizing and useful skew, estimated
 -----------------------------------------
@@ -82,4 +84,6 @@ its extraction, up to the incremental global route (82 min, beside run 81's rout
 
 The skew rounds alone left the worst endpoint at -90.0 ps (TNS -7.59 to -5.23 ns), since its capture register had no
 room, and sizing then brought setup to -25.4 ps on 5 endpoints, all before legalizing and with the changed nets
-without wires. Useful skew took 66 of the 82 minutes. RUN83_ROUTE
+without wires. Useful skew took 66 of the 82 minutes. Its route of every net (queued behind run 82) and the route of the hold
+repair probe beside it (``design vt hold``: 899 hold buffers for 2,117 endpoints, 2,890 cells new or resized) never
+started before the stop, so neither was routed or extracted.
