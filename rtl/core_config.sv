@@ -106,6 +106,8 @@ module core_config (
       key_load <= 1'b0;
       if (key_edge) begin
         key_request <= 1'b1;
+      end else if (~key_valid) begin
+        key_request <= 1'b0;
       end
 
       case (key_state)
@@ -122,7 +124,9 @@ module core_config (
           end
         end
         KEY_DRAIN: begin
-          if (drained) begin
+          if (~key_valid) begin
+            key_state <= KEY_IDLE;
+          end else if (drained) begin
             key_state <= KEY_POWERS;
             key_load <= 1'b1;
             key_request <= key_edge;
@@ -138,8 +142,10 @@ module core_config (
     end
   end
 
+  // A configuration reset clears KEY_VALID at the same cfg_clk edge as the registers, so a load that has not
+  // copied them yet is dropped rather than taking their reset values.
   always_ff @(posedge clk) begin
-    if (key_state == KEY_DRAIN && drained) begin
+    if (key_state == KEY_DRAIN && drained && key_valid) begin
       data_base <= cfg_data_base;
       data_limit <= cfg_data_limit;
       spill_base <= cfg_spill_base;
