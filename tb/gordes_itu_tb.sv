@@ -57,6 +57,16 @@ module gordes_itu_tb;
   localparam logic [35:0] DEFAULT_DATA_LIMIT = 36'h0_0044_0000;
   localparam logic [35:0] DEFAULT_SPILL_BASE = 36'h9_0000_0000;
 
+  // Range of the configuration reset steps, with a base that is not a multiple of a set's lines
+  localparam logic [35:0] UNALIGNED_DATA_BASE = 36'ha_9604_d590;
+  localparam logic [35:0] UNALIGNED_DATA_LIMIT = 36'ha_9605_5590;
+  localparam logic [35:0] UNALIGNED_SPILL_BASE = 36'h2_3b5d_f520;
+
+  // Stated rates: writes alone fill three write buffers of 16 or 17 cycles, and the workload mix one line every
+  // four cycles up to 120 cycles of DC latency
+  localparam real WRITE_ONLY_CYCLES_PER_LINE = 17.0 / 3.0;
+  localparam real WORKLOAD_CYCLES_PER_LINE = 4.0;
+
   // CLOCKS, RESETS AND TEST PINS
   logic clk;
   logic cfg_clk;
@@ -1558,23 +1568,20 @@ module gordes_itu_tb;
     // WORKLOAD
     // Two sequential streams of incompressible lines. The cache starts full of dirty spill lines,
     // so every new group of sixteen lines costs one fill and one write-back.
-    static task automatic test_workload();
-      real cycles_per_line;
+    static task automatic rate_workload(input int fill_group, input int stream_group, output real cycles_per_line);
       longint start;
       logic [35:0] addresses[$];
       longint needed[$];
-      configure(32'h6b8b_4567, DEFAULT_DATA_BASE, DEFAULT_DATA_LIMIT, DEFAULT_SPILL_BASE);
-
       for (int group = 0; group < 256; group++) begin
-        queue_write(line_address(4096 + group, group % 16), random_line());
+        queue_write(line_address(fill_group + group, group % 16), random_line());
       end
       wait_quiet(20000);
 
       start = accepted_writes;
       for (int i = 0; i < 1356; i++) begin
-        queue_write(line_address(8192, i), random_line());
+        queue_write(line_address(stream_group, i), random_line());
         if (i < 1100) begin
-          addresses.push_back(line_address(8192, i));
+          addresses.push_back(line_address(stream_group, i));
           needed.push_back(start + i + 257);
         end
       end
@@ -1584,12 +1591,77 @@ module gordes_itu_tb;
       join_none
       wait_accepted_writes(start + 256, 20000);
       measure_rate(100, 1000, 0, cycles_per_line);
-      $display("FIGURE cycles_per_line %.3f", cycles_per_line);
       wait_quiet(20000);
+    endtask
+
+    // Cycle of the last DC beat that brought the finished lines to count
+    static task automatic wait_finished(input longint count, input int limit, output longint cycle);
+      int waited;
+      waited = 0;
+      while (finished_lines < count && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (finished_lines < count) begin
+        bench_log::fail($sformatf("%0d lines finished after %0d cycles, expected %0d", finished_lines, limit, count));
+      end
+      cycle = last_finish_cycle;
+    endtask
+
+    static task automatic test_workload();
+      real cycles_per_line;
+      longint start;
+      longint first_cycle;
+      longint last_cycle;
+      configure(32'h6b8b_4567, DEFAULT_DATA_BASE, DEFAULT_DATA_LIMIT, DEFAULT_SPILL_BASE);
+
+      rate_workload(4096, 8192, cycles_per_line);
+      $display("FIGURE cycles_per_line %.3f", cycles_per_line);
       if (seen_integrity_errors != 0) begin
         bench_log::fail($sformatf("%0d reads of the workload failed", seen_integrity_errors));
       end
+      flush_quiet();
+      check_counters();
 
+      // Writes alone
+      // 700 incompressible lines from a spill line boundary, timed at the last DC beat of lines 100 and 650
+      start = finished_lines;
+      for (int i = 0; i < 700; i++) begin
+        queue_write(line_address(12288, i), random_line());
+      end
+      wait_finished(start + 100, 20000, first_cycle);
+      wait_finished(start + 650, 20000, last_cycle);
+      cycles_per_line = real'(last_cycle - first_cycle) / 550.0;
+      $display("FIGURE write_only_cycles_per_line %.3f", cycles_per_line);
+      if (cycles_per_line > WRITE_ONLY_CYCLES_PER_LINE) begin
+        bench_log::fail($sformatf("writes alone took %.3f cycles a line, more than %.3f", cycles_per_line,
+                                  WRITE_ONLY_CYCLES_PER_LINE));
+      end
+      wait_quiet(20000);
+      flush_quiet();
+      check_counters();
+
+      rate_sweep();
+    endtask
+
+    // The workload at longer DC latencies, each from a cache refilled with dirty lines of its own
+    static task automatic rate_sweep();
+      int latencies[5];
+      real cycles_per_line;
+      latencies = '{60, 80, 100, 110, 120};
+      foreach (latencies[k]) begin
+        u_dc.latency = latencies[k];
+        rate_workload(16384 + 512 * k, 20480 + 128 * k, cycles_per_line);
+        $display("FIGURE cycles_per_line_dc%0d %.3f", latencies[k], cycles_per_line);
+        if (cycles_per_line > WORKLOAD_CYCLES_PER_LINE) begin
+          bench_log::fail($sformatf("workload at DC latency %0d took %.3f cycles a line, more than %.1f", latencies[k],
+                                    cycles_per_line, WORKLOAD_CYCLES_PER_LINE));
+        end
+      end
+      if (seen_integrity_errors != 0) begin
+        bench_log::fail($sformatf("%0d reads of the sweep failed", seen_integrity_errors));
+      end
+      u_dc.latency = 40;
       flush_quiet();
       check_counters();
     endtask
@@ -1794,6 +1866,25 @@ module gordes_itu_tb;
       check_counters();
 
       test_install_replacement();
+
+      // Install counts
+      // Every write of an empty cache misses a spill line in a set of its own, so its first lookup counts a miss
+      // whether it is made ahead of the head or at the head. At a DC latency of 5 cycles most fills return before
+      // their install reaches the head.
+      flush_quiet();
+      core_reset(CORE_RESET_CYCLES);
+      wait_open();
+      u_dc.latency = 5;
+      for (int i = 0; i < 26; i++) begin
+        queue_write(line_address(3200 + i, i % 16), random_line());
+      end
+      wait_settled();
+      check_counter(FILLS_OFFSET, 26, "FILLS after 26 installs in spill lines of their own");
+      check_counter(CACHE_MISSES_OFFSET, 26, "CACHE_MISSES after 26 installs in spill lines of their own");
+      check_counter(CACHE_HITS_OFFSET, 0, "CACHE_HITS after 26 installs in spill lines of their own");
+      u_dc.latency = 40;
+      flush_quiet();
+      check_counters();
     endtask
 
     // INSTALL REPLACEMENT
@@ -2502,6 +2593,124 @@ module gordes_itu_tb;
       end
     endtask
 
+    // KEY LOAD ACROSS A CONFIGURATION RESET
+    // A KEY write waits for the read tracker or for a write in flight, and cfg_rst_n is pulsed while it waits. The
+    // core keeps the range copies of the last load, so every fill and write-back that follows must use them.
+    static function automatic void check_traced_regions(input string step);
+      foreach (traced_reads[i]) begin
+        if (!in_range(traced_reads[i].addr) && !in_spill_region(traced_reads[i].addr)) begin
+          bench_log::fail($sformatf("%s: dc_rd of %h in cycle %0d, outside the data range and the spill region", step,
+                                    traced_reads[i].addr, traced_reads[i].cycle));
+        end
+      end
+      foreach (traced_writes[i]) begin
+        if (!in_range(traced_writes[i].addr) && !in_spill_region(traced_writes[i].addr)) begin
+          bench_log::fail($sformatf("%s: dc_wr of %h in cycle %0d, outside the data range and the spill region", step,
+                                    traced_writes[i].addr, traced_writes[i].cycle));
+        end
+      end
+    endfunction
+
+    static task automatic key_load_with_reads_held();
+      logic [35:0] written[$];
+      logic [35:0] spill_lines[$];
+      logic [31:0] status;
+      longint reads_before;
+      bit expected;
+      configure(key, UNALIGNED_DATA_BASE, UNALIGNED_DATA_LIMIT, UNALIGNED_SPILL_BASE);
+
+      // Dirty spill lines, one line each
+      for (int i = 0; i < 24; i++) begin
+        written.push_back(line_address(i, i % 16));
+        spill_lines.push_back(spill_line_of(written[i]));
+        queue_write(written[i], random_line());
+      end
+      wait_settled();
+
+      // Three responses held, so the key load waits for the tracker
+      reads_before = accepted_reads;
+      response_ready_percent = 0;
+      for (int i = 0; i < 3; i++) begin
+        queue_read(written[i]);
+      end
+      wait_accepted_reads(reads_before + 3, 2000);
+      wait_cycles(100);
+      start_trace();
+      register_write(KEY_OFFSET, key);
+      register_read(STATUS_OFFSET, status);
+      if (!status[KEY_BUSY_BIT]) begin
+        bench_log::fail($sformatf("key load with reads held: KEY_BUSY not set behind three held responses (STATUS %h)",
+                                  status));
+      end
+      config_reset(CONFIG_RESET_CYCLES);
+      response_ready_percent = 100;
+      wait_quiet(4000);
+
+      // Every write-back of the FLUSH goes to the spill line of a dirty line
+      flush_quiet();
+      tracing = 0;
+      check_traced_regions("key load with reads held");
+      foreach (traced_writes[i]) begin
+        if (!in_range(traced_writes[i].addr)) begin
+          expected = 0;
+          foreach (spill_lines[j]) begin
+            expected |= traced_writes[i].addr == spill_lines[j];
+          end
+          if (!expected) begin
+            bench_log::fail($sformatf("key load with reads held: write-back to %h, the spill line of no dirty line",
+                                      traced_writes[i].addr));
+          end
+        end
+      end
+      foreach (spill_lines[j]) begin
+        if (traced_count(traced_writes, spill_lines[j]) == 0) begin
+          bench_log::fail($sformatf("key load with reads held: spill line %h of line %h not written back by the FLUSH",
+                                    spill_lines[j], written[j]));
+        end
+      end
+
+      configure(key, UNALIGNED_DATA_BASE, UNALIGNED_DATA_LIMIT, UNALIGNED_SPILL_BASE);
+      foreach (written[i]) begin
+        queue_read(written[i]);
+      end
+      wait_quiet(4000);
+    endtask
+
+    // Beat 1 of a raw write is held across the KEY write and the configuration reset, and its install follows
+    static task automatic key_load_with_write_held();
+      logic [35:0] addr;
+      logic [31:0] status;
+      longint writes_before;
+      addr = line_address(100, 7);
+      start_trace();
+      writes_before = accepted_writes;
+      beat_gap_percent = 100;
+      queue_write(addr, random_line());
+      wait_accepted_writes(writes_before + 1, 2000);
+      wait_cycles(10);
+      register_write(KEY_OFFSET, key);
+      register_read(STATUS_OFFSET, status);
+      if (!status[KEY_BUSY_BIT]) begin
+        bench_log::fail($sformatf("key load with a write held: KEY_BUSY not set behind the held beat (STATUS %h)",
+                                  status));
+      end
+      config_reset(CONFIG_RESET_CYCLES);
+      beat_gap_percent = 0;
+      wait_settled();
+      tracing = 0;
+      check_traced_regions("key load with a write held");
+      if (traced_count(traced_reads, spill_line_of(addr)) == 0) begin
+        bench_log::fail($sformatf("key load with a write held: no fill of spill line %h for the raw write to %h",
+                                  spill_line_of(addr), addr));
+      end
+
+      configure(key, UNALIGNED_DATA_BASE, UNALIGNED_DATA_LIMIT, UNALIGNED_SPILL_BASE);
+      queue_read(addr);
+      wait_quiet(4000);
+      flush_quiet();
+      read_back_all();
+    endtask
+
     static task automatic test_resets();
       string kind_names[5];
       string trigger_names[6];
@@ -2665,6 +2874,14 @@ module gordes_itu_tb;
         queue_read(stable[i]);
       end
       wait_quiet(20000);
+      check_counters();
+
+      // A waiting key load against a configuration reset, from an empty cache and a new range
+      flush_quiet();
+      core_reset(CORE_RESET_CYCLES);
+      wait_open();
+      key_load_with_reads_held();
+      key_load_with_write_held();
       check_counters();
     endtask
 
