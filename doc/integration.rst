@@ -206,12 +206,11 @@ edge  assertion                                          release
 72                                                       first DC response beat can be taken
 ===== ================================================== ==================================================
 
-Edges 71 and 72 hold with KEY_VALID set and come from the bench's ``resets`` run on the RTL of be3ce3e. A beat may
-still transfer at edge 3, and both ends then count it before the reset drops it. From edge 3 a valid of the block may
-fall without a transfer, which a neighbour must take as part of its own reset. A neighbour whose ``rst_n``
-synchronizer is deeper than two stages enters its reset later than that, and the interface does not yet bound how
-much later (Gordes-ITU design review, R30). Run 16 and its views predate this change, and runs 40, 51 and 76 and
-the committed views include it.
+Edges 71 and 72 hold with KEY_VALID set. Every EE and DC channel end must take ``rst_n`` through at most two flops of
+its own, so that it is in reset by edge 3, when the block's valids and readies fall. A beat may still transfer at
+edge 3, and both ends then count it before the reset drops it. From edge 3 a valid of the block may fall without a
+transfer, which a neighbour must take as part of its own reset. Run 16 and its views predate this change, and runs
+40, 51 and 76 and the committed views include it.
 
 Scan
 ----
@@ -409,6 +408,10 @@ Key change
 The block holds off new lines during the load and finishes the lines in flight with the old key. Lines written under
 the old key no longer verify under the new one, so software rewrites the data it keeps.
 
+A KEY write that changes DATA_BASE or SPILL_BASE needs an empty cache, because the cache keeps its spill lines and
+queued installs across a key load and writes them back with the new offset. Before such a KEY write, software stops
+the EE's writes to the range, issues FLUSH, and resets the core (Planned core reset) or runs BIST.
+
 Planned core reset
 ~~~~~~~~~~~~~~~~~~
 
@@ -556,7 +559,6 @@ names run 76 was seen again in run 76's files:
 
 Other limits:
 
-- The interface does not yet bound how many edges a neighbour may take to enter its own reset (R30).
 - The bump phase was compared with other phases only on run 20's grid. Runs 40, 51 and 76 were read at the chosen phase.
 - The SRAM macros have typical-only views. Paths through them are timed with a 10% derate, so their slack is an
   estimate, and so is every power and drop figure.

@@ -22,8 +22,9 @@ Every channel is a valid/ready channel, and these rules hold for the block and f
   input port to an output port.
 - A line is two beats: beat 0 carries line bits ``[255:0]`` with last = 0, beat 1 carries ``[511:256]`` with last = 1.
   Address, pad and format code go with beat 0 (and, at the DC write channel, are repeated on beat 1).
-- The block counts beats itself. A beat whose last flag is not the expected one is counted in PROTOCOL_ERRORS and
-  otherwise ignored.
+- The block counts beats itself. A beat is used by its position in that count whatever its last flag, and one whose
+  flag is not the expected one is also counted in PROTOCOL_ERRORS. A beat too many or too few therefore shifts every
+  later line of that channel until a core reset.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -88,7 +89,7 @@ returned for a reserved code. A read outside the range gets two beats of zero da
 
 The two beats of a response go out in consecutive cycles when the EE takes them. No response starts in the cycle in
 which the last beat of the one before first shows at the port, so with ``ee_rsp_ready`` held at 1 each response takes
-three cycles, two beats and one idle cycle.
+at least three cycles, two beats and one idle cycle. A response whose line is still being hashed waits for its hash.
 
 DC write
 ~~~~~~~~
@@ -153,8 +154,8 @@ port                                 dir     width clock       meaning
 
 The slave has no protection signals. Address and data of a write may come in either order or together. It takes one
 write and one read at a time. Registers are decoded on address bits ``[11:2]``, and the low two bits are ignored.
-``s_axi_bvalid`` rises two ``cfg_clk`` cycles after the later of the address and data handshakes, and
-``s_axi_rvalid`` one cycle after the read address handshake.
+``s_axi_bvalid`` is first sampled 1 at the second ``cfg_clk`` edge after the edge of the later of the address and data
+handshakes, and ``s_axi_rvalid`` at the first edge after the read address handshake.
 
 Test
 ~~~~
@@ -248,21 +249,29 @@ offset         name          access      reset      content
 A write with every strobe 0 changes nothing and issues no command. A KEY write changes the bytes whose strobes are 1
 and issues a key load. A CONTROL write issues its commands only when strobe bit 0 is 1. KEY and the range registers
 return to 0 at a configuration reset. The range registers take effect at the next key load, so a change of range
-needs a KEY write after it (the same key may be written again).
+needs a KEY write after it (the same key may be written again). A range register written while a key load waits, or
+held at the start of a core reset, may or may not be copied by that load or by the one that ends the reset.
+
+The cache keeps its spill lines and queued installs across a key load and writes them back with the new offset. A KEY
+write that changes DATA_BASE or SPILL_BASE therefore needs an empty cache. Software stops the EE's writes to the
+range, issues FLUSH, and resets the core (or runs BIST) before the KEY write.
 
 =========== =========== ======================================================================
 STATUS bits name        meaning
 =========== =========== ======================================================================
 0           KEY_VALID   a key has been written since the last configuration reset
-1           READY       the EE channels are open for new lines; 0 by the first STATUS read after a command's
-                        write response
-2           KEY_BUSY    a key load is under way, or the core is in reset while KEY_VALID is 1
-3           FLUSH_BUSY  a flush is under way
+1           READY       the EE channels are open for new lines
+2           KEY_BUSY    a key load is under way or waits to start, or the core is in reset while KEY_VALID is 1
+3           FLUSH_BUSY  a flush is under way or waits to start
 4           BIST_BUSY   a BIST is under way, drain, test and tag clear included
 5           CORE_RESET  the core is in reset
 9:8         BIST_RESULT 0 none, 1 pass, 2 fail; cleared by every core reset
 27:16       BIST_FAIL   bit i set when macro i failed (data macros 0 to 7, tag macros 8 to 11)
 =========== =========== ======================================================================
+
+READY is 0 by the first STATUS read after a command's write response, and from that read KEY_BUSY shows after a KEY
+write and FLUSH_BUSY after a FLUSH. READY can also be 0 with no busy bit set, for a cycle after a command ends and
+until the tag clear that follows a core reset is done.
 
 The counters are 32 bits, wrap, live in ``clk`` and are cleared by ``rst_n`` alone. They count exactly, however closely
 the events follow each other. Events are registered before the adders, so a counter moves one ``clk`` cycle later than
@@ -270,7 +279,8 @@ its event inside the block, and a read right after an event at the ports may not
 example, takes its event in the cycle in which the failing last beat first shows at ``ee_rsp``, whether or not the EE
 takes it then, and holds the new count two cycles after that cycle. A probe that finds its tag in the install queue, or
 in a fill slot whose data has arrived, counts as a hit, and a read that joins a fill still in flight counts as a miss.
-An install counts once, at its first lookup.
+An install counts once, at its first lookup. One whose first lookup finds its spill line in a fill still in flight
+counts as a miss, as a read does.
 
 Of two queued installs of one line, the older is either applied before the younger or dropped, and the spill word
 ends with the younger tag. The older install is dropped in two cases: the younger tag has entered the install queue
@@ -292,7 +302,8 @@ offset name             counts
 0x058  DROPPED_WRITES   writes outside the protected range
 0x05C  CACHE_HITS       probes and installs that hit
 0x060  CACHE_MISSES     probes and installs that missed
-0x064  FILLS            fill requests sent to the DC
+0x064  FILLS            fill requests, counted when the block queues them for ``dc_rd``, up to four ahead of the
+                        ``dc_rd`` handshakes
 0x068  WRITEBACKS       spill lines written back
 0x06C  PROTOCOL_ERRORS  beats whose last flag was not the expected one
 ====== ================ ==============================================
@@ -353,8 +364,9 @@ outcome wherever two requests meet on one address or resource, or says that the 
 +------------------------------------+-------------------------------------------------------------------------------+
 | data read and fill on ``dc_rd``    | one queue in request order; a read's fill comes before its data request       |
 +------------------------------------+-------------------------------------------------------------------------------+
-| read responses and the EE write    | independent; a response never waits for a write beat, and the reverse         |
-| channel                            |                                                                               |
+| read responses and the EE write    | a response never waits for a write beat; a raw write whose spill line must be |
+| channel                            | filled can wait while the EE holds responses, since its fill returns behind   |
+|                                    | the held data                                                                 |
 +------------------------------------+-------------------------------------------------------------------------------+
 | access outside the protected range | a read gets two beats of zero data with error = 1, in order with the other    |
 |                                    | reads, and causes no DC access (REFUSED_READS); a write's two beats are taken |
@@ -365,9 +377,10 @@ outcome wherever two requests meet on one address or resource, or says that the 
 +------------------------------------+-------------------------------------------------------------------------------+
 | access before the first KEY write  | not accepted: the EE readies stay 0 until a key has been loaded               |
 +------------------------------------+-------------------------------------------------------------------------------+
-| KEY write under traffic            | new lines are held off; accepted writes take their second beat; lines in      |
-|                                    | flight finish with the old key; then the new key and range take effect and    |
-|                                    | the channels open                                                             |
+| KEY write under traffic            | lines accepted up to four ``clk`` cycles after the later address or data      |
+|                                    | handshake of the KEY write are in flight and use the old key and range; later |
+|                                    | lines wait; accepted writes take their second beat; then the new key and      |
+|                                    | range take effect and the channels open                                       |
 +------------------------------------+-------------------------------------------------------------------------------+
 | FLUSH under traffic                | new lines are held off until everything in flight is done, then every dirty   |
 |                                    | spill line is written back; FLUSH_BUSY clears when the DC has accepted the    |
@@ -401,7 +414,7 @@ and the unit copies at edge 4, and the core's state is cleared at edge 5. A beat
 neighbour does, before the reset drops it. A valid may fall without a transfer at edge 3. At release, counted from the
 first edge at which ``rst_n`` is sampled high, the synchronizer output falls at edge 2 and the core's reset ends at
 edge 4, but the outputs stay 0 until the channels open. With KEY_VALID set, the first EE write beat or read request
-can be taken at edge 71 and the first DC response beat at edge 72, in a trace of the ``resets`` run.
+can be taken at edge 71 and the first DC response beat at edge 72.
 
 Sampled at ``clk`` edges, the six outputs read 0 from the fourth edge at which ``rst_n`` is low until the channels
 open, when the first of those edges samples the low cleanly. If that first sample resolves high, they read 0 from the
@@ -409,7 +422,8 @@ fifth.
 
 A configuration reset (``cfg_rst_n``) in mid-transfer drops the AXI4-Lite transaction in flight, which the master
 drops too. It clears KEY_VALID, so new lines are held off until the next KEY write, while lines already accepted
-finish. It creates no command, and the core keeps its range copies, its counters and the cache.
+finish. It creates no command, and the core keeps its range copies, its counters and the cache. A FLUSH or BIST that
+waits or runs finishes, and a key load that has not yet copied the registers is dropped.
 
 Every ready of the block is 0 while the logic behind its port is in reset: the EE and DC readies during and after a
 core reset until the tag clear and key powers are done, the AXI4-Lite readies while ``cfg_rst_n`` is in effect, and

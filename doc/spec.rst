@@ -298,14 +298,13 @@ A read passes through these stages:
 - only then its data request, to ``dc_arbiter``.
 
 Without contention and at the ports, a read that hits the cache reaches the ``dc_rd`` handshake 10 cycles after its
-EE acceptance, and a read that misses sends its fill after 9 cycles and its data request after 12. The registered
-grant added one cycle to each. These counts come from a trace of the ``latency`` run, which does not check them.
+EE acceptance, and a read that misses sends its fill after 9 cycles and its data request after 12.
 
 EE responses leave in read-acceptance order from the head of the tracker, including refused reads. The tracker's head
 and next entries are read through one-hot copies of the head pointer. An in-range read is answered only after its
 captured tag has arrived. The tracker pops in the cycle in which the last beat of a response first shows at
-``ee_rsp``, and no response starts in that cycle, so with the EE always ready one response takes three cycles (two
-beats and a gap). The read buffer freed by the pop counts as free in the same cycle. The DC answers
+``ee_rsp``, and no response starts in that cycle, so with the EE always ready one response takes at least three
+cycles (two beats and a gap). The read buffer freed by the pop counts as free in the same cycle. The DC answers
 in request order, so data reads and fills share one in-order request queue of four entries. A 16-entry queue of expected
 responses routes the DC response beats, so at most 16 DC reads are outstanding. Its head entry (fill bit and tag) is
 held in registers, so a response beat is routed without the entry select.
@@ -321,9 +320,10 @@ FLUSH or BIST pulse still high when a core reset starts is lost, which costs not
 cache. The channel gate (``accept_enable``) is a register that falls one ``clk`` cycle after the command edge, so
 READY in STATUS is already 0 when software reads it after the write response.
 
-- Key load: new lines are held off (beat 0 and new reads not ready), and accepted writes still take their second
-  beat. Once the hash pipeline and the read tracker are empty, the key and the range copies are loaded and the powers
-  computed. Then the channels open. Lines in flight finish with the powers they started with.
+- Key load: lines accepted up to four ``clk`` cycles after the later address or data handshake of the KEY write are
+  in flight and finish with the old key, its powers and the old range. Later lines are held off (beat 0 and new reads
+  not ready), and accepted writes still take their second beat. Once the hash pipeline and the read tracker are
+  empty, the key and the range copies are loaded and the powers computed. Then the channels open.
 - FLUSH: new lines are held off until the hazard table, tracker, install queue, fill slots and write-back buffer are
   empty. Then every dirty line is written back and its dirty bit cleared. FLUSH finishes when the DC has accepted the
   last write-back.
@@ -645,7 +645,8 @@ A configuration reset alone (``cfg_rst_n``):
 - The registers return to their reset values. KEY_VALID clears, which holds off new lines until the next KEY write.
   Lines in flight finish with the powers they started with.
 - The core keeps its range copies, so the spill region does not move, and keeps its counters and the cache.
-- No command is created, because the command pulses reset to 0 and the detectors' history bits are untouched.
+- No command is created, because the command pulses reset to 0 and the detectors' history bits are untouched. A
+  FLUSH or BIST that waits or runs finishes, and a key load that has not yet copied the registers is dropped.
 - An AXI transaction in flight is lost. The AXI4-Lite master is reset with ``cfg_rst_n``.
 
 Both together act as power-on. The channels stay closed until a KEY write after both have ended and the tag clear is
@@ -678,9 +679,7 @@ edge       release
 72         the first DC response beat can be taken (``dc_rsp_ready`` is 1)
 ========== ======================================================================================================
 
-Edges 71 and 72 come from the ``resets`` run with a print of the first open edge added to a copy of the bench. Every
-core reset alone with KEY_VALID set gave the same two edges, and the same copy on the earlier RTL gave 70 and 71. The
-bench itself checks only that no channel opens in the 64 edges after ``rst_n`` rises.
+Edges 71 and 72 hold for a core reset with KEY_VALID set.
 
 The ports therefore close one cycle ahead of the core's reset, and at release the port reset ends two cycles ahead of
 the unit copies, but no port opens before the channels open. A handshake flop may still show 1 up to edge 3, and a
