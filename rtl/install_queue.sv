@@ -26,6 +26,7 @@ module install_queue #(
   output logic [35:0] head_addr,
   output logic [31:0] head_tag,
   output logic [35:0] second_addr,
+  output logic        second_checked,
   input  logic        pop,
 
   output logic        ahead_valid,
@@ -42,6 +43,7 @@ module install_queue #(
   logic [INDEX_WIDTH-1:0] ahead_offset; // entries behind the head already looked up
   logic [DEPTH-1:0]       valid;
   logic [DEPTH-1:0]       superseded;   // a younger entry holds the same line
+  logic [DEPTH-1:0]       checked;      // looked up ahead of the head
   logic [35:0]            entry_addr [DEPTH];
   logic [31:0]            entry_tag  [DEPTH];
 
@@ -102,6 +104,7 @@ module install_queue #(
       reserved    <= '0;
       valid       <= '0;
       superseded  <= '0;
+      checked     <= '0;
       can_reserve <= 1'b0;
       ahead_offset <= '0;
     end else begin
@@ -112,8 +115,12 @@ module install_queue #(
       ahead_offset <= ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
       valid        <= valid_next;
       superseded   <= superseded_next;
-      if (pop)
-        head <= head + 1'b1;
+      if (ahead_step)
+        checked[ahead] <= 1'b1;
+      if (pop) begin
+        checked[head] <= 1'b0;
+        head          <= head + 1'b1;
+      end
       if (push_valid)
         tail <= tail + 1'b1;
     end
@@ -190,6 +197,7 @@ module install_queue #(
       second_tag  = second_tag | (entry_tag[i] & {32{second_tag_select[i]}});
     end
     second_superseded      = |(superseded & second_select);
+    second_checked         = |(checked & valid & second_select);
     second_valid_next      = |(valid_pushed & second_select);
     third_valid_next       = |(valid_pushed & {second_select[DEPTH-2:0], second_select[DEPTH-1]});
     ahead_after_valid_next = |(valid_next & ahead_after_select);

@@ -272,6 +272,7 @@ module meta_cache #(
   logic [35:0] head_addr;
   logic [31:0] head_tag;
   logic [35:0] second_addr;
+  logic        second_checked;
   logic        head_pop;
   logic        walking;
   logic        ahead_valid;
@@ -301,6 +302,7 @@ module meta_cache #(
     .head_addr         (head_addr),
     .head_tag          (head_tag),
     .second_addr       (second_addr),
+    .second_checked    (second_checked),
     .pop               (head_pop),
     .ahead_valid       (ahead_valid),
     .ahead_addr        (ahead_addr),
@@ -1029,7 +1031,7 @@ module meta_cache #(
                     && (engine_state == ENGINE_FILL_VICTIM || engine_state == ENGINE_FLUSH_VICTIM);
 
       if (head_pop)
-        head_counted <= 1'b0;
+        head_counted <= second_checked;
       if (head_state == HEAD_NEED_SLOT && free_count != 3'd0)
         head_state <= HEAD_READY;
       if (head_state == HEAD_WAIT_FILL && slot_written && engine_slot == head_slot)
@@ -1381,12 +1383,14 @@ module meta_cache #(
   logic event_early_miss;
   logic event_way_lookup;
 
-  // A probe and an install never compare in one cycle, so at most one lookup counts, and only the way hit is late.
+  // A probe, an install and a look-ahead never compare in one cycle, so at most one lookup counts, and only the way
+  // hit is late. An install counts at its first lookup, which is the look-ahead one when it had one.
   assign install_first_lookup = install_lookup && !head_counted;
   assign probe_slot_hit       = probe_slot_any && slot_complete[probe_slot];
   assign event_early_hit      = lookup_probe && (lookup_queue_hit || probe_slot_hit);
   assign event_early_miss     = lookup_probe && !lookup_queue_hit && probe_slot_any && !probe_slot_hit;
-  assign event_way_lookup     = (lookup_probe && !lookup_queue_hit && !probe_slot_any) || install_first_lookup;
+  assign event_way_lookup     = (lookup_probe && !lookup_queue_hit && !probe_slot_any) || install_first_lookup
+                             || ahead_lookup;
 
   // Registered here, so the counters see no lookup logic
   always_ff @(posedge clk) begin
