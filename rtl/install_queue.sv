@@ -30,6 +30,7 @@ module install_queue #(
   input  logic        pop,
 
   output logic        ahead_valid,
+  output logic        ahead_past_second,
   output logic [35:0] ahead_addr,
   input  logic        ahead_step
 );
@@ -40,18 +41,30 @@ module install_queue #(
   logic [INDEX_WIDTH-1:0] tail;
   logic [INDEX_WIDTH:0]   count;
   logic [INDEX_WIDTH:0]   reserved;
-  logic [INDEX_WIDTH-1:0] ahead_offset; // entries behind the head already looked up
+  logic [INDEX_WIDTH-1:0] ahead_offset; // entries behind the head already looked up or passed
   logic [DEPTH-1:0]       valid;
   logic [DEPTH-1:0]       superseded;   // a younger entry holds the same line
   logic [DEPTH-1:0]       checked;      // looked up ahead of the head
   logic [35:0]            entry_addr [DEPTH];
   logic [31:0]            entry_tag  [DEPTH];
+  logic [DEPTH-1:0]       entry_follows;  // same spill line as the entry before it
 
   // ENTRY STORAGE
+  logic [31:0] last_group;
+  logic        push_follows;
+
+  assign push_follows = (push_addr[35:4] == last_group);
+
+  always_ff @(posedge clk) begin
+    if (push_valid)
+      last_group <= push_addr[35:4];
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic        entry_clk;
     logic [35:0] addr;
     logic [31:0] tag;
+    logic        follows;
 
     clock_gate gate (
       .clk         (clk),
@@ -61,12 +74,14 @@ module install_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      addr <= push_addr;
-      tag  <= push_tag;
+      addr    <= push_addr;
+      tag     <= push_tag;
+      follows <= push_follows;
     end
 
     assign entry_addr[i] = addr;
     assign entry_tag[i]  = tag;
+    assign entry_follows[i] = follows;
   end
 
   // POINTERS AND FLAGS
@@ -112,7 +127,7 @@ module install_queue #(
       reserved    <= reserved_next;
       can_reserve <= !hold_reservations && (pop ? (occupancy <= (INDEX_WIDTH+1)'(DEPTH))
                                                 : (occupancy < (INDEX_WIDTH+1)'(DEPTH)));
-      ahead_offset <= ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
+      ahead_offset <= ahead_offset_next;
       valid        <= valid_next;
       superseded   <= superseded_next;
       if (ahead_step)
@@ -148,6 +163,10 @@ module install_queue #(
   logic [INDEX_WIDTH-1:0] ahead;        // head + 1 + ahead_offset
   logic [INDEX_WIDTH-1:0] ahead_after;
   logic                   ahead_advance;
+  logic                   ahead_pass;          // look-ahead step, with or without a lookup
+  logic                   ahead_present;       // an entry sits at the look-ahead position
+  logic                   ahead_follows;
+  logic                   ahead_after_follows;
   logic [INDEX_WIDTH-1:0] ahead_offset_next;
   logic                   head_replaced;
   logic                   second_replaced;
@@ -167,7 +186,8 @@ module install_queue #(
 
   assign second        = head + 1'b1;
   assign ahead_after   = ahead + 1'b1;
-  assign ahead_advance = ahead_step || (pop && (ahead_offset == '0));
+  assign ahead_pass    = ahead_step || (ahead_present && ahead_follows);
+  assign ahead_advance = ahead_pass || (pop && (ahead_offset == '0));
 
   // Entries behind the head are read through one-hot selects that rotate with the pointers, one copy per field, so
   // no pointer drives a 16-way mux of the entry storage. Each copy rotates its own value, which keeps synthesis
@@ -201,10 +221,12 @@ module install_queue #(
     second_valid_next      = |(valid_pushed & second_select);
     third_valid_next       = |(valid_pushed & {second_select[DEPTH-2:0], second_select[DEPTH-1]});
     ahead_after_valid_next = |(valid_next & ahead_after_select);
+    ahead_after_follows    = |(entry_follows & ahead_after_select);
   end
 
   always_comb begin
-    ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_step) - INDEX_WIDTH'(pop && (ahead_offset != '0));
+    ahead_offset_next = ahead_offset + INDEX_WIDTH'(ahead_pass)
+                      - INDEX_WIDTH'(pop && (ahead_offset != '0 || ahead_pass));
   end
 
   // A push is compared with the held head entry, which keeps the 16 entry compares off the superseded flag. The
@@ -229,15 +251,18 @@ module install_queue #(
       head_valid      <= 1'b0;
       second_valid    <= 1'b0;
       head_superseded <= 1'b0;
-      ahead_valid     <= 1'b0;
+      ahead_present   <= 1'b0;
+      ahead_follows   <= 1'b0;
     end else begin
       if (ahead_advance)
         ahead <= ahead_after;
       head_valid      <= pop ? second_valid_next : valid_pushed[head];
       second_valid    <= pop ? third_valid_next : second_valid_next;
       head_superseded <= pop ? second_superseded_kept : head_superseded_kept;
-      ahead_valid     <= (ahead_advance ? ahead_after_valid_next : valid_next[ahead])
+      ahead_present   <= (ahead_advance ? ahead_after_valid_next : valid_next[ahead])
                       && (ahead_offset_next != INDEX_WIDTH'(DEPTH - 1));
+      if (ahead_advance || (push_valid && (tail == ahead)))
+        ahead_follows <= ahead_push ? push_follows : ahead_after_follows;
     end
   end
 
@@ -250,6 +275,11 @@ module install_queue #(
     for (int i = 0; i < DEPTH; i++)
       ahead_after_addr = ahead_after_addr | (entry_addr[i] & {36{ahead_after_select[i]}});
   end
+
+  // An entry of the same spill line as the entry before it is passed without a lookup, since the lookup of that
+  // entry, or the head's, already fetches the line.
+  assign ahead_valid       = ahead_present && !ahead_follows;
+  assign ahead_past_second = (ahead_offset != '0);
 
   assign head_push  = !head_valid || ((tail == second) && !second_valid);
   assign ahead_push = ((tail == ahead) && !valid[ahead]) || ((tail == ahead_after) && !(|(valid & ahead_after_select)));

@@ -276,6 +276,7 @@ module meta_cache #(
   logic        head_pop;
   logic        walking;
   logic        ahead_valid;
+  logic        ahead_past_second;
   logic [35:0] ahead_addr;
   logic        ahead_step;
 
@@ -305,6 +306,7 @@ module meta_cache #(
     .second_checked    (second_checked),
     .pop               (head_pop),
     .ahead_valid       (ahead_valid),
+    .ahead_past_second (ahead_past_second),
     .ahead_addr        (ahead_addr),
     .ahead_step        (ahead_step)
   );
@@ -1090,12 +1092,19 @@ module meta_cache #(
             end
           end
         end
-        // The next install starts at once, whether or not a younger entry replaces it.
+        // The next install starts at once, whether or not a younger entry replaces it. A look-ahead lookup of a new
+        // spill line goes first, so its fill overlaps the installs before it. It waits when the look-ahead entry
+        // is the second, which this pop makes the head.
         ENGINE_INSTALL_WRITE: begin
           if (engine_issue) begin
-            engine_set   <= second_addr[9:4];
-            engine_word  <= second_addr[2:1];
-            engine_state <= second_valid ? ENGINE_INSTALL_READ : ENGINE_IDLE;
+            if (ahead_valid && ahead_past_second && free_count > 3'(AHEAD_SPARE)) begin
+              engine_set   <= ahead_addr[9:4];
+              engine_state <= ENGINE_AHEAD_READ;
+            end else begin
+              engine_set   <= second_addr[9:4];
+              engine_word  <= second_addr[2:1];
+              engine_state <= second_valid ? ENGINE_INSTALL_READ : ENGINE_IDLE;
+            end
           end
         end
 
@@ -1142,7 +1151,13 @@ module meta_cache #(
             engine_state <= ENGINE_AHEAD_CHECK;
         end
         ENGINE_AHEAD_CHECK: begin
-          engine_state <= ENGINE_IDLE;
+          if (head_valid && head_state == HEAD_READY && !head_superseded) begin
+            engine_set   <= head_addr[9:4];
+            engine_word  <= head_addr[2:1];
+            engine_state <= ENGINE_INSTALL_READ;
+          end else begin
+            engine_state <= ENGINE_IDLE;
+          end
         end
 
         // Flush: every dirty way of every set goes through the write-back buffer
