@@ -1640,14 +1640,13 @@ module gordes_itu_tb;
       wait_quiet(20000);
       flush_quiet();
       check_counters();
-
-      rate_sweep();
     endtask
 
     // The workload at longer DC latencies, each from a cache refilled with dirty lines of its own
-    static task automatic rate_sweep();
+    static task automatic test_rate_sweep();
       int latencies[5];
       real cycles_per_line;
+      configure(32'h6b8b_4567, DEFAULT_DATA_BASE, DEFAULT_DATA_LIMIT, DEFAULT_SPILL_BASE);
       latencies = '{60, 80, 100, 110, 120};
       foreach (latencies[k]) begin
         u_dc.latency = latencies[k];
@@ -3540,6 +3539,7 @@ module gordes_itu_tb;
 
     case (test_name)
       "workload": bench_steps::test_workload();
+      "rate_sweep": bench_steps::test_rate_sweep();
       "latency": bench_steps::test_latency();
       "formats": bench_steps::test_formats();
       "cache": bench_steps::test_cache();
