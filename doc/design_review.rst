@@ -52,10 +52,10 @@ and a short record of each.
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R5  | The rate rested on a DC latency | medium   | Rate claimed at 40 cycles and   | ``workload``                    |
 |     | that was never stated. With 16  |          | used by the bench's DC model.   | (``cycles_per_line`` 4.000 at   |
-|     | tracker entries and hazard      |          | Tracker of 32. A raw write      | 40 cycles)                      |
-|     | entries held across fills,      |          | frees its entry once its tag is |                                 |
-|     | round trips above 50 to 110     |          | in the install queue.           |                                 |
-|     | cycles cap the rate.            |          |                                 |                                 |
+|     | tracker entries and hazard      |          | Tracker of 32. A raw write      | 40 cycles); ``rate_sweep``      |
+|     | entries held across fills,      |          | frees its entry once its tag is | (4.000 up to 80 cycles, and     |
+|     | round trips above 50 to 110     |          | in the install queue.           | 4.374 to 4.998 at 100 to 120 as |
+|     | cycles cap the rate.            |          |                                 | a listed miss)                  |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R6  | A core reset clears the key     | high     | Powers recomputed from the held | ``resets`` (tags written after  |
 |     | powers, and nothing recomputes  |          | key at the end of every core    | each reset verify; a write      |
@@ -112,7 +112,7 @@ and a short record of each.
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R14 | With random addresses every raw | medium   | The workload's address pattern  | ``workload``; ``cache``         |
 |     | line brings a fill or a         |          | is stated, the all-miss rate is | (``all_miss_cycles_per_line``   |
-|     | write-back, and the DC channels |          | measured as its own figure, and | 13.322)                         |
+|     | write-back, and the DC channels |          | measured as its own figure, and | 12.810)                         |
 |     | and macro ports saturate.       |          | fill words use probe-free       |                                 |
 |     |                                 |          | cycles.                         |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+

@@ -201,20 +201,24 @@ combined, is claimed at a DC read latency of 40 cycles, with the DC always ready
 sequential streams of incompressible lines. An uncontended read returns its last EE beat within 15 cycles of its
 first DC beat (19 with two hash lanes).
 
-============================================================== =========== ===========
-figure                                                         target      result
-============================================================== =========== ===========
-cycles per line, mix at DC latency 40 (``workload``)           at most 4.0 4.000
-first DC beat to last EE beat, uncontended read (``latency``)  at most 15  12
-cycles per line, every spill access missing (``cache``)        none        13.322
-first EE beat to last DC beat, uncontended write (``latency``) none        at most 13
-============================================================== =========== ===========
+============================================================== ============ ===========
+figure                                                         target       result
+============================================================== ============ ===========
+cycles per line, mix at DC latency 40 (``workload``)           at most 4.0  4.000
+first DC beat to last EE beat, uncontended read (``latency``)  at most 15   12
+cycles per line, every spill access missing (``cache``)        none         12.810
+first EE beat to last DC beat, uncontended write (``latency``) none         at most 13
+cycles per line, writes alone at DC latency 40 (``workload``)  at most 17/3 5.331
+============================================================== ============ ===========
 
 The ``latency`` run allows a write one read slot (16/L cycles) more when the hash engine takes turns with reads.
 
-The specification derives two further limits from the buffer sizes. A stream of writes alone is limited by the three
-write buffers to about one line every five and a half cycles, and a stream of reads alone keeps one line every four
-cycles up to a DC read latency of about 60 cycles.
+The specification derives further limits from the buffer sizes (Sizing by Little's law). A stream of writes alone is
+limited by the three write buffers to about one line every five and a half cycles, and a stream of reads alone keeps one
+line every four cycles up to a DC read latency of about 60 cycles. The ``rate_sweep`` run measures the mix at 4.000
+cycles a line at DC read latencies of 60 and 80 cycles, and at 4.374, 4.686 and 4.998 at 100, 110 and 120 cycles. There
+the 16-entry install queue fills while a fill is in flight, and from about 110 cycles the 16 outstanding DC reads cannot
+carry the mix's reads and fills either. These three figures are a listed miss.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
@@ -282,13 +286,15 @@ in a fill slot whose data has arrived, counts as a hit, and a read that joins a 
 An install counts once, at its first lookup. One whose first lookup finds its spill line in a fill still in flight
 counts as a miss, as a read does.
 
-Of two queued installs of one line, the older is either applied before the younger or dropped, and the spill word
-ends with the younger tag. The older install is dropped in two cases: the younger tag has entered the install queue
-by the cycle in which the older reaches the head of the queue, that cycle included, or the older's lookup found no
-free fill slot and the younger tag arrives before one frees. An older install that reaches the head as the
-install ahead of it is written into the cache starts its lookup at once, so the first case does not apply to it. A
-dropped install counts only when it was looked up before it was dropped. Installs of other lines queued beside the
-two change neither outcome, and each adds exactly its own lookup.
+Of two queued installs of one line, the older is either applied before the younger or dropped, and the spill word ends
+with the younger tag. The older install is dropped in two cases: the younger tag has entered the install queue by the
+cycle in which the older reaches the head of the queue, that cycle included, or the older's lookup found no free fill
+slot and the younger tag arrives before one frees. An older install that reaches the head as the install ahead of it is
+written into the cache starts its lookup at once, so the first case does not apply to it, unless the engine first makes
+the look-ahead lookup of a queued install of a new spill line (the specification, Installs). A younger tag that enters
+the queue during that look-ahead lookup then drops the older install too. A dropped install counts only when it was
+looked up before it was dropped. Apart from such a look-ahead lookup, installs of other lines queued beside the two
+change neither outcome, and each adds exactly its own lookup.
 
 ====== ================ ==============================================
 offset name             counts

@@ -214,8 +214,13 @@ the spill line first.
 - The install waiting on a fill is applied right after the fill is written, before anything else can evict the line.
 - A fill first serves its waiting reads from the data as returned, then the queued installs are applied.
 - Only the head of the queue keeps its spill line in its way. Installs behind the head may start their fills ahead of it
-  (look-ahead), but they pin no way and leave one fill slot spare for reads and the head. In the cache unit bench this
-  took all-miss installs from 56.9 to about 20 cycles each.
+  (look-ahead), but they pin no way and leave one fill slot spare for reads and the head.
+- The look-ahead looks up one entry for each new spill line. An entry whose spill line equals that of the entry pushed
+  before it is marked at its push, and the look-ahead passes it without a lookup, one entry a cycle, because the
+  lookup of the entry before it already fetches the line.
+- The engine looks ahead while the head waits on its fill. It also looks ahead between two head installs when the
+  look-ahead entry is beyond the second position and a fill slot is spare, and then goes straight on to the head
+  install. The fill of the next spill line then overlaps the installs of the one before it.
 
 Write-backs
 ~~~~~~~~~~~
@@ -248,8 +253,9 @@ no pointer fans out over the slot or queue storage:
   with the address that a slot claimed in the same cycle takes. These compares are kept through synthesis, and the
   probe handshake, the engine state and the claim only pick among the results.
 
-A probe and an install never compare in the same cycle, so at most one lookup counts as a hit or a miss in a cycle,
-and the cache's hit and miss events are single bits.
+A probe, an install and a look-ahead lookup never compare in the same cycle, so at most one lookup counts as a hit or
+a miss in a cycle, and the cache's hit and miss events are single bits. An install counts at its first lookup, which
+is the look-ahead one when it had one. An entry that the look-ahead passed counts at its head lookup.
 
 Ordering
 --------
@@ -376,9 +382,10 @@ Writing the models fixed these details of the cache:
 - A read that finds its spill line in a fill slot whose data has returned, but is not yet written to the way, takes
   its tag from the slot.
 
-Both models follow the look-ahead fills and the turns on ``dc_wr`` as the RTL has them. While the head of the install
-queue waits on a fill, the entry behind it may start the fill of its own spill line, and the turn on ``dc_wr`` passes
-to the write-backs with every data write. With two spill lines the way always holds one of them once it has been
+Both models follow the look-ahead fills and the turns on ``dc_wr``. While the head of the install queue waits on a
+fill, the entry behind it may start the fill of its own spill line, and the turn on ``dc_wr`` passes to the
+write-backs with every data write. The RTL also looks ahead between head installs, which the models leave out
+(Limitations). With two spill lines the way always holds one of them once it has been
 filled, so a look-ahead fill can meet a pending write-back only with a third spill line in the set, and the message
 model runs a second time with one. With two spill lines no more than two fills are in flight at once, so the models
 have two fill slots and no spare, which allows every look-ahead fill that the RTL's spare slot allows at that size.
@@ -480,9 +487,9 @@ end of the write stream, with the reads trailing the writes by 256 lines.
 ============================ ====== ===================================== ============
 bench figure                 limit  result                                run
 ============================ ====== ===================================== ============
-``cycles_per_line``          4.0    4.000 (2,087 lines in 8,347 cycles)   ``workload``
+``cycles_per_line``          4.0    4.000 (2,086 lines in 8,344 cycles)   ``workload``
 ``read_latency``             15     12                                    ``latency``
-``all_miss_cycles_per_line`` none   13.322 (34.6 before look-ahead fills) ``cache``
+``all_miss_cycles_per_line`` none   12.810                                ``cache``
 ============================ ====== ===================================== ============
 
 In the mix, eight cycles carry one write and one read. The DC write channel then carries 2 data beats and 2/16 of a
@@ -496,22 +503,44 @@ Sizing by Little's law
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At most 16 DC reads are outstanding, each from its ``dc_rd`` handshake to about three cycles after its first response
-beat. A read-only stream at one line every four cycles therefore keeps its rate up to a DC latency of about 60 cycles,
-and the mix, with one read every eight cycles, up to about 120. The read tracker holds a read about 20 cycles longer
-than the DC side, so its 32 entries are not the limit.
+beat. A read-only stream at one line every four cycles therefore keeps its rate up to a DC latency of about 60
+cycles. The mix brings one read every eight cycles and one fill for every 16 raw writes, which 16 outstanding reads
+carry on average up to a DC latency of about 115 cycles. The read tracker holds a read about 20 cycles longer than
+the DC side, so its 32 entries are not the limit.
 
 A write holds its line buffer from cycle 1 until the cycle after its last DC beat is accepted, and the next beat 0 can
 take the buffer two or three cycles later, so each buffer turns a line around in 16 or 17 cycles. With three buffers a
-stream of writes alone reaches about one line every five and a half cycles. The mix needs one write every eight cycles,
-which two buffers carry. A stall of ``dc_wr_ready`` stops new writes once the three buffers are full, while reads go on.
-The hazard table holds a write for about 12 cycles and a read for about 5 (to the cycle after its DC request, more
-behind a fill), so its 16 entries are not the limit either. A raw write releases its entry once its tag is in the
-install queue, instead of waiting for the fill (R5).
+stream of writes alone reaches one line every 16/3 to 17/3 cycles, about five and a half, and the ``workload`` run
+measures 5.331 at a DC latency of 40 cycles (``write_only_cycles_per_line``, limit 17/3). The mix needs one write
+every eight cycles, which two buffers carry. A stall of ``dc_wr_ready`` stops new writes once the three buffers are
+full, while reads go on. The hazard table holds a write for about 12 cycles and a read for about 5 (to the cycle after
+its DC request, more behind a fill), so its 16 entries are not the limit either. A raw write releases its entry once
+its tag is in the install queue, instead of waiting for the fill (R5).
 
-The install queue covers the installs that arrive while a fill is in flight. A fill takes about 45 cycles, and a
-sequential write-only stream of raw lines brings about 9 installs in that time, all waiting on that one fill. The
-queue has 16 entries, so it holds the write-only stream, and in the mix about 6 are in use. Four fill slots serve
-misses to different spill lines, and the write-back buffer holds one line.
+The install queue covers the installs that arrive while a fill is in flight. A fill takes about five cycles more than
+the DC latency, and the look-ahead requests the fill of a new spill line while the installs of the spill line before
+it are applied. At a DC latency of 40 cycles a sequential write-only stream of raw lines brings about 9 installs
+during one fill, and the mix about 6, so the 16 entries hold both. At 100 cycles the mix brings about 13 raw writes
+during one fill, and with the reservations of the writes in the three buffers the queue is full, so beat 0 waits.
+Four fill slots serve misses to different spill lines, and the write-back buffer holds one line.
+
+The ``rate_sweep`` run measures the mix at longer DC latencies, each from a cache full of dirty lines, against a
+limit of 4.0 cycles a line:
+
+========== =============
+DC latency cycles a line
+========== =============
+60         4.000
+80         4.000
+100        4.374
+110        4.686
+120        4.998
+========== =============
+
+The mix therefore keeps one line every four cycles up to a DC latency of 80 cycles, as measured. At 100 cycles the
+install queue fills while a fill is in flight, and from about 110 cycles the DC reads also reach their limit of 16
+outstanding, so they cannot carry the mix's reads and fills. The figures from 100 cycles on stand in the pending list
+of sign-off as a miss, and the rate of one line every four cycles is claimed at 40 cycles only.
 
 Clocks and modes
 ----------------
@@ -986,6 +1015,7 @@ Limitations
   after the grant, and the compress lands it 5 cycles after the grant at the earliest. With eight lanes the format is
   due 3 cycles after the grant and the tag comes in the fourth, so ``ee_write_in`` stops the elaboration. Two and
   four lanes elaborate.
-- The ordering models leave out the RTL's spare fill slot, the look-ahead pointer's one lookup per entry and the
-  cycle of a look-ahead lookup that hits, and the pipeline model keeps two spill lines, so only the message model's
-  third size reaches a look-ahead fill against a pending write-back (Model checking).
+- The ordering models leave out the RTL's spare fill slot, the look-ahead's pass over entries of the spill line
+  before them, its lookups between head installs and the cycle of a look-ahead lookup that hits. The pipeline
+  model keeps two spill lines, so only the message model's third size reaches a look-ahead fill against a pending
+  write-back (Model checking).
