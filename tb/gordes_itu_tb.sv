@@ -62,8 +62,8 @@ module gordes_itu_tb;
   localparam logic [35:0] UNALIGNED_DATA_LIMIT = 36'ha_9605_5590;
   localparam logic [35:0] UNALIGNED_SPILL_BASE = 36'h2_3b5d_f520;
 
-  // Stated rates: writes alone fill three write buffers of 16 or 17 cycles, and the workload mix one line every
-  // four cycles up to 120 cycles of DC latency
+  // Rates: writes alone fill three write buffers of 16 or 17 cycles, and the workload mix is held to one line every
+  // four cycles at every DC latency of the sweep, up to 120 cycles
   localparam real WRITE_ONLY_CYCLES_PER_LINE = 17.0 / 3.0;
   localparam real WORKLOAD_CYCLES_PER_LINE = 4.0;
 
