@@ -199,3 +199,31 @@ threads for its first 12 minutes, and a detailed route at 12 threads from its 16
 The flow reached global placement in 18 min with only the first probe beside it, and the early run, with the route
 beside it, took twice its 472 s of run 52. A clean figure was not taken this session, so CI's time stays as the
 landing CI gives it.
+
+bb3f0c9, beside run 84
+----------------------
+
+``make ci THREADS=6`` in a clone of bb3f0c9 (the mended RTL, test_se timed in capture, the scan group check), from
+19:15 to 19:55 UTC with run 84's synthesis and placement beside it at eight threads. It passed in 39 min 37 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended after
+     - result
+   * - function checks (bench 64 s, coverage 82 s, mutants 515 s)
+     - 9 min
+     - open: mutants 25 of 30, as pending
+   * - synthesis, floorplan to grid, global placement
+     - 21 min
+     - pass
+   * - placed checks (func, shift, capture) and ``scripts/check_floorplan.py``
+     - 23 min
+     - pass; scan groups -4.62% to +3.66% of a quarter of 22,901 flops
+   * - ``signoff run --early`` on the globally placed database
+     - 40 min
+     - pass (``SIGNOFF PARTIAL``): placement 30 s, exceptions, constrained and sdc 1,116 s
+
+The early run is the longest step, and with the layout run beside it took more than twice its time alone. This is
+not a clean figure, so CI's time stays as the landing CI gives it.
