@@ -766,3 +766,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      -
      -
      - `closure_run80.rst`
+   * - 84
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of bb3f0c9 (the mended RTL); detailed route converged in 1 h 20 min (peak 28.0 GB); stopped by the session's landing in the ECO's route of every net
+     - -51.4 (own extraction before the ECO, slow corner)
+     - -2.8
+     - -25.0 ps at the fast corner (before the ECO)
+     - 0 (global route)
+     - 0 (router, first route)
+     -
+     - `closure_run84.rst`

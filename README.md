@@ -8,22 +8,29 @@ Otherwise the line is stored raw and its tag goes to a spill region of DRAM, cac
 metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. The block is one flat level,
 `gordes_itu`, in the ASAP7 kit at 1.06 GHz (943 ps), with four staggered 200 MHz scan groups.
 
-![routed layout of run 73: macros, power straps, and the ECO route's violation markers (none left)](runs/routed.png)
+![routed layout of run 73 (RTL before bb3f0c9): macros, power straps, and the ECO route's violation markers (none left)](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit be3ce3e. The release commit is 7c837b1, and its release
-run is run 76: `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of 7c837b1 with an
-empty `build/`, 4 h 9 min with other runs beside it (`runs/closure_run76.rst`). It repeated run 73, whose record and
-views 7c837b1 holds (`rebuilt` and `record` passed). Its verdict:
+The design is **not signed off**. The RTL changed at bb3f0c9: a configuration reset drops a key load that has not
+yet copied the registers, an install counts once at its first lookup, and the install queue looks ahead once per new
+spill line, between head installs too. The function figures below (bench, rates, coverage, mutants) are of bb3f0c9,
+from its bench and from `make ci` of it (`runs/ci_time.rst`).
+
+Run 84, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of bb3f0c9, is the first
+layout of this RTL (`runs/closure_run84.rst`). Its detailed route converged to no violation, and the ECO stage's own
+extraction read setup -51.4 ps at the slow corner and hold -25.0 ps at the fast corner before the ECO (run 73:
+-90.8 and -36.0 ps). The landing of this session stopped it in the ECO's route of every net, so it has no sign-off
+verdict, views or record. The layout figures below, `views/` and `runs/signoff.csv` are therefore of the RTL before
+bb3f0c9 (be3ce3e), from run 73 and its release run 76 of 7c837b1, whose verdict was:
 
     SIGNOFF FAIL gordes_itu (not signed off): 27 passed; failed: mutants, slack; not applicable: lock, frozen,
     antenna, levels, faults
 
-With `--release` nothing may be open, so the misses listed in `signoff/pending` count as failures. Every own check
-passed except `scripts/clock_tree_report.sh` (clock insertion and skew). Each miss stands in `signoff/pending` with
-its figure, its cause and the attempts made (`runs/closure_run76.rst` and the records it names). HEAD's flow makes the
-same repairs as 7c837b1 (the ECO stage's new `vt` and `skew` options are off after runs 78 and 79). The release run
-69 of 866fab3 (run 65's flow) ended in `SIGNOFF FAIL` on mutants, slack and electrical; the release before it,
-d8ed375 (release run 55), is described below.
+With `--release` nothing may be open, so the misses listed in `signoff/pending` count as failures. A sign-off run of
+bb3f0c9 must redo run 84 to its end; until then `rebuilt` and `record` compare run 73's views and record. The ECO
+stage's defaults are now threshold swaps and the route of every signal net (`ECO_REPAIRS = design vt`, `ECO_ROUTE =
+all`): the route of the changed nets alone stopped on `DRT-1231` after threshold swaps (runs 78 to 80), while the
+route of every net converged (run 81). The release run 69 of 866fab3 (run 65's flow) ended in `SIGNOFF FAIL` on
+mutants, slack and electrical; the release before it, d8ed375 (release run 55), is described below.
 
 Run 51 was `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of a137872, whose flow
 d8ed375 carries unchanged apart from a comment in `flow/clock_trunk.tcl`. Run 55 repeated it exactly: the same final
@@ -96,16 +103,18 @@ port register spread now misses its bar by 5.8 ps.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | run 76 sign-off, bench `workload` | met |
-| read latency, first DC beat to last EE beat | at most 15 cycles | 12 | run 76 sign-off, bench `latency` | met |
-| rate with every spill access missing | stated, no limit | 13.322 cycles per line | run 76 sign-off, bench `cache` | stated |
-| bench, coverage | every run passes; 90% lines and branches | 20 of 20 items; lines 99.69%, branches 99.19% | run 76 sign-off | met |
-| mutants | 85% of the draw (26 of 30), 14 of 20 control | 25 of 30 (83.3%; one more proved equivalent); control 18 of 20 | run 76 sign-off | open (`signoff/pending`, `tb/README.rst`) |
+| rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | `make ci` of bb3f0c9, bench `workload` | met |
+| writes alone, DC latency 40 | at most 17/3 cycles per line (three write buffers) | 5.331 | bench `workload`, bb3f0c9 | met |
+| the mix at DC latencies of 60 to 120 cycles | at most 4.0 cycles per line | 4.000, 4.000, 4.374, 4.686, 4.998 at 60, 80, 100, 110, 120 | `tb/run.sh rate_sweep`, bb3f0c9 | open (`signoff/pending`, rate_sweep) |
+| read latency, first DC beat to last EE beat | at most 15 cycles | 12 | `make ci` of bb3f0c9, bench `latency` | met |
+| rate with every spill access missing | stated, no limit | 12.810 cycles per line | `make ci` of bb3f0c9, bench `cache` | stated |
+| bench, coverage | every run passes; 90% lines and branches | 20 of 20 items; coverage 3 of 3 items | `make ci` of bb3f0c9 | met |
+| mutants | 85% of the draw (26 of 30), 14 of 20 control | 25 of 30 (83.3%; one more proved equivalent), the same five survivors | `make ci` of bb3f0c9 | open (`signoff/pending`, `tb/README.rst`) |
 | starting utilization, outline | 53%, 3:2 | 53.0%, 269.9 x 179.8 um core, 273.1 x 182.0 um die | frozen at RTL freeze | met |
 | SLVT share | at most 28% of cells | 10.49% in the final netlist | `scripts/check_slvt.py`, run 76 | met |
-| scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,836 flops (-4.34% to +3.96%), 16 chains shifted with no mismatch | `scripts/scan_shift.sh`, run 76 | met |
+| scan groups | a quarter of the flops each, within 5% | run 84 (bb3f0c9, placed): 5,461 to 5,935 of 22,901 flops (-4.62% to +3.66%); run 76: -4.34% to +3.96% of 22,836, 16 chains shifted with no mismatch | `scripts/check_floorplan.py`, run 84; `scripts/scan_shift.sh`, run 76 | met |
 | placed setup at SS, 5% OCV, 28 ps, ideal clocks | at least -47 ps (5% of the period) | +0.004 ps after placement repair | run 35; runs 40 and 51 place the same way | met |
-| setup and hold after routing, every mode | slack at least 0 | run 73, repeated by the release run 76 from a clean checkout: func setup -90.7 ps at SS (353 endpoints, TNS -8.07 ns), hold -15.3 ps at SS, -26.5 ps at TT, -35.0 ps at FF (526 endpoints, TNS -3.78 ns), shift and capture hold -35.0 ps at FF; run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps; eighth setup attempt (threshold swaps and useful skew in the ECO, runs 77 to 79): -67.6 ps before legalizing, but its ECO route did not converge | runs 73 and 76 sign-off (b28c858, 7c837b1) | open |
+| setup and hold after routing, every mode | slack at least 0 | run 84 (bb3f0c9), own extraction of the detailed route before the ECO: setup -51.4 ps at the slow corner (TNS -2.8 ns), hold -25.0 ps at the fast corner (TNS -5.1 ns), not signed off; run 73, repeated by the release run 76 from a clean checkout: func setup -90.7 ps at SS (353 endpoints, TNS -8.07 ns), hold -15.3 ps at SS, -26.5 ps at TT, -35.0 ps at FF (526 endpoints, TNS -3.78 ns), shift and capture hold -35.0 ps at FF; run 65: func setup -91.4 ps at SS (353 endpoints, TNS -7.99 ns), hold -16.2 ps at SS, -27.2 ps at TT, -35.6 ps at FF (538 endpoints, TNS -3.80 ns), shift and capture hold -35.6 ps at FF; run 60: func setup -79.3 ps at SS (268 endpoints, TNS -4.13 ns), hold -54.4 ps at FF (866 endpoints), shift and capture hold -23.9 and -38.6 ps at FF; run 51: func setup -85.7 ps at SS (317 endpoints, TNS -4.9 ns); func hold -39.2 ps at SS, -43.3 ps at FF (766 endpoints); shift and capture hold -21.8 and -27.0 ps at FF; run 40: -64.9 ps and -54.8 ps; run 16: -399 ps, -95 ps; eighth setup attempt (threshold swaps and useful skew in the ECO, runs 77 to 79): -67.6 ps before legalizing, but its ECO route did not converge | runs 73 and 76 sign-off (b28c858, 7c837b1) | open |
 | port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | run 76: 36.4 ps at SS, 32.4 ps at TT, 30.8 ps at FF on `clk` (0 of 1,345 over); run 51: 52.9 ps at SS on `clk` (2 of 1,346 over, both chain tails) | run 76 sign-off (7c837b1) | met |
 | core clock insertion delay at SS, routed, SPEF | at most 350 ps | run 73: 386.7 ps; run 65: 386.4 ps (clk 282.8 to 386.4 ps); run 51: 398.1 ps (clk 283.9 to 398.1 ps); run 60: 402.6 ps; run 40: 402.3 ps; run 16: 535 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
 | core clock skew at SS, routed, SPEF | at most 80 ps | run 73: 103.7 ps at SS, 78.3 ps at FF; run 65: 103.6 ps at SS, 78.1 ps at FF; run 51: 114.2 ps at SS, 90.4 ps at FF; run 60: 118.5 ps at SS; run 40: 110.3 ps; run 16: 141 ps | `scripts/clock_tree_report.sh`, runs 73 (b28c858) and 65 (b692eab) | open |
@@ -125,8 +134,8 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 Closed: the specification, interface and integration documents and the design review table (`doc/`); the two Murphi
 models of the ordering, with the look-ahead fills and `dc_wr` turns added and their three scenarios as bench steps,
-and the Python reference model with its vectors (`model/`, `tests/cases/`); the full RTL with four hash lanes, frozen
-at be3ce3e; the self-checking bench with twelve runs; constraints for `func`, `shift` and `capture`; synthesis without
+and the Python reference model with its vectors (`model/`, `tests/cases/`); the full RTL with four hash lanes, with
+the mends of bb3f0c9; the self-checking bench with twelve runs; constraints for `func`, `shift` and `capture`, with `test_se` timed in capture; synthesis without
 unused cells; the flow through placement with the frozen outline, macro row, pins, power grid with bumps, scan
 replacement and stitching and the scan enable tree; the placed timing target; our own clock trunks and planned tree
 with scan reordering by leaf; global routing with setup repair and the clock wire rule; a detailed route that
@@ -139,6 +148,17 @@ had 15 slew pins at SS, run 60 46, run 40 813).
 
 Open, each with its figure in `signoff/pending` or above:
 
+- The layout and sign-off of bb3f0c9: run 84 routed it in detail to no violation and was stopped in the ECO's
+  route by this session's landing (`runs/closure_run84.rst`). Every layout figure below it is of the RTL before
+  bb3f0c9, and `views/` and `runs/signoff.csv` are run 73's. The timing of `test_se` in capture is measured only on
+  run 84's detailed route before the ECO (`runs/closure_run84.rst`), not by sign-off, and the integration notes do
+  not give it yet.
+- The mix at long DC latencies (`tb/run.sh rate_sweep`, `signoff/pending`): 4.374, 4.686 and 4.998 cycles a line at
+  100, 110 and 120 cycles of DC latency. At 100 the 16-entry install queue fills while a fill is in flight, and from
+  about 110 the 16 outstanding DC reads of the interface cannot carry the mix's reads and fills. The run is outside
+  sign-off's bench list, whose mutants need every listed run to pass, and `make signoff` runs it as an own check.
+- No bench step reaches the look-ahead lookup between head installs with a younger tag replacing the head during it
+  (the interface's install counters), and neither ordering model has those lookups.
 - Timing after routing (`signoff/pending`, slack): run 73 read func setup -90.7 ps at SS (353 endpoints) and hold
   -35.0 ps at FF (526 endpoints). The setup misses are hops across the compress unit, whose registers spread over
   most of the die's width; setup repair by resizing only took run 71's route to -48.4 ps before legalizing (run 74),
@@ -208,13 +228,13 @@ counts.
 
 | command | what it does |
 |---|---|
-| `make bench` | every bench run on the RTL with Verilator (`tb/run.sh`) |
+| `make bench` | every bench run on the RTL with Verilator (`tb/run.sh`), `rate_sweep` included |
 | `make model` | the two Murphi models of the ordering and the reference model's self test (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns when the content of its inputs changes |
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree (leaf gates since run 18), global and detailed routing, fill, final report and GDS, in the flow variant `pass3`; then the ECO stage on the routed database: slew and capacitance repair with the flow's margins, then the nets still over the slew limit less its margin one by one with shorter wires; setup repair by resizing only (`sizing`; its route did not converge in run 75), and setup and hold repair on its extraction (`ECO_REPAIRS`, default `design`, slew and capacitance only; `ECO=0` leaves it out; on by default since 9374c0a; hold repair there did not route in run 63) |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold`; the default is `design vt`. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
