@@ -13,6 +13,11 @@ whose views and record 7c837b1 holds. Sign-off's ``rebuilt`` check passed on the
 check on all 18 recorded figures. Run 76 ended in SIGNOFF FAIL on mutants and slack, and our clock tree check failed
 (Known limitations). The run records "Runs 69 to 75" and "Runs 76 to 79" describe both runs.
 
+The RTL changed after that release, at bb3f0c9 (the key load against a configuration reset, the install count and the
+look-ahead fills). The first layout of it, run 84, was stopped in its ECO stage and has no sign-off, no views and no
+figure of a final database (run record "Run 84"). Every layout figure below is therefore of the RTL before bb3f0c9,
+while the functional statements are of bb3f0c9.
+
 Run 73's flow keeps run 51's clock trunks and planned tree, with a buffer for each arm of the four core clock roots, its
 repair margins, its grid via hook and its setup repair at global route, and it routes in detail to zero violations.
 Since run 51 the flow ends each scan chain on a leaf that arrives just before the mean register arrival, puts each leaf
@@ -146,7 +151,11 @@ interface                  period   outside  uncertainty inside   reference
                                                                   group clock
 ========================== ======== ======== =========== ======== ===========================
 
-The scan ports are shown in shift, and keep their 2.0 ns in capture at 10 ns. The minimum input and output delay is
+The scan ports are shown in shift, and keep their 2.0 ns in capture at 10 ns. ``test_se`` is held at its
+mode's value in func and shift, and in capture it is timed with 2.0 ns against ``scan_clk0``, which bounds its fall
+from shift to capture at every SE pin and clock gate test enable. On run 84's detailed route
+before its ECO (own extraction, not sign-off) its worst setup slack is 7.0 ns and its worst hold slack 102.9 ps at the
+fast corner. The minimum input and output delay is
 0 on every port. In capture the functional ports keep the budgets above against the mean arrival of ``scan_clk0``,
 because the neighbours capture on the same pulse. In shift the functional ports are bounded by one shift period,
 since the tester observes only ``test_so``. ``rst_n`` and ``cfg_rst_n`` are asynchronous and reach only the first

@@ -54,7 +54,19 @@ decides the figure, as in run 81 (-65.6 ps after 298 swaps on run 73's route).
 ``test_se`` in capture
 ----------------------
 
-``constraints/capture.sdc`` of bb3f0c9 leaves ``test_se`` free with 2.0 ns against ``scan_clk0``. TEST_SE_RESULT
+``constraints/capture.sdc`` of bb3f0c9 leaves ``test_se`` free with 2.0 ns against ``scan_clk0``. ``scripts/test_se_timing.tcl`` (through the flow's ``make run``, with ``TEST_SE_ODB=5_2_route_pre_eco.odb`` and
+``TEST_SE_SPEF`` the ECO stage's extraction before it), in a session of its own on the detailed route before the ECO, with the ECO stage's extraction in OpenROAD's slow and fast corners, read the
+SDC again once the tree was propagated (the mean register arrival that the budget counts from needs it) and timed
+every path from ``test_se``. The worst of each scan clock's group::
+
+    TEST_SE slow max slack 7034.7 ps to cache.gen_slot[1].gen_beat[1].gate.gate_clone_5/SE
+    TEST_SE slow min slack 188.0 ps to hash.key_powers.multiplier.product[35]$_DFF_P_/SE
+    TEST_SE fast max slack 7320.8 ps to cache.gen_slot[1].gen_beat[1].gate.gate_clone_5/SE
+    TEST_SE fast min slack 102.9 ps to control.counters[72]$_SDFF_PP0_/SE
+
+So ``test_se`` meets its 2.0 ns budget with 7.0 ns to spare, and hold with 102.9 ps at the fast corner. A first
+session that read the SDC only before propagating the tree took the mean arrival as 0 and read hold -100.3 ps on the
+same paths; that figure is not the constraint's. These are own figures on a database before the ECO, not sign-off's.
 
 Not done
 --------

@@ -151,8 +151,8 @@ Open, each with its figure in `signoff/pending` or above:
 - The layout and sign-off of bb3f0c9: run 84 routed it in detail to no violation and was stopped in the ECO's
   route by this session's landing (`runs/closure_run84.rst`). Every layout figure below it is of the RTL before
   bb3f0c9, and `views/` and `runs/signoff.csv` are run 73's. The timing of `test_se` in capture is measured only on
-  run 84's detailed route before the ECO (`runs/closure_run84.rst`), not by sign-off, and the integration notes do
-  not give it yet.
+  run 84's detailed route before the ECO, by our own session and not by sign-off: 7.0 ns of setup slack and 102.9 ps
+  of hold slack at the fast corner (`runs/closure_run84.rst`).
 - The mix at long DC latencies (`tb/run.sh rate_sweep`, `signoff/pending`): 4.374, 4.686 and 4.998 cycles a line at
   100, 110 and 120 cycles of DC latency. At 100 the 16-entry install queue fills while a fill is in flight, and from
   about 110 the 16 outstanding DC reads of the interface cannot carry the mix's reads and fills. The run is outside
