@@ -54,8 +54,8 @@ decides the figure, as in run 81 (-65.6 ps after 298 swaps on run 73's route).
 ``test_se`` in capture
 ----------------------
 
-``constraints/capture.sdc`` of bb3f0c9 leaves ``test_se`` free with 2.0 ns against ``scan_clk0``. ``scripts/test_se_timing.tcl`` (through the flow's ``make run``, with ``TEST_SE_ODB=5_2_route_pre_eco.odb`` and
-``TEST_SE_SPEF`` the ECO stage's extraction before it), in a session of its own on the detailed route before the ECO, with the ECO stage's extraction in OpenROAD's slow and fast corners, read the
+``constraints/capture.sdc`` of bb3f0c9 leaves ``test_se`` free with 2.0 ns against ``scan_clk0``. ``scripts/test_se_timing.tcl``, run through the flow's ``make run`` as a copy with ``5_2_route_pre_eco.odb`` and the
+ECO stage's extraction before it written in for ``TEST_SE_ODB`` and ``TEST_SE_SPEF``, in a session of its own on the detailed route before the ECO, with the ECO stage's extraction in OpenROAD's slow and fast corners, read the
 SDC again once the tree was propagated (the mean register arrival that the budget counts from needs it) and timed
 every path from ``test_se``. The worst of each scan clock's group::
 
