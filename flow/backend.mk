@@ -58,31 +58,15 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 	mv $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-# The ECO stage repairs the routed database with its extracted parasitics and routes the changed nets again. It
+# The ECO stage repairs the routed database with its extracted parasitics and routes it again. It
 # writes the database that the fill stage takes. The extractions before and after run in sessions of their own,
 # which write no database (see flow/eco_extract.tcl).
-# The stage is on unless ECO=0 is given; off, the router's database goes to the fill stage as it is. On run 42's
-# route the incremental global route of 10,551 changed nets took about 30 minutes and the detailed router then routed
-# the whole design again, and run 48's hold repair placed 3,794 buffers whose route stopped on DRT-1231 (the retry
-# in flow/eco.tcl mends that). On run 51's routed database, with the routes of the flow since, the repairs read
-# (run 61's probe, OpenSTA on the ECO's own extraction, before legalizing): slew and capacitance, 243 nets; hold at
-# the fast corner -43.3 to -3.0 ps (TNS -11.0 ns to -6.9 ps) for 0.9% of cell area, setup staying at -63.5 ps; setup
-# then -63.5 to -3.7 ps. The slew repair alone took run 51's 50 slew misses to 6 (run 59). Through a full run (run
-# 63), the hold repair's buffers crowded the compress stage (x 150 to 210 um, y 30 to 60 um): the route of the 6,610
-# changed nets stopped twice on DRT-1231 and ended its 64 iterations with 4,669 violations, 3,279 of them there, and
-# setup fell from -90.8 to -163.7 ps while hold at FF rose from -36.0 to -9.8 ps. So hold is not repaired here.
-# After repair_design, flow/eco.tcl repairs again, one net at a time and with shorter wires, each net whose extracted
-# slew still breaks the limit less the margin (routes that detour; run 71: 64 nets, 30 buffers and 41 resized cells,
-# and no slew miss left at sign-off). Setup repair by resizing and threshold swaps only (ECO_REPAIRS=design sizing)
-# took run 71's route from -90.7 to -48.4 ps before legalizing (run 74), but through the flow (run 75) its route
-# stopped twice on DRT-1231, then routed every net again and ended with 1,294 violations, at -101.3 ps of setup
-# (own extraction). So the stage does not resize for setup by default. Threshold swaps (vt) and useful skew on early
-# capture registers (skew) took run 73's route from -90.7 to -67.6 ps (TNS -8.15 to -0.97 ns) before legalizing,
-# hold unchanged (run 77), but through the flow (runs 78 and 79) the route of the changed nets stopped on DRT-1231 at
-# compress.payload_5[100]/SI and cache beat_data[39]/SE and then stayed at 1,374 violations. The route of the
-# changed nets stopped so even in a session of its own after threshold swaps alone (run 80), while the route of every
-# net from the global routes after them converged to no violation in 39 minutes (run 81). So the ECO routes in a
-# session of its own (flow/eco_route.tcl), every signal net by default (ECO_ROUTE=all), and swaps thresholds.
+# The stage is on unless ECO=0 is given; off, the router's database goes to the fill stage as it is. After
+# repair_design, flow/eco.tcl repairs each net whose extracted slew still breaks the limit less the margin again, one
+# net at a time with shorter wires, since repair_design judges detoured routes by their Steiner estimate. Setup is
+# repaired by threshold swaps only. Hold buffers and resized cells crowd the compress stage, and the route of the
+# changed nets alone then stops on DRT-1231, so the stage repairs no hold and routes every signal net again from the
+# global routes in a session of its own (flow/eco_route.tcl). The runs behind these defaults are in runs/README.rst.
 ECO ?= 1
 ECO_REPAIRS ?= design vt
 ECO_ROUTE ?= all
