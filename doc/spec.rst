@@ -737,20 +737,17 @@ group mux, and each holding a quarter of all flops within 5%. The group of each 
 first synthesis's flop counts, and a unit that alone exceeds a group takes a second group clock. ``clk`` and
 ``cfg_clk`` flops may share a group.
 
-The pipelining brought the design to 21,546 flops, and the table was reset from the flops that each group clock
-reaches in the stitched placement (run 10 in the run records). Each group is within 4% of a quarter. Run 10 predates
-the later timing changes (the fourth compressor stage, the registered cache decisions and the per-slice and
-per-lane register copies), which add flops to every group, so the counts are to be taken again on the next stitched
-placement:
+The table gives the flops that each group clock reaches in run 76's final netlist, as its chain definition traces
+them. Of 22,836 flops, the groups lie from 4.34% under to 3.96% over a quarter (5,709).
 
-===== ===================================================================================== ======
-group units                                                                                 flops
-===== ===================================================================================== ======
-0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,224
-1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,415
-2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,576
-3     ``meta_cache``, ``core_config``                                                       5,331
-===== ===================================================================================== ======
+===== ===================================================================================== ===============
+group units                                                                                 flops in run 76
+===== ===================================================================================== ===============
+0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,461
+1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,661
+2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,935
+3     ``meta_cache``, ``core_config``                                                       5,779
+===== ===================================================================================== ===============
 
 ``axil_regs`` is in group 0 because ``cfg_clk`` takes ``scan_clk0`` in test mode.
 
@@ -759,8 +756,8 @@ crosses a group, so no shift path crosses between staggered clocks. In the RTL `
 is read by nothing. The chains are stitched in the placement stage, ahead of the scan enable tree, along a serpentine
 over each group's placed flops, and each group is cut into four chains of equal length. A synchronizer's second stage
 follows its first stage directly in the chain. The flow writes the chain definition (``scan.chains``), and
-``flow/scan_chains.py`` rebuilds it from any netlist. With the 21,546 flops of run 10 a chain holds about 1,350
-flops (at most 1,394), and a load takes about 7.0 us at 200 MHz.
+``flow/scan_chains.py`` rebuilds it from any netlist. In run 76 a chain holds 1,365 to 1,484 flops, so a load takes
+1,484 shifts, about 7.4 us at 200 MHz.
 
 Floorplan and clocking
 ----------------------
@@ -873,9 +870,11 @@ tag macro grid          M5 at 1.08 um, M6 at 1.5 um, M7 at 2.4 um, joined up to 
 
 The four tag macros draw 3.5 mW each in the functional workload in 351 um2, about 60 times the density of the cells
 around them, so they carry a grid of their own. The core M5 straps run at twice the kit's pitch, since every M5
-strap lands an M2 to M5 via stack on each rail it crosses and each stack takes M3 and M4 tracks. On run 16's routed
-database the functional drop is 1.46% on VDD and 1.60% on VSS with this grid (2.07% and 1.18% without the bump
-alignment), and the shift drop 0.52% and 0.58% (runs record Power grid, run 20).
+strap lands an M2 to M5 via stack on each rail it crosses and each stack takes M3 and M4 tracks. The bump phase was
+chosen on run 16's routed database (run record Power grid, run 20), where this grid read a functional drop of 1.46%
+on VDD and 1.60% on VSS aligned, against 2.07% and 1.18% with the array centred on the die. On run 76's routed
+database sign-off reads 1.61% on VDD and 1.60% on VSS in ``func``, and ``make ir-shift`` 0.40% and 0.35% in shift,
+at the workloads' own power (estimates).
 
 Sizes and margins
 -----------------
@@ -921,8 +920,9 @@ size, which comes from the 512-bit datapaths and line buffers:
 Port budgets
 ~~~~~~~~~~~~
 
-Every port is registered at the pin, and budgets count from the mean clock arrival at the port registers, so the
-insertion delay does not enter them.
+Every output is driven from a flop, and most inputs are registered at the pin (the exceptions are listed in the
+integration notes, Port budgets). Budgets count from the mean clock arrival at the port registers, so the insertion
+delay does not enter them.
 
 ========== ======== ======== =========== ================
 interface  period   outside  uncertainty inside
