@@ -91,6 +91,8 @@ module install_queue #(
   logic [DEPTH-1:0]     valid_pushed;   // valid bits with this cycle's push, before the pop
   logic [DEPTH-1:0]     valid_next;
   logic [DEPTH-1:0]     superseded_next;
+  logic [INDEX_WIDTH-1:0] ahead;              // head + 1 + ahead_offset
+  logic [INDEX_WIDTH-1:0] ahead_offset_next;
 
   always_comb begin
     count_next    = count + (INDEX_WIDTH+1)'(push_valid) - (INDEX_WIDTH+1)'(pop);
@@ -160,14 +162,12 @@ module install_queue #(
   // The head and look-ahead entries are held in registers, so the cache sees no pointer mux. Each register loads on
   // a pop or look-ahead step, or on a push into its empty position.
   logic [INDEX_WIDTH-1:0] second;
-  logic [INDEX_WIDTH-1:0] ahead;        // head + 1 + ahead_offset
   logic [INDEX_WIDTH-1:0] ahead_after;
   logic                   ahead_advance;
   logic                   ahead_pass;          // look-ahead step, with or without a lookup
   logic                   ahead_present;       // an entry sits at the look-ahead position
   logic                   ahead_follows;
   logic                   ahead_after_follows;
-  logic [INDEX_WIDTH-1:0] ahead_offset_next;
   logic                   head_replaced;
   logic                   second_replaced;
   logic                   head_superseded_kept;
