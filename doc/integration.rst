@@ -7,25 +7,21 @@ macros, on a die of 273.132 x 181.980 um fixed at RTL freeze. The ports, channel
 the Gordes-ITU interface document, whose interface rules the EE, the DC and the AXI4-Lite master must keep. These
 notes give what the chip needs around the block.
 
-The block is not signed off. The current release is commit 7c837b1, and its release run is run 76, ``make signoff``
-with ``--release`` from a clean checkout. It repeated run 73 (``make signoff`` of b28c858 with ``--record``), whose
-views and record 7c837b1 holds, so sign-off's ``rebuilt`` check passed on the committed views and its ``record``
-check on all 18 recorded figures. Run 76 ended in SIGNOFF FAIL on mutants and slack, and our clock tree check failed
-(Known limitations). The run record "Runs 76 to 79" describes it.
+The block is not signed off. The layout figures below are of run 85, ``make signoff`` with ``--record`` of commit
+3b3db42, whose RTL is that of bb3f0c9 (the key load against a configuration reset, the install count and the look-ahead
+fills). HEAD differs from it only in the order of two declarations in the install queue, and synthesis of HEAD gives the
+same netlist apart from source line attributes. Run 85's sign-off verdict and open items are in the README and in
+``signoff/pending``.
 
-The RTL changed after that release, at bb3f0c9 (the key load against a configuration reset, the install count and the
-look-ahead fills). The first layout of it, run 84, was stopped in its ECO stage and has no sign-off, no views and no
-figure of a final database (run record "Run 84"). Every layout figure below is therefore of the RTL before bb3f0c9,
-apart from the timing of ``test_se`` in capture (Port budgets), which only run 84 has measured. The functional
-statements are of bb3f0c9.
-
-The layout figures are run 76's. A figure that run 76 did not measure names the newest run that did. Figures that
-rest on the SRAMs' typical-only views are marked as estimates.
+Where run 85 did not measure a figure, the figure given is that of the newest run that did, with its run named, and it
+is of the RTL before bb3f0c9. The current release is commit 7c837b1, whose release run 76 rebuilt run 73 on that
+RTL, and the views committed in ``views/`` are run 73's. Figures that rest on the SRAMs' typical-only views are marked
+as estimates.
 
 Outline and pins
 ----------------
 
-The pin sides follow the data flow. The LEF of run 76, read back with the kit's technology LEF, gives:
+The pin sides follow the data flow. The LEF of run 85, read back with the kit's technology LEF, gives:
 
 =============================================== ============================= ===== ====
 interface                                       edge                          layer pins
@@ -38,8 +34,8 @@ clocks, resets, AXI4-Lite, test                 south, x from 0.8 to 44.9 um  M5
 =============================================== ============================= ===== ====
 
 The supply pins are the M9 straps, 45 shapes of VDD and 45 of VSS. Signals route on M1 to M7 inside the block, and
-M8 and M9 carry power only. The LEF blocks every layer from the south edge up to y = 181.805 um, so the chip routes
-no signal across the block and reaches its grid only at the M9 supply pins. The strip of 0.175 um above it, along the
+M8 and M9 carry power only. The LEF blocks every layer from the south edge up to y = 181.679 um, so the chip routes
+no signal across the block and reaches its grid only at the M9 supply pins. The strip of 0.301 um above it, along the
 north edge, is not blocked, and the chip should cover it with a routing blockage of its own.
 
 Clocks
@@ -58,7 +54,7 @@ clock              period   source                                          at t
 
 Every path between ``clk`` and ``cfg_clk`` is timed as one ``clk`` period, and buffers at the root of the block's
 ``cfg_clk`` tree bring its mean register arrival to that of ``clk``. The mean late register arrival at SS is
-333.5 ps for ``clk`` and 322.4 ps for ``cfg_clk`` (233.7 ps and 206.9 ps at FF). The chip must deliver both clocks to
+338.8 ps for ``clk`` and 323.6 ps for ``cfg_clk`` (237.4 ps and 207.3 ps at FF). The chip must deliver both clocks to
 the pins with the same arrival, since any difference comes straight out of those paths.
 
 Insertion and balance with the DRAM controller
@@ -76,32 +72,31 @@ path`` arcs on ``clk`` and ``cfg_clk``, and the reference register of each mode 
 timed with propagated clocks, because with an ideal clock OpenSTA takes the model's clock tree path off the arcs.
 
 ============================================= ============ ========= ============ =========
-``clk``, run 76                               insertion    skew      FF insertion FF skew
+``clk``, run 85                               insertion    skew      FF insertion FF skew
                                               at SS        at SS
 ============================================= ============ ========= ============ =========
-after the ECO stage, routed, with the SPEF    386.7 ps     103.7 ps  275.2 ps     78.3 ps
-Liberty view, min and max arrival, rising     249.0 to               175.6 to
-                                              361.3 ps                258.7 ps
+final database, with the SPEF                 395.4 ps     117.3 ps  282.2 ps     88.9 ps
+Liberty view, min and max arrival, rising     243.9 to               172.2 to
+                                              370.2 ps               265.7 ps
 budget                                        350 ps       80 ps     350 ps       80 ps
 ============================================= ============ ========= ============ =========
 
-``clk`` reaches the registers 282.9 to 386.7 ps after the port at SS (mean 333.5 ps), and the SRAM clock pins 327.8
-to 357.1 ps after it. The falling Liberty arcs reach 393.6 ps at SS and 278.7 ps at FF. The worst clock pin slew is
-159.5 ps at SS, at the input of ``group0_mux_tree_3``. At FF the skew is within its budget, but at SS both the
-insertion and the skew miss their budgets, so the DRAM controller's balancing should use the Liberty view's arcs, not
-the budget.
+``clk`` reaches the registers 278.1 to 395.4 ps after the port at SS (mean 338.8 ps), and the SRAM clock pins 321.5
+to 351.8 ps after it. The falling Liberty arcs reach 402.4 ps at SS and 286.1 ps at FF. The worst clock pin slew is
+141.1 ps at SS, at the input of ``group1_mux_tree_2``. The skew misses its budget at both corners and the insertion
+misses it at SS, so the DRAM controller's balancing should use the Liberty view's arcs, not the budget.
 
 The other clocks in the same report, with the scan clocks in shift:
 
 ============= ================== ================== ==================
-clock         run 76, SS         run 76, FF         budget
+clock         run 85, SS         run 85, FF         budget
               insertion, skew    insertion, skew    insertion, skew
 ============= ================== ================== ==================
-``cfg_clk``   326.0 ps, 14.6 ps  209.7 ps, 9.5 ps   350 ps, 80 ps
-``scan_clk0`` 403.3 ps, 106.6 ps 287.7 ps, 87.7 ps  350 ps, 80 ps
-``scan_clk1`` 391.6 ps, 86.6 ps  278.5 ps, 75.5 ps  350 ps, 80 ps
-``scan_clk2`` 378.9 ps, 80.1 ps  265.3 ps, 62.0 ps  350 ps, 80 ps
-``scan_clk3`` 406.9 ps, 94.8 ps  290.9 ps, 76.0 ps  350 ps, 80 ps
+``cfg_clk``   327.4 ps, 14.1 ps  210.1 ps, 9.0 ps   350 ps, 80 ps
+``scan_clk0`` 400.9 ps, 104.0 ps 285.6 ps, 83.3 ps  350 ps, 80 ps
+``scan_clk1`` 399.9 ps, 106.3 ps 285.8 ps, 93.3 ps  350 ps, 80 ps
+``scan_clk2`` 394.0 ps, 94.1 ps  279.0 ps, 75.5 ps  350 ps, 80 ps
+``scan_clk3`` 389.5 ps, 83.8 ps  276.3 ps, 67.5 ps  350 ps, 80 ps
 ============= ================== ================== ==================
 
 Port budgets
@@ -112,7 +107,8 @@ address inputs are compared with the range registers before their registers, and
 enables of clock gates (for ``dc_wr_ready``, those of the arbiter's write registers). A budget is the share of the
 period that lies outside the block, counted from the mean clock arrival at the block's registers, so the block's
 insertion delay is not part of it. The constraints take as reference the register whose clock arrival is nearest that
-mean at every corner, and the delivered mode SDCs name it (``verify.buffer[1].high_held[191]`` for ``clk`` in run 76).
+mean at every corner, and the delivered mode SDCs name it (``cache.writeback.gen_pair[3].high[50]`` for ``clk`` in run
+85).
 
 ========================== ======== ======== =========== ======== ===========================
 interface                  period   outside  uncertainty inside   reference
@@ -124,26 +120,28 @@ interface                  period   outside  uncertainty inside   reference
                                                                   group clock
 ========================== ======== ======== =========== ======== ===========================
 
-The scan ports are shown in shift, and keep their 2.0 ns in capture at 10 ns. ``test_se`` is held at its mode's value
-in func and shift, and in capture it is timed with 2.0 ns against ``scan_clk0``, which bounds its fall from shift to
-capture at every SE pin and clock gate test enable. It has been measured only on run 84's detailed route before its
-ECO, by our own session and not by sign-off: 7.0 ns of setup slack and 102.9 ps of hold slack at the fast corner. The
-minimum input and output delay is 0 on every port. In capture the functional ports keep the budgets above against the
-mean arrival of ``scan_clk0``, because the neighbours capture on the same pulse. In shift the functional ports are
-bounded by one shift period, since the tester observes only ``test_so``. ``rst_n`` and ``cfg_rst_n`` are
-asynchronous and reach only the first stage of their synchronizers, bounded by one period of their clock (943 ps and
-1,886 ps, 2.0 ns in capture).
+The scan ports are shown in shift, and keep their 2.0 ns in capture at 10 ns. ``test_se`` is held at its mode's value in
+func and shift, and in capture it is timed with 2.0 ns against ``scan_clk0``, which bounds its fall from shift to
+capture at every SE pin and clock gate test enable. Our own session of ``scripts/test_se_timing.tcl`` on run 85's final
+database with its SPEF gives 7.0 ns of setup slack at SS and 94.4 ps of hold slack at FF (at ``cache.data_base[34]``),
+and these are not sign-off's figures. The minimum input and output delay is 0 on every port. In capture the functional
+ports keep the budgets above against the mean arrival of ``scan_clk0``, because the neighbours capture on the same
+pulse. In shift the functional ports are bounded by one shift period, since the tester observes only ``test_so``.
+``rst_n`` and ``cfg_rst_n`` are asynchronous and reach only the first stage of their synchronizers, bounded by one
+period of their clock (943 ps and 1,886 ps, 2.0 ns in capture).
 
 Sign-off holds every port register within 5% of the period (47.15 ps for ``clk``, 94.3 ps for ``cfg_clk``) of the
 mean arrival, at every corner, and takes each register's arrival midway between its early and late arrival. The mean
 from which the budgets count is 309.3 ps for ``clk`` and 301.6 ps for ``cfg_clk`` at SS (217.5 ps and 194.1 ps at
-FF). It lies below the late arrivals of the clock tree report (Clocks).
+FF). Because each register counts midway between its early and late arrival, this mean lies below the late arrivals
+of the clock tree report (Clocks).
 
 None of the 1,345 ``clk`` port registers is over at any corner. The farthest at SS is the EE channel register
 ``write_in.port_data[206]``, 36.4 ps before the mean, and at TT and FF it is ``verify.ee_rsp_data[233]``, 32.4 ps
-and 30.8 ps before it. The 86 ``cfg_clk`` port registers lie within 4.0 ps of their mean. These figures are
-sign-off's own, for func at each corner. The scan flow ends each chain on a leaf that arrives just before the mean,
-because a chain's last flop is the port register of its ``test_so``.
+and 30.8 ps before it. The 86 ``cfg_clk`` port registers lie within 4.0 ps of their mean. These figures, and the
+means above, are sign-off's own for func at each corner in run 76, on the RTL before bb3f0c9. The scan flow ends each
+chain on a leaf that arrives just before the mean, because a chain's last flop is the port register of its
+``test_so``.
 
 The drivers and loads assumed at the ports are given in the interface document (Drivers and loads).
 
@@ -195,7 +193,7 @@ and ``scan_clk0`` for the configuration domain, and ``test_se`` is the scan enab
 gate. The SRAM macros are disabled while ``test_se`` is 1 and are tested by BIST in functional mode.
 
 There are 16 chains in four groups. Chain c runs from ``test_si[c]`` to ``test_so[c]`` on ``scan_clk<c/4>``, and no
-chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are run 76's, from the
+chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are run 85's, from the
 chain definition traced from its final netlist (``gordes_itu.chains`` among the views), which also gives each chain's
 order, length and inversion.
 
@@ -205,20 +203,20 @@ group units                                                                     
 0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,461  1,366, 1,365
 1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,661  1,416, 1,415
 2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,935  1,484, 1,483
-3     ``meta_cache``, ``core_config``                                                       5,779  1,445, 1,444
-total                                                                                       22,836
+3     ``meta_cache``, ``core_config``                                                       5,844  1,461
+total                                                                                       22,901
 ===== ===================================================================================== ====== ============
 
-The groups lie from 4.34% under to 3.96% over a quarter (5,709). A load takes 1,484 shifts, about 7.4 us at 200 MHz.
-The scan shift simulation of run 76 shifted a pseudo-random sequence through all 16 chains of the final netlist, with
+The groups lie from 4.62% under to 3.66% over a quarter (5,725). A load takes 1,484 shifts, about 7.4 us at 200 MHz.
+The scan shift simulation of run 85 shifted a pseudo-random sequence through all 16 chains of the final netlist, with
 the four groups staggered, and the 64 bits that left each chain after it was filled all matched. It runs without the
 cells' delays, so shift timing rests on sign-off (Known limitations).
 
-The shift clocks are staggered by 1.25 ns so that the 24 instances do not all shift on one edge, which would exceed
-the tester supply and the package droop budget. The chip must keep that stagger and never shift the four groups on
-one edge. Capture edges are aligned at 100 MHz. The four scan clocks reach the registers 296.7 to 406.9 ps after their
-pins at SS in shift, and their latest arrivals (378.9 to 406.9 ps) differ by up to 28.0 ps. In capture they reach the
-registers 282.1 to 378.1 ps after their pins at SS.
+The shift clocks are staggered by 1.25 ns so that the 24 instances do not all shift on one edge, which would exceed the
+tester supply and the package droop budget. The chip must keep that stagger and never shift the four groups on one edge.
+Capture edges are aligned at 100 MHz. The four scan clocks reach their clock pins 293.6 to 400.9 ps after their ports at
+SS in shift, and their latest arrivals (389.5 to 400.9 ps) differ by up to 11.4 ps. In capture they reach them 271.6 to
+373.3 ps after their ports at SS.
 
 In shift and capture the six EE and DC handshake outputs carry scan state, so the neighbours must ignore them in test
 mode, or the chip holds the channel ends in reset. The tester must hold ``rst_n`` and ``cfg_rst_n`` high while it
@@ -235,28 +233,28 @@ ahead of the bumps is not part of it.
 
 The SRAMs count as 2.0 mW per 256x64 macro and 0.5 mW per 64x28 macro in functional mode and 0.05 mW each in shift, as
 the specification gives them. Sign-off adds these figures to each macro's own Liberty power (about 3.0 mW each at the
-typical corner, read in run 16), and gives the twelve macros 54.1 mW together, 18.0 mW of it the specification's
-figures. Our own runs set each macro to the figure alone. Every power and drop figure below therefore rests on the
-SRAMs' typical-only views and is an estimate.
+typical corner), and gives the twelve macros 54.1 mW together, 18.0 mW of it the specification's figures. Our own runs
+set each macro to the figure alone. Every power and drop figure below therefore rests on the SRAMs' typical-only views
+and is an estimate.
 
 ============== ====================================== ============== ========= =============
 workload       how it is measured                     cells, SRAMs   total     at 1.25 times
 ============== ====================================== ============== ========= =============
-functional mix sign-off power on the final netlist    30.5, 54.1 mW  84.6 mW   105.7 mW
+functional mix sign-off power on the final netlist    31.9, 54.1 mW  86.0 mW   107.4 mW
                with the SPEF, the bench's
                ``workload`` activity, typical corner
-shift          ``make ir-shift``, typical libraries,  35.5, 0.6 mW   36.1 mW   45.1 mW
+shift          ``make ir-shift``, typical libraries,  35.55, 0.60 mW 36.15 mW  45.19 mW
                0.5 toggles a cycle at 200 MHz
 ============== ====================================== ============== ========= =============
 
-Both rows are run 76's. The drop by rail (VDD, VSS) on its routed database:
+Both rows are run 85's. The drop by rail (VDD, VSS) on its final database:
 
 ====== ============================== ================== ================== ==============
 mode   measured by                    at the workload's  at 1.25 times      limit at 1.25
                                       power                                 times
 ====== ============================== ================== ================== ==============
-func   sign-off ``ir``                1.61%, 1.60%       2.02%, 2.00%       3%
-shift  ``make ir-shift``              0.40%, 0.35%       0.50%, 0.44%       3%
+func   sign-off ``ir``                1.62%, 1.60%       2.02%, 2.00%       3%
+shift  ``make ir-shift``              0.37%, 0.35%       0.46%, 0.44%       3%
 ====== ============================== ================== ================== ==============
 
 Sign-off's worst points lie at the tag macros (``cache.gen_tag[1]`` on VDD, ``cache.gen_tag[0]`` on VSS). The four
@@ -264,12 +262,12 @@ tag macros are stacked in the middle of the north row and draw far more current 
 around them, so they carry a denser grid of their own, and the bump array is phased to the stack (Bump phase).
 
 ``make ir-func`` loads the grid with more cell current than the workload draws: every data pin at 0.2 toggles a cycle,
-every clock at the full rate and no credit for clock gating. It is not the block's power. ``make signoff`` does not
-run it, so run 76 has no such figure. Run 73, whose database run 76 rebuilt, read 1.85% on VDD and 1.61% on VSS at
+every clock at the full rate and no credit for clock gating. It is not the block's power. ``make signoff`` does not run
+it, so run 85 has no such figure. The newest, run 73's on the RTL before bb3f0c9, read 1.85% on VDD and 1.61% on VSS at
 1.25 times (156.0 mW), and ``make pictures`` drew the committed maps (``runs/ir_func.png``, ``runs/ir_shift.png``) from
-that database. In run 51's vectorless map, the newest whose worst points were read, they lie at clock cells, not at
-the tag macros: a clock gate at (19.2, 79.1) um near the west edge on VDD, and a clock tree buffer at
-(158.8, 79.4) um on VSS.
+that database. In run 51's vectorless map, the newest whose worst points were read, they lie at clock cells, not at the
+tag macros: a clock gate at (19.2, 79.1) um near the west edge on VDD, and a clock tree buffer at (158.8, 79.4) um on
+VSS.
 
 Bump phase
 ~~~~~~~~~~
@@ -290,8 +288,9 @@ Abstracts and hand-off views
 
 ``make views`` writes every view from the final routed database with committed scripts, and ``make signoff`` runs it
 before the sign-off command. The LEF and the two Liberty views are also committed in ``views/``, and sign-off
-compares them with the rebuilt ones. Run 76 built all three from a clean checkout of 7c837b1, and they are byte for
-byte the committed files.
+compares them with the rebuilt ones. The committed files are run 73's, on the RTL before bb3f0c9, and run 76 rebuilt
+them byte for byte from a clean checkout of 7c837b1. The figures in this section are of run 85's views, which are
+not the committed files.
 
 ======================== ================================= ====================================================
 view                     file                              how it is made
@@ -316,24 +315,24 @@ it again. With the ``BUFx8`` driver, written once in a scratch run on run 16's d
 in every arc that we read. Clocks are propagated, and the arcs include the block's 5% derates.
 
 ``make views`` reads each Liberty view back with the LEF into a small top and times one input and one output against
-a propagated 943 ps clock. In run 76 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
+a propagated 943 ps clock. In run 85 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
 737 hold and 652 clock-to-output arcs. The arcs read back equal the views' tables (``ee_rsp_valid`` at its 4 fF
 load):
 
 ================================== ============ ============
-figure, run 76                     SS           FF
+figure, run 85                     SS           FF
 ================================== ============ ============
-``dc_rd_ready`` setup to ``clk``   54.9 ps      -8.7 ps
-``dc_rd_ready`` hold to ``clk``    230.5 ps     184.5 ps
-``clk`` to ``ee_rsp_valid``, max   457.5 ps     286.6 ps
-``clk`` to ``ee_rsp_valid``, min   456.4 ps     286.2 ps
+``dc_rd_ready`` setup to ``clk``   65.8 ps      13.8 ps
+``dc_rd_ready`` hold to ``clk``    134.4 ps     107.5 ps
+``clk`` to ``ee_rsp_valid``, max   461.2 ps     288.3 ps
+``clk`` to ``ee_rsp_valid``, min   456.5 ps     288.1 ps
 ================================== ============ ============
 
-These arcs count from the ``clk`` pin, so they hold the block's insertion. The long hold times come from the registers
-seeing the clock late (309.3 ps after the pin on average at SS, Port budgets), which the chip tree balances as above.
-``ee_rsp_valid`` comes straight from a flop, and its maximum is a rising edge and its minimum a falling one. The setup
-time of ``dc_rd_ready`` is negative at FF. That of ``dc_wr_ready``, whose path reaches the enables of the arbiter's
-write-group clock gates, is 76.4 ps at SS in the views' tables.
+These arcs count from the ``clk`` pin, so they hold the block's insertion. The hold times come from the registers
+seeing the clock late (338.8 ps after the pin on average at SS, Clocks), which the chip tree balances as above.
+``ee_rsp_valid`` comes straight from a flop. At SS its maximum is a rising edge and its minimum a falling one, and at
+FF the other way round. The setup time of ``dc_wr_ready``, whose path reaches the enables of the arbiter's
+write-group clock gates, is 66.1 ps at SS in the views' tables, and its rising value is negative at FF (-6.7 ps).
 
 Software sequences
 ------------------
@@ -385,74 +384,98 @@ BIST
    after the flush.
 3. Poll STATUS until BIST_BUSY is 0, then read BIST_RESULT (1 pass, 2 fail) and BIST_FAIL (one bit a macro).
 
-A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 76's final
+A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 85's final
 netlist (``scripts/bist_netlist.sh``).
 
 
 Known limitations
 -----------------
 
-The block is not signed off. Run 76, the release run, ended in ``SIGNOFF FAIL`` with mutants and slack failed, since a
-release run counts the pending rows as failures, and our clock tree check failed on the same database. Each miss
-stands in the pending list of sign-off with its figure.
+The block is not signed off. Run 85's sign-off verdict and open items are in the README and in ``signoff/pending``,
+where each miss stands with its figure. Our own clock tree check fails on run 85's final database. The misses known
+here are listed below with the run that measured each. A run 76 figure is of the RTL before bb3f0c9.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 72 12
 
    * - item
-     - run 76
-   * - timing
+     - figure
+     - run
+   * - timing, flow
+     - The ECO stage's own extraction after the ECO reads setup -55.3 ps at SS (TNS -0.5 ns) and hold -16.5 ps at
+       SS and -26.0 ps at FF (TNS -5.4 ns at FF) in func. These are the flow's figures, not sign-off's.
+     - 85
+   * - timing, sign-off
      - func setup -90.7 ps at SS (353 of 48,734 endpoints, TNS -8.07 ns). The worst paths run from
        ``compress.in_line[114]`` into the base-delta encoder ``u_base4_delta2``, across the compress unit, whose
        registers spread over most of the die's width. Of the failing endpoints, 195 lie in the compressor and 113 in
        the metadata cache. Setup passes at TT and FF and in shift and capture. Hold -15.3 ps at SS, -26.5 ps at TT
        and -35.0 ps at FF in func (10, 25 and 526 endpoints, TNS -3.78 ns at FF), and -35.0 ps in shift and in
        capture at FF (114 and 313 endpoints). Output hold passes.
+     - 76
    * - clock tree
-     - ``clk`` over its insertion and skew budgets at SS, within them at FF, and every scan clock over both
-       budgets in shift at SS (Clocks)
+     - ``clk`` over its insertion and skew budgets at SS and over its skew budget at FF. Every scan clock over its
+       insertion budget at SS in shift and in capture, and over its skew budget at SS in shift. ``scan_clk0`` and
+       ``scan_clk1`` over their skew budget in shift at FF and in capture at SS, and ``scan_clk1`` in capture at
+       FF (Clocks).
+     - 85
    * - mutants
      - 25 of 30 caught (83.3%) against a bar of 85%, one more proved equivalent
+     - 76
 
 Hold is repaired after the clock tree against placement estimates of the clock, and the routed clock spreads further.
-Global route repairs setup only. In run 76 the ECO stage on the routed database repaired slew and capacitance only,
-with each routed net whose extracted slew still broke the limit less its margin repaired again, one net at a time
-with shorter wires, and the flow's slew and capacitance repair works with margins of 20% and 10%. The attempts at a
-later repair of hold or setup are described in the run records.
+Global route repairs setup only. In run 85 the ECO stage on the routed database repaired slew and capacitance, repaired
+again the 49 routed nets whose extracted slew still broke the limit less its margin, one net at a time with shorter
+wires, swapped the threshold voltage of 181 cells for setup and routed every signal net again. It repairs no hold.
+The flow's slew and capacitance repair works with margins of 20% and 10%. The attempts at a later repair of hold or
+setup are described in the run records.
 
-These items pass in run 76:
+These items pass:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 72 12
 
    * - item
-     - run 76
+     - figure
+     - run
+   * - static drop, func
+     - within 2.4% on both rails at the workload's power (Power and IR drop)
+     - 85
+   * - routing, flow
+     - 0 violations at the end of the ECO stage's route
+     - 85
    * - port register skew
      - none over at any corner (Port budgets)
+     - 76
    * - slew
      - 0 pins over the 0.32 ns limit in any mode or corner, worst 0.295 ns at SS
+     - 76
    * - capacitance
      - 0 pins over, worst 18.56 fF at FF against 23.04 fF
+     - 76
    * - DRC
      - no rule beyond a stock block's (99,548 markers in 16 rules that stock blocks break too, on 107 of the die's
        532 windows)
-   * - routing
-     - 0 violations at the end of the detailed route, 0 shorts and 0 of 149,577 signal nets open in sign-off
+     - 76
+   * - routing, sign-off
+     - 0 shorts and 0 of 149,577 signal nets open
+     - 76
    * - LVS
      - 0 shorts, 0 of 149,579 nets open (the GDS traced to the cells' pins)
-   * - static drop, func
-     - within 2.4% on both rails at the workload's power (Power and IR drop)
+     - 76
    * - register clock pin slew
      - 45.0 ps at TT against 60 ps, none of 22,836 pins over
+     - 76
    * - capture budgets
      - sdc passes 34 of 34 items
+     - 76
 
 The views have these limits:
 
-- They come from run 73's database, which run 76 rebuilt from a clean checkout, with the timing and clock misses
-  above.
+- The committed views come from run 73's database, on the RTL before bb3f0c9, which run 76 rebuilt from a clean
+  checkout. Run 85's views are not committed.
 - The Liberty views model func only, at SS and FF. Shift and capture at the chip level need the netlist with the mode
   SDCs.
 - ``write_timing_model`` gives VDD and VSS as plain inputs with a capacitance of 0, and its setup and hold values are
@@ -463,7 +486,8 @@ The views have these limits:
   clocks (seen on run 16's views).
 - The kit's extraction rules hold one process corner, so both SPEF files are the same extraction (both names link to
   one file).
-- The LEF blocks M1 to M9, the supply layers as well as the signal layers, up to 0.175 um from the north edge.
+- Run 85's LEF blocks M1 to M9, the supply layers as well as the signal layers, up to 0.301 um from the north
+  edge.
 - The LEF has not been placed or routed in a chip flow, the netlist with supplies has not been through LVS (the kit
   has no LVS deck, and sign-off's lvs traces the GDS to the cells' pins), and the mode SDCs and SPEF were not read
   back on their own.
