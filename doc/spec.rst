@@ -737,16 +737,16 @@ group mux, and each holding a quarter of all flops within 5%. The group of each 
 first synthesis's flop counts, and a unit that alone exceeds a group takes a second group clock. ``clk`` and
 ``cfg_clk`` flops may share a group.
 
-The table gives the flops that each group clock reaches in run 76's final netlist, as its chain definition traces
-them. Of 22,836 flops, the groups lie from 4.34% under to 3.96% over a quarter (5,709).
+The table gives the flops that each group clock reaches in the final netlist of run 85 (commit 3b3db42), as its chain
+definition traces them. Of 22,901 flops, the groups lie from 4.62% under to 3.66% over a quarter (5,725).
 
 ===== ===================================================================================== ===============
-group units                                                                                 flops in run 76
+group units                                                                                 flops in run 85
 ===== ===================================================================================== ===============
 0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,461
 1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,661
 2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,935
-3     ``meta_cache``, ``core_config``                                                       5,779
+3     ``meta_cache``, ``core_config``                                                       5,844
 ===== ===================================================================================== ===============
 
 ``axil_regs`` is in group 0 because ``cfg_clk`` takes ``scan_clk0`` in test mode.
@@ -756,7 +756,7 @@ crosses a group, so no shift path crosses between staggered clocks. In the RTL `
 is read by nothing. The chains are stitched in the placement stage, ahead of the scan enable tree, along a serpentine
 over each group's placed flops, and each group is cut into four chains of equal length. A synchronizer's second stage
 follows its first stage directly in the chain. The flow writes the chain definition (``scan.chains``), and
-``flow/scan_chains.py`` rebuilds it from any netlist. In run 76 a chain holds 1,365 to 1,484 flops, so a load takes
+``flow/scan_chains.py`` rebuilds it from any netlist. In run 85 a chain holds 1,365 to 1,484 flops, so a load takes
 1,484 shifts, about 7.4 us at 200 MHz.
 
 Floorplan and clocking
@@ -872,9 +872,9 @@ The four tag macros draw 3.5 mW each in the functional workload in 351 um2, abou
 around them, so they carry a grid of their own. The core M5 straps run at twice the kit's pitch, since every M5
 strap lands an M2 to M5 via stack on each rail it crosses and each stack takes M3 and M4 tracks. The bump phase was
 chosen on run 16's routed database (run record Power grid, run 20), where this grid read a functional drop of 1.46%
-on VDD and 1.60% on VSS aligned, against 2.07% and 1.18% with the array centred on the die. On run 76's routed
-database sign-off reads 1.61% on VDD and 1.60% on VSS in ``func``, and ``make ir-shift`` 0.40% and 0.35% in shift,
-at the workloads' own power (estimates).
+on VDD and 1.60% on VSS aligned, against 2.07% and 1.18% with the array centred on the die. On the final database of
+run 85 (commit 3b3db42) sign-off reads 1.62% on VDD and 1.60% on VSS in ``func``, and ``make ir-shift`` 0.37% and
+0.35% in shift, at the workloads' own power (estimates).
 
 Sizes and margins
 -----------------
