@@ -107,8 +107,8 @@ address inputs are compared with the range registers before their registers, and
 enables of clock gates (for ``dc_wr_ready``, those of the arbiter's write registers). A budget is the share of the
 period that lies outside the block, counted from the mean clock arrival at the block's registers, so the block's
 insertion delay is not part of it. The constraints take as reference the register whose clock arrival is nearest that
-mean at every corner, and the delivered mode SDCs name it (``cache.writeback.gen_pair[3].high[50]`` for ``clk`` in run
-85).
+mean at every corner, and the delivered mode SDCs name it. In run 85 it is ``cache.writeback.gen_pair[3].high[50]``
+for ``clk``.
 
 ========================== ======== ======== =========== ======== ===========================
 interface                  period   outside  uncertainty inside   reference
@@ -133,8 +133,7 @@ period of their clock (943 ps and 1,886 ps, 2.0 ns in capture).
 Sign-off holds every port register within 5% of the period (47.15 ps for ``clk``, 94.3 ps for ``cfg_clk``) of the
 mean arrival, at every corner, and takes each register's arrival midway between its early and late arrival. The mean
 from which the budgets count is 309.3 ps for ``clk`` and 301.6 ps for ``cfg_clk`` at SS (217.5 ps and 194.1 ps at
-FF). Because each register counts midway between its early and late arrival, this mean lies below the late arrivals
-of the clock tree report (Clocks).
+FF).
 
 None of the 1,345 ``clk`` port registers is over at any corner. The farthest at SS is the EE channel register
 ``write_in.port_data[206]``, 36.4 ps before the mean, and at TT and FF it is ``verify.ee_rsp_data[233]``, 32.4 ps
