@@ -131,16 +131,15 @@ pulse. In shift the functional ports are bounded by one shift period, since the 
 period of their clock (943 ps and 1,886 ps, 2.0 ns in capture).
 
 Sign-off holds every port register within 5% of the period (47.15 ps for ``clk``, 94.3 ps for ``cfg_clk``) of the
-mean arrival, at every corner, and takes each register's arrival midway between its early and late arrival. The mean
-from which the budgets count is 309.3 ps for ``clk`` and 301.6 ps for ``cfg_clk`` at SS (217.5 ps and 194.1 ps at
-FF).
+mean arrival, at every corner, and takes each register's arrival midway between its early and late arrival. In run 85
+the mean from which the budgets count is 314.2 ps for ``clk`` and 302.8 ps for ``cfg_clk`` at SS (220.8 ps and
+194.5 ps at FF).
 
-None of the 1,345 ``clk`` port registers is over at any corner. The farthest at SS is the EE channel register
-``write_in.port_data[206]``, 36.4 ps before the mean, and at TT and FF it is ``verify.ee_rsp_data[233]``, 32.4 ps
-and 30.8 ps before it. The 86 ``cfg_clk`` port registers lie within 4.0 ps of their mean. These figures, and the
-means above, are sign-off's own for func at each corner in run 76, on the RTL before bb3f0c9. The scan flow ends each
-chain on a leaf that arrives just before the mean, because a chain's last flop is the port register of its
-``test_so``.
+At SS, 79 of the 1,341 ``clk`` port registers are over. The farthest is the DC channel register
+``arbiter.dc_wr_data[36]``, 50.1 ps after the mean. At TT and FF none is over, and the same register is the farthest,
+42.8 ps and 39.2 ps after the mean. The 86 ``cfg_clk`` port registers lie within 8.8 ps of their mean. These figures
+are sign-off's own for func at each corner. The scan flow ends each chain on a leaf that arrives just before the mean,
+because a chain's last flop is the port register of its ``test_so``.
 
 The drivers and loads assumed at the ports are given in the interface document (Drivers and loads).
 
@@ -391,37 +390,31 @@ Known limitations
 -----------------
 
 The block is not signed off. Run 85's sign-off verdict and open items are in the README and in ``signoff/pending``,
-where each miss stands with its figure. Our own clock tree check fails on run 85's final database. The misses known
-here are listed below with the run that measured each. A run 76 figure is of the RTL before bb3f0c9.
+where each miss stands with its figure. Run 85 misses these limits:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 72 12
+   :widths: 16 84
 
    * - item
-     - figure
-     - run
-   * - timing, flow
-     - The ECO stage's own extraction after the ECO reads setup -55.3 ps at SS (TNS -0.5 ns) and hold -16.5 ps at
-       SS and -26.0 ps at FF (TNS -5.4 ns at FF) in func. These are the flow's figures, not sign-off's.
-     - 85
-   * - timing, sign-off
-     - func setup -90.7 ps at SS (353 of 48,734 endpoints, TNS -8.07 ns). The worst paths run from
-       ``compress.in_line[114]`` into the base-delta encoder ``u_base4_delta2``, across the compress unit, whose
-       registers spread over most of the die's width. Of the failing endpoints, 195 lie in the compressor and 113 in
-       the metadata cache. Setup passes at TT and FF and in shift and capture. Hold -15.3 ps at SS, -26.5 ps at TT
-       and -35.0 ps at FF in func (10, 25 and 526 endpoints, TNS -3.78 ns at FF), and -35.0 ps in shift and in
-       capture at FF (114 and 313 endpoints). Output hold passes.
-     - 76
+     - run 85
+   * - timing
+     - func setup -55.3 ps at SS (48 of 48,938 endpoints, TNS -0.48 ns), worst from
+       ``verify.port_slice[1].output_select[1]`` to ``verify.ee_rsp_data[59]``. Setup passes at TT and FF and in
+       shift and capture. Hold in func -5.9 ps at SS, -11.9 ps at TT and -24.4 ps at FF (8, 92 and 519 endpoints,
+       TNS -4.36 ns at FF). Hold in shift -12.6 ps at SS, -10.3 ps at TT and -24.4 ps at FF (3, 5 and 160
+       endpoints), and in capture -12.6 ps, -10.3 ps and -25.9 ps (3, 9 and 423 endpoints). Output setup and hold
+       pass. The ECO stage's own extraction reads the same setup figure and -26.0 ps of hold at FF (TNS -5.4 ns).
+   * - port register skew
+     - 79 of 1,341 ``clk`` port registers over at SS, the farthest 50.1 ps from the mean against 47.15 ps (Port
+       budgets)
    * - clock tree
-     - ``clk`` over its insertion and skew budgets at SS and over its skew budget at FF. Every scan clock over its
-       insertion budget at SS in shift and in capture, and over its skew budget at SS in shift. ``scan_clk0`` and
-       ``scan_clk1`` over their skew budget in shift at FF and in capture at SS, and ``scan_clk1`` in capture at
-       FF (Clocks).
-     - 85
+     - In our own check ``clk`` is over its insertion and skew budgets at SS and over its skew budget at FF.
+       Every scan clock is over its insertion budget at SS in shift and in capture, and over its skew budget at SS
+       in shift. ``scan_clk0`` and ``scan_clk1`` are over their skew budget in shift at FF and in capture at SS,
+       and ``scan_clk1`` in capture at FF (Clocks).
    * - mutants
      - 25 of 30 caught (83.3%) against a bar of 85%, one more proved equivalent
-     - 76
 
 Hold is repaired after the clock tree against placement estimates of the clock, and the routed clock spreads further.
 Global route repairs setup only. In run 85 the ECO stage on the routed database repaired slew and capacitance, repaired
@@ -430,51 +423,37 @@ wires, swapped the threshold voltage of 181 cells for setup and routed every sig
 The flow's slew and capacitance repair works with margins of 20% and 10%. The attempts at a later repair of hold or
 setup are described in the run records.
 
-These items pass:
+These items pass in run 85:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 72 12
+   :widths: 16 84
 
    * - item
-     - figure
-     - run
+     - run 85
+   * - slew
+     - 0 pins over the 0.32 ns limit in any mode or corner, worst 0.3155 ns at SS
+   * - capacitance
+     - 0 pins over, worst 15.84 fF at FF against 23.04 fF
+   * - DRC
+     - no rule beyond a stock block's (98,157 markers in 17 rules that stock blocks break too, on 107 of the die's
+       532 windows)
+   * - routing
+     - 0 violations at the end of the ECO stage's route, 0 shorts and 0 of 149,574 signal nets open in sign-off
+   * - LVS
+     - 0 shorts, 0 of 149,576 nets open (the GDS traced to the cells' pins)
    * - static drop, func
      - within 2.4% on both rails at the workload's power (Power and IR drop)
-     - 85
-   * - routing, flow
-     - 0 violations at the end of the ECO stage's route
-     - 85
-   * - port register skew
-     - none over at any corner (Port budgets)
-     - 76
-   * - slew
-     - 0 pins over the 0.32 ns limit in any mode or corner, worst 0.295 ns at SS
-     - 76
-   * - capacitance
-     - 0 pins over, worst 18.56 fF at FF against 23.04 fF
-     - 76
-   * - DRC
-     - no rule beyond a stock block's (99,548 markers in 16 rules that stock blocks break too, on 107 of the die's
-       532 windows)
-     - 76
-   * - routing, sign-off
-     - 0 shorts and 0 of 149,577 signal nets open
-     - 76
-   * - LVS
-     - 0 shorts, 0 of 149,579 nets open (the GDS traced to the cells' pins)
-     - 76
    * - register clock pin slew
-     - 45.0 ps at TT against 60 ps, none of 22,836 pins over
-     - 76
+     - 40.7 ps at TT against 60 ps, none of 22,901 pins over
    * - capture budgets
      - sdc passes 34 of 34 items
-     - 76
 
 The views have these limits:
 
 - The committed views come from run 73's database, on the RTL before bb3f0c9, which run 76 rebuilt from a clean
-  checkout. Run 85's views are not committed.
+  checkout. Run 85's views are not committed, so its ``rebuilt`` check finds the LEF and both Liberty views
+  different.
 - The Liberty views model func only, at SS and FF. Shift and capture at the chip level need the netlist with the mode
   SDCs.
 - ``write_timing_model`` gives VDD and VSS as plain inputs with a capacitance of 0, and its setup and hold values are
