@@ -14,9 +14,9 @@ same netlist apart from source line attributes. Run 85's sign-off verdict and op
 ``signoff/pending``.
 
 Where run 85 did not measure a figure, the figure given is that of the newest run that did, with its run named, and it
-is of the RTL before bb3f0c9. The current release is commit 7c837b1, whose release run 76 rebuilt run 73 on that
-RTL, and the views committed in ``views/`` are run 73's. Figures that rest on the SRAMs' typical-only views are marked
-as estimates.
+is of the RTL before bb3f0c9. The views committed in ``views/`` are run 85's. No release of this RTL has been made,
+and the last release, commit 7c837b1 (release run 76), is of the RTL before bb3f0c9. Figures that rest on the SRAMs'
+typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
@@ -261,9 +261,9 @@ around them, so they carry a denser grid of their own, and the bump array is pha
 
 ``make ir-func`` loads the grid with more cell current than the workload draws: every data pin at 0.2 toggles a cycle,
 every clock at the full rate and no credit for clock gating. It is not the block's power. ``make signoff`` does not run
-it, so run 85 has no such figure. The newest, run 73's on the RTL before bb3f0c9, read 1.85% on VDD and 1.61% on VSS at
-1.25 times (156.0 mW), and ``make pictures`` drew the committed maps (``runs/ir_func.png``, ``runs/ir_shift.png``) from
-that database. In run 51's vectorless map, the newest whose worst points were read, they lie at clock cells, not at the
+it, and on run 85's final database it was run after sign-off. It read 1.59% on VDD and 1.39% on VSS at 125.3 mW,
+1.99% and 1.74% at 1.25 times (156.6 mW), and ``make pictures`` drew the committed maps (``runs/ir_func.png``,
+``runs/ir_shift.png``) from that database. In run 51's vectorless map, the newest whose worst points were read, they lie at clock cells, not at the
 tag macros: a clock gate at (19.2, 79.1) um near the west edge on VDD, and a clock tree buffer at (158.8, 79.4) um on
 VSS.
 
@@ -286,9 +286,9 @@ Abstracts and hand-off views
 
 ``make views`` writes every view from the final routed database with committed scripts, and ``make signoff`` runs it
 before the sign-off command. The LEF and the two Liberty views are also committed in ``views/``, and sign-off
-compares them with the rebuilt ones. The committed files are run 73's, on the RTL before bb3f0c9, and run 76 rebuilt
-them byte for byte from a clean checkout of 7c837b1. The figures in this section are of run 85's views, which are
-not the committed files.
+compares them with the rebuilt ones. The committed files are run 85's. Run 85's own ``rebuilt`` check compared the
+views committed before it (run 73's, of the RTL before bb3f0c9) and failed, as expected. No clean checkout has
+rebuilt run 85's views yet.
 
 ======================== ================================= ====================================================
 view                     file                              how it is made
@@ -451,9 +451,7 @@ These items pass in run 85:
 
 The views have these limits:
 
-- The committed views come from run 73's database, on the RTL before bb3f0c9, which run 76 rebuilt from a clean
-  checkout. Run 85's views are not committed, so its ``rebuilt`` check finds the LEF and both Liberty views
-  different.
+- The committed views come from run 85's database. No release run has rebuilt them from a clean checkout.
 - The Liberty views model func only, at SS and FF. Shift and capture at the chip level need the netlist with the mode
   SDCs.
 - ``write_timing_model`` gives VDD and VSS as plain inputs with a capacitance of 0, and its setup and hold values are

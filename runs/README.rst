@@ -775,3 +775,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 0 (router, first route)
      -
      - `closure_run84.rst`
+   * - 85
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` of 3b3db42 on run 84's build (digests matched through detailed routing): ECO stage (181 threshold swaps, every net routed again, 1 h 11 min in the router), final, views and sign-off; ``SIGNOFF FAIL``, failed clocks and rebuilt, open mutants and slack; record and views committed
+     - -55.3 (sign-off, func SS)
+     - -0.48
+     - -25.9 ps at FF (capture), every mode and corner misses
+     - 0 (global route)
+     - 0 (router); DRC no rule beyond a stock block's
+     - 23,141 um2 of cells
+     - `closure_run85.rst`

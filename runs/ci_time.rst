@@ -227,3 +227,11 @@ bb3f0c9, beside run 84
 
 The early run is the longest step, and with the layout run beside it took more than twice its time alone. This is
 not a clean figure, so CI's time stays as the landing CI gives it.
+
+3b3db42, landing CI
+-------------------
+
+The landing CI of 3b3db42 passed in 2,691 s (44 min 51 s) on the landing's own machine. Its step times were not
+given, so the cause of the gap to the 20 minutes aimed at is not read from it. In the CI of bb3f0c9 on this machine
+(above), the early sign-off run's exceptions, constrained and sdc checks took 1,116 s and the mutants 515 s, the
+longest steps.
