@@ -130,7 +130,10 @@ So ``test_se`` meets its 2.0 ns budget with 7.0 ns to spare and hold with 94.4 p
 Not done
 --------
 
-- No release run of the record; ``rebuilt`` compared run 73's committed views, which this run replaces.
+- No release run of the record. ``rebuilt`` compared run 73's committed views, which this run replaces; a later
+  ``signoff run --only rebuilt,clocks`` in the same clone, with run 85's views committed, passed ``rebuilt`` (3 of 3
+  items). Its ``clocks`` check, with the port register row now pending, did not finish within the hour given to it
+  (stopped by ``timeout 3600``), so whether it reads open with that row is not known.
 - ``make ir-func`` and ``make pictures`` ran after sign-off, outside ``make signoff``: 1.59% on VDD and 1.39% on VSS at
   125.3 mW (1.99% and 1.74% at 1.25 times), and the committed maps. ``runs/routed.png`` came out byte for byte as
   run 73's, since it draws the macros, straps and violation markers only.
