@@ -10,7 +10,9 @@ edge by edge and found no fault in the RTL. R31 to R33 are counterexamples that 
 turned off, and they concern the install queue's look-ahead fills, the ways that its entries hold and the turns on
 ``dc_wr``. In them W(x) and R(x) are a raw write and a read of line x, lines 0 and 1 share a word of spill line S0, and
 lines 2 and 3 lie in spill lines S1 and S2 of the same cache set. The plan and the specification have been corrected for
-every row up to R23, and the specification states the rules of R31 to R33 (Model checking).
+every row up to R23, and the specification states the rules of R31 to R33 (Model checking). R34 and R35 come from
+bench runs with long DC latencies after the layout of run 85, and the specification and the interface state their
+fixes.
 
 R11 and R12 are still open. The project's own tree scripts replaced the stock builder, but on run 85's routed
 database the tree still misses both budgets at SS (395.4 ps of insertion, 117.3 ps of skew). R23 has been fixed in the RTL. R24, R25 and R29 are
@@ -308,6 +310,31 @@ and a short record of each.
 |     | and the data line after W(0)    |          |                                 | turn.                           |
 |     | goes out ahead of the           |          |                                 |                                 |
 |     | write-back as well.             |          |                                 |                                 |
++-----+---------------------------------+----------+---------------------------------+---------------------------------+
+| R34 | A stream of data reads fills    | high     | A fill that was refused in the  | ``fill_order`` (reads at DC     |
+|     | the outstanding DC reads, and   |          | cycle before goes ahead of the  | latency 100 with writes to an   |
+|     | in every cycle in which the     |          | next data read. A read's own    | uncached spill line);           |
+|     | request queue frees a place a   |          | fill still enters before the    | ``rate_sweep``. The run fails   |
+|     | data read is offered, which     |          | read, because the read is       | on the RTL in which data reads  |
+|     | went first. The fill of a       |          | offered only once its probe is  | always go first.                |
+|     | queued install or of a look-    |          | acknowledged, after its fill.   |                                 |
+|     | ahead lookup then never enters  |          |                                 |                                 |
+|     | the queue, the install queue    |          |                                 |                                 |
+|     | fills and ee_wr_ready stays 0   |          |                                 |                                 |
+|     | for as long as the reads go on. |          |                                 |                                 |
++-----+---------------------------------+----------+---------------------------------+---------------------------------+
+| R35 | With 16 outstanding DC reads    | medium   | The install queue has 32        | ``rate_sweep`` (the mix at DC   |
+|     | and a 16-entry install queue    |          | entries and the queue of        | latencies of 60 to 120 cycles), |
+|     | the mix misses one line every   |          | expected DC responses 32, so up | which fails with either queue   |
+|     | four cycles from a DC latency   |          | to 32 DC reads are outstanding. | at 16.                          |
+|     | of about 100 cycles: the        |          | This changes the DC interface,  |                                 |
+|     | installs that arrive during a   |          | which must now accept 32        |                                 |
+|     | fill, with the write buffers'   |          | outstanding reads.              |                                 |
+|     | reservations, fill the queue    |          |                                 |                                 |
+|     | and beat 0 waits, and from      |          |                                 |                                 |
+|     | about 110 cycles the DC reads   |          |                                 |                                 |
+|     | cannot carry the mix's reads    |          |                                 |                                 |
+|     | and fills.                      |          |                                 |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 
 The review also noted, without a finding, that the 64-bit subtract with its range check has about 50 to 150 ps to

@@ -128,7 +128,8 @@ port             dir width clock   meaning
 ================ === ===== ======= ==================================================
 
 Data reads and spill fills share one request queue in the block, and a read's fill is always requested before the
-read's data. At most 16 requests are outstanding, counted from the ``dc_rd`` handshake to the last response beat.
+read's data. A fill that waits goes ahead of the data reads offered after it. At most 32 requests are outstanding,
+counted from the ``dc_rd`` handshake to the last response beat, so the DC must accept 32.
 ``dc_rsp_ready`` falls when the block's four read line buffers are full, for example while the EE holds its responses
 back. It stays 0 after a core reset until the channels first open.
 
@@ -206,7 +207,7 @@ figure                                                         target       resu
 ============================================================== ============ ===========
 cycles per line, mix at DC latency 40 (``workload``)           at most 4.0  4.000
 first DC beat to last EE beat, uncontended read (``latency``)  at most 15   12
-cycles per line, every spill access missing (``cache``)        none         12.810
+cycles per line, every spill access missing (``cache``)        none         12.573
 first EE beat to last DC beat, uncontended write (``latency``) none         at most 13
 cycles per line, writes alone at DC latency 40 (``workload``)  at most 17/3 5.331
 ============================================================== ============ ===========
@@ -215,10 +216,8 @@ The ``latency`` run allows a write one read slot (16/L cycles) more when the has
 
 The specification derives further limits from the buffer sizes (Sizing by Little's law). A stream of writes alone is
 limited by the three write buffers to about one line every five and a half cycles, and a stream of reads alone keeps one
-line every four cycles up to a DC read latency of about 60 cycles. The ``rate_sweep`` run measures the mix at 4.000
-cycles a line at DC read latencies of 60 and 80 cycles, and at 4.374, 4.686 and 4.998 at 100, 110 and 120 cycles. There
-the 16-entry install queue fills while a fill is in flight, and from about 110 cycles the 16 outstanding DC reads cannot
-carry the mix's reads and fills either. These three figures are a listed miss.
+line every four cycles up to a DC read latency of about 105 cycles. The ``rate_sweep`` run measures the mix at 4.000
+cycles a line at DC read latencies of 60, 80, 100, 110 and 120 cycles.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

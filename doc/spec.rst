@@ -207,7 +207,7 @@ Installs
 A raw write installs its tag by read-modify-write of one 64-bit macro word and sets the way's dirty bit. A miss fills
 the spill line first.
 
-- The install queue has 16 entries. Installs are applied in queue order, and one word is never in two
+- The install queue has 32 entries. Installs are applied in queue order, and one word is never in two
   read-modify-writes at once, because lines 2k and 2k+1 share a word and the macro has no write mask.
 - An install whose line has a younger entry in the queue is dropped when it reaches the head, and the younger one
   takes its place.
@@ -311,8 +311,11 @@ and next entries are read through one-hot copies of the head pointer. An in-rang
 captured tag has arrived. The tracker pops in the cycle in which the last beat of a response first shows at
 ``ee_rsp``, and no response starts in that cycle, so with the EE always ready one response takes at least three
 cycles (two beats and a gap). The read buffer freed by the pop counts as free in the same cycle. The DC answers
-in request order, so data reads and fills share one in-order request queue of four entries. A 16-entry queue of expected
-responses routes the DC response beats, so at most 16 DC reads are outstanding. Its head entry (fill bit and tag) is
+in request order, so data reads and fills share one in-order request queue of four entries. A data read offered with
+a fill goes first, since its own fill entered the queue before its probe was acknowledged. A fill that was refused in
+the cycle before goes ahead of the next data read, so a stream of reads cannot hold back the fill of an install or of
+a look-ahead lookup. A 32-entry queue of expected responses routes the DC response beats, so at most 32 DC reads are
+outstanding. Its head entry (fill bit and tag) is
 held in registers, so a response beat is routed without the entry select.
 
 Commands
@@ -489,7 +492,7 @@ bench figure                 limit  result                                run
 ============================ ====== ===================================== ============
 ``cycles_per_line``          4.0    4.000 (2,086 lines in 8,344 cycles)   ``workload``
 ``read_latency``             15     12                                    ``latency``
-``all_miss_cycles_per_line`` none   12.810                                ``cache``
+``all_miss_cycles_per_line`` none   12.573                                ``cache``
 ============================ ====== ===================================== ============
 
 In the mix, eight cycles carry one write and one read. The DC write channel then carries 2 data beats and 2/16 of a
@@ -502,11 +505,12 @@ four cycles a line applies to the sequential mix only.
 Sizing by Little's law
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At most 16 DC reads are outstanding, each from its ``dc_rd`` handshake to about three cycles after its first response
-beat. A read-only stream at one line every four cycles therefore keeps its rate up to a DC latency of about 60
-cycles. The mix brings one read every eight cycles and one fill for every 16 raw writes, which 16 outstanding reads
-carry on average up to a DC latency of about 115 cycles. The read tracker holds a read about 20 cycles longer than
-the DC side, so its 32 entries are not the limit.
+At most 32 DC reads are outstanding, each from its ``dc_rd`` handshake to about three cycles after its first response
+beat. The read tracker holds a read about 20 cycles longer than the DC side, and its 32 entries bind first for a
+read-only stream, which keeps one line every four cycles up to a DC latency of about 105 cycles. The mix brings one
+read every eight cycles and one fill for every 16 raw writes. Its DC reads are carried by 32 outstanding reads on
+average up to a DC latency of about 225 cycles (with 16 only up to about 110), and its tracker entries up to about
+230.
 
 A write holds its line buffer from cycle 1 until the cycle after its last DC beat is accepted, and the next beat 0 can
 take the buffer two or three cycles later, so each buffer turns a line around in 16 or 17 cycles. With three buffers a
@@ -518,11 +522,11 @@ its DC request, more behind a fill), so its 16 entries are not the limit either.
 its tag is in the install queue, instead of waiting for the fill (R5).
 
 The install queue covers the installs that arrive while a fill is in flight. A fill takes about five cycles more than
-the DC latency, and the look-ahead requests the fill of a new spill line while the installs of the spill line before
-it are applied. At a DC latency of 40 cycles a sequential write-only stream of raw lines brings about 9 installs
-during one fill, and the mix about 6, so the 16 entries hold both. At 100 cycles the mix brings about 13 raw writes
-during one fill, and with the reservations of the writes in the three buffers the queue is full, so beat 0 waits.
-Four fill slots serve misses to different spill lines, and the write-back buffer holds one line.
+the DC latency, and the look-ahead requests the fill of a new spill line when the first write of it is queued. At a DC
+latency of 120 cycles the mix brings about 16 raw writes during one fill, and with the reservations of the writes in
+the three buffers and the installs of the spill line before it about 30 entries are taken, so the queue has 32. A
+sequential write-only stream of raw lines brings about 9 installs during one fill at 40 cycles. Four fill slots serve
+misses to different spill lines, and the write-back buffer holds one line.
 
 The ``rate_sweep`` run measures the mix at longer DC latencies, each from a cache full of dirty lines, against a
 limit of 4.0 cycles a line:
@@ -532,15 +536,12 @@ DC latency cycles a line
 ========== =============
 60         4.000
 80         4.000
-100        4.374
-110        4.686
-120        4.998
+100        4.000
+110        4.000
+120        4.000
 ========== =============
 
-The mix therefore keeps one line every four cycles up to a DC latency of 80 cycles, as measured. At 100 cycles the
-install queue fills while a fill is in flight, and from about 110 cycles the DC reads also reach their limit of 16
-outstanding, so they cannot carry the mix's reads and fills. The figures from 100 cycles on stand in the pending list
-of sign-off as a miss, and the rate of one line every four cycles is claimed at 40 cycles only.
+The mix therefore keeps one line every four cycles up to a DC latency of at least 120 cycles.
 
 Clocks and modes
 ----------------

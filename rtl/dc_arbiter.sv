@@ -206,7 +206,9 @@ module dc_arbiter #(
   end
 
   // READ REQUEST QUEUE
-  // Data reads are older than any fill that is offered with them, so they go first.
+  // A read's own fill is taken before the read is offered, so a data read offered with a fill is older than it and
+  // goes first. A fill that has waited a cycle goes before the next data read: it may belong to an install or to a
+  // look-ahead lookup, which later data reads must not hold back.
   logic [REQUEST_DEPTH-1:0]                   queue_fill;
   logic [REQUEST_DEPTH-1:0][35:0]             queue_addr;
   logic [REQUEST_DEPTH-1:0][ID_WIDTH-1:0]     queue_tag;
@@ -221,16 +223,30 @@ module dc_arbiter #(
   (* keep *) logic [REQUEST_WIDTH:0]          count_pushed;
   (* keep *) logic [REQUEST_WIDTH:0]          count_popped;
 
+  logic                                       fill_waited;   // the fill was offered and not taken last cycle
+  logic                                       fill_first;
+  logic                                       push_read;
+
   assign queue_room = queue_count != (REQUEST_WIDTH + 1)'(REQUEST_DEPTH);
-  assign read_ready = queue_room;
-  assign fill_ready = queue_room & ~read_valid;
+  assign fill_first = fill_valid & fill_waited;
+  assign push_read = read_valid & ~fill_first;
+  assign read_ready = queue_room & ~fill_first;
+  assign fill_ready = queue_room & ~push_read;
   assign queue_push = (read_valid | fill_valid) & queue_room;
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_waited <= 1'b0;
+    end else begin
+      fill_waited <= fill_valid & ~fill_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_fill[queue_tail] <= ~read_valid;
-      queue_addr[queue_tail] <= read_valid ? read_addr : fill_addr;
-      queue_tag[queue_tail] <= read_valid ? read_id : ID_WIDTH'(fill_slot);
+      queue_fill[queue_tail] <= ~push_read;
+      queue_addr[queue_tail] <= push_read ? read_addr : fill_addr;
+      queue_tag[queue_tail] <= push_read ? read_id : ID_WIDTH'(fill_slot);
       queue_hazard[queue_tail] <= read_hazard;
     end
   end

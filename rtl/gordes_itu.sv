@@ -77,11 +77,12 @@ module gordes_itu #(
   localparam int READ_SLOTS = 4;
 
   // SCAN GROUPS
-  // Unit to group clock, from the flops that each group clock reached in the stitched placement of the pipelined
-  // netlist (21,546 in all): group 0 about 5,190 (write input, hash engine, DC arbiter, registers), 1 about 5,450
-  // (compressor, decompressor, hazard table), 2 about 5,580 (tag verify, tracker, read input), 3 about 5,330
-  // (metadata cache, core configuration). The configuration clock takes scan_clk0 in test mode, so axil_regs
-  // belongs to group 0.
+  // Unit to group clock, from the flops that each group clock reaches in the synthesized netlist (24,223 in all):
+  // group 0 about 6,070 (write input, hash engine, DC arbiter, registers, core configuration), 1 about 6,240
+  // (compressor, decompressor, hazard table, the cache's write-back buffer), 2 about 5,940 (tag verify, tracker, read
+  // input), 3 about 5,980 (metadata cache). The cache with its 32-entry install queue is more than a quarter plus 5%,
+  // so its write-back buffer is clocked from group 1. The configuration clock takes scan_clk0 in test mode, so
+  // axil_regs belongs to group 0.
   localparam int GROUP_WRITE_IN = 0;
   localparam int GROUP_HASH = 0;
   localparam int GROUP_ARBITER = 0;
@@ -92,7 +93,8 @@ module gordes_itu #(
   localparam int GROUP_TRACKER = 2;
   localparam int GROUP_READ_IN = 2;
   localparam int GROUP_CACHE = 3;
-  localparam int GROUP_CONFIG = 3;
+  localparam int GROUP_WRITEBACK = 1;
+  localparam int GROUP_CONFIG = 0;
 
   // CLOCKS
   logic [3:0] group_clk;
@@ -648,6 +650,7 @@ module gordes_itu #(
     .FILL_SLOTS (4)
   ) cache (
     .clk                 (group_clk[GROUP_CACHE]),
+    .writeback_clk       (group_clk[GROUP_WRITEBACK]),
     .reset               (cache_reset),
     .test_se             (test_se),
     .data_base           (data_base),
@@ -708,7 +711,7 @@ module gordes_itu #(
     .ID_WIDTH      (ID_WIDTH),
     .HAZARD_WIDTH  (HAZARD_WIDTH),
     .REQUEST_DEPTH (4),
-    .EXPECT_DEPTH  (16),
+    .EXPECT_DEPTH  (32),
     .READ_BUFFERS  (READ_BUFFERS)
   ) arbiter (
     .clk                  (group_clk[GROUP_ARBITER]),

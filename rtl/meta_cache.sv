@@ -4,6 +4,7 @@ module meta_cache #(
   parameter int FILL_SLOTS = 4
 ) (
   input  logic                clk,
+  input  logic                writeback_clk,  // scan group of its own, for balance
   input  logic                reset,
   input  logic                test_se,
 
@@ -281,7 +282,7 @@ module meta_cache #(
   logic        ahead_step;
 
   install_queue #(
-    .DEPTH (16)
+    .DEPTH (32)
   ) queue (
     .clk               (clk),
     .reset             (reset),
@@ -320,7 +321,7 @@ module meta_cache #(
   logic        wb_start;
 
   writeback_buffer writeback (
-    .clk           (clk),
+    .clk           (writeback_clk),
     .reset         (reset),
     .test_se       (test_se),
     .capture       (capture_valid),
