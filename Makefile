@@ -48,9 +48,9 @@ signoff: place final
 	  python3 scripts/check_floorplan.py || own=1; \
 	  bash scripts/clock_tree_report.sh $(FINAL_ODB) $(BACKEND_RESULTS)/6_final.spef || own=1; \
 	  $(MAKE) --no-print-directory ir-shift || own=1; \
+	  $(MAKE) --no-print-directory ir-func || own=1; \
 	  bash scripts/scan_shift.sh $(FINAL_NETLIST) $(BACKEND_RESULTS)/scan.chains || own=1; \
 	  bash scripts/bist_netlist.sh $(FINAL_NETLIST) || own=1; \
-	  bash tb/run.sh rate_sweep || own=1; \
 	  exit $$own ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full -j $(THREADS) || status=1; \
 	wait $$own_checks || { status=1; echo "make signoff: an own check failed (see below)"; }; \

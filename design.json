@@ -102,7 +102,8 @@
       "+test=registers",
       "+test=bist",
       "+test=errors",
-      "+test=stalls +seed=3 +mode=capture"
+      "+test=stalls +seed=3 +mode=capture",
+      "+test=rate_sweep"
     ]
   },
   "spec": "doc/spec.rst",

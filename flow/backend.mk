@@ -21,7 +21,8 @@ final: $(STAMPS)/final
 # CLOCK TREE
 $(STAMPS)/cts.digest: FORCE
 	@$(DIGEST) $@ flow/cts_prepare.tcl flow/clusters.tcl flow/clock_gate_clones.tcl flow/cts.tcl \
-	    flow/clock_trunk.tcl flow/clock_group_balance.tcl flow/clock_balance.tcl flow/scan_common.tcl flow/scan_reorder.tcl $(SETTINGS):CLOCK_TREE
+	    flow/clock_trunk.tcl flow/clock_group_balance.tcl flow/clock_balance.tcl flow/port_leaves.tcl flow/scan_common.tcl flow/scan_reorder.tcl \
+	    $(SETTINGS):CLOCK_TREE
 
 $(STAMPS)/cts: $(STAMPS)/cts.digest $(STAMPS)/place
 	rm -rf $(BACKEND_RESULTS) $(BACKEND_OBJECTS) $(BACKEND_LOGS) $(BACKEND_REPORTS)

@@ -78,6 +78,8 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_group_balance.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] port_leaves.tcl]
+estimate_parasitics -placement
 
 # SCAN ORDER
 # The chain tails are chosen by their estimated clock arrival, so the order follows the balance of the groups,
