@@ -51,6 +51,7 @@ signoff: place final
 	  $(MAKE) --no-print-directory ir-func || own=1; \
 	  bash scripts/scan_shift.sh $(FINAL_NETLIST) $(BACKEND_RESULTS)/scan.chains || own=1; \
 	  bash scripts/bist_netlist.sh $(FINAL_NETLIST) || own=1; \
+	  bash tb/run.sh rate_sweep || own=1; \
 	  exit $$own ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full -j $(THREADS) || status=1; \
 	wait $$own_checks || { status=1; echo "make signoff: an own check failed (see below)"; }; \

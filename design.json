@@ -102,8 +102,7 @@
       "+test=registers",
       "+test=bist",
       "+test=errors",
-      "+test=stalls +seed=3 +mode=capture",
-      "+test=rate_sweep"
+      "+test=stalls +seed=3 +mode=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,10 @@ for random_seed in 11 12 13 14 15 16; do
   runs+=("+test=resets +verilator+rand+reset+2 +verilator+seed+$random_seed")
 done
 
+# Sign-off's bench takes twelve runs at most, so the workload at DC latencies of 60 to 120 cycles is run here and in
+# make signoff
+runs+=("+test=rate_sweep")
+
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
