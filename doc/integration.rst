@@ -9,9 +9,10 @@ notes give what the chip needs around the block.
 
 The block is not signed off. The layout figures below are of run 85, ``make signoff`` with ``--record`` of commit
 3b3db42, whose RTL is that of bb3f0c9 (the key load against a configuration reset, the install count and the look-ahead
-fills). HEAD differs from it only in the order of two declarations in the install queue, and synthesis of HEAD gives the
-same netlist apart from source line attributes. Run 85's sign-off verdict and open items are in the README and in
-``signoff/pending``.
+fills). HEAD's RTL differs from it: the install queue and the queue of expected DC responses have 32 entries, and a
+fill that has waited goes ahead of later data reads. The DC must therefore accept 32 outstanding reads (interface
+document, DC read request and response). HEAD's layout, run 86, has not finished, so the figures below are not of HEAD's netlist, which
+has about 1,300 flops more. Run 85's sign-off verdict and open items are in the README and in ``signoff/pending``.
 
 Where run 85 did not measure a figure, the figure given is that of the newest run that did, with its run named, and it
 is of the RTL before bb3f0c9. The views committed in ``views/`` are run 85's. No release of this RTL has been made,

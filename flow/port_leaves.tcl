@@ -3,7 +3,11 @@
 # port registers hang directly on a clock gate clone of 16 to 22 registers, so a cell that clocks port registers more
 # than port_leaf_limit from that mean takes its clock input from another tree net under the same gate, one that
 # arrives earlier or later by their mean offset. Only clock pins move, so the placement stays legal.
-if {![info exists port_leaf_limit]} { set port_leaf_limit 20.0 }
+# The flow sources this hook inside a procedure, so what the procedures below share is global.
+if {![info exists ::port_leaf_limit]} {
+  set ::port_leaf_limit 20.0
+}
+set port_leaf_limit $::port_leaf_limit
 set port_leaf_reach 60.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,13 +51,12 @@ proc clock_gate_of {net} {
 
 # Registers reached from a data port through buffers and inverters, forward from inputs and back from outputs
 proc port_walk_forward {net depth} {
-  global port_registers
   if {$depth > 8} return
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[is_register $inst]} {
-      dict set port_registers [$inst getName] $inst
+      dict set ::port_registers [$inst getName] $inst
     } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
@@ -64,13 +67,12 @@ proc port_walk_forward {net depth} {
 }
 
 proc port_walk_back {net depth} {
-  global port_registers
   if {$depth > 8} return
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} return
   set inst [$driver getInst]
   if {[is_register $inst]} {
-    dict set port_registers [$inst getName] $inst
+    dict set ::port_registers [$inst getName] $inst
   } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
     set input [[$inst findITerm A] getNet]
     if {$input ne "NULL"} {
@@ -79,7 +81,7 @@ proc port_walk_back {net depth} {
   }
 }
 
-set port_registers [dict create]
+set ::port_registers [dict create]
 foreach bterm [$block getBTerms] {
   if {[regexp {clk|rst_n|^test_|^scan_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
   if {[$bterm getIoType] eq "INPUT"} {
@@ -117,8 +119,8 @@ proc clk_root_of {net} {
 set arrivals [register_arrivals]
 set registers [list]
 set total 0.0
-foreach name [dict keys $port_registers] {
-  set inst [dict get $port_registers $name]
+foreach name [dict keys $::port_registers] {
+  set inst [dict get $::port_registers $name]
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   if {$net eq "NULL" || [clk_root_of $net] ni $clk_roots} continue
@@ -128,7 +130,7 @@ foreach name [dict keys $port_registers] {
   set total [expr {$total + $arrival}]
 }
 if {[llength $registers] == 0} {
-  utl::error FLW 990 "No clk port registers among [dict size $port_registers] port registers."
+  utl::error FLW 990 "No clk port registers among [dict size $::port_registers] port registers."
 }
 set mean [expr {$total / [llength $registers]}]
 
@@ -192,7 +194,7 @@ foreach register $registers {
 # A late cell takes its clock input from the nearest tree net under the same gate that arrives earlier by the port
 # registers' mean offset, to within 6 ps. The tree's leaves arrive together, so such a net is one level up. An early
 # cell gets delay buffers in front of its clock input, as many as the offset needs at the step of the first one.
-set port_leaf_delay_cell BUFx2_ASAP7_75t_SL
+set ::port_leaf_delay_cell BUFx2_ASAP7_75t_SL
 proc clock_input {inst} {
   set input [$inst findITerm A]
   if {$input eq "NULL"} {
@@ -202,25 +204,24 @@ proc clock_input {inst} {
 }
 
 proc port_offset {name} {
-  global cells registers
   set arrivals [register_arrivals]
   set total 0.0
-  foreach register $registers {
+  foreach register $::port_leaf_registers {
     set total [expr {$total + [dict get $arrivals [[lindex $register 0] getName]]}]
   }
-  set mean [expr {$total / [llength $registers]}]
+  set mean [expr {$total / [llength $::port_leaf_registers]}]
   set offsets [list]
-  foreach inst [dict get $cells $name] {
+  foreach inst [dict get $::port_leaf_cells $name] {
     lappend offsets [expr {[dict get $arrivals [$inst getName]] - $mean}]
   }
   return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 }
 
 proc insert_delay {inst index} {
-  global block port_leaf_delay_cell
+  set block [ord::get_db_block]
   set input [clock_input $inst]
   set net [$input getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_leaf_delay_cell] port_clock_delay_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_leaf_delay_cell] port_clock_delay_$index]
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -232,6 +233,8 @@ proc insert_delay {inst index} {
   $input connect $delayed
 }
 
+set ::port_leaf_registers $registers
+set ::port_leaf_cells $cells
 set moved 0
 set delays 0
 set step ""

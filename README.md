@@ -12,28 +12,32 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ## Status
 
-The design is **not signed off**. The layout figures below come from run 85, `make signoff THREADS=8
-ROUTE_THREADS=14 SIGNOFF_ARGS=--record` of 3b3db42 (`runs/closure_run85.rst`). It is the first layout of the RTL
-with the mends of bb3f0c9: a configuration reset drops a key load that has not yet copied the registers, an install
-counts once at its first lookup, and the install queue looks ahead once per new spill line, between head installs
-too. Run 85 ran in run 84's clone on run 84's build, whose stage digests matched through detailed routing, so it
-redid the ECO stage, final, views and sign-off. Its verdict:
+The design is **not signed off**, and HEAD's RTL has no finished layout yet.
+
+HEAD's RTL (from 92ecc54) mends two faults found after run 85. A fill that has waited a cycle now goes to `dc_rd`
+ahead of the next data read, so a stream of reads no longer holds back an install's fill (bench run `fill_order`).
+The install queue and the queue of expected DC responses have 32 entries, so the mix keeps 4.000 cycles a line at DC
+latencies of 60 to 120 cycles (`rate_sweep`). This changes the DC interface: the DC must accept 32 outstanding reads
+(design review R34 and R35). The cache's write-back buffer moved to scan group 1 and the core configuration to
+group 0, which keeps every group within 3.2% of a quarter of the 24,223 flops. The clock tree stage also centres the
+`clk` port registers on their mean arrival (`flow/port_leaves.tcl`).
+
+Run 86, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of d187d71, is in progress.
+Its placement (of 92ecc54, whose placement inputs d187d71 keeps) is done and clean in all three modes, and it was in
+the clock tree stage when this was written. d187d71 lists `rate_sweep` as a thirteenth sign-off bench run, which
+sign-off does not take; ee8b243 moves it back to `tb/run.sh`, and the run must finish at a commit with that change.
+No other stage inputs differ, so the finished stages carry over by their digests.
+
+The layout figures below come from run 85, `make signoff --record` of 3b3db42 (`runs/closure_run85.rst`), the layout
+of the RTL before 92ecc54. Its verdict:
 
     SIGNOFF FAIL gordes_itu (not signed off): 24 passed; failed: clocks, rebuilt; open: mutants, slack;
     not applicable: lock, frozen, antenna, levels, faults, record
 
-`rebuilt` failed because the committed views were still run 73's, of the RTL before the mends; run 85's views are now
-committed. `clocks` failed on one item, the skew of the `clk` port registers at SS, a new miss of this layout that now
-stands in `signoff/pending`. The rest of what failed is on the pending list: setup and hold (`slack`) and `mutants`.
-Among the own checks that `make signoff` runs beside it, the clock tree report and `rate_sweep` fail as listed, and
-the four-state check failed on a declaration order that HEAD mends (below). With `--release` nothing may be open, so a
-release run of this record would still fail.
-
-Run 85's record (`runs/signoff.csv`) and views (`views/`) are committed. HEAD differs from 3b3db42 in
-`rtl/install_queue.sv` only by declaring two signals before their first use, which the four-state check's strict
-reader needs, and synthesis of HEAD gives the same netlist apart from source line attributes, with a byte-identical
-`1_synth.odb`. No release run of this RTL has been made. The last release, 7c837b1 (release run 76), is of the RTL
-before the mends.
+`rebuilt` failed because the committed views were then run 73's. `clocks` failed on the skew of the `clk` port
+registers at SS (pending). Setup and hold (`slack`) and `mutants` are on the pending list. Run 85's record
+(`runs/signoff.csv`) and views (`views/`) are committed and are not of HEAD's RTL. No release run of this RTL has been
+made. The last release, 7c837b1 (release run 76), is of the RTL before bb3f0c9.
 
 The ECO stage on the routed database repairs slew and capacitance, swaps thresholds for setup, and routes every
 signal net again from the global routes (`ECO_REPAIRS = design vt`, `ECO_ROUTE = all`).
@@ -44,9 +48,9 @@ signal net again from the global routes (`ECO_REPAIRS = design vt`, `ECO_ROUTE =
 |---|---|---|---|---|
 | rate, incompressible read/write mix | at most 4.0 cycles per line | 4.000 | bench `workload`, run 85's sign-off (3b3db42) | met |
 | writes alone, DC latency 40 | at most 17/3 cycles per line (three write buffers) | 5.331 | bench `workload`, run 85's sign-off | met |
-| the mix at DC latencies of 60 to 120 cycles | at most 4.0 cycles per line | 4.000, 4.000, 4.374, 4.686, 4.998 at 60, 80, 100, 110, 120 | `tb/run.sh rate_sweep`, run 85's own checks | open (`signoff/pending`, rate_sweep) |
+| the mix at DC latencies of 60 to 120 cycles | at most 4.0 cycles per line | 4.000 at 60, 80, 100, 110 and 120 | `tb/run.sh rate_sweep` at 92ecc54 | met in the bench; no layout yet |
 | read latency, first DC beat to last EE beat | at most 15 cycles | 12 | bench `latency`, run 85's sign-off | met |
-| rate with every spill access missing | stated, no limit | 12.810 cycles per line | bench `cache`, run 85's sign-off | stated |
+| rate with every spill access missing | stated, no limit | 12.573 cycles per line | bench `cache` at 92ecc54 (12.810 in run 85's sign-off) | stated |
 | bench, coverage | every run passes; 90% lines and branches | bench 20 of 20 items, coverage 3 of 3 | run 85's sign-off | met |
 | mutants | 85% of the draw, 14 of 20 control | 25 of 30 (83.3%; one more proved equivalent), survivors 9, 17, 19, 20 and 28 | run 85's sign-off | open (`signoff/pending`, `tb/README.rst`) |
 | starting utilization, outline | 53%, 3:2 | 53.0%, 269.9 x 179.8 um core, 273.1 x 182.0 um die | frozen at RTL freeze | met |
@@ -75,7 +79,7 @@ Closed:
 
 - The specification, interface and integration documents and the design review table (`doc/`).
 - The two Murphi models of the ordering and the Python reference model with its vectors (`model/`, `tests/cases/`).
-- The full RTL with four hash lanes and the mends of bb3f0c9, and the self-checking bench (`tb/`).
+- The full RTL with four hash lanes and the mends of bb3f0c9 and 92ecc54, and the self-checking bench (`tb/`).
 - Constraints for `func`, `shift` and `capture`, with `test_se` timed in capture.
 - The flow from synthesis to GDS with the frozen outline, macro row, pins, power grid with bumps, scan stitching, the
   flow's own clock trunks and tree, global routing with setup repair, and the ECO stage on the routed database.
@@ -96,10 +100,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
   80 ps), and the scan clocks likewise. The far arms of the second-level stars arrive late.
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`), and the RTL is not changed to remove a mutant.
-- The mix at long DC latencies (`tb/run.sh rate_sweep`): 4.374, 4.686 and 4.998 cycles a line at 100, 110 and 120
-  cycles of DC latency. At 100 the 16-entry install queue fills while a fill is in flight, and from about 110 the 16
-  outstanding DC reads of the interface cannot carry the mix's reads and fills. The run is outside sign-off's bench
-  list, whose mutants need every listed run to pass, and `make signoff` runs it as an own check.
+- HEAD's RTL has no finished layout. Run 86 is in progress; until it ends, the layout rows above are of run 85 and
+  of the RTL before 92ecc54.
 - No release run of run 85's record, and no whole `make signoff` of this RTL from an empty `build/` (run 84 reached
   the ECO route in 3 h 55 min and was stopped; run 85 did the rest).
 - CI time: the landing CI of 3b3db42 took 44 min 51 s against the 20 aimed at (`runs/ci_time.rst`).
