@@ -784,3 +784,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 0 (router); DRC no rule beyond a stock block's
      - 23,141 um2 of cells
      - `closure_run85.rst`
+   * - 86
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone (RTL of 92ecc54: 32-entry install and DC response queues, fill order on ``dc_rd``; port register clocks centred in the clock tree stage); placement done, clock tree of 0fe03e1 running when the session ended (the first start at d187d71 stopped on FLW-0990)
+     - not measured
+     -
+     - not measured
+     -
+     -
+     - 28,674 um2 design area after placement, macros included (27,428 in run 84)
+     - `closure_run86.rst`

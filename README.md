@@ -22,11 +22,11 @@ latencies of 60 to 120 cycles (`rate_sweep`). This changes the DC interface: the
 group 0, which keeps every group within 3.2% of a quarter of the 24,223 flops. The clock tree stage also centres the
 `clk` port registers on their mean arrival (`flow/port_leaves.tcl`).
 
-Run 86, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of d187d71, is in progress.
-Its placement (of 92ecc54, whose placement inputs d187d71 keeps) is done and clean in all three modes, and it was in
-the clock tree stage when this was written. d187d71 lists `rate_sweep` as a thirteenth sign-off bench run, which
-sign-off does not take; ee8b243 moves it back to `tb/run.sh`, and the run must finish at a commit with that change.
-No other stage inputs differ, so the finished stages carry over by their digests.
+Run 86, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, is in progress
+(`runs/closure_run86.rst`). Its placement (of 92ecc54) is done and clean in all three modes. The clock tree stage at
+d187d71 stopped because the port register step found no registers when the flow sourced it inside a procedure;
+0fe03e1 mends that, and the run was in its clock tree stage at 0fe03e1 when this was written. The finished stages carry
+over to a later commit by their digests, as long as that commit changes none of their inputs.
 
 The layout figures below come from run 85, `make signoff --record` of 3b3db42 (`runs/closure_run85.rst`), the layout
 of the RTL before 92ecc54. Its verdict:
