@@ -52,6 +52,15 @@ module gordes_itu_tb;
   localparam int REPLACE_DELAYS = 30;
   localparam int REPLACE_LOOKUPS_DROPPED = 6;
 
+  // Fill order: the 20 writes' fill leaves on dc_rd ahead of every data read that the EE offers more than
+  // FILL_ORDER_CYCLES after the first write's beat 0 is taken, and all 20 are taken within FILL_ORDER_WRITE_CYCLES
+  localparam int FILL_ORDER_READ_GROUP = 32;
+  localparam int FILL_ORDER_WRITE_GROUP = 48;
+  localparam int FILL_ORDER_CYCLES = 32;
+  localparam int FILL_ORDER_WRITE_CYCLES = 400;
+  localparam int FILL_ORDER_WATCH_CYCLES = 3000;
+  localparam int FILL_ORDER_READY_PERIOD = 5;     // dc_rd_ready in one cycle of five in the stalled step
+
   // DEFAULT ADDRESS MAP
   localparam logic [35:0] DEFAULT_DATA_BASE = 36'h0_0004_0000;
   localparam logic [35:0] DEFAULT_DATA_LIMIT = 36'h0_0044_0000;
@@ -389,6 +398,7 @@ module gordes_itu_tb;
 
   bit checking;
   bit feeding;                 // a read stream is still being queued
+  bit streaming;               // reads of a fill order step go on
   bit monitor_write_second_beat;
   bit response_second_beat;
   bit dc_write_second_beat;
@@ -435,6 +445,11 @@ module gordes_itu_tb;
   port_event_t traced_reads[$];      // dc_rd requests
   port_event_t traced_responses[$];  // first dc_rsp beat of each request
   port_event_t traced_writes[$];     // last dc_wr beat of each line
+  port_event_t traced_read_offers[$];  // EE read taken, with the cycle in which the EE first offered it
+  port_event_t traced_write_starts[$]; // beat 0 of each EE write taken
+  bit read_offer_open;
+  longint read_offer_cycle;
+  bit traced_write_second_beat;
 
   // Previous samples for the stable-payload checks
   bit previous_rsp_stall;
@@ -1048,6 +1063,26 @@ module gordes_itu_tb;
           bench_log::fail($sformatf("channels not closed during core reset (ee_wr_ready %0d ee_rd_ready %0d ee_rsp_valid %0d dc_wr_valid %0d dc_rd_valid %0d dc_rsp_ready %0d)",
                                     ee_wr_ready, ee_rd_ready, ee_rsp_valid, dc_wr_valid, dc_rd_valid, dc_rsp_ready));
         end
+      end
+    end
+  end
+
+  // EE OFFERS
+  always @(posedge clk) begin
+    if (tracing) begin
+      if (ee_rd_valid && !read_offer_open) begin
+        read_offer_open = 1;
+        read_offer_cycle = bench_log::cycle;
+      end
+      if (ee_rd_valid && ee_rd_ready) begin
+        traced_read_offers.push_back('{ee_rd_addr, read_offer_cycle});
+        read_offer_open = 0;
+      end
+      if (ee_wr_valid && ee_wr_ready) begin
+        if (!traced_write_second_beat) begin
+          traced_write_starts.push_back('{ee_wr_addr, bench_log::cycle});
+        end
+        traced_write_second_beat = !traced_write_second_beat;
       end
     end
   end
@@ -2100,6 +2135,11 @@ module gordes_itu_tb;
       flush_quiet();
       read_back_all();
       check_counters();
+
+      // Sign-off's list of runs is full, so the fill order steps are repeated here from an empty cache
+      core_reset(CORE_RESET_CYCLES);
+      wait_open();
+      fill_order_steps();
     endtask
 
     // STALLS
@@ -2234,6 +2274,10 @@ module gordes_itu_tb;
       traced_reads.delete();
       traced_responses.delete();
       traced_writes.delete();
+      traced_read_offers.delete();
+      traced_write_starts.delete();
+      read_offer_open = 0;
+      traced_write_second_beat = 0;
       tracing = 1;
     endfunction
 
@@ -2508,6 +2552,158 @@ module gordes_itu_tb;
       ahead_after_writeback(5000);
       writeback_turn(5400);
       head_pins_alone(5800);
+    endtask
+
+    // FILL ORDER ON DC_RD
+    // Reads of eight cached spill lines keep dc_rd busy while 20 raw writes start in a spill line that is not cached.
+    // The writes' fill must not wait behind data reads offered after them. With a ready period above 1, dc_rd_ready
+    // is 1 in one cycle of each period only. The step needs an empty cache.
+    static task automatic fill_order_step(input int latency, input int ready_period);
+      string label;
+      logic [35:0] fill_spill;
+      logic [35:0] addr;
+      longint first_taken;
+      longint fill_cycle;
+      longint offered;
+      longint late_offer;
+      longint late_request;
+      longint latest_ahead;
+      int taken;
+      int late_reads;
+      int unmatched;
+      bit matched[];
+      label = (ready_period == 1) ? $sformatf("dc%0d", latency) : "stalled";
+      u_dc.latency = latency;
+
+      // Eight spill lines in the cache
+      for (int i = 0; i < 128; i++) begin
+        queue_write(line_address(FILL_ORDER_READ_GROUP, i), random_line());
+      end
+      wait_settled();
+
+      // Reads of the 128 lines in turn, each offered in the cycle after the one before is taken
+      start_trace();
+      streaming = 1;
+      fork
+        begin
+          int next;
+          int phase;
+          next = 0;
+          phase = 0;
+          while (streaming) begin
+            while (read_queue.size() < 4) begin
+              queue_read(line_address(FILL_ORDER_READ_GROUP, next));
+              next = (next + 1) % 128;
+            end
+            u_dc.read_hold = phase != 0;
+            phase = (phase + 1) % ready_period;
+            @(posedge clk);
+          end
+        end
+      join_none
+      wait_cycles(300);
+
+      // Raw writes from the start of a spill line in sets of their own
+      for (int i = 0; i < 20; i++) begin
+        queue_write(line_address(FILL_ORDER_WRITE_GROUP, i), random_line());
+      end
+      wait_cycles(FILL_ORDER_WATCH_CYCLES);
+      tracing = 0;
+      streaming = 0;
+      u_dc.read_hold = 0;
+
+      fill_spill = spill_line_of(line_address(FILL_ORDER_WRITE_GROUP, 0));
+      fill_cycle = traced_cycle(traced_reads, fill_spill, 0);
+      taken = traced_write_starts.size();
+      if (taken == 0) begin
+        bench_log::fail($sformatf("fill order %s, ee_wr: none of the 20 writes taken in the %0d-cycle watch", label,
+                                  FILL_ORDER_WATCH_CYCLES));
+      end else begin
+        first_taken = traced_write_starts[0].cycle;
+        bench_log::note($sformatf("fill order %s: first write taken in cycle %0d, fill of %h %s", label, first_taken,
+                                  fill_spill, (fill_cycle < 0) ? "not requested" :
+                                  $sformatf("requested in cycle %0d", fill_cycle)));
+
+        // Writes taken
+        if (taken < 20) begin
+          bench_log::fail($sformatf("fill order %s, ee_wr: %0d of the 20 writes taken in the %0d-cycle watch, the last in cycle %0d",
+                                    label, taken, FILL_ORDER_WATCH_CYCLES, traced_write_starts[taken - 1].cycle));
+        end else begin
+          $display("FIGURE fill_order_write_cycles_%s %0d", label, traced_write_starts[19].cycle - first_taken);
+          if (traced_write_starts[19].cycle - first_taken > FILL_ORDER_WRITE_CYCLES) begin
+            bench_log::fail($sformatf("fill order %s, ee_wr: 20th write taken %0d cycles after the first, more than %0d",
+                                      label, traced_write_starts[19].cycle - first_taken, FILL_ORDER_WRITE_CYCLES));
+          end
+        end
+
+        // The writes' fill
+        if (fill_cycle < 0) begin
+          bench_log::fail($sformatf("fill order %s, dc_rd: no fill of spill line %h in the %0d-cycle watch", label,
+                                    fill_spill, FILL_ORDER_WATCH_CYCLES));
+        end else begin
+          $display("FIGURE fill_order_fill_cycles_%s %0d", label, fill_cycle - first_taken);
+        end
+
+        // Data reads ahead of the fill, each matched to the oldest unmatched offer of its line
+        matched = new[traced_read_offers.size()];
+        late_reads = 0;
+        unmatched = 0;
+        latest_ahead = -1;
+        for (int i = 0; i < traced_reads.size() && (fill_cycle < 0 || traced_reads[i].cycle < fill_cycle); i++) begin
+          addr = traced_reads[i].addr;
+          if (in_range(addr)) begin
+            offered = -1;
+            for (int j = 0; j < traced_read_offers.size() && offered < 0; j++) begin
+              if (!matched[j] && traced_read_offers[j].addr == addr) begin
+                matched[j] = 1;
+                offered = traced_read_offers[j].cycle;
+              end
+            end
+            if (offered > latest_ahead) begin
+              latest_ahead = offered;
+            end
+            if (offered < 0) begin
+              unmatched++;
+            end else if (offered > first_taken + FILL_ORDER_CYCLES) begin
+              late_reads++;
+              if (late_reads == 1) begin
+                late_offer = offered;
+                late_request = traced_reads[i].cycle;
+              end
+            end
+          end
+        end
+        bench_log::note($sformatf("fill order %s: last data read ahead of the fill offered %0d cycles after the first write",
+                                  label, latest_ahead - first_taken));
+        $display("FIGURE fill_order_late_reads_%s %0d", label, late_reads);
+        if (unmatched != 0) begin
+          bench_log::fail($sformatf("fill order %s, dc_rd: %0d data reads match no EE read taken while traced", label,
+                                    unmatched));
+        end
+        if (late_reads != 0) begin
+          bench_log::fail($sformatf("fill order %s, dc_rd: %0d data reads offered more than %0d cycles after the first write went ahead of the fill of spill line %h, the first offered in cycle %0d and requested in cycle %0d",
+                                    label, late_reads, FILL_ORDER_CYCLES, fill_spill, late_offer, late_request));
+        end
+      end
+
+      wait_quiet(20000);
+      u_dc.latency = 40;
+      flush_quiet();
+      check_counters();
+    endtask
+
+    // The stalled step backs data reads up in the request queue while the DC has room for every outstanding read,
+    // so a fill that waits behind later reads shows there even with deep response queues.
+    static task automatic fill_order_steps();
+      fill_order_step(100, 1);
+      core_reset(CORE_RESET_CYCLES);
+      wait_open();
+      fill_order_step(40, FILL_ORDER_READY_PERIOD);
+    endtask
+
+    static task automatic test_fill_order();
+      configure(32'h3c6e_f372, DEFAULT_DATA_BASE, DEFAULT_DATA_LIMIT, DEFAULT_SPILL_BASE);
+      fill_order_steps();
     endtask
 
     // RESETS
@@ -3478,6 +3674,7 @@ module gordes_itu_tb;
     response_ready_percent = 100;
     checking = 0;
     feeding = 0;
+    streaming = 0;
     monitor_write_second_beat = 0;
     response_second_beat = 0;
     dc_write_second_beat = 0;
@@ -3544,6 +3741,7 @@ module gordes_itu_tb;
       "formats": bench_steps::test_formats();
       "cache": bench_steps::test_cache();
       "hazards": bench_steps::test_hazards();
+      "fill_order": bench_steps::test_fill_order();
       "stalls": bench_steps::test_stalls();
       "resets": bench_steps::test_resets();
       "registers": bench_steps::test_registers();
