@@ -19,6 +19,9 @@ done
 # make signoff
 runs+=("+test=rate_sweep")
 
+# The hazards run ends with the same steps, so sign-off's bench covers them too
+runs+=("+test=fill_order")
+
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
