@@ -55,9 +55,9 @@ and a short record of each.
 | R5  | The rate rested on a DC latency | medium   | Rate claimed at 40 cycles and   | ``workload``                    |
 |     | that was never stated. With 16  |          | used by the bench's DC model.   | (``cycles_per_line`` 4.000 at   |
 |     | tracker entries and hazard      |          | Tracker of 32. A raw write      | 40 cycles); ``rate_sweep``      |
-|     | entries held across fills,      |          | frees its entry once its tag is | (4.000 up to 80 cycles, and     |
-|     | round trips above 50 to 110     |          | in the install queue.           | 4.374 to 4.998 at 100 to 120 as |
-|     | cycles cap the rate.            |          |                                 | a listed miss)                  |
+|     | entries held across fills,      |          | frees its entry once its tag is | (4.000 at 60 to 120 cycles,     |
+|     | round trips above 50 to 110     |          | in the install queue.           | with R35)                       |
+|     | cycles cap the rate.            |          |                                 |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R6  | A core reset clears the key     | high     | Powers recomputed from the held | ``resets`` (tags written after  |
 |     | powers, and nothing recomputes  |          | key at the end of every core    | each reset verify; a write      |
@@ -119,7 +119,7 @@ and a short record of each.
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R14 | With random addresses every raw | medium   | The workload's address pattern  | ``workload``; ``cache``         |
 |     | line brings a fill or a         |          | is stated, the all-miss rate is | (``all_miss_cycles_per_line``   |
-|     | write-back, and the DC channels |          | measured as its own figure, and | 12.810)                         |
+|     | write-back, and the DC channels |          | measured as its own figure, and | 12.573)                         |
 |     | and macro ports saturate.       |          | fill words use probe-free       |                                 |
 |     |                                 |          | cycles.                         |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
@@ -311,17 +311,17 @@ and a short record of each.
 |     | goes out ahead of the           |          |                                 |                                 |
 |     | write-back as well.             |          |                                 |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
-| R34 | A stream of data reads fills    | high     | A fill that was refused in the  | ``fill_order`` (reads at DC     |
-|     | the outstanding DC reads, and   |          | cycle before goes ahead of the  | latency 100 with writes to an   |
-|     | in every cycle in which the     |          | next data read. A read's own    | uncached spill line);           |
-|     | request queue frees a place a   |          | fill still enters before the    | ``rate_sweep``. The run fails   |
-|     | data read is offered, which     |          | read, because the read is       | on the RTL in which data reads  |
-|     | went first. The fill of a       |          | offered only once its probe is  | always go first.                |
-|     | queued install or of a look-    |          | acknowledged, after its fill.   |                                 |
-|     | ahead lookup then never enters  |          |                                 |                                 |
-|     | the queue, the install queue    |          |                                 |                                 |
-|     | fills and ee_wr_ready stays 0   |          |                                 |                                 |
-|     | for as long as the reads go on. |          |                                 |                                 |
+| R34 | A stream of data reads fills    | high     | A fill that was refused in the  | ``fill_order`` and the end of   |
+|     | the outstanding DC reads, and   |          | cycle before goes ahead of the  | ``hazards`` (reads at DC        |
+|     | in every cycle in which the     |          | next data read. A read's own    | latency 100, and reads backed   |
+|     | request queue frees a place a   |          | fill still enters before the    | up by a DC that is ready one    |
+|     | data read is offered, which     |          | read, because the read is       | cycle in five, with writes to   |
+|     | went first. The fill of a       |          | offered only once its probe is  | an uncached spill line). The    |
+|     | queued install or of a          |          | acknowledged, after its fill.   | stalled step fails on the RTL   |
+|     | look-ahead lookup then never    |          |                                 | in which data reads always go   |
+|     | enters the queue, the install   |          |                                 | first.                          |
+|     | queue fills and ee_wr_ready     |          |                                 |                                 |
+|     | stays 0 while the reads go on.  |          |                                 |                                 |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R35 | With 16 outstanding DC reads    | medium   | The install queue has 32        | ``rate_sweep`` (the mix at DC   |
 |     | and a 16-entry install queue    |          | entries and the queue of        | latencies of 60 to 120 cycles), |

@@ -18,7 +18,8 @@ synthesis to placement     15:37 to 16:29   ``make place`` of 92ecc54; 53.6% uti
                                             ``capture``
 clock tree, d187d71        19:08 to 19:18   stopped on FLW-0990 in ``flow/port_leaves.tcl`` (no port
                                             registers found, see below)
-clock tree, 0fe03e1        from 19:28       placement carried over by its digests
+clock tree, 0fe03e1        from 19:28       placement carried over by its digests; port register step
+                                            done, hold repair running at 20:05
 ========================== ================ ==============================================================
 
 Scan groups at placement (``flow/scan_stitch.tcl``)::
@@ -52,6 +53,17 @@ delay cell BUFx2_ASAP7_75t_R, one pass  32.2 ps        115           70 buffers 
 delay cell BUFx2_ASAP7_75t_SL, two      21.0 ps        63            146 buffers of 15.1 ps,
 passes                                                               4 cells moved
 ======================================= ============== ============= ========================
+
+In run 86's clock tree stage (0fe03e1) the step read, on its own tree::
+
+    [INFO FLW-0991] 1251 clk port registers, mean arrival 341.4 ps, worst 45.9 ps from it, 61 over 20 ps.
+    [INFO FLW-0994] A delay buffer in front of a clock cell moves its registers by 20.2 ps.
+    [INFO FLW-0992] 0 clock cells of clk port registers moved to other tree nets, 34 delay buffers: mean
+      arrival 343.0 ps, worst 18.1 ps from it, 0 over 20 ps.
+
+Hold repair after the tree then started from -37.2 ps at ``write_in.port_addr[9]`` (an input port register), so the
+delays on early port register clocks add hold work at the inputs. Whether that repair meets hold was not known when
+this was written.
 
 The first start of the stage at d187d71 found no port registers at all (FLW-0990). The flow sources the hook inside a
 procedure, and the walk wrote a global that the script body, local to that procedure, never read. 0fe03e1 keeps
