@@ -102,6 +102,12 @@ Open, each with its figure in `signoff/pending` or in the table above:
   input the specification allows (`tb/README.rst`), and the RTL is not changed to remove a mutant.
 - HEAD's RTL has no finished layout. Run 86 is in progress; until it ends, the layout rows above are of run 85 and
   of the RTL before 92ecc54.
+- The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In run
+  86 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers, and hold repair then
+  started from -37.2 ps at an input port register. How the routed clock moves the figure is not known yet. The
+  script builds its list of tree nets twice, in two near-copies of one loop.
+- `fill_order` checks the fill against reads offered more than 32 cycles after the first write, a bound taken from
+  the specification's timelines, and its stalled step tries one fixed pattern of `dc_rd_ready` (one cycle in five).
 - No release run of run 85's record, and no whole `make signoff` of this RTL from an empty `build/` (run 84 reached
   the ECO route in 3 h 55 min and was stopped; run 85 did the rest).
 - CI time: the landing CI of 3b3db42 took 44 min 51 s against the 20 aimed at (`runs/ci_time.rst`).
@@ -138,7 +144,7 @@ ROUTE_THREADS=14`).
 
 | command | what it does |
 |---|---|
-| `make bench` | every bench run on the RTL with Verilator (`tb/run.sh`), `rate_sweep` included |
+| `make bench` | every bench run on the RTL with Verilator (`tb/run.sh`), `rate_sweep` and `fill_order` included |
 | `make model` | the two Murphi models of the ordering and the reference model's self test (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns when the content of its inputs changes |
 | `make image` | the placed picture in `runs/placed.png` |
