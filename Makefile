@@ -81,8 +81,14 @@ ci:
 	done; \
 	exit $$status
 
+# The four-state run (about half a minute) goes after sign-off's function checks, so that CI also sees an unknown
+# value reach a control output after reset.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS) \
+	    || status=1; \
+	bash scripts/four_state.sh --elaborated || status=1; \
+	exit $$status
 
 ci-flow: $(STAMPS)/ci-check
 	PLACE_STAGE=global python3 scripts/check_floorplan.py

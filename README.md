@@ -84,7 +84,7 @@ Closed:
 - The flow from synthesis to GDS with the frozen outline, macro row, pins, power grid with bumps, scan stitching, the
   flow's own clock trunks and tree, global routing with setup repair, and the ECO stage on the routed database.
 - Run 85's views (`views/`, rebuilt by `make views`, read back in OpenROAD) and record (`runs/signoff.csv`).
-- CI through global placement with the early sign-off run and the scan group check.
+- CI through global placement with the early sign-off run and the scan group check, and the four-state run.
 - In run 85's sign-off: DRC, LVS, routing, electrical (no slew or capacitance miss in any mode or corner), IR drop,
   power, equivalence, crossings, SDC and exceptions, and the bench and coverage.
 
@@ -132,8 +132,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/gordes_itu.toml --only lock,design,bench,coverage,mutants`, the flow through global
-placement with its constraint and floorplan checks (`flow/place_check.tcl`, `scripts/check_floorplan.py`, which
+It runs `signoff run signoff/gordes_itu.toml --only lock,design,bench,coverage,mutants` and then the four-state
+run (`scripts/four_state.sh --elaborated`), the flow through global placement with its constraint and floorplan checks (`flow/place_check.tcl`, `scripts/check_floorplan.py`, which
 also holds each scan group to 5% of a quarter of the flops), and `signoff run --early` on the placed database. The
 landing CI of 3b3db42 took 44 min 51 s (`runs/ci_time.rst`).
 
