@@ -14,16 +14,16 @@ placement's inputs had not changed. Everything below comes from the clone at 17d
 Stages
 ------
 
-=============================== ========== ===============================================================
-stage                           time       result
-=============================== ========== ===============================================================
+=============================== =========== ===============================================================
+stage                           time        result
+=============================== =========== ===============================================================
 synthesis                       6 min 56 s
 floorplan, macros, taps, grid   3 min 36 s
 global placement                8 min 48 s
-resizing, detailed placement    18 min 9 s setup +0.004 ps after placement repair (883 endpoints repaired),
-and placement repair                       27,160 um2, 56% utilization
+resizing, detailed placement    18 min 9 s  setup +0.004 ps after placement repair (883 endpoints repaired),
+and placement repair                        27,160 um2, 56% utilization
 clock tree and repair           22 min 58 s setup 0.0 ps, hold -34.0 ps (TNS -0.1 ns) from placement
-=============================== ========== ===============================================================
+=============================== =========== ===============================================================
 
 Clock tree
 ----------

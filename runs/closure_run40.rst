@@ -18,29 +18,29 @@ restart at the route stage          efae6ba      ECO off, fill, final, views and
 Stages of run 40
 ----------------
 
-=============================== ========== ===============================================================
-stage                           time       result
-=============================== ========== ===============================================================
+=============================== =========== ===============================================================
+stage                           time        result
+=============================== =========== ===============================================================
 synthesis                       7 min 6 s
 floorplan, macros, taps, grid   3 min 40 s
 global placement                8 min 25 s
 resizing, detailed placement    20 min 43 s
 and placement repair
-placement checks                15 min     (the three modes' timing on the placed database)
+placement checks                15 min      (the three modes' timing on the placed database)
 clock tree and repair           28 min 34 s identical to run 35: the same trunks, tree and scan order;
-                                           setup 0.0 ps, hold -34.0 ps (TNS -0.1 ns) from placement
+                                            setup 0.0 ps, hold -34.0 ps (TNS -0.1 ns) from placement
 global route with setup repair  53 min 56 s pin access 7 min 52 s, global route 10 min 23 s (no overflow,
-(eight threads)                            1,752,375 um, the same usage by layer as run 41), repair_design
-                                           10 min 3 s (the same 386 slew and 1 capacitance violations),
-                                           setup repair 22 min 55 s (-229.1 ps to -4.0 ps, as run 41);
-                                           after it setup -21.2 ps (TNS -0.16 ns) and hold -53.7 ps (TNS
-                                           -10.0 ns) over both corners with the global routes' parasitics
+(eight threads)                             1,752,375 um, the same usage by layer as run 41), repair_design
+                                            10 min 3 s (the same 386 slew and 1 capacitance violations),
+                                            setup repair 22 min 55 s (-229.1 ps to -4.0 ps, as run 41);
+                                            after it setup -21.2 ps (TNS -0.16 ns) and hold -53.7 ps (TNS
+                                            -10.0 ns) over both corners with the global routes' parasitics
 detailed route (fourteen        54 min 12 s pin access 5 min 31 s; iterations 0 to 6: 44,727, 6,180, 4,623,
-threads)                                   85, 17, 17 and 0 violations (14 min 29 s, 15 min 40 s, 10 min 29 s,
-                                           3 min 57 s, then under 2 min each); peak 28.1 GB, no swap
-route stage (ECO off), fill,    about      ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
+threads)                                    85, 17, 17 and 0 violations (14 min 29 s, 15 min 40 s, 10 min 29 s,
+                                            3 min 57 s, then under 2 min each); peak 28.1 GB, no swap
+route stage (ECO off), fill,    about       ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
 final report, GDS               14 min
-=============================== ========== ===============================================================
+=============================== =========== ===============================================================
 
 The router converged to zero violations in 54 minutes at fourteen threads, against 1 h 28 min at eight in run 39 and
 iteration 0 alone taking 1 h 23 min at six (46 GB) in run 16. The global route, and so the router's input, is the
@@ -56,17 +56,17 @@ Run 41: the routing stages on run 35's tree
 Run 41 ran ``do-5_1_grt`` of 1aea7c3 (the clock wire rule of run 38, setup repair, then hold repair with
 ``-max_iterations 600``) at six threads on a copy of run 35's ``4_cts.odb``, beside run 40:
 
-============================= ========== ===================================================================
-step                          time       result
-============================= ========== ===================================================================
+============================= =========== ===================================================================
+step                          time        result
+============================= =========== ===================================================================
 pin access                    13 min 53 s
 global route                  11 min 59 s no overflow; 1,752,375 um; M2 61%, M3 51%, M4 57%, M6 45%, M7 2%
 repair_design                 12 min 57 s 386 slew and 1 capacitance violations; 732 buffers, 94 resized
 setup repair                  28 min 10 s -229.1 ps on 835 endpoints to -4.0 ps on 1 endpoint (634 resized, 68
-                                         buffers, 2 clones, 26 pin swaps)
-hold repair                   44 min,    2,087 endpoints, TNS -8.4 ns to -0.21 ns at 1,240 iterations, worst
-                              stopped    -39.9 ps at ``compress.payload_6[35]`` throughout
-============================= ========== ===================================================================
+                                          buffers, 2 clones, 26 pin swaps)
+hold repair                   44 min,     2,087 endpoints, TNS -8.4 ns to -0.21 ns at 1,240 iterations, worst
+                              stopped     -39.9 ps at ``compress.payload_6[35]`` throughout
+============================= =========== ===================================================================
 
 ``-max_iterations 600`` did not bound the hold repair: it went on past 600 iterations, and we stopped it at 1,240.
 Each hold move at global route re-routes its nets incrementally before the next endpoint, which is where the time goes.

@@ -133,16 +133,16 @@ Where the routed clock spread comes from
 Run 40's worst setup path (SS) and worst hold path (FF), read with one corner loaded and the final SPEF, each take
 one slow branch of the tree's second level:
 
-=============================== ====================================================== ===========================
-path                            clock branch (stage delay)                             slack
-=============================== ====================================================== ===========================
-setup, ``compress.in_line[297]`` launch: ``group0_mux_tree`` to ``group0_mux_tree_3``  -64.9 ps at SS
-to ``u_base2_delta1`` encoder   (102.7 ps); capture: ``group1_mux_tree`` to
-                                ``group1_mux_tree_1`` (33.2 ps)
-hold, ``u_base4_delta1``        launch: ``group1_mux_tree`` to ``group1_mux_tree_1``   -54.8 ps at FF
-``fits_zero[3]`` to             (21.9 ps); capture: ``group1_mux_tree`` to
-``compress.payload_6[35]``      ``group1_mux_tree_2`` (96.3 ps)
-=============================== ====================================================== ===========================
+================================ ====================================================== ===========================
+path                             clock branch (stage delay)                             slack
+================================ ====================================================== ===========================
+setup, ``compress.in_line[297]`` launch: ``group0_mux_tree`` to ``group0_mux_tree_3``   -64.9 ps at SS
+to ``u_base2_delta1`` encoder    (102.7 ps); capture: ``group1_mux_tree`` to
+                                 ``group1_mux_tree_1`` (33.2 ps)
+hold, ``u_base4_delta1``         launch: ``group1_mux_tree`` to ``group1_mux_tree_1``   -54.8 ps at FF
+``fits_zero[3]`` to              (21.9 ps); capture: ``group1_mux_tree`` to
+``compress.payload_6[35]``       ``group1_mux_tree_2`` (96.3 ps)
+================================ ====================================================== ===========================
 
 The other branches of the same level take 20 to 40 ps. Each second-level buffer drives four children in a star
 whose arms differ: ``group0_mux_tree`` at (146.6, 71.3) um reaches ``group0_mux_tree_3`` and ``group0_mux_tree_0``

@@ -1,5 +1,5 @@
 Closure attempts after the release run: tree plan, repair margins, grid vias, ECO
-===============================================================================
+=================================================================================
 
 Runs 46 to 50 tried the next attempts that run 43's record names: second-level clock branches of equal length, a
 margin on the flow's slew and capacitance repair, the grid hook that removes the vias behind the DRC miss, and the
@@ -40,16 +40,16 @@ figure                          run 43                            run 47
 =============================== ================================= =================================
 grid stage                      23 s                              2 min 14 s (the via hook)
 placement repair_design         (no margin)                       4,790 slew, 261 capacitance nets
-tree stage: group arrivals      mean 315.4 to 331.8 ps, latest   mean 309.5 to 319.4 ps, latest
-(placement estimate)            up to 366.3 ps, 6 delay buffers  up to 381.6 ps, 3 delay buffers
-tree stage end                  setup 0.0 ps, hold -34.0 ps      setup -3.8 ps, hold +13.4 ps
-                                (TNS -98.3 ps), 30 min           (242 hold buffers), 22 min
-global route repair_design      386 nets, 732 buffers, 12 min    478 nets, 943 buffers, 10 min
-global route setup repair       835 endpoints, -229.1 to -4.0    861 endpoints, -232.9 to -55.9
-                                ps in 24 min                     ps in 42 min
-global route stage end          setup -21.2 ps, hold -53.7 ps    setup -88.4 ps (TNS -5.7 ns),
-                                                                 hold -45.1 ps (TNS -9.8 ns), 69 min
-detailed route                  0 violations, 55 min             0 violations, about 60 min
+tree stage: group arrivals      mean 315.4 to 331.8 ps, latest    mean 309.5 to 319.4 ps, latest
+(placement estimate)            up to 366.3 ps, 6 delay buffers   up to 381.6 ps, 3 delay buffers
+tree stage end                  setup 0.0 ps, hold -34.0 ps       setup -3.8 ps, hold +13.4 ps
+                                (TNS -98.3 ps), 30 min            (242 hold buffers), 22 min
+global route repair_design      386 nets, 732 buffers, 12 min     478 nets, 943 buffers, 10 min
+global route setup repair       835 endpoints, -229.1 to -4.0     861 endpoints, -232.9 to -55.9
+                                ps in 24 min                      ps in 42 min
+global route stage end          setup -21.2 ps, hold -53.7 ps     setup -88.4 ps (TNS -5.7 ns),
+                                                                  hold -45.1 ps (TNS -9.8 ns), 69 min
+detailed route                  0 violations, 55 min              0 violations, about 60 min
 =============================== ================================= =================================
 
 The run ended at 17:54 UTC, 3 h 49 min after it started, with no restart. Stage times: synthesis 4 min, grid 2 min

@@ -1,5 +1,5 @@
 Run 51 through sign-off, the slew ECO on its database, and the release run
-=========================================================================
+==========================================================================
 
 Run 51 is the first full run of the current flow (a137872): run 40's tree plan with a buffer for each arm of the four
 core clock roots, the repair margins and the grid hook. Its stages up to the views are recorded in
@@ -14,19 +14,19 @@ first try of its sign-off run was cut off with the session at about 19:50 UTC. T
 then found every stage up to date (each stage's inputs are compared by content) and made only the views check, the
 sign-off run and the own checks, from 20:08 to 20:59 UTC. Stage times from the flow's logs:
 
-============================ ========== =========
-stage                        time       peak
-============================ ========== =========
-synthesis                    3.3 min    1.0 GB
-floorplan, macros, grid      3.2 min    1.5 GB
-placement and its checks     17.4 min   2.2 GB
-clock tree                   13.9 min   3.0 GB
-global route with repair     28.2 min   5.4 GB
-detailed route, 14 threads   31.6 min   28.1 GB
-fill, final report, GDS      7.8 min    5.6 GB
+============================ =========== =========
+stage                        time        peak
+============================ =========== =========
+synthesis                    3.3 min     1.0 GB
+floorplan, macros, grid      3.2 min     1.5 GB
+placement and its checks     17.4 min    2.2 GB
+clock tree                   13.9 min    3.0 GB
+global route with repair     28.2 min    5.4 GB
+detailed route, 14 threads   31.6 min    28.1 GB
+fill, final report, GDS      7.8 min     5.6 GB
 views                        about 5 min
 sign-off run, own checks     51 min
-============================ ========== =========
+============================ =========== =========
 
 The sign-off run's verdict::
 

@@ -51,15 +51,15 @@ Lines from the slow corner, groups by unit, SLVT::
 
 Insertion and spread of late arrivals at the registers and SRAMs, in ps:
 
-=========== ============= ========== ============= ==========
-variant     insertion SS spread SS  insertion FF  spread FF
-=========== ============= ========== ============= ==========
-units, LVT  633           318        403           216
-units, SLVT 558           264        380           201
-region, LVT 617           302        393           206
-region, SLVT 547          254        379           200
-budget      350           80         350           80
-=========== ============= ========== ============= ==========
+============ ============= ========== ============= ==========
+variant      insertion SS  spread SS  insertion FF  spread FF
+============ ============= ========== ============= ==========
+units, LVT   633           318        403           216
+units, SLVT  558           264        380           201
+region, LVT  617           302        393           206
+region, SLVT 547           254        379           200
+budget       350           80         350           80
+============ ============= ========== ============= ==========
 
 Decisions
 ---------
