@@ -785,11 +785,11 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 23,141 um2 of cells
      - `closure_run85.rst`
    * - 86
-     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone (RTL of 92ecc54: 32-entry install and DC response queues, fill order on ``dc_rd``; port register clocks centred in the clock tree stage); placement done, clock tree of 0fe03e1 running when the session ended (the first start at d187d71 stopped on FLW-0990)
-     - not measured
-     -
-     - not measured
-     -
-     -
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone (RTL of 92ecc54: 32-entry install and DC response queues, fill order on ``dc_rd``; port register clocks centred in the clock tree stage); clock tree of 0fe03e1 (the first start at d187d71 stopped on FLW-0990), global route at 63d5a52, detailed route in its third optimization iteration (5,610 violations) at the session's landing
+     - -70.9 (global route, its own parasitics)
+     - -3.62
+     - -49.3 ps (global route); one input port register left at -37.2 ps by the tree stage's repair
+     - 0 (global route)
+     - 5,610 (router, second optimization iteration)
      - 28,674 um2 design area after placement, macros included (27,428 in run 84)
      - `closure_run86.rst`

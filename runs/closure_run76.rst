@@ -64,7 +64,7 @@ parasitics in these sessions, and neither probe legalized or routed. 3cc583b mak
 stage (``ECO_REPAIRS = design vt skew``), with the swapped cells left locked and unrouted.
 
 Run 78: make signoff of 3cc583b, resumed on run 73's build
----------------------------------------------------------
+----------------------------------------------------------
 
 As run 73, in a clean clone of 3cc583b whose ``build/`` is a copy of run 73's (its sign-off, views and checks folders
 removed): every digest matched up to detailed routing, so the run redid the ECO stage and everything after it, from
@@ -96,7 +96,7 @@ runs 63 and 75, the run was stopped at 00:22 UTC. b9d427b skips the resizer's la
 up to four times without the named cells' wires before it routes every net again.
 
 Run 79: make signoff of b9d427b, resumed on run 78's build
----------------------------------------------------------
+----------------------------------------------------------
 
 The same clone, moved to b9d427b, from 00:22 UTC; the ECO stage and everything after it ran again. Its ECO session
 was held with SIGSTOP from 00:26 to 00:38 UTC, while run 76's ECO session ran (the guard read the marker that it

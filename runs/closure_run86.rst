@@ -18,8 +18,15 @@ synthesis to placement     15:37 to 16:29   ``make place`` of 92ecc54; 53.6% uti
                                             ``capture``
 clock tree, d187d71        19:08 to 19:18   stopped on FLW-0990 in ``flow/port_leaves.tcl`` (no port
                                             registers found, see below)
-clock tree, 0fe03e1        from 19:28       placement carried over by its digests; port register step
-                                            done, hold repair running at 20:05
+clock tree, 0fe03e1        19:28 to 20:08   placement carried over by its digests; port register step,
+                                            then hold repair, which left one endpoint at -37.2 ps (below)
+global route, 63d5a52      21:25 to 23:03   the same command in the same clone at 63d5a52 (no flow file
+                                            changed); the tree carried over by its digest; no overflow
+                                            after 19 extra iterations; 1,934,739 um of wire
+detailed route             from 23:03       fourteen threads, peak 28.5 GB; 50,691 violations after the
+                                            first pass, 8,101 after the first optimization iteration,
+                                            5,610 after the second (about 25, 25 and 18 minutes); in its
+                                            third iteration at 02:10
 ========================== ================ ==============================================================
 
 Scan groups at placement (``flow/scan_stitch.tcl``)::
@@ -45,14 +52,14 @@ net under the same gate that arrives earlier by the registers' mean offset, and 
 such a net within 60 um. Probes of the script on run 85's clock tree database (``make run``, one thread, placement
 estimates):
 
-======================================= ============== ============= ========================
-probe                                   worst from mean over 20 ps   change
-======================================= ============== ============= ========================
-before                                  54.3 ps        574 of 1,251
-delay cell BUFx2_ASAP7_75t_R, one pass  32.2 ps        115           70 buffers of 26.9 ps
-delay cell BUFx2_ASAP7_75t_SL, two      21.0 ps        63            146 buffers of 15.1 ps,
-passes                                                               4 cells moved
-======================================= ============== ============= ========================
+======================================= ================ ============= ========================
+probe                                   worst from mean  over 20 ps    change
+======================================= ================ ============= ========================
+before                                  54.3 ps          574 of 1,251
+delay cell BUFx2_ASAP7_75t_R, one pass  32.2 ps          115           70 buffers of 26.9 ps
+delay cell BUFx2_ASAP7_75t_SL, two      21.0 ps          63            146 buffers of 15.1 ps,
+passes                                                                 4 cells moved
+======================================= ================ ============= ========================
 
 In run 86's clock tree stage (0fe03e1) the step read, on its own tree::
 
@@ -70,7 +77,63 @@ procedure, and the walk wrote a global that the script body, local to that proce
 what the procedures share in globals, and a probe that sources the script inside a procedure gives the figures of the
 last row. How the routed clock and the extraction move these figures is not yet known.
 
+Hold repair after the tree
+--------------------------
+
+The stage's hold repair (``repair_timing -hold -hold_margin 15``, placement estimates, ``test_se`` free) found 9,048
+endpoints under the margin, worst -75.1 ps, most of them input port registers (``write_in.port_data``,
+``arbiter.data_rsp_data``) whose clocks the port register step had moved towards the mean. From about iteration 4,200
+it held at -37.2 ps on ``write_in.port_addr[9]`` and ended there (RSZ-0064) after about 10,000 iterations, with the
+rest of the endpoints met. Its database holds 12,336 hold buffers, against 10,741 in run 85's.
+
+The cause, read in probes on the stage's database (``make run``, one thread, the flow's wire estimates): the input
+buffer of ``ee_wr_addr[9]`` drives the register's D together with four gates of the address compares, and through
+those the net has 20.4 ps of setup slack at SS (``write_in.port_limit_below[1]``). The repair pads a net only where
+its driver keeps setup slack for the padding, so it never pads this register, whose own setup slack is 441 ps.
+
+* With a buffer of its own in front of that D pin (``insert_buffer -load_pins``), the same repair met the margin
+  with one hold buffer: -49.4 ps (this probe's estimate) to +11.7 ps.
+* The procedure that the branch ``cts-hold-isolate`` (79ce14b) adds to ``flow/cts.tcl`` does this for every hold
+  endpoint under the margin that an input port drives through a net with other loads, before the repair, and for
+  every endpoint still under zero after it. On this database it found 291 such endpoints, 16 on shared nets; the
+  repair then met the 15 ps margin everywhere with 65 more hold buffers, setup unchanged at -0.3 ps (placement
+  estimates). It has not been run through the flow; it is not on ``main``.
+
+Global route
+------------
+
+The stage's setup repair at global route started at -232.7 ps (700 endpoints, ``compress`` first) and ended at
+-22.5 ps by its own count. The stage's closing report, with the global routes' parasitics, read::
+
+    worst slack max -70.9
+    worst slack min -49.3
+    tns max -3623.3
+    tns min -2508.9
+
+Run 85 read -3.4 ps of setup at the same point. With placement estimates the same database reads -0.3 ps of setup
+(``cache.tag_value[9]``), so the difference is in the routed wire lengths; the paths at global route were not read.
+
+Hold at the fast corner on run 85's routed database
+---------------------------------------------------
+
+A probe on run 85's final database with its SPEF (``make run``, two threads, ``func``) read -24.4 ps at the fast
+corner on 369 endpoints and -55.3 ps of setup, as sign-off did. Of the 369:
+
+* 186 start at an input port (156 from ``dc_rsp_data`` into ``arbiter.data_rsp_data``), worst -14.9 ps;
+* 183 start at a register (139 of them inside ``compress``), worst -24.4 ps
+  (``compress.stage_line[38]`` to ``compress.payload_7[70]``, launched from group 1's tree).
+
+The same probe tried hold repair by threshold swaps alone (a cell on a failing path, clock cells and endpoints
+aside, goes from LVT or SLVT to RVT where its setup slack stays above 20 ps), since a swap keeps the routed wires:
+313 swaps, 5 undone; the endpoints at FF fell from 369 to 262, and the worst stayed at -24.4 ps, whose path cells
+were already RVT. It was not adopted.
+
+The router runs slower than run 85's, which converged in 1 h 20 min in all. Its first pass left about 50,000
+violations here, and the congestion behind that was not read.
+
 Not yet run
 -----------
 
-Clock tree, global and detailed routing, the ECO stage, final, views, ``signoff run`` and the own checks.
+The end of detailed routing, the ECO stage, final, views, ``signoff run`` and the own checks. The session's landing
+came first, and the run goes on from its stage digests in the next session: global routing is stamped, and detailed
+routing starts again unless it ends before the session does.
