@@ -785,7 +785,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 23,141 um2 of cells
      - `closure_run85.rst`
    * - 86
-     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone (RTL of 92ecc54: 32-entry install and DC response queues, fill order on ``dc_rd``; port register clocks centred in the clock tree stage); clock tree of 0fe03e1 (the first start at d187d71 stopped on FLW-0990), global route at 63d5a52, detailed route in its third optimization iteration (5,610 violations) at the session's landing
+     - ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone (RTL of 92ecc54: 32-entry install and DC response queues, fill order on ``dc_rd``; port register clocks centred in the clock tree stage); clock tree of 0fe03e1 (the first start at d187d71 stopped on FLW-0990), global route at 63d5a52, detailed route in its third optimization iteration (5,610 violations) when the run was lost with its machine
      - -70.9 (global route, its own parasitics)
      - -3.62
      - -49.3 ps (global route); one input port register left at -37.2 ps by the tree stage's repair
@@ -793,3 +793,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 5,610 (router, second optimization iteration)
      - 28,674 um2 design area after placement, macros included (27,428 in run 84)
      - `closure_run86.rst`
+   * - 87
+     - run 86 again in a clean clone: placement of d549b1d, the rest at 51291e7 (input hold endpoints on shared nets get a buffer of their own in the clock tree stage); in global route at the session's landing
+     - -0.3 (clock tree stage, placement estimates)
+     - 0.0
+     - +0.7 ps (clock tree stage, placement estimates)
+     -
+     -
+     -
+     - `closure_run87.rst`

@@ -1,11 +1,10 @@
-Run 86: the 32-entry queues and the port register clocks (in progress)
-======================================================================
+Run 86: the 32-entry queues and the port register clocks (not finished)
+=======================================================================
 
 Run 86 is ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of this repository. It
 is the layout of the RTL of 92ecc54: a fill that has waited goes ahead of later data reads on ``dc_rd``, the install
 queue and the queue of expected DC responses have 32 entries, the cache's write-back buffer is in scan group 1 and the
-core configuration in group 0. The record below gives what had finished when the session ended. The run goes on from
-its stage digests.
+core configuration in group 0. The record below gives what had finished when the run was lost.
 
 Stages
 ------
@@ -93,11 +92,12 @@ its driver keeps setup slack for the padding, so it never pads this register, wh
 
 * With a buffer of its own in front of that D pin (``insert_buffer -load_pins``), the same repair met the margin
   with one hold buffer: -49.4 ps (this probe's estimate) to +11.7 ps.
-* The procedure that the branch ``cts-hold-isolate`` (79ce14b) adds to ``flow/cts.tcl`` does this for every hold
+* The procedure that the branch ``cts-hold-isolate`` (79ce14b) added to ``flow/cts.tcl`` does this for every hold
   endpoint under the margin that an input port drives through a net with other loads, before the repair, and for
   every endpoint still under zero after it. On this database it found 291 such endpoints, 16 on shared nets; the
   repair then met the 15 ps margin everywhere with 65 more hold buffers, setup unchanged at -0.3 ps (placement
-  estimates). It has not been run through the flow; it is not on ``main``.
+  estimates). It was not run through the flow in run 86. The branch was lost with the machine, and 51291e7 puts the
+  same step on ``main`` for run 87.
 
 Global route
 ------------
@@ -131,9 +131,9 @@ were already RVT. It was not adopted.
 The router runs slower than run 85's, which converged in 1 h 20 min in all. Its first pass left about 50,000
 violations here, and the congestion behind that was not read.
 
-Not yet run
------------
+End of the run
+--------------
 
-The end of detailed routing, the ECO stage, final, views, ``signoff run`` and the own checks. The session's landing
-came first, and the run goes on from its stage digests in the next session: global routing is stamped, and detailed
-routing starts again unless it ends before the session does.
+The run did not end. Between the sessions of 31 December the machine was replaced, and the clone's build folder went
+with it, the detailed route still in its third iteration. Nothing after that point was read: no route result, ECO,
+sign-off or own check. Run 87 builds the same RTL again from a clean clone, with the hold step above on ``main``.
