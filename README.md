@@ -22,12 +22,9 @@ latencies of 60 to 120 cycles (`rate_sweep`). This changes the DC interface: the
 group 0, which keeps every group within 3.2% of a quarter of the 24,223 flops. The clock tree stage also centres the
 `clk` port registers on their mean arrival (`flow/port_leaves.tcl`).
 
-Run 86 was lost with its machine during its detailed route (`runs/closure_run86.rst`). Run 87 builds the same RTL
-again, `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, and is in progress
-(`runs/closure_run87.rst`). Its placement (of d549b1d) is clean in all three modes. Its clock tree (51291e7) gives
-hold endpoints on shared input nets a buffer of their own before the repair, and every endpoint left the stage above
-zero hold slack (run 86: -37.2 ps). The finished stages carry over to a later commit by their digests, as long as
-that commit changes none of their inputs.
+The last finished layout is run 85 of 3b3db42, whose RTL has neither of these mends. The layout of HEAD's RTL, run
+87 (`runs/closure_run87.rst`), had not finished when this commit landed. Its placement is clean in all three modes,
+and its clock tree stage leaves every endpoint above zero hold slack with the flow's wire estimates.
 
 The layout figures below come from run 85, `make signoff --record` of 3b3db42 (`runs/closure_run85.rst`), the layout
 of the RTL before 92ecc54. Its verdict:
@@ -101,16 +98,15 @@ Open, each with its figure in `signoff/pending` or in the table above:
   80 ps), and the scan clocks likewise. The far arms of the second-level stars arrive late.
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`), and the RTL is not changed to remove a mutant.
-- HEAD's RTL has no finished layout. Run 87 is in progress; until it ends, the layout rows above are of run 85 and
-  of the RTL before 92ecc54.
-- The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In runs
-  86 and 87 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers. How the routed
+- HEAD's RTL has no finished layout. The layout rows above are of run 85 and of the RTL before 92ecc54.
+- The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In run
+  87 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers. How the routed
   clock moves the figure is not known yet. The script builds its list of tree nets twice, in two near-copies of one
   loop.
 - The tree stage's hold repair in run 87 ended above zero everywhere but short of its 15 ps margin on one shift path
   (`compress.payload_8[148]` at SI), after about 10,000 iterations (RSZ-0064).
-- Global route read setup 67 ps worse in run 86 than in run 85 (-70.9 against -3.4 ps), and the detailed router
-  started from about 50,000 violations. Neither cause was read before run 86 was lost.
+- On HEAD's RTL, global route read setup 67 ps worse than in run 85 (-70.9 against -3.4 ps, run 86), and the
+  detailed router started from about 50,000 violations. Neither cause has been read.
 - `fill_order` checks the fill against reads offered more than 32 cycles after the first write, a bound taken from
   the specification's timelines, and its stalled step tries one fixed pattern of `dc_rd_ready` (one cycle in five).
 - No release run of run 85's record, and no whole `make signoff` of this RTL from an empty `build/` (run 84 reached
