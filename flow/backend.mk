@@ -42,8 +42,8 @@ $(STAMPS)/droute.digest: FORCE
 	@$(DIGEST) $@ $(SETTINGS):ROUTING
 
 $(STAMPS)/route.digest: FORCE
-	@$(DIGEST) $@ flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_extract.tcl ECO=$(ECO) \
-	    'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE)
+	@$(DIGEST) $@ flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/hold_isolate.tcl \
+	    ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -65,12 +65,16 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # The stage is on unless ECO=0 is given; off, the router's database goes to the fill stage as it is. After
 # repair_design, flow/eco.tcl repairs each net whose extracted slew still breaks the limit less the margin again, one
 # net at a time with shorter wires, since repair_design judges detoured routes by their Steiner estimate. Setup is
-# repaired by threshold swaps only. Hold buffers and resized cells crowd the compress stage, and the route of the
-# changed nets alone then stops on DRT-1231, so the stage repairs no hold and routes every signal net again from the
-# global routes in a session of its own (flow/eco_route.tcl). The runs behind these defaults are in runs/README.rst.
+# repaired by threshold swaps, then by sizing. Hold is repaired here as well, since the routed clock spreads beyond the
+# tree stage's estimate. The route of the changed nets alone stopped on DRT-1231 where hold buffers and resized cells
+# crowded the compress stage, so every signal net is routed again from the global routes in a session of its own
+# (flow/eco_route.tcl). The runs behind these defaults are in runs/README.rst.
 ECO ?= 1
-ECO_REPAIRS ?= design vt
+ECO_REPAIRS ?= design vt sizing hold
 ECO_ROUTE ?= all
+# The ECO's own extraction read hold at FF within 2 ps of sign-off's, and the route of every net moved setup by 4 ps
+# (run 85), so the hold margin here is smaller than the tree stage's.
+ECO_HOLD_MARGIN ?= 10
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
@@ -78,7 +82,7 @@ ifeq ($(ECO),1)
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_before ECO_ODB=5_2_route_pre_eco.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_before.spef ECO_LABEL=routed
 	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	    ECO_REPAIRS='$(ECO_REPAIRS)'
+	    ECO_REPAIRS='$(ECO_REPAIRS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	    ECO_ROUTE=$(ECO_ROUTE)
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb \

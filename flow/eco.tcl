@@ -12,9 +12,32 @@ foreach corner $::env(CORNERS) {
 }
 
 # CELLS BEFORE THE REPAIR
+# A cell's footprint is its master's name without the threshold flavour.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+}
+
+# LEGALIZING WHAT CHANGED
+# Cells that kept their footprint and place are locked, so that the legalizer moves only new and resized cells and
+# the routed wires of the rest stay valid.
+proc legalize_changed {block before} {
+  set locked [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # REPAIR
@@ -106,39 +129,34 @@ if {"sizing" in $repairs} {
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
+# HOLD
+# At run 87's global route, 1,228 verify.buffer registers missed hold at FF, launched by group 1's tree and captured
+# by group 2's, whose far arms arrive late once routed. The same repair on that database stuck at -10.6 ps on one
+# endpoint whose net also feeds setup-critical loads, so such endpoints get a buffer of their own first.
 if {"hold" in $repairs} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-}
-
-# LEGALIZE ONLY WHAT CHANGED
-# Cells that kept their footprint and place are locked, so that the legalizer moves only new and resized cells and
-# the routed wires of the rest stay valid. A cell's footprint is its master's name without the threshold flavour.
-proc footprint {master_name} {
-  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
-}
-foreach name [dict keys $before] {
-  dict set before $name [lreplace [dict get $before $name] 0 0 [footprint [lindex [dict get $before $name] 0]]]
-}
-set changed [list]
-set locked [list]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [footprint [[$inst getMaster] getName]]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  source [file join [file dirname [info script]] hold_isolate.tcl]
+  set ::hold_isolate_prefix eco_hold_isolate
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  # insert_buffer legalizes its buffer, which crashed (SIGFPE in the detailed placer) in a session that had not yet
+  # run detailed_placement.
+  legalize_changed $block $before
+  isolate_hold_pins "ECO, before hold repair" 0 $hold_margin 1
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[isolate_hold_pins "ECO, after hold repair" 0 0] > 0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+
+legalize_changed $block $before
 
 # The wires of every net on a changed or moved cell are removed, for ECO_ROUTE=changed.
 set nets [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [footprint [[$inst getMaster] getName]]} {
+    incr changed
+  }
   set moved [expr {![dict exists $before $name] || [dict get $before $name] ne
     [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]}]
   if {!$moved} continue
@@ -155,7 +173,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 961 "[llength $changed] cells new or resized, [dict size $nets] nets to route again."
+utl::info FLW 961 "$changed cells new or resized, [dict size $nets] nets to route again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The route runs in a session of its own (flow/eco_route.tcl).
