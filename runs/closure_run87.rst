@@ -1,9 +1,11 @@
-Run 87: run 86 again, with the input hold step in the clock tree stage (in progress)
-====================================================================================
+Run 87: run 86 again, with hold steps in the clock tree and ECO stages (not finished)
+=====================================================================================
 
 Run 86 was lost with its machine in the detailed route. Run 87 is the same command, ``make signoff THREADS=8
 ROUTE_THREADS=14 SIGNOFF_ARGS=--record``, in a clean clone, on the same RTL (92ecc54). The placement is ``make place``
-of d549b1d; the rest runs at 51291e7, whose only flow change is the clock tree stage's hold step below (FLW-0996).
+of d549b1d. The clock tree stage, global route and detailed route ran at 51291e7, whose only flow change is the
+clock tree stage's hold step below (FLW-0996). The ECO stage runs at a4f7454, which adds sizing and hold repair
+to it (below).
 
 Stages
 ------
@@ -16,7 +18,15 @@ synthesis to placement     06:25 to 07:16   ``make place THREADS=8`` of d549b1d;
                                             clean in ``func``, ``shift`` and ``capture``
 clock tree                 07:16 to 07:52   35 min 49 s; port register step as in run 86; hold step and
                                             repair below
-global route               from 07:53
+global route               07:52 to 09:04   1 h 12 min; no overflow after 19 extra iterations (21 min in
+                                            the router); 1,933,392 um; setup repair from -147.3 ps
+detailed route             09:04 to 10:34   fourteen threads; 50,144, 7,817, 5,753, 113, 1 and 0
+                                            violations
+ECO stage, 51291e7         10:34 to 10:46   extraction before the ECO (below); the ECO session with the
+                                            old repairs (``design vt``) was stopped
+ECO stage, a4f7454         from 10:51       extraction 10:51 to 10:57; ECO session 10:57 to 11:20 (below);
+                                            route of every signal net from 11:20, in progress at the
+                                            session's landing
 ========================== ================ ==============================================================
 
 Hold repair after the tree
@@ -67,3 +77,43 @@ against 187.2 ps for the launch at FF. Most of that comes from group 2's second-
 ``group2_mux_tree_3`` (49.5 fF, 63.1 ps) and the one below it (50.8 ps). The clock tree stage read every endpoint
 above zero with its M5 clock wire estimate. Routed, the far arms of the second-level stars arrive late, as in run 85
 (117.3 ps of ``clk`` skew at SS there). The tree stage's hold buffers number 12,343 here.
+
+Routed, before the ECO
+----------------------
+
+The ECO stage's own extraction of the detailed route, in OpenROAD's slow and fast corners::
+
+    [INFO FLW-0960] routed, slow: setup -142.3 ps, hold -20.7 ps, setup TNS -6.8 ns, hold TNS -0.2 ns
+    [INFO FLW-0960] routed, fast: setup 92.6 ps, hold -37.9 ps, setup TNS 0.0 ns, hold TNS -11.4 ns
+
+Run 85 read -51.4 ps of setup and -25.0 ps of hold at FF at the same point. The ECO stage of 51291e7 repaired slew and
+setup by threshold swaps only. On these figures and the probes at global route, a4f7454 adds sizing after the swaps,
+and hold repair at a 10 ps margin with the endpoint step of ``flow/hold_isolate.tcl`` (the tree stage's, limited to
+endpoints whose driver lacks the setup slack for the padding). A probe of that hold step on the global route's
+database (global routes' parasitics) went from -37.6 ps to +10.0 ps on every endpoint, six endpoints having a buffer
+of their own, and setup stayed at -90.2 ps. Right after the six buffers went in, that probe read -469.1 ps of setup,
+before the repair's own update of the parasitics. The cause of that reading was not found.
+
+ECO session
+-----------
+
+=============================== ==================================================================================
+step                            result
+=============================== ==================================================================================
+slew and capacitance            63 nets repaired again with wires of at most 40 um (FLW-0968)
+setup by threshold swaps        229 endpoints; 381 swaps; -142.3 to -32.3 ps, 4 endpoints left (RSZ-0062)
+setup by sizing                 1 cell sized up; +0.1 ps by the repair's count
+hold, 10 ps margin              1,967 endpoints under the margin, 1 given a buffer of its own; the repair met the
+                                margin (+10.0 ps) with 0.5% more cell area; none under zero after it
+legalization                    2,337 cells new or resized, at most 14.4 um moved
+=============================== ==================================================================================
+
+The repairs after the threshold swaps see no parasitics on the nets that the swaps' session changed
+(``EST-0027``), so their figures are estimates until the extraction after the ECO.
+
+Not yet run
+-----------
+
+The ECO route of every signal net, the extraction after it, fill, final, views, ``signoff run`` and the own checks.
+The session landed while the route ran, and the route stage has no stamp, so the next start of the same command
+repeats the extraction and the ECO session before the route.
