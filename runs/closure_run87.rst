@@ -91,8 +91,10 @@ setup by threshold swaps only. On these figures and the probes at global route, 
 and hold repair at a 10 ps margin with the endpoint step of ``flow/hold_isolate.tcl`` (the tree stage's, limited to
 endpoints whose driver lacks the setup slack for the padding). A probe of that hold step on the global route's
 database (global routes' parasitics) went from -37.6 ps to +10.0 ps on every endpoint, six endpoints having a buffer
-of their own, and setup stayed at -90.2 ps. Right after the six buffers went in, that probe read -469.1 ps of setup,
-before the repair's own update of the parasitics. The cause of that reading was not found.
+of their own, and setup stayed at -90.2 ps. Right after the six buffers went in, ``report_worst_slack`` in that
+probe read -469.1 ps of setup. A second probe, with the same six buffers, reported the worst setup path at -90.2 ps
+with ``report_checks``, on the same path as before them. The cause of the first reading was not found. Four of the six
+buffers sit on ``compress`` registers, one on a ``verify.word_select`` register and one on a ``write_in`` SI pin.
 
 ECO session
 -----------
