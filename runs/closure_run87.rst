@@ -25,8 +25,8 @@ detailed route             09:04 to 10:34   fourteen threads; 50,144, 7,817, 5,7
 ECO stage, 51291e7         10:34 to 10:46   extraction before the ECO (below); the ECO session with the
                                             old repairs (``design vt``) was stopped
 ECO stage, a4f7454         from 10:51       extraction 10:51 to 10:57; ECO session 10:57 to 11:20 (below);
-                                            route of every signal net from 11:20, in progress at the
-                                            session's landing
+                                            route of every signal net from 11:20: 52,500, 8,385, 6,049,
+                                            151, 16, 14, 14 and 0 violations; extraction after it
 ========================== ================ ==============================================================
 
 Hold repair after the tree
@@ -113,9 +113,20 @@ legalization                    2,337 cells new or resized, at most 14.4 um move
 The repairs after the threshold swaps see no parasitics on the nets that the swaps' session changed
 (``EST-0027``), so their figures are estimates until the extraction after the ECO.
 
+After the ECO
+-------------
+
+The route of every net with the ECO's 2,337 changes converged to no violations. The extraction after it read::
+
+    [INFO FLW-0960] after the ECO, slow: setup -103.7 ps, hold 10.7 ps, setup TNS -6.2 ns, hold TNS 0.0 ns
+    [INFO FLW-0960] after the ECO, fast: setup 75.5 ps, hold -15.2 ps, setup TNS 0.0 ns, hold TNS -0.1 ns
+
+Hold at FF went from -37.9 ps (TNS -11.4 ns) to -15.2 ps (TNS -0.1 ns). Setup at SS went from -142.3 to -103.7 ps,
+against the ECO session's own count of +0.1 ps, so the route of every net gave back most of what the repair
+estimated. Those paths were not read before the landing.
+
 Not yet run
 -----------
 
-The ECO route of every signal net, the extraction after it, fill, final, views, ``signoff run`` and the own checks.
-The session landed while the route ran, and the route stage has no stamp, so the next start of the same command
-repeats the extraction and the ECO session before the route.
+Fill, final, views, ``signoff run`` and the own checks. The route stage is stamped, so the next start of the same
+command begins at fill.

@@ -23,10 +23,9 @@ group 0, which keeps every group within 3.2% of a quarter of the 24,223 flops. T
 `clk` port registers on their mean arrival (`flow/port_leaves.tcl`).
 
 The last finished layout is run 85 of 3b3db42, whose RTL has neither of these mends. The layout of HEAD's RTL, run
-87 (`runs/closure_run87.rst`), had not finished when this commit landed. Its detailed route has no violations. The
-ECO stage's extraction of it read -142.3 ps of setup at SS and -37.9 ps of hold at FF, and the ECO session (setup by
-threshold swaps and sizing, hold at a 10 ps margin) met both by its own count. The ECO's route of every net, the
-extraction after it and sign-off had not run.
+87 (`runs/closure_run87.rst`), had not finished when this commit landed. Its ECO route (a4f7454) has no violations,
+and the ECO's own extraction reads -103.7 ps of setup at SS and -15.2 ps of hold at FF. Fill, final and sign-off
+have not run on it.
 
 The layout figures below come from run 85, `make signoff --record` of 3b3db42 (`runs/closure_run85.rst`), the layout
 of the RTL before 92ecc54. Its verdict:
@@ -93,7 +92,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Timing after routing (`slack`): setup -55.3 ps at SS on 48 endpoints, from a high-fanout select in `verify` that
   is buffered as a chain, and hold in every mode and corner, worst -25.9 ps at FF. Hold is repaired after the tree
   against placement estimates of the clock, and the routed clock spreads further. Run 85's ECO stage repaired no
-  hold. Since a4f7454 it does, and its route with the hold buffers has not yet been seen to finish (run 87).
+  hold. Since a4f7454 it does, and its route with the hold buffers routed clean in run 87.
 - Port register skew (`clocks`): 79 of 1,341 `clk` port registers lie more than 47.15 ps from the mean at SS (worst
   50.1 ps). Every port register met it on the RTL before bb3f0c9 (run 76).
 - The clock tree (`scripts/clock_tree_report.sh`): 395.4 ps of insertion and 117.3 ps of skew at SS (350 ps and
@@ -109,7 +108,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
   (`compress.payload_8[148]` at SI), after about 10,000 iterations (RSZ-0064).
 - The routed clock spreads further than the tree stage's estimate. In run 87 at global route, 1,228 `verify.buffer`
   registers missed hold at FF: launched by group 1's tree and captured by group 2's, whose far arms arrive late. The
-  ECO stage now repairs hold for this reason. Its route of every net with these buffers has not yet finished.
+  ECO stage now repairs hold for this reason. In run 87 that took hold at FF from -37.9 to -15.2 ps, and setup at SS
+  read -103.7 ps after the ECO's route.
 - `flow/cts.tcl` holds its own copy of the hold endpoint procedure of `flow/hold_isolate.tcl`, since changing the
   tree stage under run 87 would rebuild it. Both copies stay until that stage is next changed.
 - On HEAD's RTL, global route read setup 67 ps worse than in run 85 (-70.9 against -3.4 ps, run 86), and the
