@@ -421,8 +421,8 @@ Hold is repaired after the clock tree against placement estimates of the clock, 
 Global route repairs setup only. In run 85 the ECO stage on the routed database repaired slew and capacitance, repaired
 again the 49 routed nets whose extracted slew still broke the limit less its margin, one net at a time with shorter
 wires, swapped the threshold voltage of 181 cells for setup and routed every signal net again. It repaired no hold.
-Since a4f7454 the ECO stage also sizes cells for setup and repairs hold at a 10 ps margin, which no finished run has
-yet used.
+The flow's ECO stage now also sizes cells for setup and repairs hold at a 10 ps margin, and after its route swaps
+thresholds for setup again with that route's extraction. No finished run has yet used these steps.
 The flow's slew and capacitance repair works with margins of 20% and 10%. The attempts at a later repair of hold or
 setup are described in the run records.
 

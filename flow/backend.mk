@@ -22,6 +22,7 @@ final: $(STAMPS)/final
 $(STAMPS)/cts.digest: FORCE
 	@$(DIGEST) $@ flow/cts_prepare.tcl flow/clusters.tcl flow/clock_gate_clones.tcl flow/cts.tcl \
 	    flow/clock_trunk.tcl flow/clock_group_balance.tcl flow/clock_balance.tcl flow/port_leaves.tcl flow/scan_common.tcl flow/scan_reorder.tcl \
+	    flow/hold_isolate.tcl \
 	    $(SETTINGS):CLOCK_TREE
 
 $(STAMPS)/cts: $(STAMPS)/cts.digest $(STAMPS)/place
@@ -43,7 +44,9 @@ $(STAMPS)/droute.digest: FORCE
 
 $(STAMPS)/route.digest: FORCE
 	@$(DIGEST) $@ flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/hold_isolate.tcl \
-	    ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	    flow/eco_swap.tcl flow/eco_timing.tcl ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
+	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -59,22 +62,28 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 	mv $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-# The ECO stage repairs the routed database with its extracted parasitics and routes it again. It
-# writes the database that the fill stage takes. The extractions before and after run in sessions of their own,
-# which write no database (see flow/eco_extract.tcl).
-# The stage is on unless ECO=0 is given; off, the router's database goes to the fill stage as it is. After
-# repair_design, flow/eco.tcl repairs each net whose extracted slew still breaks the limit less the margin again, one
-# net at a time with shorter wires, since repair_design judges detoured routes by their Steiner estimate. Setup is
-# repaired by threshold swaps, then by sizing. Hold is repaired here as well, since the routed clock spreads beyond the
-# tree stage's estimate. The route of the changed nets alone stopped on DRT-1231 where hold buffers and resized cells
-# crowded the compress stage, so every signal net is routed again from the global routes in a session of its own
-# (flow/eco_route.tcl). The runs behind these defaults are in runs/README.rst.
+# The ECO stage repairs the routed database with its extracted parasitics and routes it again. It writes the database
+# that the fill stage takes. The extractions before and after run in sessions of their own, which write no database
+# (see flow/eco_extract.tcl). The stage is on unless ECO=0 is given; off, the router's database goes to the fill stage
+# as it is. After repair_design, flow/eco.tcl repairs each net whose extracted slew still breaks the limit less the
+# margin again, one net at a time with shorter wires, since repair_design judges detoured routes by their Steiner
+# estimate. Setup is repaired by threshold swaps, then by sizing, and after the route by threshold swaps again
+# (flow/eco_swap.tcl). Hold is repaired here as well, since the routed clock spreads beyond the tree stage's estimate.
+# The route of the changed nets alone stopped on DRT-1231 where hold buffers and resized cells crowded the compress
+# stage, so every signal net is routed again from the global routes in a session of its own (flow/eco_route.tcl). The
+# runs behind these defaults are in runs/README.rst.
 ECO ?= 1
 ECO_REPAIRS ?= design vt sizing hold
 ECO_ROUTE ?= all
 # The ECO's own extraction read hold at FF within 2 ps of sign-off's, and the route of every net moved setup by 4 ps
 # (run 85), so the hold margin here is smaller than the tree stage's.
 ECO_HOLD_MARGIN ?= 10
+# After the ECO's route, threshold swaps repair setup with that route's extraction (flow/eco_swap.tcl), which needs
+# no further route. Run 87's ECO session counted +0.1 ps of setup at SS and its route read -103.7 ps, where run 85's
+# ECO (threshold swaps alone, no hold buffers) moved setup by 4 ps through the same route, so the margin covers that.
+ECO_SWAP_MARGIN ?= 5
+ECO_SWAP_ROUNDS ?= 4
+ECO_SWAP_HOLD_FLOOR ?= 15
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
@@ -87,6 +96,10 @@ ifeq ($(ECO),1)
 	    ECO_ROUTE=$(ECO_ROUTE)
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_LABEL="after the ECO"
+	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap ECO_ODB=5_2_route.odb \
+	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
+	    ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
+	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_OUT_ODB=5_2_route.odb
 else
 	cp $(BACKEND_RESULTS)/5_2_route_pre_eco.odb $(BACKEND_RESULTS)/5_2_route.odb
 endif

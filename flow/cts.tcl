@@ -100,35 +100,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # HOLD REPAIR
-# The repair pads a net only where its driver has the setup slack to spare for every load. An input buffer that
-# drives a port register's D and also compare gates with less setup slack is never padded, and run 86's repair spent
-# about 6,000 iterations on one such endpoint (write_in.port_addr[9], -37.2 ps, 20.4 ps of setup slack on the
-# compare gates). Such an endpoint gets a buffer of its own in front of its pin first, so that the repair can pad that
-# branch alone. only_ports limits the step to paths that start at an input port; slack_max is in ps.
-set ::hold_isolate_index 0
-proc isolate_hold_pins {label only_ports slack_max} {
-  set pins [list]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max $slack_max] {
-    set start [get_full_name [get_property $path_end startpoint]]
-    if {$only_ports && [string first / $start] >= 0} continue
-    lappend pins [get_property $path_end endpoint]
-  }
-  set count 0
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 3} continue
-    # Without -buffer_name and -net_name, insert_buffer crashed in a probe (signal 11 in makeNewInstName).
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-      -buffer_name hold_isolate_${::hold_isolate_index} -net_name hold_isolate_net_${::hold_isolate_index}
-    incr ::hold_isolate_index
-    incr count
-  }
-  utl::info FLW 996 "$label: [llength $pins] hold endpoints under $slack_max ps, $count given a buffer of their own."
-  return $count
-}
+# An input buffer that drives a port register's D and also compare gates with less setup slack is never padded by the
+# repair, so such an endpoint first gets a buffer of its own (flow/hold_isolate.tcl). Here the step takes only paths
+# that start at an input port; slack_max is in ps.
+source [file join [file dirname [info script]] hold_isolate.tcl]
 
 isolate_hold_pins "before hold repair" 1 $::env(HOLD_SLACK_MARGIN)
 detailed_placement

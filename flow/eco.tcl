@@ -7,9 +7,8 @@ set block [ord::get_db_block]
 
 # PARASITICS FROM THE ROUTED WIRES
 # flow/eco_extract.tcl extracted them in a session of its own (see there why this session does not extract).
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
-}
+source [file join [file dirname [info script]] eco_timing.tcl]
+read_extraction $::env(RESULTS_DIR)/5_2_eco_before.spef
 
 # CELLS BEFORE THE REPAIR
 # A cell's footprint is its master's name without the threshold flavour.

@@ -9,14 +9,6 @@ set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
-# Both corners read the same extraction, once each. Read once with several corners loaded, the fast corner kept the
-# slow corner's parasitics.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-foreach name $::env(CORNERS) {
-  utl::info FLW 960 [format "%s, %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ns, hold TNS %.1f ns" \
-    $::env(ECO_LABEL) $name [sta::worst_slack -max -corner $name] [sta::worst_slack -min -corner $name] \
-    [expr {[sta::total_negative_slack -max -corner $name] / 1000.0}] \
-    [expr {[sta::total_negative_slack -min -corner $name] / 1000.0}]]
-}
+source [file join [file dirname [info script]] eco_timing.tcl]
+read_extraction $::env(ECO_SPEF)
+report_corners $::env(ECO_LABEL)

@@ -22,13 +22,12 @@ latencies of 60 to 120 cycles (`rate_sweep`). This changes the DC interface: the
 group 0, which keeps every group within 3.2% of a quarter of the 24,223 flops. The clock tree stage also centres the
 `clk` port registers on their mean arrival (`flow/port_leaves.tcl`).
 
-The last finished layout is run 85 of 3b3db42, whose RTL has neither of these mends. The layout of HEAD's RTL, run
-87 (`runs/closure_run87.rst`), had not finished when this commit landed. Its ECO route (a4f7454) has no violations,
-and the ECO's own extraction reads -103.7 ps of setup at SS and -15.2 ps of hold at FF. Fill, final and sign-off
-have not run on it.
+The last finished layout is run 85 of 3b3db42, whose RTL has neither of these mends. HEAD's RTL has no finished
+layout: run 87 (`runs/closure_run87.rst`) routed it clean through the ECO stage, and its build folder was lost with
+its machine before fill, final and sign-off.
 
 The layout figures below come from run 85, `make signoff --record` of 3b3db42 (`runs/closure_run85.rst`), the layout
-of the RTL before 92ecc54. Its verdict:
+of the RTL before 92ecc54, whose ECO stage ran `ECO_REPAIRS = design vt`. Its verdict:
 
     SIGNOFF FAIL gordes_itu (not signed off): 24 passed; failed: clocks, rebuilt; open: mutants, slack;
     not applicable: lock, frozen, antenna, levels, faults, record
@@ -38,8 +37,10 @@ registers at SS (pending). Setup and hold (`slack`) and `mutants` are on the pen
 (`runs/signoff.csv`) and views (`views/`) are committed and are not of HEAD's RTL. No release run of this RTL has been
 made. The last release, 7c837b1 (release run 76), is of the RTL before bb3f0c9.
 
-The ECO stage on the routed database repairs slew and capacitance, swaps thresholds for setup, and routes every
-signal net again from the global routes (`ECO_REPAIRS = design vt`, `ECO_ROUTE = all`).
+The ECO stage on the routed database repairs slew and capacitance, repairs setup by threshold swaps and then by
+sizing, repairs hold to a 10 ps margin (`ECO_HOLD_MARGIN`), and routes every signal net again from the global routes
+(`ECO_REPAIRS = design vt sizing hold`, `ECO_ROUTE = all`). After that route it swaps thresholds for setup once more
+with the route's own extraction, which needs no further route (`flow/eco_swap.tcl`, `ECO_SWAP_MARGIN = 5` ps).
 
 ## Targets and results
 
@@ -110,8 +111,6 @@ Open, each with its figure in `signoff/pending` or in the table above:
   registers missed hold at FF: launched by group 1's tree and captured by group 2's, whose far arms arrive late. The
   ECO stage now repairs hold for this reason. In run 87 that took hold at FF from -37.9 to -15.2 ps, and setup at SS
   read -103.7 ps after the ECO's route.
-- `flow/cts.tcl` holds its own copy of the hold endpoint procedure of `flow/hold_isolate.tcl`, since changing the
-  tree stage under run 87 would rebuild it. Both copies stay until that stage is next changed.
 - On HEAD's RTL, global route read setup 67 ps worse than in run 85 (-70.9 against -3.4 ps, run 86), and the
   detailed router started from about 50,000 violations. Neither cause has been read.
 - `fill_order` checks the fill against reads offered more than 32 cycles after the first write, a bound taken from
@@ -121,8 +120,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - CI time: the landing CI of 3b3db42 took 44 min 51 s against the 20 aimed at (`runs/ci_time.rst`).
 - No bench step reaches the look-ahead lookup between head installs with a younger tag replacing the head during it,
   and neither ordering model has those lookups.
-- The ECO session warns `EST-0027 no estimated parasitics` before its threshold swaps. Whether the swaps saw the
-  extraction on the nets that `repair_design` changed was not read.
+- The ECO session warns `EST-0027 no estimated parasitics` before its threshold swaps, and its repairs time the nets
+  that a move changed without their wires, so its own setup count is optimistic (run 87: +0.1 ps counted, -103.7 ps
+  after its route). The swap session after the route reads the extraction again after each round of swaps.
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
   as the SRAMs' whole power, so sign-off's functional power counts the macros twice.
 - Eight hash lanes do not elaborate at the top level (see the specification's limitations).
@@ -158,7 +158,7 @@ ROUTE_THREADS=14`).
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold`; the default is `design vt`. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold` (to `ECO_HOLD_MARGIN`, 10 ps); the default is `design vt sizing hold`. After the ECO's route, `flow/eco_swap.tcl` swaps thresholds for setup to `ECO_SWAP_MARGIN` (5 ps) with that route's extraction. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
