@@ -46,7 +46,8 @@ $(STAMPS)/route.digest: FORCE
 	@$(DIGEST) $@ flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/hold_isolate.tcl \
 	    flow/eco_swap.tcl flow/eco_timing.tcl ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
-	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR)
+	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) \
+	    ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -81,9 +82,13 @@ ECO_HOLD_MARGIN ?= 10
 # After the ECO's route, threshold swaps repair setup with that route's extraction (flow/eco_swap.tcl), which needs
 # no further route. Run 87's ECO session counted +0.1 ps of setup at SS and its route read -103.7 ps, where run 85's
 # ECO (threshold swaps alone, no hold buffers) moved setup by 4 ps through the same route, so the margin covers that.
+# Then hold misses get slower flavours on their short paths where setup keeps ECO_SWAP_SETUP_FLOOR ps; run 87
+# read -15.2 ps of hold at FF after the ECO's route (hold TNS -0.1 ns) against +10.0 ps by the ECO session's count.
 ECO_SWAP_MARGIN ?= 5
-ECO_SWAP_ROUNDS ?= 4
 ECO_SWAP_HOLD_FLOOR ?= 15
+ECO_SWAP_HOLD_MARGIN ?= 2
+ECO_SWAP_SETUP_FLOOR ?= 30
+ECO_SWAP_ROUNDS ?= 4
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
@@ -99,7 +104,8 @@ ifeq ($(ECO),1)
 	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap ECO_ODB=5_2_route.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
 	    ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
-	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_OUT_ODB=5_2_route.odb
+	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) \
+	    ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR) ECO_OUT_ODB=5_2_route.odb
 else
 	cp $(BACKEND_RESULTS)/5_2_route_pre_eco.odb $(BACKEND_RESULTS)/5_2_route.odb
 endif

@@ -1,4 +1,4 @@
-# Threshold swaps for setup on the database after the ECO's route, in a session of its own.
+# Threshold swaps for setup and hold on the database after the ECO's route, in a session of its own.
 # The kit's threshold flavours of a cell differ only in the implant layer, so a swapped cell keeps its footprint,
 # place and pins, and the routed wires and their extraction (ECO_SPEF, written by flow/eco_extract.tcl on ECO_ODB)
 # stay valid. The step needs no route, and it times with the routed parasitics that sign-off's extraction also sees.
@@ -25,54 +25,78 @@ set start [masters $block]
 # THE SWAPS
 # repair_timing is not used here: in a probe on a small routed block, its threshold swaps removed the detailed wires
 # of 120 of 460 nets (the global router's incremental update), and without an incremental global route started it
-# crashed (signal 11 in addDirtyNet). replace_cell kept every wire and the extraction of the nets around the cell.
-# Each round takes the worst path of each endpoint under the margin at the slow corner, worst first, and gives each
-# cell on its data path, the launching register included and the capturing one left out, the next faster flavour
-# (R to L, L to SL), unless that flavour is barred or one of the cell's outputs has less than ECO_SWAP_HOLD_FLOOR ps
-# of hold slack in a corner. Rounds go on while an endpoint is under the margin and the round before swapped a cell.
-set faster {R L L SL}
-set margin $::env(ECO_SWAP_MARGIN)
-set hold_floor $::env(ECO_SWAP_HOLD_FLOOR)
-for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-               -slack_max $margin -sort_by_slack]
-  if {[llength $paths] == 0} break
-  # The path objects do not outlive a change to the netlist (a swap among them crashed the session with signal 11),
-  # so the cells are listed first and swapped after.
-  set cells [list]
-  set seen [dict create]
-  foreach path_end $paths {
-    foreach point [lrange [get_property $path_end points] 0 end-1] {
-      set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$inst eq "" || [dict exists $seen [get_full_name $inst]]} continue
-      dict set seen [get_full_name $inst] 1
-      lappend cells $inst
-    }
+# crashed (signal 11 in addDirtyNet). replace_cell kept every wire.
+# A round takes the worst path of each endpoint under its target, worst first, and gives each cell on its data path,
+# the launching register included and the capturing one left out, the next flavour in the given direction, unless
+# that flavour is barred or one of the cell's outputs would be left short on the other check: under guard_floor ps
+# of slack for the opposite delay in any corner. Rounds go on while an endpoint is under the target and the round
+# before swapped a cell.
+# Paths and slacks are the worst over the corners.
+#   setup: faster flavours (R to L, L to SL), guarded by hold slack;
+#   hold:  slower flavours (SL to L, L to R), guarded by setup slack.
+proc swap_rounds {check target guard_floor rounds} {
+  if {$check eq "setup"} {
+    set next {R L L SL}
+    set path_delay max
+    set guard_property slack_min
+  } else {
+    set next {SL L L R}
+    set path_delay min
+    set guard_property slack_max
   }
-  set swaps 0
-  foreach inst $cells {
-    set master [get_property $inst ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} continue
-    if {![dict exists $faster $flavour]} continue
-    set target ${stem}[dict get $faster $flavour]
-    set lib_cell [get_lib_cells -quiet */$target]
-    if {$lib_cell eq "" || [get_property [lindex $lib_cell 0] dont_use]} continue
-    set guarded 0
-    foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-      set hold [get_property $out slack_min]
-      if {[string is double -strict $hold] && $hold < $hold_floor} {
-        set guarded 1
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay $path_delay -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+    if {[llength $paths] == 0} break
+    # The path objects do not outlive a change to the netlist (a swap among them crashed the session with signal
+    # 11), so the cells are listed first and swapped after.
+    set cells [list]
+    set seen [dict create]
+    foreach path_end $paths {
+      foreach point [lrange [get_property $path_end points] 0 end-1] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst eq "" || [dict exists $seen [get_full_name $inst]]} continue
+        dict set seen [get_full_name $inst] 1
+        lappend cells $inst
       }
     }
-    if {$guarded} continue
-    replace_cell $inst $target
-    incr swaps
+    # The guards are read before any swap, since a swapped cell's nets lose their extraction in the session until it
+    # is read again (in a probe on a small block, hold at the slow corner read 38.8 ps after the swaps and 15.3 ps
+    # with the extraction read again).
+    set moves [list]
+    foreach inst $cells {
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $inst ref_name] -> stem flavour]} continue
+      if {![dict exists $next $flavour]} continue
+      set master ${stem}[dict get $next $flavour]
+      set lib_cell [get_lib_cells -quiet */$master]
+      if {$lib_cell eq "" || [get_property [lindex $lib_cell 0] dont_use]} continue
+      set guarded 0
+      foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $out $guard_property]
+        if {[string is double -strict $slack] && $slack < $guard_floor} {
+          set guarded 1
+        }
+      }
+      if {!$guarded} {
+        lappend moves [list $inst $master]
+      }
+    }
+    foreach move $moves {
+      replace_cell {*}$move
+    }
+    set swaps [llength $moves]
+    if {$swaps == 0} break
+    read_extraction $::env(ECO_SPEF)
+    incr total $swaps
+    report_corners "$check swap round $round ([llength $paths] endpoints under $target ps, $swaps swaps)"
   }
-  report_corners "after swap round $round ([llength $paths] endpoints under $margin ps, $swaps swaps)"
-  if {$swaps == 0} break
+  return $total
 }
-read_extraction $::env(ECO_SPEF)
-report_corners "after the swaps, extraction read again"
+
+set setup_swaps [swap_rounds setup $::env(ECO_SWAP_MARGIN) $::env(ECO_SWAP_HOLD_FLOOR) $::env(ECO_SWAP_ROUNDS)]
+set hold_swaps [swap_rounds hold $::env(ECO_SWAP_HOLD_MARGIN) $::env(ECO_SWAP_SETUP_FLOOR) $::env(ECO_SWAP_ROUNDS)]
+utl::info FLW 1004 "Threshold swaps after the ECO's route: $setup_swaps for setup, $hold_swaps for hold."
 
 # A swap that changed anything but the threshold flavour would invalidate the routed wires, so it stops the stage.
 # ECO_SWAP_TEST_REPLACE ("instance master") replaces one cell before this check, only to see the check fail.
@@ -84,18 +108,18 @@ set swapped 0
 set after [masters $block]
 dict for {name master} $after {
   if {![dict exists $start $name]} {
-    utl::error FLW 978 "The swap session added the cell $name ($master)."
+    utl::error FLW 1000 "The swap session added the cell $name ($master)."
   }
   set old [dict get $start $name]
   if {$old eq $master} continue
   if {[regsub {_ASAP7_75t_(R|L|SL)$} $old {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]} {
-    utl::error FLW 979 "The swap session changed $name from $old to $master, not a threshold swap."
+    utl::error FLW 1001 "The swap session changed $name from $old to $master, not a threshold swap."
   }
   incr swapped
 }
 if {[dict size $start] != [dict size $after]} {
-  utl::error FLW 980 "The swap session removed [expr {[dict size $start] - [dict size $after]}] cells."
+  utl::error FLW 1002 "The swap session removed [expr {[dict size $start] - [dict size $after]}] cells."
 }
-utl::info FLW 981 "$swapped cells swapped to another threshold flavour after the ECO's route."
+utl::info FLW 1003 "$swapped cells swapped to another threshold flavour after the ECO's route."
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT_ODB)
