@@ -15,7 +15,7 @@ BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 .PHONY: cts route final ir-shift
 
 cts: $(STAMPS)/cts
-route: $(STAMPS)/route
+route: $(STAMPS)/swap
 final: $(STAMPS)/final
 
 # CLOCK TREE
@@ -44,10 +44,13 @@ $(STAMPS)/droute.digest: FORCE
 
 $(STAMPS)/route.digest: FORCE
 	@$(DIGEST) $@ flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/hold_isolate.tcl \
-	    flow/eco_swap.tcl flow/eco_timing.tcl ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
-	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) \
-	    ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR)
+	    flow/eco_timing.tcl ECO=$(ECO) 'ECO_REPAIRS=$(ECO_REPAIRS)' ECO_ROUTE=$(ECO_ROUTE) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(STAMPS)/swap.digest: FORCE
+	@$(DIGEST) $@ flow/eco_swap.tcl flow/eco_timing.tcl ECO=$(ECO) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
+	    ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) \
+	    ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -101,13 +104,22 @@ ifeq ($(ECO),1)
 	    ECO_ROUTE=$(ECO_ROUTE)
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb \
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_LABEL="after the ECO"
-	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap ECO_ODB=5_2_route.odb \
-	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
-	    ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
-	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) \
-	    ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR) ECO_OUT_ODB=5_2_route.odb
+	mv $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_eco.odb
 else
-	cp $(BACKEND_RESULTS)/5_2_route_pre_eco.odb $(BACKEND_RESULTS)/5_2_route.odb
+	cp $(BACKEND_RESULTS)/5_2_route_pre_eco.odb $(BACKEND_RESULTS)/5_2_route_eco.odb
+endif
+	touch $@
+
+# The threshold swaps after the ECO's route are a stage of their own, so that a change to them reruns no route.
+$(STAMPS)/swap: $(STAMPS)/swap.digest $(STAMPS)/route
+ifeq ($(ECO),1)
+	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap ECO_ODB=5_2_route_eco.odb \
+	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
+	    ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) \
+	    ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR) \
+	    ECO_OUT_ODB=5_2_route.odb
+else
+	cp $(BACKEND_RESULTS)/5_2_route_eco.odb $(BACKEND_RESULTS)/5_2_route.odb
 endif
 	$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
@@ -116,7 +128,7 @@ endif
 $(STAMPS)/final.digest: FORCE
 	@$(DIGEST) $@ flow/final_report.tcl $(SETTINGS):FINAL_REPORT
 
-$(STAMPS)/final: $(STAMPS)/final.digest $(STAMPS)/route
+$(STAMPS)/final: $(STAMPS)/final.digest $(STAMPS)/swap
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	python3 flow/scan_chains.py $(BACKEND_RESULTS)/6_final.v $(BACKEND_RESULTS)/scan.chains
 	touch $@
