@@ -794,7 +794,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 28,674 um2 design area after placement, macros included (27,428 in run 84)
      - `closure_run86.rst`
    * - 87
-     - run 86 again in a clean clone: placement of d549b1d; clock tree, global and detailed route at 51291e7 (input hold endpoints on shared nets get a buffer of their own in the clock tree stage); ECO stage at a4f7454 (sizing and hold repair added), routed clean; fill, final and sign-off not run
+     - run 86 again in a clean clone: placement of d549b1d; clock tree, global and detailed route at 51291e7 (input hold endpoints on shared nets get a buffer of their own in the clock tree stage); ECO stage at a4f7454 (sizing and hold repair added), routed clean; lost with its machine during fill and final, before sign-off
      - -103.7 after the ECO (own extraction); -142.3 before it; -90.2 at global route
      - -6.2
      - -15.2 ps at FF after the ECO (TNS -0.1 ns); -37.9 ps before it

@@ -1,5 +1,5 @@
-Run 87: run 86 again, with hold steps in the clock tree and ECO stages (not finished)
-=====================================================================================
+Run 87: run 86 again, with hold steps in the clock tree and ECO stages (lost after the ECO stage)
+==================================================================================================
 
 Run 86 was lost with its machine in the detailed route. Run 87 is the same command, ``make signoff THREADS=8
 ROUTE_THREADS=14 SIGNOFF_ARGS=--record``, in a clean clone, on the same RTL (92ecc54). The placement is ``make place``
@@ -125,8 +125,9 @@ Hold at FF went from -37.9 ps (TNS -11.4 ns) to -15.2 ps (TNS -0.1 ns). Setup at
 against the ECO session's own count of +0.1 ps, so the route of every net gave back most of what the repair
 estimated. Those paths were not read before the landing.
 
-Not yet run
------------
+Lost
+----
 
-Fill, final, views, ``signoff run`` and the own checks. The route stage is stamped, so the next start of the same
-command begins at fill.
+The build folder went with its machine between sessions, after the route stage was stamped and while fill and the
+final stage ran. Fill, final, views, ``signoff run`` and the own checks never ended on this run. Run 88
+(``closure_run88.rst``) lays out the same RTL again from synthesis.

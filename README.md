@@ -39,8 +39,9 @@ made. The last release, 7c837b1 (release run 76), is of the RTL before bb3f0c9.
 
 The ECO stage on the routed database repairs slew and capacitance, repairs setup by threshold swaps and then by
 sizing, repairs hold to a 10 ps margin (`ECO_HOLD_MARGIN`), and routes every signal net again from the global routes
-(`ECO_REPAIRS = design vt sizing hold`, `ECO_ROUTE = all`). After that route it swaps thresholds for setup once more
-with the route's own extraction, which needs no further route (`flow/eco_swap.tcl`, `ECO_SWAP_MARGIN = 5` ps).
+(`ECO_REPAIRS = design vt sizing hold`, `ECO_ROUTE = all`). A stage of its own after that route then swaps cells to
+a faster flavour on setup misses and to a slower one on hold misses, with the route's own extraction, which needs no
+further route (`flow/eco_swap.tcl`, setup to 5 ps and hold to 2 ps).
 
 ## Targets and results
 
@@ -122,7 +123,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
   and neither ordering model has those lookups.
 - The ECO session warns `EST-0027 no estimated parasitics` before its threshold swaps, and its repairs time the nets
   that a move changed without their wires, so its own setup count is optimistic (run 87: +0.1 ps counted, -103.7 ps
-  after its route). The swap session after the route reads the extraction again after each round of swaps.
+  after its route). The swap stage after the route reads the extraction again after each round of swaps.
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
   as the SRAMs' whole power, so sign-off's functional power counts the macros twice.
 - Eight hash lanes do not elaborate at the top level (see the specification's limitations).
@@ -158,7 +159,7 @@ ROUTE_THREADS=14`).
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold` (to `ECO_HOLD_MARGIN`, 10 ps); the default is `design vt sizing hold`. After the ECO's route, `flow/eco_swap.tcl` swaps thresholds for setup to `ECO_SWAP_MARGIN` (5 ps) with that route's extraction. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold` (to `ECO_HOLD_MARGIN`, 10 ps); the default is `design vt sizing hold`. After the ECO's route, the swap stage (`flow/eco_swap.tcl`) swaps thresholds for setup to `ECO_SWAP_MARGIN` (5 ps) and for hold to `ECO_SWAP_HOLD_MARGIN` (2 ps) with that route's extraction, and fill follows it. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
