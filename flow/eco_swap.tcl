@@ -94,9 +94,151 @@ proc swap_rounds {check target guard_floor rounds} {
   return $total
 }
 
+# PORT REGISTER CLOCKS
+# Sign-off holds each clk register on a port path within 5% of the period of the mean clock arrival of those
+# registers. The clock tree stage centres them with the wire estimates of the tree, and the routed clock spreads
+# further (run 85: 50.1 ps at SS against 47.15 ps). Here a cell that clocks port registers whose mean arrival lies more
+# than ECO_SWAP_PORT_TARGET ps from the mean takes the next flavour, faster for late registers and slower for early
+# ones. Clock, reset and test ports aside, and arrivals are the latest over the corners.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Registers reached from a data port through logic, forward from inputs and back from outputs; the walk stops at
+# registers, clock gates, macros and clock pins.
+proc port_register_clock_pins {block clock_name} {
+  set registers [dict create]
+  set visited [dict create]
+  set forward [list]
+  set backward [list]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {clk|rst_n|^test_|^scan_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  while {[llength $forward] > 0} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] eq "CLK"} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set registers [$inst getName] $inst
+      } elseif {![dict exists $visited [$inst getName]]} {
+        dict set visited [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set visited [dict create]
+  while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set registers [$inst getName] $inst
+    } elseif {![dict exists $visited [$inst getName]]} {
+      dict set visited [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  set clock_pins [list]
+  foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+    set name [[[sta::sta_to_db_pin $clock_pin] getInst] getName]
+    if {![dict exists $registers $name]} continue
+    if {$clock_name in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+      lappend clock_pins $clock_pin
+    }
+  }
+  return $clock_pins
+}
+
+proc port_spread {clock_pins} {
+  set arrivals [list]
+  set total 0.0
+  foreach pin $clock_pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    lappend arrivals [list $pin $arrival]
+    set total [expr {$total + $arrival}]
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 1005 "No clock arrival at any of [llength $clock_pins] port registers."
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  set worst 0.0
+  foreach entry $arrivals {
+    set worst [expr {max($worst, abs([lindex $entry 1] - $mean))}]
+  }
+  utl::info FLW 1006 [format "%d clk port registers, mean clock arrival %.1f ps, worst %.1f ps from it." \
+    [llength $arrivals] $mean $worst]
+  return [list $arrivals $mean $worst]
+}
+
+set port_pins [port_register_clock_pins $block clk]
+set port_target $::env(ECO_SWAP_PORT_TARGET)
+set port_swaps 0
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  lassign [port_spread $port_pins] arrivals mean worst
+  if {$worst <= $port_target} break
+  set cells [dict create]
+  set offsets [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects [lindex $driver 0]]
+    dict set cells [get_full_name $cell] $cell
+    dict lappend offsets [get_full_name $cell] [expr {$arrival - $mean}]
+  }
+  set moves [list]
+  dict for {name values} $offsets {
+    set worst_cell [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+    if {$worst_cell <= $port_target} continue
+    set cell [dict get $cells $name]
+    set late [expr {[tcl::mathop::+ {*}$values] > 0}]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> stem flavour]} continue
+    set next [expr {$late ? [dict create R L L SL] : [dict create SL L L R]}]
+    if {![dict exists $next $flavour]} continue
+    lappend moves [list $cell ${stem}[dict get $next $flavour]]
+  }
+  if {[llength $moves] == 0} break
+  foreach move $moves {
+    replace_cell {*}$move
+  }
+  incr port_swaps [llength $moves]
+  read_extraction $::env(ECO_SPEF)
+  report_corners "port register swap round $round ([llength $moves] clock cells)"
+}
+if {$port_swaps > 0} {
+  port_spread $port_pins
+}
+
 set setup_swaps [swap_rounds setup $::env(ECO_SWAP_MARGIN) $::env(ECO_SWAP_HOLD_FLOOR) $::env(ECO_SWAP_ROUNDS)]
 set hold_swaps [swap_rounds hold $::env(ECO_SWAP_HOLD_MARGIN) $::env(ECO_SWAP_SETUP_FLOOR) $::env(ECO_SWAP_ROUNDS)]
-utl::info FLW 1004 "Threshold swaps after the ECO's route: $setup_swaps for setup, $hold_swaps for hold."
+utl::info FLW 1004 "Threshold swaps after the ECO's route: $port_swaps clock cells of port registers, $setup_swaps for\
+  setup, $hold_swaps for hold."
 
 # A swap that changed anything but the threshold flavour would invalidate the routed wires, so it stops the stage.
 # ECO_SWAP_TEST_REPLACE ("instance master") replaces one cell before this check, only to see the check fail.
