@@ -97,9 +97,9 @@ proc swap_rounds {check target guard_floor rounds} {
 # PORT REGISTER CLOCKS
 # Sign-off holds each clk register on a port path within 5% of the period of the mean clock arrival of those
 # registers. The clock tree stage centres them with the wire estimates of the tree, and the routed clock spreads
-# further (run 85: 50.1 ps at SS against 47.15 ps). Here a cell that clocks port registers whose mean arrival lies more
-# than ECO_SWAP_PORT_TARGET ps from the mean takes the next flavour, faster for late registers and slower for early
-# ones. Clock, reset and test ports aside, and arrivals are the latest over the corners.
+# further (run 85: 50.1 ps at SS against 47.15 ps). Here a cell that clocks port registers more than
+# ECO_SWAP_PORT_TARGET ps from the mean takes the next flavour, faster for late registers and slower for early ones.
+# Clock, reset and test ports are left out, and arrivals are the latest over the corners.
 proc clock_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
@@ -175,6 +175,8 @@ proc port_register_clock_pins {block clock_name} {
 }
 
 proc port_spread {clock_pins} {
+  # Arrivals are read from the timing graph, which a swap leaves stale until timing is updated.
+  sta::find_timing_cmd 0
   set arrivals [list]
   set total 0.0
   foreach pin $clock_pins {
@@ -199,9 +201,8 @@ proc port_spread {clock_pins} {
 set port_pins [port_register_clock_pins $block clk]
 set port_target $::env(ECO_SWAP_PORT_TARGET)
 set port_swaps 0
-for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
-  lassign [port_spread $port_pins] arrivals mean worst
-  if {$worst <= $port_target} break
+lassign [port_spread $port_pins] arrivals mean worst
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS) && $worst > $port_target} {incr round} {
   set cells [dict create]
   set offsets [dict create]
   foreach entry $arrivals {
@@ -212,27 +213,52 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
     dict set cells [get_full_name $cell] $cell
     dict lappend offsets [get_full_name $cell] [expr {$arrival - $mean}]
   }
+  # Late cells that are already of the fastest flavour cannot move, so every early cell is then slowed instead,
+  # which brings the mean towards them.
+  set faster [dict create R L L SL]
+  set slower [dict create SL L L R]
+  set late_stuck 0
   set moves [list]
   dict for {name values} $offsets {
-    set worst_cell [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
-    if {$worst_cell <= $port_target} continue
     set cell [dict get $cells $name]
-    set late [expr {[tcl::mathop::+ {*}$values] > 0}]
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> stem flavour]} continue
-    set next [expr {$late ? [dict create R L L SL] : [dict create SL L L R]}]
-    if {![dict exists $next $flavour]} continue
-    lappend moves [list $cell ${stem}[dict get $next $flavour]]
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set furthest [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+    if {$furthest > $port_target && $offset > 0} {
+      if {[dict exists $faster $flavour]} {
+        lappend moves [list $cell $stem$flavour $stem[dict get $faster $flavour]]
+      } else {
+        set late_stuck 1
+      }
+    }
+  }
+  dict for {name values} $offsets {
+    set cell [dict get $cells $name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> stem flavour]} continue
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set furthest [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+    if {$offset < 0 && ($late_stuck || $furthest > $port_target) && [dict exists $slower $flavour]} {
+      lappend moves [list $cell $stem$flavour $stem[dict get $slower $flavour]]
+    }
   }
   if {[llength $moves] == 0} break
   foreach move $moves {
-    replace_cell {*}$move
+    replace_cell [lindex $move 0] [lindex $move 2]
+  }
+  read_extraction $::env(ECO_SPEF)
+  set previous $worst
+  lassign [port_spread $port_pins] arrivals mean worst
+  # A round that widens the spread is taken back, and the step ends.
+  if {$worst >= $previous} {
+    foreach move $moves {
+      replace_cell [lindex $move 0] [lindex $move 1]
+    }
+    read_extraction $::env(ECO_SPEF)
+    lassign [port_spread $port_pins] arrivals mean worst
+    break
   }
   incr port_swaps [llength $moves]
-  read_extraction $::env(ECO_SPEF)
   report_corners "port register swap round $round ([llength $moves] clock cells)"
-}
-if {$port_swaps > 0} {
-  port_spread $port_pins
 }
 
 set setup_swaps [swap_rounds setup $::env(ECO_SWAP_MARGIN) $::env(ECO_SWAP_HOLD_FLOOR) $::env(ECO_SWAP_ROUNDS)]
