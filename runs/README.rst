@@ -802,3 +802,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 0 (detailed route and ECO route)
      - +0.5% cell area in the ECO's hold repair
      - `closure_run87.rst`
+   * - 88
+     - run 87 again from synthesis in a clean clone: placement of bcc058f; clock tree, global and detailed route at 2bdd777 (the tree stage sources the shared hold endpoint procedure); ECO stage, the new swap stage (threshold swaps for port register clocks, setup and hold after the ECO's route), fill, final and views at the head of main when the detailed route ended
+     - -90.2 (global route); -38.8 after the swap stage in a probe on the global route
+     - -1.0
+     - -37.6 ps at FF (global route)
+     - 0 (global route)
+     - 50,144 (router, first pass)
+     - 28,674 um2 design area after placement, as in run 87
+     - `closure_run88.rst`

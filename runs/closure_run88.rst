@@ -1,0 +1,79 @@
+Run 88: run 87 again from synthesis, with threshold swaps after the ECO's route
+===============================================================================
+
+Run 87's build folder was lost with its machine after its ECO stage. Run 88 lays out the same RTL (92ecc54) again
+from an empty ``build/`` in a clean clone (``/var/cache`` on the build machine), one stage group at a time:
+
+- ``make place THREADS=8 ROUTE_THREADS=14`` of bcc058f;
+- the clock tree, global route and detailed route at 2bdd777, whose stage inputs differ from run 87's only in that
+  ``flow/cts.tcl`` sources the hold endpoint procedure of ``flow/hold_isolate.tcl`` in place of its own copy;
+- the ECO stage, the new swap stage, fill, final and the views at the head of main when the detailed route ends
+  (1a7fe78 or later), whose ECO stage inputs are a4f7454's.
+
+The stages up to the global route repeat run 87 at the same thread counts, and every figure read so far matches it.
+
+Stages
+------
+
+========================== ================ ==============================================================
+stage                      UTC              result
+========================== ================ ==============================================================
+synthesis to placement     22:28 to 23:29   28,674 um2 design area, 59% utilization; scan groups of 6,065,
+                                            6,244, 5,935 and 5,979 flops; placed design clean in ``func``,
+                                            ``shift`` and ``capture``
+clock tree                 23:30 to 00:13   43 min; 34 port register delay buffers (45.9 to 18.1 ps off
+                                            the mean); 704 hold endpoints under 15 ps, 65 given a buffer
+                                            of their own; setup -0.3 ps, hold +0.7 ps with the flow's
+                                            wire estimates
+global route               00:13 to 01:50   1 h 28 min (1 h 12 in run 87, with no probe beside it); no
+                                            overflow, 1,933,392 um; setup repair from -147.3 ps (692
+                                            endpoints); closing report -90.2 ps setup, -37.6 ps hold,
+                                            hold TNS -17.9 ns, as in run 87
+detailed route             from 01:50       fourteen threads; 50,144 violations after the first pass, as
+                                            in run 87
+========================== ================ ==============================================================
+
+The swap stage
+--------------
+
+Run 87's ECO session counted +0.1 ps of setup at SS and +10.0 ps of hold, and its extraction after the route of
+every net read -103.7 ps and -15.2 ps at FF. The new stage (``flow/eco_swap.tcl``) works on the database after that
+route with that route's own extraction. It swaps cells on failing setup paths to a faster flavour and cells on
+failing hold paths to a slower one, each guarded by the other check's slack, and needs no route, because the kit's
+flavours differ only in the implant layer.
+
+A probe on a small routed block (the flow's stock ``gcd`` design with LVT, RVT and SLVT) decided how the stage is
+built:
+
+- ``repair_timing -sequence vt_swap`` crashed (signal 11 in ``addDirtyNet``) without an incremental global route.
+  With one started, it removed the detailed wires of 120 of the 460 routed nets.
+- ``replace_cell`` kept every wire, 460 of 460 nets after two setup and two hold rounds.
+- A swapped cell's nets lost their extraction in the session. Hold at the slow corner read 38.8 ps after the swaps
+  and 15.3 ps with the extraction read again, so each round reads it again before it is timed.
+- Path objects did not outlive a swap (signal 11 in ``PathExpanded``), so the cells are listed first.
+- The stage's check that a swap changed only the flavour failed as it should on an injected resize::
+
+      [ERROR FLW-1001] The swap session changed _271_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R, not a threshold swap.
+
+The swap stage on the global route
+----------------------------------
+
+The stage ran on run 88's global route in a probe, with the global routes' parasitics estimated again after each
+round in place of an extraction (``make run``, one thread, 02:13 to 02:39). It is the stage as committed in 1a7fe78.
+
+================================ ============================== ==============================================
+step                             before                         after
+================================ ============================== ==============================================
+``clk`` port registers           60.8 ps from the mean (1,318   49.1 ps after two rounds (99 and 105 clock
+                                 registers)                     cells slowed); a third round read 50.6 ps and
+                                                                was taken back
+setup at SS                      -90.2 ps, TNS -1.0 ns          -38.8 ps, TNS -0.4 ns after four rounds (561,
+                                                                42, 3 and 6 swaps)
+hold at FF                       -37.6 ps, TNS -17.9 ns         -34.2 ps, TNS -8.7 ns (676 and 24 swaps)
+================================ ============================== ==============================================
+
+The late port registers are ``verify.ee_rsp_data`` on clones of ``verify.output_gate`` (up to 59.9 ps late), all
+clocked by ``ICGx4_ASAP7_75t_SL`` cells, which have no faster flavour. The stage can only slow the early ones, and
+that ends near 49 ps. The tree stage had put these registers within 18.1 ps of the mean with its wire estimates, so
+the cause lies in the routed clock above those gates. The remaining hold misses are on paths whose cells are already
+of the slowest flavour or whose drivers lack 30 ps of setup slack.

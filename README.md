@@ -102,10 +102,12 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`), and the RTL is not changed to remove a mutant.
 - HEAD's RTL has no finished layout. The layout rows above are of run 85 and of the RTL before 92ecc54.
-- The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In run
-  87 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers. How the routed
-  clock moves the figure is not known yet. The script builds its list of tree nets twice, in two near-copies of one
-  loop.
+- The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In runs
+  87 and 88 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers, but at run
+  88's global route they read 60.8 ps (1,318 registers walked through logic, against 1,251 that the tree step walks
+  through buffers and inverters). The late ones sit on `verify.output_gate` clones, whose SLVT clock gates cannot be
+  made faster, so the swap stage only slows the early ones, which took the figure to 49.1 ps in a probe on the global
+  route (`runs/closure_run88.rst`). The script builds its list of tree nets twice, in two near-copies of one loop.
 - The tree stage's hold repair in run 87 ended above zero everywhere but short of its 15 ps margin on one shift path
   (`compress.payload_8[148]` at SI), after about 10,000 iterations (RSZ-0064).
 - The routed clock spreads further than the tree stage's estimate. In run 87 at global route, 1,228 `verify.buffer`
