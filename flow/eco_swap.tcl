@@ -112,7 +112,6 @@ proc clock_arrival {pin} {
 # registers, clock gates, macros and clock pins.
 proc port_register_clock_pins {block clock_name} {
   set registers [dict create]
-  set visited [dict create]
   set forward [list]
   set backward [list]
   foreach bterm [$block getBTerms] {
@@ -123,42 +122,32 @@ proc port_register_clock_pins {block clock_name} {
       lappend backward [$bterm getNet]
     }
   }
-  while {[llength $forward] > 0} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] eq "CLK"} continue
-      if {[$inst findITerm CLK] ne "NULL"} {
-        dict set registers [$inst getName] $inst
-      } elseif {![dict exists $visited [$inst getName]]} {
-        dict set visited [$inst getName] 1
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend forward [$output getNet]
-          }
-        }
+  foreach direction {forward backward} {
+    set nets [set $direction]
+    set visited [dict create]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {$direction eq "forward"} {
+        set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      } else {
+        set iterms [lmap iterm [list [$net getFirstOutput]] {expr {$iterm ne "NULL" ? $iterm : [continue]}}]
       }
-    }
-  }
-  set visited [dict create]
-  while {[llength $backward] > 0} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    if {[$inst findITerm CLK] ne "NULL"} {
-      dict set registers [$inst getName] $inst
-    } elseif {![dict exists $visited [$inst getName]]} {
-      dict set visited [$inst getName] 1
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend backward [$input getNet]
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        if {[dict exists $visited [$inst getName]]} continue
+        dict set visited [$inst getName] 1
+        foreach next [$inst getITerms] {
+          set onward [expr {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]}]
+          if {$onward && [$next getNet] ne "NULL"} {
+            lappend nets [$next getNet]
+          }
         }
       }
     }
