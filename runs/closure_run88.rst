@@ -29,9 +29,32 @@ global route               00:13 to 01:50   1 h 28 min (1 h 12 in run 87, with n
                                             overflow, 1,933,392 um; setup repair from -147.3 ps (692
                                             endpoints); closing report -90.2 ps setup, -37.6 ps hold,
                                             hold TNS -17.9 ns, as in run 87
-detailed route             from 01:50       fourteen threads; 50,144 violations after the first pass, as
-                                            in run 87
+detailed route             01:50 to 03:08   fourteen threads, 1 h 18 min, peak 29.7 GB; 50,144, 7,817,
+                                            5,753, 113, 1 and 0 violations, as in run 87
+ECO stage                  from 03:08       extraction of the detailed route (below); ECO session, route
+                                            of every net, extraction after it
 ========================== ================ ==============================================================
+
+The ECO stage's extraction of the detailed route reads what run 87's did::
+
+    [INFO FLW-0960] routed, slow: setup -142.3 ps, hold -20.7 ps, setup TNS -6.8 ns, hold TNS -0.2 ns
+    [INFO FLW-0960] routed, fast: setup 92.6 ps, hold -37.9 ps, setup TNS 0.0 ns, hold TNS -11.4 ns
+
+Port registers on the detailed route
+------------------------------------
+
+A probe on the detailed route with that extraction read the ``clk`` port registers' clock arrivals at SS. The
+1,318 registers walked through logic from the data ports lie up to 58.7 ps from their mean of 360.5 ps, and 48 are
+more than 47.15 ps from it. The 1,251 that the tree stage walks through buffers and inverters read 57.8 ps. The
+latest are ``verify.ee_rsp_data`` registers behind ``verify.output_gate.gate_clone_19`` (55.9 to 57.8 ps late), and
+the earliest ``arbiter.dc_wr_data[3]`` and ``[59]`` (29.0 ps early). 1,245 of the registers hang on
+``ICGx4_ASAP7_75t_SL`` clock gates and 6 on ``BUFx4_ASAP7_75t_SL``.
+
+Reading that extraction warns ``STA-1652`` 285 times a corner, each on an inner node of a net that the tree stage's
+port register step made (``port_clock_delay_N``), which has the name of its buffer. The reader takes such a node for
+a pin of the buffer and drops the entry. The one such net read in the file, ``port_clock_delay_21``, has 65.7 ohm
+and 0.09 fF, so its error is well under a picosecond, but the others were not read, and the flow's own timing of
+them is not exact.
 
 The swap stage
 --------------

@@ -104,8 +104,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - HEAD's RTL has no finished layout. The layout rows above are of run 85 and of the RTL before 92ecc54.
 - The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In runs
   87 and 88 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers, but at run
-  88's global route they read 60.8 ps (1,318 registers walked through logic, against 1,251 that the tree step walks
-  through buffers and inverters). The late ones sit on `verify.output_gate` clones, whose SLVT clock gates cannot be
+  88's global route they read 60.8 ps, and 58.7 ps on its detailed route (1,318 registers walked through logic,
+  against 1,251 that the tree step walks through buffers and inverters). The late ones sit on `verify.output_gate` clones, whose SLVT clock gates cannot be
   made faster, so the swap stage only slows the early ones, which took the figure to 49.1 ps in a probe on the global
   route (`runs/closure_run88.rst`). The script builds its list of tree nets twice, in two near-copies of one loop.
 - The tree stage's hold repair in run 87 ended above zero everywhere but short of its 15 ps margin on one shift path
@@ -126,6 +126,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - The ECO session warns `EST-0027 no estimated parasitics` before its threshold swaps, and its repairs time the nets
   that a move changed without their wires, so its own setup count is optimistic (run 87: +0.1 ps counted, -103.7 ps
   after its route). The swap stage after the route reads the extraction again after each round of swaps.
+- Reading the flow's own extraction warns `STA-1652` on inner nodes of the tree stage's `port_clock_delay_N` nets,
+  which share their buffers' names, and drops those entries (285 a corner in run 88).
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
   as the SRAMs' whole power, so sign-off's functional power counts the macros twice.
 - Eight hash lanes do not elaborate at the top level (see the specification's limitations).
