@@ -803,11 +803,11 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - +0.5% cell area in the ECO's hold repair
      - `closure_run87.rst`
    * - 88
-     - run 87 again from synthesis in a clean clone: placement of bcc058f; clock tree, global and detailed route at 2bdd777 (the tree stage sources the shared hold endpoint procedure); ECO stage, the new swap stage (threshold swaps for port register clocks, setup and hold after the ECO's route), fill, final and views at the head of main when the detailed route ended
-     - -90.2 (global route); -38.8 after the swap stage in a probe on the global route
-     - -1.0
-     - -37.6 ps at FF (global route)
+     - run 87 again from synthesis in a clean clone: placement of bcc058f; clock tree, global and detailed route at 2bdd777 (the tree stage sources the shared hold endpoint procedure); ECO stage, the new swap stage (threshold swaps for port register clocks, setup and hold after the ECO's route), fill, final and views at b3452e7; detailed route clean; the ECO's route of every net unfinished when the session landed
+     - -142.3 on the detailed route (own extraction); -99.4 after two setup rounds of the swap stage in a probe there
+     - -6.8
+     - -37.9 ps at FF on the detailed route (TNS -11.4 ns)
      - 0 (global route)
-     - 50,144 (router, first pass)
+     - 0 (detailed route)
      - 28,674 um2 design area after placement, as in run 87
      - `closure_run88.rst`

@@ -31,8 +31,10 @@ global route               00:13 to 01:50   1 h 28 min (1 h 12 in run 87, with n
                                             hold TNS -17.9 ns, as in run 87
 detailed route             01:50 to 03:08   fourteen threads, 1 h 18 min, peak 29.7 GB; 50,144, 7,817,
                                             5,753, 113, 1 and 0 violations, as in run 87
-ECO stage                  from 03:08       extraction of the detailed route (below); ECO session, route
-                                            of every net, extraction after it
+ECO stage                  from 03:08       extraction 03:08 to 03:14 (below); ECO session to 03:39, as in
+                                            run 87 (1 cell sized up; 1,967 hold endpoints under 10 ps, 1
+                                            given a buffer of its own; 2,337 cells new or resized); route
+                                            of every net from 03:39, unfinished when the session landed
 ========================== ================ ==============================================================
 
 The ECO stage's extraction of the detailed route reads what run 87's did::
@@ -100,3 +102,36 @@ clocked by ``ICGx4_ASAP7_75t_SL`` cells, which have no faster flavour. The stage
 that ends near 49 ps. The tree stage had put these registers within 18.1 ps of the mean with its wire estimates, so
 the cause lies in the routed clock above those gates. The remaining hold misses are on paths whose cells are already
 of the slowest flavour or whose drivers lack 30 ps of setup slack.
+
+The swap stage on the detailed route
+------------------------------------
+
+A second probe ran the stage (2dced65) on the detailed route before the ECO with the ECO stage's extraction of it,
+beside the ECO stage, from 03:19. Each round reads the extraction of both corners again, which makes a round about
+four minutes.
+
+======================= ============================= =================================================
+round                   ``clk`` port registers        slow corner
+======================= ============================= =================================================
+before                  58.7 ps from the mean         setup -142.3 ps (TNS -6.8 ns), hold -20.7 ps
+port, 93 clock cells    55.2 ps                       setup TNS -6.9 ns
+port, 98 clock cells    49.0 ps                       setup TNS -7.9 ns
+port, 25 clock cells    48.1 ps                       hold -26.3 ps
+port, 10 clock cells    47.8 ps                       setup TNS -8.1 ns
+setup, 1,258 swaps                                    setup -123.3 ps (TNS -2.8 ns)
+setup, 126 swaps                                      setup -99.4 ps (TNS -1.7 ns)
+======================= ============================= =================================================
+
+Slowing the early clock cells brought the port registers to 47.8 ps, still 0.65 ps over the bar with this
+extraction, at a cost of 5.6 ps of hold at the slow corner and 1.3 ns of setup total. Hold at FF stayed at -37.9 ps
+through these rounds. The probe's later rounds had not ended when the session landed, and the stage has not yet run
+on a database after the ECO's route.
+
+Next
+----
+
+- Run the route stage again from the detailed route (the stamps up to ``droute`` hold), then the swap stage, fill,
+  final and the views, and refresh the committed views from ``build/views`` before ``make signoff
+  SIGNOFF_ARGS=--record``.
+- The late port registers need an earlier clock above ``verify.output_gate.gate_clone_19``, which a flavour cannot
+  give. Moving that gate's clock input to an earlier tree net is a metal change with a route of two nets.

@@ -126,6 +126,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - The ECO session warns `EST-0027 no estimated parasitics` before its threshold swaps, and its repairs time the nets
   that a move changed without their wires, so its own setup count is optimistic (run 87: +0.1 ps counted, -103.7 ps
   after its route). The swap stage after the route reads the extraction again after each round of swaps.
+- The swap stage has not yet run in a finished layout. In a probe on run 88's detailed route before the ECO it took
+  the `clk` port registers from 58.7 to 47.8 ps (0.65 ps over the bar) and setup at SS from -142.3 to -99.4 ps in
+  its first rounds, and cost 5.6 ps of hold at SS (`runs/closure_run88.rst`).
 - Reading the flow's own extraction warns `STA-1652` on inner nodes of the tree stage's `port_clock_delay_N` nets,
   which share their buffers' names, and drops those entries (285 a corner in run 88).
 - The locked limits add the macro power figures on top of the SRAMs' Liberty power, which the specification gives
