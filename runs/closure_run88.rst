@@ -7,8 +7,8 @@ from an empty ``build/`` in a clean clone (``/var/cache`` on the build machine),
 - ``make place THREADS=8 ROUTE_THREADS=14`` of bcc058f;
 - the clock tree, global route and detailed route at 2bdd777, whose stage inputs differ from run 87's only in that
   ``flow/cts.tcl`` sources the hold endpoint procedure of ``flow/hold_isolate.tcl`` in place of its own copy;
-- the ECO stage, the new swap stage, fill, final and the views at the head of main when the detailed route ends
-  (1a7fe78 or later), whose ECO stage inputs are a4f7454's.
+- the ECO stage, the new swap stage, fill, final and the views at b3452e7, whose ECO stage inputs are a4f7454's
+  apart from the shared reading of an extraction (``flow/eco_timing.tcl``).
 
 The stages up to the global route repeat run 87 at the same thread counts, and every figure read so far matches it.
 
