@@ -51,7 +51,7 @@ $(STAMPS)/swap.digest: FORCE
 	@$(DIGEST) $@ flow/eco_swap.tcl flow/eco_timing.tcl ECO=$(ECO) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
 	    ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) \
 	    ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR) \
-	    ECO_SWAP_PORT_TARGET=$(ECO_SWAP_PORT_TARGET)
+	    ECO_SWAP_PORT_TARGET=$(ECO_SWAP_PORT_TARGET) ECO_SWAP_SLEW_MARGIN=$(ECO_SWAP_SLEW_MARGIN)
 
 ROUTE_THREADS ?= $(BACKEND_THREADS)
 
@@ -73,7 +73,8 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # as it is. After repair_design, flow/eco.tcl repairs each net whose extracted slew still breaks the limit less the
 # margin again, one net at a time with shorter wires, since repair_design judges detoured routes by their Steiner
 # estimate. Setup is repaired by threshold swaps, then by sizing, and after the route by threshold swaps again
-# (flow/eco_swap.tcl). Hold is repaired here as well, since the routed clock spreads beyond the tree stage's estimate.
+# (flow/eco_swap.tcl). Hold is repaired here as well, since the routed clock spreads beyond the tree stage's estimate,
+# and repair_design runs again after it for the nets that the hold buffers drive.
 # The route of the changed nets alone stopped on DRT-1231 where hold buffers and resized cells crowded the compress
 # stage, so every signal net is routed again from the global routes in a session of its own (flow/eco_route.tcl). The
 # runs behind these defaults are in runs/README.rst.
@@ -95,6 +96,9 @@ ECO_SWAP_SETUP_FLOOR ?= 30
 ECO_SWAP_ROUNDS ?= 4
 # Port registers are held 7 ps inside sign-off's 47.15 ps, since sign-off counts more of them than the stage reads.
 ECO_SWAP_PORT_TARGET ?= 40
+# Nets over sign-off's 320 ps of slew less this many percent get faster drivers after the swaps, for the difference
+# between this extraction and sign-off's, which no run has measured for slew.
+ECO_SWAP_SLEW_MARGIN ?= 5
 ECO_EXTRACT = $(BACKEND) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(STAMPS)/route: $(STAMPS)/route.digest $(STAMPS)/droute
@@ -120,7 +124,8 @@ ifeq ($(ECO),1)
 	    ECO_SPEF=$(BACKEND_RESULTS)/5_2_eco_after.spef ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
 	    ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) \
 	    ECO_SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) ECO_SWAP_SETUP_FLOOR=$(ECO_SWAP_SETUP_FLOOR) \
-	    ECO_SWAP_PORT_TARGET=$(ECO_SWAP_PORT_TARGET) ECO_OUT_ODB=5_2_route.odb
+	    ECO_SWAP_PORT_TARGET=$(ECO_SWAP_PORT_TARGET) ECO_SWAP_SLEW_MARGIN=$(ECO_SWAP_SLEW_MARGIN) \
+	    ECO_OUT_ODB=5_2_route.odb
 else
 	cp $(BACKEND_RESULTS)/5_2_route_eco.odb $(BACKEND_RESULTS)/5_2_route.odb
 endif

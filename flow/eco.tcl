@@ -70,32 +70,14 @@ if {"design" in $repairs} {
   # have no parasitics here and are not listed. The scan enable's case analysis is lifted for this step, as at
   # placement, since the resizer skips a constant net; it and the Liberty limit are put back after it.
   set routed_wire_length 40.0
-  set slew_limit 320.0
-  set slew_report $::env(REPORTS_DIR)/eco_routed_slew.rpt
   unset_case_analysis [get_ports test_se]
-  set_max_transition [expr {$slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] [current_design]
-  report_check_types -max_slew -violators > $slew_report
-  set long_nets [dict create]
-  set handle [open $slew_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
-      set escaped [string map {[ \\[ ] \\]} $name]
-      set pin [get_pins -quiet $escaped]
-      set net [expr {$pin eq "" ? [get_nets $escaped] : [get_nets -of_objects $pin]}]
-      if {$net eq ""} {
-        utl::error FLW 966 "No net found for the slew report's pin $name."
-      }
-      dict set long_nets [get_full_name $net] $net
-    } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
-      utl::error FLW 967 "Unread line in $slew_report: $line"
-    }
-  }
-  close $handle
+  set long_nets [slew_violations [expr {$::eco_slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] \
+                   $::env(REPORTS_DIR)/eco_routed_slew.rpt]
   set length [sta::distance_ui_sta $routed_wire_length]
-  dict for {name net} $long_nets {
-    rsz::repair_net_cmd $net $length $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+  dict for {name entry} $long_nets {
+    rsz::repair_net_cmd [lindex $entry 0] $length $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
   }
-  set_max_transition $slew_limit [current_design]
+  set_max_transition $::eco_slew_limit [current_design]
   set_case_analysis 0 [get_ports test_se]
   utl::info FLW 968 "[dict size $long_nets] nets over the slew limit less its margin after repair_design, repaired\
     again with wires of at most $routed_wire_length um."
@@ -143,6 +125,11 @@ if {"hold" in $repairs} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   if {[isolate_hold_pins "ECO, after hold repair" 0 0] > 0} {
     repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  # The hold buffers come after the design repair above, and nothing else bounds the slew on the nets that they
+  # drive, so the design repair runs again with the same margins once they are in.
+  if {"design" in $repairs} {
+    repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   }
 }
 

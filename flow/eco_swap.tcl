@@ -252,8 +252,94 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS) && $worst > $port_target} {
 
 set setup_swaps [swap_rounds setup $::env(ECO_SWAP_MARGIN) $::env(ECO_SWAP_HOLD_FLOOR) $::env(ECO_SWAP_ROUNDS)]
 set hold_swaps [swap_rounds hold $::env(ECO_SWAP_HOLD_MARGIN) $::env(ECO_SWAP_SETUP_FLOOR) $::env(ECO_SWAP_ROUNDS)]
+
+# SLEW
+# A slower flavour drives its net with longer transitions, and the ECO's route can make a net longer than the ECO
+# session saw it. Sign-off bars any pin over 320 ps in every mode and corner. Each net with a pin over the limit less
+# ECO_SWAP_SLEW_MARGIN percent, worst over the loaded corners, has its driver put back to the flavour that it had
+# before this stage if the stage slowed it; else the driver takes the next faster flavour, unless that would leave
+# one of its outputs under ECO_SWAP_HOLD_FLOOR ps of hold slack. Rounds go on while a round swapped a cell. The scan
+# enable's case analysis is lifted here, as in the ECO's slew step, so that the shift mode's nets are read too.
+proc flavour_rank {master} {
+  regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
+  return [dict get {R 0 L 1 SL 2} $flavour]
+}
+
+proc slew_swaps {start margin hold_floor rounds report_file} {
+  set faster [dict create R L L SL]
+  set total 0
+  set limit [expr {$::eco_slew_limit * (100 - $margin) / 100.0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set over [slew_violations $limit $report_file]
+    set moves [dict create]
+    set stuck [list]
+    dict for {name entry} $over {
+      set driver [get_pins -quiet -of_objects [lindex $entry 0] -filter "direction == output"]
+      if {$driver eq ""} {
+        lappend stuck "$name (no driving cell)"
+        continue
+      }
+      set cell [get_cells -of_objects [lindex $driver 0]]
+      set inst_name [[sta::sta_to_db_inst $cell] getName]
+      if {[dict exists $moves $inst_name]} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+        lappend stuck "$name ($master)"
+        continue
+      }
+      set original [dict get $start $inst_name]
+      if {[flavour_rank $master] < [flavour_rank $original]} {
+        dict set moves $inst_name [list $cell $original]
+        utl::info FLW 1009 [format "Slew %.1f ps on %s: %s back from %s to %s." [lindex $entry 1] $name $inst_name \
+          $master $original]
+        continue
+      }
+      set guarded 0
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $out slack_min]
+        if {[string is double -strict $slack] && $slack < $hold_floor} {
+          set guarded 1
+        }
+      }
+      set lib_cell [expr {[dict exists $faster $flavour] ? [get_lib_cells -quiet */$stem[dict get $faster $flavour]] : ""}]
+      if {$guarded || $lib_cell eq "" || [get_property [lindex $lib_cell 0] dont_use]} {
+        lappend stuck "$name ($master[expr {$guarded ? ", hold under $hold_floor ps" : ""}])"
+        continue
+      }
+      dict set moves $inst_name [list $cell $stem[dict get $faster $flavour]]
+      utl::info FLW 1009 [format "Slew %.1f ps on %s: %s from %s to %s." [lindex $entry 1] $name $inst_name $master \
+        $stem[dict get $faster $flavour]]
+    }
+    dict for {inst_name move} $moves {
+      replace_cell {*}$move
+    }
+    foreach entry $stuck {
+      utl::info FLW 1010 "Slew on $entry: no swap."
+    }
+    set_max_transition $::eco_slew_limit [current_design]
+    utl::info FLW 1007 [format "Slew round %d: %d nets over %.0f ps, %d drivers swapped, %d left as they are." \
+      $round [dict size $over] $limit [dict size $moves] [llength $stuck]]
+    if {[dict size $moves] == 0} break
+    incr total [dict size $moves]
+    read_extraction $::env(ECO_SPEF)
+  }
+  set_max_transition $::eco_slew_limit [current_design]
+  return $total
+}
+
+unset_case_analysis [get_ports test_se]
+set slew_swaps [slew_swaps $start $::env(ECO_SWAP_SLEW_MARGIN) $::env(ECO_SWAP_HOLD_FLOOR) $::env(ECO_SWAP_ROUNDS) \
+                  $::env(REPORTS_DIR)/eco_swap_slew.rpt]
+report_corners "after the slew swaps ($slew_swaps)"
+# What is left over sign-off's bar itself is listed; the stage goes on, and sign-off judges it.
+set left [slew_violations $::eco_slew_limit $::env(REPORTS_DIR)/eco_swap_slew_left.rpt]
+set_max_transition $::eco_slew_limit [current_design]
+set_case_analysis 0 [get_ports test_se]
+dict for {name entry} $left {
+  utl::warn FLW 1008 [format "Net %s keeps %.1f ps of slew after the swaps." $name [lindex $entry 1]]
+}
 utl::info FLW 1004 "Threshold swaps after the ECO's route: $port_swaps clock cells of port registers, $setup_swaps for\
-  setup, $hold_swaps for hold."
+  setup, $hold_swaps for hold, $slew_swaps for slew; [dict size $left] nets over $::eco_slew_limit ps of slew."
 
 # A swap that changed anything but the threshold flavour would invalidate the routed wires, so it stops the stage.
 # ECO_SWAP_TEST_REPLACE ("instance master") replaces one cell before this check, only to see the check fail.
