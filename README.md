@@ -12,7 +12,15 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ## Status
 
-The design is **not signed off**, and HEAD's RTL has no finished layout yet.
+The design is **not signed off**. HEAD's RTL has one finished layout, not made here: issue 44 reports a
+clean-checkout `make signoff` of 8e1e4fd that ended in SIGNOFF FAIL on items outside `signoff/pending`. Only the
+figures that the issue quotes are known here (below, each marked 8e1e4fd); its database, views, pictures and other
+figures are not. They are slew (13 pins over 0.32 ns at SS in `func` and `shift`, worst 0.3651 ns at
+`verify.ee_rsp_data[185]`, one pin at TT, three more electrical items counted but not named), the `clk` port
+registers at TT and FF (52.5 and 49.7 ps from their mean against 47.15 ps), and three figures of run 85's record
+(cell area 24,855 um2, excepted endpoints 1,539, power 87.803 mW). Each is now a row of `signoff/pending`. From
+db27389 the flow bounds slew again after the ECO's hold buffers and after the swap stage; no layout has run with
+that.
 
 HEAD's RTL (from 92ecc54) mends two faults found after run 85. A fill that has waited a cycle now goes to `dc_rd`
 ahead of the next data read, so a stream of reads no longer holds back an install's fill (bench run `fill_order`).
@@ -22,8 +30,7 @@ latencies of 60 to 120 cycles (`rate_sweep`). This changes the DC interface: the
 group 0, which keeps every group within 3.2% of a quarter of the 24,223 flops. The clock tree stage also centres the
 `clk` port registers on their mean arrival (`flow/port_leaves.tcl`).
 
-The last finished layout is run 85 of 3b3db42, whose RTL has neither of these mends. HEAD's RTL has no finished
-layout: run 87 (`runs/closure_run87.rst`) routed it clean through the ECO stage, and its build folder was lost with
+The last layout finished here is run 85 of 3b3db42, whose RTL has neither of these mends. Here, run 87 (`runs/closure_run87.rst`) routed it clean through the ECO stage, and its build folder was lost with
 its machine before fill, final and sign-off.
 
 The layout figures below come from run 85, `make signoff --record` of 3b3db42 (`runs/closure_run85.rst`), the layout
@@ -41,7 +48,9 @@ The ECO stage on the routed database repairs slew and capacitance, repairs setup
 sizing, repairs hold to a 10 ps margin (`ECO_HOLD_MARGIN`), and routes every signal net again from the global routes
 (`ECO_REPAIRS = design vt sizing hold`, `ECO_ROUTE = all`). A stage of its own after that route then swaps cells to
 a faster flavour on setup misses and to a slower one on hold misses, with the route's own extraction, which needs no
-further route (`flow/eco_swap.tcl`, setup to 5 ps and hold to 2 ps).
+further route (`flow/eco_swap.tcl`, setup to 5 ps and hold to 2 ps). From db27389 the ECO runs its slew and
+capacitance repair again after the hold buffers, and the swap stage ends with a slew step: the driver of each net over
+0.32 ns less 5% goes back to its flavour from before the stage if the stage slowed it, or else to a faster one.
 
 ## Targets and results
 
@@ -59,7 +68,7 @@ further route (`flow/eco_swap.tcl`, setup to 5 ps and hold to 2 ps).
 | scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,901 flops (-4.62% to +3.66%); 16 chains shifted with no mismatch | `scripts/check_floorplan.py`, `scripts/scan_shift.sh`, run 85 | met |
 | setup and hold after routing, every mode | slack at least 0 | func setup -55.3 ps at SS (48 of 48,938 endpoints, TNS -0.48 ns); hold -5.9, -11.9 and -24.4 ps at SS, TT and FF in func (519 endpoints at FF, TNS -4.36 ns), -12.6, -10.3 and -24.4 ps in shift, -12.6, -10.3 and -25.9 ps in capture | run 85's sign-off | open (`signoff/pending`) |
 | `test_se` in capture, 2.0 ns budget | slack at least 0 | setup 7.04 ns, hold 94.4 ps at FF (own session on the final database) | `scripts/test_se_timing.tcl`, run 85 | met, not by sign-off |
-| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | 50.1 ps at SS on `clk` (79 of 1,341 port registers over, worst `arbiter.dc_wr_data[36]`); none over at TT or FF | run 85's sign-off | open (`signoff/pending`) |
+| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | run 85: 50.1 ps at SS on `clk` (79 of 1,341 port registers over, worst `arbiter.dc_wr_data[36]`), none over at TT or FF; 8e1e4fd: 52.5 ps at TT and 49.7 ps at FF (40 of 1,343 over, worst `verify.ee_rsp_data[160]`), SS not quoted | run 85's sign-off; 8e1e4fd's in issue 44 | open (`signoff/pending`) |
 | core clock insertion delay at SS, routed, SPEF | at most 350 ps | 395.4 ps (`clk` 278.1 to 395.4 ps) | `scripts/clock_tree_report.sh`, run 85 | open |
 | core clock skew, routed, SPEF | at most 80 ps | 117.3 ps at SS, 88.9 ps at FF | `scripts/clock_tree_report.sh`, run 85 | open |
 | scan clocks in shift at SS | 350 ps, 80 ps | scan_clk0 400.9/104.0, scan_clk1 399.9/106.3, scan_clk2 394.0/94.1, scan_clk3 389.5/83.8 ps | `scripts/clock_tree_report.sh`, run 85 | open |
@@ -68,7 +77,7 @@ further route (`flow/eco_swap.tcl`, setup to 5 ps and hold to 2 ps).
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.46% VDD, 0.44% VSS (45.2 mW at 1.25 times) | `make ir-shift`, run 85 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations; run 84's first route 1 h 20 min, run 85's route of every net after the ECO 1 h 11 min in the router, peak 28.0 GB (run 84) and 26.7 GB (run 85) at 14 threads | runs 84 and 85 | met |
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing: no open net; LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 85's sign-off | met |
-| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | no pin over the slew or capacitance limit (19 of 19 items) | run 85's sign-off | met |
+| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 85: no pin over the slew or capacitance limit (19 of 19 items); 8e1e4fd: 13 pins over 0.32 ns at SS in `func` and `shift` (worst 0.3651 ns), 1 at TT in `func` (0.3224 ns), three more items counted | run 85's sign-off; 8e1e4fd's in issue 44 | open (`signoff/pending`) |
 | CI time | about 20 min | 44 min 51 s for the landing CI of 3b3db42; 18 min 45 s in a fresh clone of a137872 on this machine (run 52) | landing CI; `runs/ci_time.rst` | open |
 | make signoff from a clean checkout | about five hours | run 84 (clean clone of bb3f0c9, stopped) reached the ECO route in 3 h 55 min; run 85 took the ECO stage to the verdict in 3 h 48 min (00:57 to 04:45 UTC); the last whole run, release run 76 of 7c837b1, took 4 h 9 min | runs 84, 85 and 76 | not measured whole for this RTL |
 
@@ -101,7 +110,21 @@ Open, each with its figure in `signoff/pending` or in the table above:
   80 ps), and the scan clocks likewise. The far arms of the second-level stars arrive late.
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`), and the RTL is not changed to remove a mutant.
-- HEAD's RTL has no finished layout. The layout rows above are of run 85 and of the RTL before 92ecc54.
+- HEAD's RTL has no layout finished here; its one finished layout is the clean-checkout run of 8e1e4fd that issue 44
+  reports, and only the figures quoted there are known. The other layout rows above are of run 85 and of the RTL
+  before 92ecc54.
+- Slew (`electrical`, 8e1e4fd): 13 pins over 0.32 ns at SS, worst 0.3651 ns at `verify.ee_rsp_data[185]` and
+  0.3601 ns at `cache.gen_slot[1].gen_beat[1].beat_data[191]`. The cause is read from the flow, not from that
+  layout: the ECO's hold buffers came after its slew repair, and the swap stage slowed cells on hold misses, with no
+  slew bound after either. db27389 adds both bounds; they have run only in a probe on a small routed block (ORFS
+  `gcd`), not on this design. The three electrical items that the issue counts without naming are covered by the
+  pending row `slew/*` only if they are slew items.
+- Record (`record`, 8e1e4fd): cell area, excepted endpoints and power differ from run 85's record, which is of the
+  RTL before 92ecc54 and of an ECO without sizing, hold buffers or the swap stage. No `--record` run of HEAD's layout
+  has finished here.
+- Port register skew at TT and FF (8e1e4fd): 52.5 and 49.7 ps, 40 of 1,343 registers over, worst
+  `verify.ee_rsp_data[160]`. The swap stage's port step reads the latest arrival over its loaded corners, SS, and
+  does not read TT or FF.
 - The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In runs
   87 and 88 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers, but at run
   88's global route they read 60.8 ps, and 58.7 ps on its detailed route (1,318 registers walked through logic,
@@ -166,7 +189,7 @@ ROUTE_THREADS=14`).
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold` (to `ECO_HOLD_MARGIN`, 10 ps); the default is `design vt sizing hold`. After the ECO's route, the swap stage (`flow/eco_swap.tcl`) swaps thresholds for setup to `ECO_SWAP_MARGIN` (5 ps) and for hold to `ECO_SWAP_HOLD_MARGIN` (2 ps) with that route's extraction, and fill follows it. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold` (to `ECO_HOLD_MARGIN`, 10 ps, with `design` run again after it when named); the default is `design vt sizing hold`. After the ECO's route, the swap stage (`flow/eco_swap.tcl`) swaps thresholds for setup to `ECO_SWAP_MARGIN` (5 ps) and for hold to `ECO_SWAP_HOLD_MARGIN` (2 ps) with that route's extraction, then gives faster drivers to nets over 0.32 ns of slew less `ECO_SWAP_SLEW_MARGIN` (5%), and fill follows it. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
