@@ -23,6 +23,7 @@ report_corners "before the swaps"
 set start [masters $block]
 
 # THE SWAPS
+# The probes named below ran on ORFS's gcd through scripts/probes/run.sh.
 # repair_timing is not used here: in a probe on a small routed block, its threshold swaps removed the detailed wires
 # of 120 of 460 nets (the global router's incremental update), and without an incremental global route started it
 # crashed (signal 11 in addDirtyNet). replace_cell kept every wire.
@@ -99,13 +100,43 @@ proc swap_rounds {check target guard_floor rounds} {
 # registers. The clock tree stage centres them with the wire estimates of the tree, and the routed clock spreads
 # further (run 85: 50.1 ps at SS against 47.15 ps). Here a cell that clocks port registers more than
 # ECO_SWAP_PORT_TARGET ps from the mean takes the next flavour, faster for late registers and slower for early ones.
-# Clock, reset and test ports are left out, and arrivals are the latest over the corners.
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    return ""
+# Clock, reset and test ports are left out. Sign-off judges every corner and takes a register's arrival midway between
+# its early and late arrival, so each loaded corner is read that way, with its own mean; a cell's offsets are those of
+# its registers in every loaded corner.
+# A dict from each loaded corner to the register's rising clock arrival there, midway between early and late, in ps.
+# The corner is read from the path's tag, whose second word names it; a tag that names no loaded corner stops the
+# session.
+proc clock_arrivals {pin clock_name} {
+  set vertex [lindex [$pin vertices] 0]
+  set bounds [dict create]
+  foreach min_max {max min} {
+    set iterator [$vertex path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      set tag [$path tag]
+      set corner [lindex $tag 1]
+      if {$corner ni $::env(CORNERS)} {
+        utl::error FLW 1011 "The clock path tag '$tag' at [get_full_name $pin] names no loaded corner."
+      }
+      if {[lindex $tag 3] ne $clock_name} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {![dict exists $bounds $corner $min_max]} {
+        dict set bounds $corner $min_max $arrival
+      } elseif {$min_max eq "max"} {
+        dict set bounds $corner max [expr {max([dict get $bounds $corner max], $arrival)}]
+      } else {
+        dict set bounds $corner min [expr {min([dict get $bounds $corner min], $arrival)}]
+      }
+    }
+    $iterator finish
   }
-  return [expr {[$path arrival] * 1e12}]
+  set result [dict create]
+  dict for {corner bound} $bounds {
+    if {[dict exists $bound max] && [dict exists $bound min]} {
+      dict set result $corner [expr {([dict get $bound max] + [dict get $bound min]) / 2.0}]
+    }
+  }
+  return $result
 }
 
 # Registers reached from a data port through logic, forward from inputs and back from outputs; the walk stops at
@@ -163,44 +194,51 @@ proc port_register_clock_pins {block clock_name} {
   return $clock_pins
 }
 
-proc port_spread {clock_pins} {
+# Returns the list of {pin corner offset} for every register and loaded corner, offset from that corner's mean, and
+# the largest distance from the mean over the corners.
+proc port_spread {clock_pins clock_name} {
   # Arrivals are read from the timing graph, which a swap leaves stale until timing is updated.
   sta::find_timing_cmd 0
-  set arrivals [list]
-  set total 0.0
+  set arrivals [dict create]
   foreach pin $clock_pins {
-    set arrival [clock_arrival $pin]
-    if {$arrival eq ""} continue
-    lappend arrivals [list $pin $arrival]
-    set total [expr {$total + $arrival}]
+    dict for {corner arrival} [clock_arrivals $pin $clock_name] {
+      dict lappend arrivals $corner [list $pin $arrival]
+    }
   }
-  if {[llength $arrivals] == 0} {
+  if {[dict size $arrivals] == 0} {
     utl::error FLW 1005 "No clock arrival at any of [llength $clock_pins] port registers."
   }
-  set mean [expr {$total / [llength $arrivals]}]
+  set offsets [list]
   set worst 0.0
-  foreach entry $arrivals {
-    set worst [expr {max($worst, abs([lindex $entry 1] - $mean))}]
+  dict for {corner entries} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set corner_worst 0.0
+    foreach entry $entries {
+      lassign $entry pin arrival
+      lappend offsets [list $pin $corner [expr {$arrival - $mean}]]
+      set corner_worst [expr {max($corner_worst, abs($arrival - $mean))}]
+    }
+    set worst [expr {max($worst, $corner_worst)}]
+    utl::info FLW 1006 [format "%s: %d %s port registers, mean clock arrival %.1f ps, worst %.1f ps from it." \
+      $corner [llength $entries] $clock_name $mean $corner_worst]
   }
-  utl::info FLW 1006 [format "%d clk port registers, mean clock arrival %.1f ps, worst %.1f ps from it." \
-    [llength $arrivals] $mean $worst]
-  return [list $arrivals $mean $worst]
+  return [list $offsets $worst]
 }
 
 set port_pins [port_register_clock_pins $block clk]
 set port_target $::env(ECO_SWAP_PORT_TARGET)
 set port_swaps 0
-lassign [port_spread $port_pins] arrivals mean worst
+lassign [port_spread $port_pins clk] arrivals worst
 for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS) && $worst > $port_target} {incr round} {
   set cells [dict create]
   set offsets [dict create]
   foreach entry $arrivals {
-    lassign $entry pin arrival
+    lassign $entry pin corner offset
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {$driver eq ""} continue
     set cell [get_cells -of_objects [lindex $driver 0]]
     dict set cells [get_full_name $cell] $cell
-    dict lappend offsets [get_full_name $cell] [expr {$arrival - $mean}]
+    dict lappend offsets [get_full_name $cell] $offset
   }
   # Late cells that are already of the fastest flavour cannot move, so every early cell is then slowed instead,
   # which brings the mean towards them.
@@ -236,14 +274,14 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS) && $worst > $port_target} {
   }
   read_extraction $::env(ECO_SPEF)
   set previous $worst
-  lassign [port_spread $port_pins] arrivals mean worst
+  lassign [port_spread $port_pins clk] arrivals worst
   # A round that widens the spread is taken back, and the step ends.
   if {$worst >= $previous} {
     foreach move $moves {
       replace_cell [lindex $move 0] [lindex $move 1]
     }
     read_extraction $::env(ECO_SPEF)
-    lassign [port_spread $port_pins] arrivals mean worst
+    lassign [port_spread $port_pins clk] arrivals worst
     break
   }
   incr port_swaps [llength $moves]

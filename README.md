@@ -123,8 +123,10 @@ Open, each with its figure in `signoff/pending` or in the table above:
   RTL before 92ecc54 and of an ECO without sizing, hold buffers or the swap stage. No `--record` run of HEAD's layout
   has finished here.
 - Port register skew at TT and FF (8e1e4fd): 52.5 and 49.7 ps, 40 of 1,343 registers over, worst
-  `verify.ee_rsp_data[160]`. The swap stage's port step reads the latest arrival over its loaded corners, SS, and
-  does not read TT or FF.
+  `verify.ee_rsp_data[160]`. At 8e1e4fd the swap stage's port step read the latest arrival over its loaded corners,
+  which is SS's, so it balanced at SS alone. From the commit after db27389 it reads SS and FF each with its own mean,
+  each register midway between its early and late arrival as sign-off does; TT is not loaded in the stage. The late
+  registers' clock gates are SLVT already, so no flavour makes them earlier.
 - The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In runs
   87 and 88 it took the `clk` port registers from 45.9 to 18.1 ps off their mean with 34 delay buffers, but at run
   88's global route they read 60.8 ps, and 58.7 ps on its detailed route (1,318 registers walked through logic,
