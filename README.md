@@ -124,7 +124,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
   has finished here.
 - Port register skew at TT and FF (8e1e4fd): 52.5 and 49.7 ps, 40 of 1,343 registers over, worst
   `verify.ee_rsp_data[160]`. At 8e1e4fd the swap stage's port step read the latest arrival over its loaded corners,
-  which is SS's, so it balanced at SS alone. From the commit after db27389 it reads SS and FF each with its own mean,
+  which is SS's, so it balanced at SS alone. From 3d5c353 it reads SS and FF each with its own mean,
   each register midway between its early and late arrival as sign-off does; TT is not loaded in the stage. The late
   registers' clock gates are SLVT already, so no flavour makes them earlier.
 - The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS. In runs
