@@ -70,9 +70,9 @@ $(STAMPS)/droute: $(STAMPS)/droute.digest $(STAMPS)/grt
 # The ECO stage repairs the routed database with its extracted parasitics and routes it again. It writes the database
 # that the fill stage takes. The extractions before and after run in sessions of their own, which write no database
 # (see flow/eco_extract.tcl). The stage is on unless ECO=0 is given; off, the router's database goes to the fill stage
-# as it is. After repair_design, flow/eco.tcl repairs each net whose extracted slew still breaks the limit less the
-# margin again, one net at a time with shorter wires, since repair_design judges detoured routes by their Steiner
-# estimate. Setup is repaired by threshold swaps, then by sizing, and after the route by threshold swaps again
+# as it is. flow/eco.tcl first repairs each net whose extracted slew breaks the limit less the margin, one net at a
+# time with shorter wires, since repair_design judges detoured routes by their Steiner estimate, and then runs
+# repair_design. Setup is repaired by threshold swaps, then by sizing, and after the route by threshold swaps again
 # (flow/eco_swap.tcl). Hold is repaired here as well, since the routed clock spreads beyond the tree stage's estimate,
 # and repair_design runs again after it for the nets that the hold buffers drive.
 # The route of the changed nets alone stopped on DRT-1231 where hold buffers and resized cells crowded the compress

@@ -58,17 +58,17 @@ global_route -start_incremental
 # The repair keeps the flow's slew and capacitance margins, since the nets that it buffers are routed again with
 # wires longer than their estimate (run 54: without them, 50 slew misses fell to 8, not to none).
 if {"design" in $repairs} {
-  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
   # NETS THAT THE ROUTE MADE LONGER
   # repair_design buffers a net from its Steiner estimate, so a net whose route detours keeps its slew. In run 65,
   # net11776 (seven loads about 95 um from their driver, the first net of the worst setup path) was routed over
   # 181 um, and scan_enable_branch_82005 (36 scan enable leaves) over 183 um; both kept 0.35 to 0.36 ns of slew at
   # SS through this repair (limit 0.32 ns), and 115 of the 353 failing setup endpoints started behind the first.
-  # Each net whose extracted slew still breaks the limit less the margin is repaired again alone, with the wire
-  # length cut to routed_wire_length, so that it gets repeaters along its length. Nets that repair_design changed
-  # have no parasitics here and are not listed. The scan enable's case analysis is lifted for this step, as at
-  # placement, since the resizer skips a constant net; it and the Liberty limit are put back after it.
+  # Each net whose extracted slew breaks the limit less the margin is repaired alone first, with the wire length
+  # cut to routed_wire_length, so that it gets repeaters along its length; repair_design then takes the rest. The
+  # list is read before repair_design, since a net that it changes has no parasitics after it and could not be
+  # listed: run 89's net4092 (473.1 ps before the ECO, to the D pin of verify.ee_rsp_data[185]) was buffered by
+  # repair_design alone. The scan enable's case analysis is lifted for this step, as at placement, since the
+  # resizer skips a constant net; it and the Liberty limit are put back after it.
   set routed_wire_length 40.0
   unset_case_analysis [get_ports test_se]
   set long_nets [slew_violations [expr {$::eco_slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] \
@@ -79,8 +79,10 @@ if {"design" in $repairs} {
   }
   set_max_transition $::eco_slew_limit [current_design]
   set_case_analysis 0 [get_ports test_se]
-  utl::info FLW 968 "[dict size $long_nets] nets over the slew limit less its margin after repair_design, repaired\
-    again with wires of at most $routed_wire_length um."
+  utl::info FLW 968 "[dict size $long_nets] nets over the slew limit less its margin in the extraction, repaired\
+    one at a time with wires of at most $routed_wire_length um."
+
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 # SETUP BY THRESHOLD SWAPS
 # The kit's threshold flavours of a cell differ only in the implant layer, so a swapped cell keeps its place and is
