@@ -436,8 +436,8 @@ setup are described in the run records.
 
 These items pass in run 85. In the sign-off of 8e1e4fd (issue 44) slew does not: 13 pins are over 0.32 ns at SS in
 func and in shift, worst 0.3651 ns at the D pin of ``verify.ee_rsp_data[185]``, and one at TT in func (0.3224 ns).
-The flow from db27389 bounds slew after the ECO's hold buffers and after the threshold swaps; no layout has run with
-it.
+The flow now repairs the routed slew misses before its estimate-based repair, and bounds slew after the ECO's hold
+buffers and after the threshold swaps; no layout has run with these.
 
 .. list-table::
    :header-rows: 1

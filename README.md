@@ -18,9 +18,12 @@ figures that the issue quotes are known here (below, each marked 8e1e4fd); its d
 figures are not. They are slew (13 pins over 0.32 ns at SS in `func` and `shift`, worst 0.3651 ns at
 `verify.ee_rsp_data[185]`, one pin at TT, three more electrical items counted but not named), the `clk` port
 registers at TT and FF (52.5 and 49.7 ps from their mean against 47.15 ps), and three figures of run 85's record
-(cell area 24,855 um2, excepted endpoints 1,539, power 87.803 mW). Each is now a row of `signoff/pending`. From
-db27389 the flow bounds slew again after the ECO's hold buffers and after the swap stage; no layout has run with
-that.
+(cell area 24,855 um2, excepted endpoints 1,539, power 87.803 mW). Each is now a row of `signoff/pending`. The
+flow now repairs the routed slew misses before its estimate-based repair (b9b2b3a), bounds slew after the ECO's
+hold buffers and after the swap stage (db27389), and reads the port registers at SS and FF in the swap stage
+(3d5c353). No layout has run with these. Run 89 (`runs/closure_run89.rst`) laid out 8e1e4fd again through the
+detailed route and the ECO session, for the probes that found the slew misses' cause; its route after the ECO was
+stopped, and it has no fill, final or sign-off.
 
 HEAD's RTL (from 92ecc54) mends two faults found after run 85. A fill that has waited a cycle now goes to `dc_rd`
 ahead of the next data read, so a stream of reads no longer holds back an install's fill (bench run `fill_order`).
@@ -114,11 +117,14 @@ Open, each with its figure in `signoff/pending` or in the table above:
   reports, and only the figures quoted there are known. The other layout rows above are of run 85 and of the RTL
   before 92ecc54.
 - Slew (`electrical`, 8e1e4fd): 13 pins over 0.32 ns at SS, worst 0.3651 ns at `verify.ee_rsp_data[185]` and
-  0.3601 ns at `cache.gen_slot[1].gen_beat[1].beat_data[191]`. The cause is read from the flow, not from that
-  layout: the ECO's hold buffers came after its slew repair, and the swap stage slowed cells on hold misses, with no
-  slew bound after either. db27389 adds both bounds; they have run only in a probe on a small routed block (ORFS
-  `gcd`), not on this design. The three electrical items that the issue counts without naming are covered by the
-  pending row `slew/*` only if they are slew items.
+  0.3601 ns at `cache.gen_slot[1].gen_beat[1].beat_data[191]`. In run 89's detailed route of the same commit the
+  first pin's net reads 473.1 ps before the ECO, and the ECO's `repair_design` buffered it from its Steiner
+  estimate before the ECO listed the extraction's misses, so it was never listed for the repair with shorter wires
+  (`runs/closure_run89.rst`). b9b2b3a lists them first; db27389 bounds slew after the hold buffers and the swap
+  stage's hold rounds. None of these has run on this design, only in probes on ORFS `gcd` and, for the swap stage,
+  on run 89's global and detailed route, where a faster flavour took 4 to 12% off a net's slew. The three
+  electrical items that the issue counts without naming are covered by the pending row `slew/*` only if they are
+  slew items.
 - Record (`record`, 8e1e4fd): cell area, excepted endpoints and power differ from run 85's record, which is of the
   RTL before 92ecc54 and of an ECO without sizing, hold buffers or the swap stage. No `--record` run of HEAD's layout
   has finished here.
@@ -191,7 +197,7 @@ ROUTE_THREADS=14`).
 | `make image` | the placed picture in `runs/placed.png` |
 | `make trial-cts`, `make ir-estimate` | the trial clock tree and the power and IR estimate at placement |
 | `make checks` | the project's own short checks (four-state simulation, SLVT share) |
-| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (slew and capacitance, then the nets still over the slew limit less its margin one by one with shorter wires), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold` (to `ECO_HOLD_MARGIN`, 10 ps, with `design` run again after it when named); the default is `design vt sizing hold`. After the ECO's route, the swap stage (`flow/eco_swap.tcl`) swaps thresholds for setup to `ECO_SWAP_MARGIN` (5 ps) and for hold to `ECO_SWAP_HOLD_MARGIN` (2 ps) with that route's extraction, then gives faster drivers to nets over 0.32 ns of slew less `ECO_SWAP_SLEW_MARGIN` (5%), and fill follows it. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS, in the flow variant `pass3`. The ECO stage (`ECO=0` leaves it out) repairs what `ECO_REPAIRS` names on the routed database with its extraction: `design` (the nets over the slew limit less its margin in the extraction one by one with shorter wires, then slew and capacitance), `vt` (threshold swaps for setup), `sizing`, `skew` and `setup` (setup by resizing, useful skew, or the full repair) and `hold` (to `ECO_HOLD_MARGIN`, 10 ps, with `design` run again after it when named); the default is `design vt sizing hold`. After the ECO's route, the swap stage (`flow/eco_swap.tcl`) swaps thresholds for setup to `ECO_SWAP_MARGIN` (5 ps) and for hold to `ECO_SWAP_HOLD_MARGIN` (2 ps) with that route's extraction, then gives faster drivers to nets over 0.32 ns of slew less `ECO_SWAP_SLEW_MARGIN` (5%), and fill follows it. `ECO_ROUTE=all` (the default) routes every signal net again from the global routes, `changed` only the changed nets |
 | `make ir-shift`, `make ir-func` | each mode's static drop on the routed database, held to 3% at 1.25 times the power |
 | `make views` | the hand-off views from the final database (`views/` holds the committed LEF and Liberty) |
 | `make pictures` | `runs/routed.png` with the router's violations, and `runs/ir_func.png`, `runs/ir_shift.png` |
@@ -209,6 +215,7 @@ ROUTE_THREADS=14`).
 | `constraints/` | SDC by mode: `func`, `shift`, `capture` |
 | `flow/` | synthesis, floorplan, macro, pin, power-grid, scan, placement and back-end scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks of targets that `signoff` does not measure |
+| `scripts/probes/` | probes of the ECO stage's scripts on ORFS's `gcd` and on the design's global route, outside the build and CI (`runs/closure_run89.rst`) |
 | `signoff/` | the sign-off configuration, the locked limits, the bump feed points and `signoff/pending` |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the table of runs and a short record of each run that decided something |
