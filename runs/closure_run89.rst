@@ -125,10 +125,36 @@ its estimate. Both orders then stopped in the detailed placer there (DPL-0036, 1
 core has no room for the buffers at that margin; at 60 and 67% no net was over and nothing changed. The new order
 has not run on this design.
 
+The ECO session of b9b2b3a on the detailed route
+------------------------------------------------
+
+HEAD's ``flow/eco.tcl`` (b9b2b3a) ran as a probe on run 89's detailed route before the ECO with the stage's
+extraction, with the flow's ECO settings (``design vt sizing hold``, hold margin 10 ps, fourteen threads, 03:42 to
+04:04), after the run's own route of every net was stopped. It writes ``5_2_eco.odb`` like the stage; the route after
+it did not run.
+
+============================================ ==================== ==============================
+figure                                       8e1e4fd's session    b9b2b3a's session
+============================================ ==================== ==============================
+pins over 256 ps listed from the extraction  139 (after           1,305 (before repair_design)
+                                             repair_design)
+nets repaired one at a time, 40 um wires     63                   293, ``net4092`` among them
+``repair_design`` after that                 --                   1 buffer, 9 nets
+hold endpoints under 10 ps before repair     1,967                1,973
+``repair_design`` after the hold repair      --                   8 slew misses found, no buffer
+cells new or resized                         2,337                2,588
+nets to route again                          4,409                4,893
+============================================ ==================== ==============================
+
+``verify.ee_rsp_data[185]/D`` is in the new list at 473.07 ps. The legalizer placed all 2,588 cells. Whether the
+route of every net converges with the 251 extra cells, and what slew it leaves, is not known until the stage runs
+whole.
+
 What is left
 ------------
 
-The route of every net after 8e1e4fd's ECO session was stopped, since HEAD's ECO differs; the swap stage, fill,
+The route of every net after 8e1e4fd's ECO session was stopped, since HEAD's ECO differs, and none ran after
+b9b2b3a's session; the swap stage, fill,
 final, the views and sign-off of this run did not run. Its stamps through the detailed route stand if the build
 folder comes back. With them, ``make route`` at HEAD reruns the ECO stage (its inputs changed in db27389 and
 b9b2b3a) and the swap stage.

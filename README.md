@@ -121,8 +121,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
   first pin's net reads 473.1 ps before the ECO, and the ECO's `repair_design` buffered it from its Steiner
   estimate before the ECO listed the extraction's misses, so it was never listed for the repair with shorter wires
   (`runs/closure_run89.rst`). b9b2b3a lists them first; db27389 bounds slew after the hold buffers and the swap
-  stage's hold rounds. None of these has run on this design, only in probes on ORFS `gcd` and, for the swap stage,
-  on run 89's global and detailed route, where a faster flavour took 4 to 12% off a net's slew. The three
+  stage's hold rounds. None of these has run through a finished layout. They ran in probes: on ORFS `gcd`, the swap stage on
+  run 89's global and detailed route (a faster flavour took 4 to 12% off a net's slew), and b9b2b3a's ECO session on
+  run 89's detailed route, which listed 293 nets, this one among them, with no route after it. The three
   electrical items that the issue counts without naming are covered by the pending row `slew/*` only if they are
   slew items.
 - Record (`record`, 8e1e4fd): cell area, excepted endpoints and power differ from run 85's record, which is of the
