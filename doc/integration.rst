@@ -12,8 +12,8 @@ The block is not signed off. The layout figures below are of run 85, ``make sign
 fills). HEAD's RTL differs from it: the install queue and the queue of expected DC responses have 32 entries, and a
 fill that has waited goes ahead of later data reads. The DC must therefore accept 32 outstanding reads (interface
 document, DC read request and response). No layout of HEAD's RTL has finished in this project's runs, so the figures
-below are not of HEAD's netlist, which has about 1,300 flops more. Issue 44 reports a clean-checkout ``make signoff``
-of commit 8e1e4fd, whose RTL is HEAD's; the figures that it quotes are given below where they bear on integration,
+below are not of HEAD's netlist, which has about 1,300 flops more. A clean-checkout ``make signoff``
+of commit 8e1e4fd, whose RTL is HEAD's, was made outside the project's runs; the figures quoted from it are given below where they bear on integration,
 marked 8e1e4fd, and no other figure of that run is known here. Run 85's sign-off verdict and open items are in the
 README and in ``signoff/pending``.
 
@@ -145,7 +145,8 @@ At SS, 79 of the 1,341 ``clk`` port registers are over. The farthest is the DC c
 are sign-off's own for func at each corner. The scan flow ends each chain on a leaf that arrives just before the mean,
 because a chain's last flop is the port register of its ``test_so``.
 
-In the sign-off of 8e1e4fd (issue 44), 40 of 1,343 ``clk`` port registers are over at TT and at FF: the farthest,
+In the clean-checkout sign-off of 8e1e4fd made outside the project's runs, 40 of 1,343 ``clk`` port registers are
+over at TT and at FF: the farthest,
 ``verify.ee_rsp_data[160]``, is 52.5 ps after the mean of 261.6 ps at TT and 49.7 ps after the mean of 228.1 ps at
 FF. Its figure at SS is not quoted.
 
@@ -430,12 +431,12 @@ again the 49 routed nets whose extracted slew still broke the limit less its mar
 wires, swapped the threshold voltage of 181 cells for setup and routed every signal net again. It repaired no hold.
 The flow's ECO stage now also sizes cells for setup and repairs hold at a 10 ps margin, and after its route swaps
 thresholds for setup and hold again with that route's extraction. No run finished here has used these steps; the
-sign-off of 8e1e4fd (issue 44) did.
+clean-checkout sign-off of 8e1e4fd made outside the project's runs did.
 The flow's slew and capacitance repair works with margins of 20% and 10%. The attempts at a later repair of hold or
 setup are described in the run records.
 
-These items pass in run 85. In the sign-off of 8e1e4fd (issue 44) slew does not: 13 pins are over 0.32 ns at SS in
-func and in shift, worst 0.3651 ns at the D pin of ``verify.ee_rsp_data[185]``, and one at TT in func (0.3224 ns).
+These items pass in run 85. In the clean-checkout sign-off of 8e1e4fd made outside the project's runs, slew does
+not: 13 pins are over 0.32 ns at SS in func and in shift, worst 0.3651 ns at the D pin of ``verify.ee_rsp_data[185]``, and one at TT in func (0.3224 ns).
 The flow now repairs the routed slew misses before its estimate-based repair, and bounds slew after the ECO's hold
 buffers and after the threshold swaps; no layout has run with these.
 

@@ -812,7 +812,7 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 28,674 um2 design area after placement, as in run 87
      - `closure_run88.rst`
    * - 89
-     - 8e1e4fd again from synthesis in a clean clone (``make route THREADS=8 ROUTE_THREADS=14``), to read issue 44's misses on a routed database of HEAD's RTL; probes of the swap stage (3d5c353) on its global and detailed route, and of the ECO session (b9b2b3a) on its detailed route; its own ECO route was ended by the probe
+     - 8e1e4fd again from synthesis in a clean clone (``make route THREADS=8 ROUTE_THREADS=14``), to read the misses of a clean-checkout sign-off of 8e1e4fd made outside the project's runs on a routed database of HEAD's RTL; probes of the swap stage (3d5c353) on its global and detailed route, and of the ECO session (b9b2b3a) on its detailed route; its own ECO route was ended by the probe
      - -142.3 on the detailed route (own extraction); -90.2 at global route
      - -6.8
      - -37.9 ps at FF on the detailed route (TNS -11.4 ns)

@@ -1,10 +1,10 @@
 Run 89: 8e1e4fd again from synthesis, and the swap stage's new slew and port steps in probes
 ============================================================================================
 
-Issue 44 reports a clean-checkout ``make signoff`` of 8e1e4fd, run on two machines outside this project's runs,
-that ended in ``SIGNOFF FAIL`` on items outside ``signoff/pending``: slew at SS and TT (worst 0.3651 ns at the D pin
+A clean-checkout ``make signoff`` of 8e1e4fd, run on two machines outside this project's runs, ended in
+``SIGNOFF FAIL`` on items outside ``signoff/pending``: slew at SS and TT (worst 0.3651 ns at the D pin
 of ``verify.ee_rsp_data[185]``), the ``clk`` port registers at TT (52.5 ps) and FF (49.7 ps), and three figures of
-run 85's record. Only the figures that the issue quotes are known here. The machine had been replaced again, so run
+run 85's record. Only the figures quoted from that run are known here. The machine had been replaced again, so run
 89 lays out 8e1e4fd from an empty ``build/`` in a clean clone (``make route THREADS=8 ROUTE_THREADS=14``), to have a
 routed database of HEAD's RTL on which to read these items. The stage inputs up to the detailed route are those of
 run 88.
@@ -108,7 +108,7 @@ The slew misses here are those before the ECO, whose repairs come next; the seve
 SLVT cells (``net4092`` 464.4 ps, ``_016967_`` 384.0 ps, ``dc_wr_valid`` 359.1 ps, ``_016945_`` 358.5 ps,
 ``_006311_`` 346.4 ps, ``net2668`` 336.0 ps, ``_022736_`` 335.4 ps).
 
-``net4092`` is the net of the worst pin in issue 44's report, the D pin of ``verify.ee_rsp_data[185]``: 473.1 ps
+``net4092`` is the net of the worst pin in that clean-checkout sign-off, the D pin of ``verify.ee_rsp_data[185]``: 473.1 ps
 here, 0.3651 ns in that sign-off. The ECO session of this run (8e1e4fd's ``flow/eco.tcl``) ran ``repair_design``
 first, which found 293 slew misses and inserted 294 buffers in 249 nets from their Steiner estimates, and only then
 listed the nets still over 256 ps in the extraction for the repair one net at a time with 40 um wires. Its list

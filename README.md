@@ -12,9 +12,9 @@ metadata cache of twelve SRAM macros. Reads decompress, recompute and compare. T
 
 ## Status
 
-The design is **not signed off**. HEAD's RTL has one finished layout, not made here: issue 44 reports a
-clean-checkout `make signoff` of 8e1e4fd that ended in SIGNOFF FAIL on items outside `signoff/pending`. Only the
-figures that the issue quotes are known here (below, each marked 8e1e4fd); its database, views, pictures and other
+The design is **not signed off**. HEAD's RTL has one finished layout, not made here: a
+clean-checkout `make signoff` of 8e1e4fd, made outside the project's runs, ended in SIGNOFF FAIL on items outside `signoff/pending`. Only the
+figures quoted from that run are known here (below, each marked 8e1e4fd); its database, views, pictures and other
 figures are not. They are slew (13 pins over 0.32 ns at SS in `func` and `shift`, worst 0.3651 ns at
 `verify.ee_rsp_data[185]`, one pin at TT, three more electrical items counted but not named), the `clk` port
 registers at TT and FF (52.5 and 49.7 ps from their mean against 47.15 ps), and three figures of run 85's record
@@ -71,7 +71,7 @@ capacitance repair again after the hold buffers, and the swap stage ends with a 
 | scan groups | a quarter of the flops each, within 5% | 5,461 to 5,935 of 22,901 flops (-4.62% to +3.66%); 16 chains shifted with no mismatch | `scripts/check_floorplan.py`, `scripts/scan_shift.sh`, run 85 | met |
 | setup and hold after routing, every mode | slack at least 0 | func setup -55.3 ps at SS (48 of 48,938 endpoints, TNS -0.48 ns); hold -5.9, -11.9 and -24.4 ps at SS, TT and FF in func (519 endpoints at FF, TNS -4.36 ns), -12.6, -10.3 and -24.4 ps in shift, -12.6, -10.3 and -25.9 ps in capture | run 85's sign-off | open (`signoff/pending`) |
 | `test_se` in capture, 2.0 ns budget | slack at least 0 | setup 7.04 ns, hold 94.4 ps at FF (own session on the final database) | `scripts/test_se_timing.tcl`, run 85 | met, not by sign-off |
-| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | run 85: 50.1 ps at SS on `clk` (79 of 1,341 port registers over, worst `arbiter.dc_wr_data[36]`), none over at TT or FF; 8e1e4fd: 52.5 ps at TT and 49.7 ps at FF (40 of 1,343 over, worst `verify.ee_rsp_data[160]`), SS not quoted | run 85's sign-off; 8e1e4fd's in issue 44 | open (`signoff/pending`) |
+| port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | run 85: 50.1 ps at SS on `clk` (79 of 1,341 port registers over, worst `arbiter.dc_wr_data[36]`), none over at TT or FF; 8e1e4fd: 52.5 ps at TT and 49.7 ps at FF (40 of 1,343 over, worst `verify.ee_rsp_data[160]`), SS not quoted | run 85's sign-off; 8e1e4fd's clean-checkout sign-off outside the project's runs | open (`signoff/pending`) |
 | core clock insertion delay at SS, routed, SPEF | at most 350 ps | 395.4 ps (`clk` 278.1 to 395.4 ps) | `scripts/clock_tree_report.sh`, run 85 | open |
 | core clock skew, routed, SPEF | at most 80 ps | 117.3 ps at SS, 88.9 ps at FF | `scripts/clock_tree_report.sh`, run 85 | open |
 | scan clocks in shift at SS | 350 ps, 80 ps | scan_clk0 400.9/104.0, scan_clk1 399.9/106.3, scan_clk2 394.0/94.1, scan_clk3 389.5/83.8 ps | `scripts/clock_tree_report.sh`, run 85 | open |
@@ -80,7 +80,7 @@ capacitance repair again after the hold buffers, and the swap stage ends with a 
 | static IR drop, shift, at 1.25 times the power | at most 3% per rail | 0.46% VDD, 0.44% VSS (45.2 mW at 1.25 times) | `make ir-shift`, run 85 | met |
 | detailed route | converges, about 3 hours, no swap | 0 violations; run 84's first route 1 h 20 min, run 85's route of every net after the ECO 1 h 11 min in the router, peak 28.0 GB (run 84) and 26.7 GB (run 85) at 14 threads | runs 84 and 85 | met |
 | DRC, LVS, routing | clean | DRC: no rule beyond a stock block's; routing: no open net; LVS clean (LVS traces the metal to the pins; the kit has no LVS deck) | run 85's sign-off | met |
-| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 85: no pin over the slew or capacitance limit (19 of 19 items); 8e1e4fd: 13 pins over 0.32 ns at SS in `func` and `shift` (worst 0.3651 ns), 1 at TT in `func` (0.3224 ns), three more items counted | run 85's sign-off; 8e1e4fd's in issue 44 | open (`signoff/pending`) |
+| electrical (slew, capacitance) | within the Liberty limits in every mode and corner | run 85: no pin over the slew or capacitance limit (19 of 19 items); 8e1e4fd: 13 pins over 0.32 ns at SS in `func` and `shift` (worst 0.3651 ns), 1 at TT in `func` (0.3224 ns), three more items counted | run 85's sign-off; 8e1e4fd's clean-checkout sign-off outside the project's runs | open (`signoff/pending`) |
 | CI time | about 20 min | 44 min 51 s for the landing CI of 3b3db42; 18 min 45 s in a fresh clone of a137872 on this machine (run 52) | landing CI; `runs/ci_time.rst` | open |
 | make signoff from a clean checkout | about five hours | run 84 (clean clone of bb3f0c9, stopped) reached the ECO route in 3 h 55 min; run 85 took the ECO stage to the verdict in 3 h 48 min (00:57 to 04:45 UTC); the last whole run, release run 76 of 7c837b1, took 4 h 9 min | runs 84, 85 and 76 | not measured whole for this RTL |
 
@@ -113,8 +113,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
   80 ps), and the scan clocks likewise. The far arms of the second-level stars arrive late.
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). The five survivors change no output for any
   input the specification allows (`tb/README.rst`), and the RTL is not changed to remove a mutant.
-- HEAD's RTL has no layout finished here; its one finished layout is the clean-checkout run of 8e1e4fd that issue 44
-  reports, and only the figures quoted there are known. The other layout rows above are of run 85 and of the RTL
+- HEAD's RTL has no layout finished here; its one finished layout is the clean-checkout run of 8e1e4fd made outside
+  the project's runs, and only the figures quoted from it are known. The other layout rows above are of run 85 and of the RTL
   before 92ecc54.
 - Slew (`electrical`, 8e1e4fd): 13 pins over 0.32 ns at SS, worst 0.3651 ns at `verify.ee_rsp_data[185]` and
   0.3601 ns at `cache.gen_slot[1].gen_beat[1].beat_data[191]`. In run 89's detailed route of the same commit the
@@ -124,7 +124,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
   stage's hold rounds. None of these has run through a finished layout. They ran in probes: on ORFS `gcd`, the swap stage on
   run 89's global and detailed route (a faster flavour took 4 to 12% off a net's slew), and b9b2b3a's ECO session on
   run 89's detailed route, which listed 293 nets, this one among them, with no route after it. The three
-  electrical items that the issue counts without naming are covered by the pending row `slew/*` only if they are
+  electrical items that the run counts without naming are covered by the pending row `slew/*` only if they are
   slew items.
 - Record (`record`, 8e1e4fd): cell area, excepted endpoints and power differ from run 85's record, which is of the
   RTL before 92ecc54 and of an ECO without sizing, hold buffers or the swap stage. No `--record` run of HEAD's layout
