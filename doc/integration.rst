@@ -7,20 +7,17 @@ macros, on a die of 273.132 x 181.980 um fixed at RTL freeze. The ports, channel
 the Gordes-ITU interface document, whose interface rules the EE, the DC and the AXI4-Lite master must keep. These
 notes give what the chip needs around the block.
 
-The block is not signed off. The layout figures below are of run 85, ``make signoff`` with ``--record`` of commit
-3b3db42, whose RTL is that of bb3f0c9 (the key load against a configuration reset, the install count and the look-ahead
-fills). HEAD's RTL differs from it: the install queue and the queue of expected DC responses have 32 entries, and a
-fill that has waited goes ahead of later data reads. The DC must therefore accept 32 outstanding reads (interface
-document, DC read request and response). No layout of HEAD's RTL has finished in this project's runs, so the figures
-below are not of HEAD's netlist, which has about 1,300 flops more. A clean-checkout ``make signoff``
-of commit 8e1e4fd, whose RTL is HEAD's, was made outside the project's runs; the figures quoted from it are given below where they bear on integration,
-marked 8e1e4fd, and no other figure of that run is known here. Run 85's sign-off verdict and open items are in the
-README and in ``signoff/pending``.
+The block is not signed off. The delivered layout is run 90, ``make signoff`` with ``--record`` of commit 9972cf4,
+whose RTL is HEAD's: the install queue and the queue of expected DC responses have 32 entries, and a fill that has
+waited goes ahead of later data reads. The DC must therefore accept 32 outstanding reads (interface document, DC read
+request and response). The views committed in ``views/`` and the record are run 90's, and its sign-off verdict and open
+items are in the README and in ``signoff/pending``.
 
-Where run 85 did not measure a figure, the figure given is that of the newest run that did, with its run named, and it
-is of the RTL before bb3f0c9. The views committed in ``views/`` are run 85's. No release of this RTL has been made,
-and the last release, commit 7c837b1 (release run 76), is of the RTL before bb3f0c9. Figures that rest on the SRAMs'
-typical-only views are marked as estimates.
+The figures in the sections below have not yet been brought to run 90. Unless a paragraph names run 90, they are of
+run 85 (commit 3b3db42, the RTL before 92ecc54, with about 1,300 flops fewer) or of the newest earlier run that
+measured them, and they must not be taken as the delivered block's. Run 90's own figures for the clock tree, port
+registers, IR drop, slew and timing are in the README's table of targets and results. No release of this RTL has
+been made. Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
@@ -145,10 +142,9 @@ At SS, 79 of the 1,341 ``clk`` port registers are over. The farthest is the DC c
 are sign-off's own for func at each corner. The scan flow ends each chain on a leaf that arrives just before the mean,
 because a chain's last flop is the port register of its ``test_so``.
 
-In the clean-checkout sign-off of 8e1e4fd made outside the project's runs, 40 of 1,343 ``clk`` port registers are
-over at TT and at FF: the farthest,
-``verify.ee_rsp_data[160]``, is 52.5 ps after the mean of 261.6 ps at TT and 49.7 ps after the mean of 228.1 ps at
-FF. Its figure at SS is not quoted.
+In run 90's sign-off (9972cf4), 40 of 1,343 ``clk`` port registers are over at SS and TT and 26 at FF. The farthest,
+``verify.ee_rsp_data[160]``, is 56.5 ps after the mean of 325.4 ps at SS, 51.4 ps after the mean of 261.2 ps at TT
+and 48.8 ps after the mean of 227.8 ps at FF.
 
 The drivers and loads assumed at the ports are given in the interface document (Drivers and loads).
 
@@ -269,9 +265,9 @@ tag macros are stacked in the middle of the north row and draw far more current 
 around them, so they carry a denser grid of their own, and the bump array is phased to the stack (Bump phase).
 
 ``make ir-func`` loads the grid with more cell current than the workload draws: every data pin at 0.2 toggles a cycle,
-every clock at the full rate and no credit for clock gating. It is not the block's power. ``make signoff`` does not run
-it, and on run 85's final database it was run after sign-off. It read 1.59% on VDD and 1.39% on VSS at 125.3 mW,
-1.99% and 1.74% at 1.25 times (156.6 mW), and ``make pictures`` drew the committed maps (``runs/ir_func.png``,
+every clock at the full rate and no credit for clock gating. It is not the block's power. ``make signoff`` runs it
+as an own check. On run 90's final database (9972cf4) it read 1.62% on VDD and 1.54% on VSS at 134.8 mW, 2.03% and
+1.93% at 1.25 times (168.5 mW), and ``make pictures`` drew the committed maps (``runs/ir_func.png``,
 ``runs/ir_shift.png``) from that database. In run 51's vectorless map, the newest whose worst points were read, they lie at clock cells, not at the
 tag macros: a clock gate at (19.2, 79.1) um near the west edge on VDD, and a clock tree buffer at (158.8, 79.4) um on
 VSS.
@@ -429,16 +425,15 @@ Hold is repaired after the clock tree against placement estimates of the clock, 
 Global route repairs setup only. In run 85 the ECO stage on the routed database repaired slew and capacitance, repaired
 again the 49 routed nets whose extracted slew still broke the limit less its margin, one net at a time with shorter
 wires, swapped the threshold voltage of 181 cells for setup and routed every signal net again. It repaired no hold.
-The flow's ECO stage now also sizes cells for setup and repairs hold at a 10 ps margin, and after its route swaps
-thresholds for setup and hold again with that route's extraction. No run finished here has used these steps; the
-clean-checkout sign-off of 8e1e4fd made outside the project's runs did.
+In run 90 (9972cf4) the ECO stage also sized cells for setup and repaired hold at a 10 ps margin, and after its
+route the swap stage changed the threshold flavour of 882 cells for the port registers' clocks, setup and slew with
+that route's extraction. Run 90 meets hold in func at every corner, and misses it on one scan input in shift and
+capture (-7.5 ps at SS).
 The flow's slew and capacitance repair works with margins of 20% and 10%. The attempts at a later repair of hold or
 setup are described in the run records.
 
-These items pass in run 85. In the clean-checkout sign-off of 8e1e4fd made outside the project's runs, slew does
-not: 13 pins are over 0.32 ns at SS in func and in shift, worst 0.3651 ns at the D pin of ``verify.ee_rsp_data[185]``, and one at TT in func (0.3224 ns).
-The flow now repairs the routed slew misses before its estimate-based repair, and bounds slew after the ECO's hold
-buffers and after the threshold swaps; no layout has run with these.
+These items pass in run 85 and in run 90 (9972cf4), where the worst slew is 287.1 ps at SS and the worst load
+17.1 fF at FF. The table below is run 85's.
 
 .. list-table::
    :header-rows: 1

@@ -820,3 +820,12 @@ stopped (run 2), else its final weighted routing congestion, a weighted mean of 
      - 0 (detailed route)
      - 28,674 um2 design area after placement, as in runs 87 and 88
      - `closure_run89.rst`
+   * - 90
+     - run 89's stages through the detailed route, then the ECO stage, swap stage, fill, final and views at ba99e8f, and ``make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` of 9972cf4 in the same clean clone; ``SIGNOFF FAIL`` on setup at SS, one scan input's hold and the ``clk`` port registers; no pin over the slew limit
+     - -129.6 (sign-off, SS); -129.0 after the ECO's route (own extraction)
+     - -2.99
+     - -7.5 ps at SS in shift and capture, one endpoint; func met
+     - 0 (global route)
+     - 0 (ECO route); DRC no rule beyond a stock block's
+     - 24,865.5 um2 of cells
+     - `closure_run90.rst`
