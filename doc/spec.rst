@@ -738,17 +738,19 @@ group mux, and each holding a quarter of all flops within 5%. The group of each 
 first synthesis's flop counts, and a unit that alone exceeds a group takes a second group clock. ``clk`` and
 ``cfg_clk`` flops may share a group.
 
-The table gives the flops that each group clock reaches in the final netlist of run 85 (commit 3b3db42), as its chain
-definition traces them. Of 22,901 flops, the groups lie from 4.62% under to 3.66% over a quarter (5,725).
+The table gives the flops that each group clock reaches in the final netlist of run 90 (commit 9972cf4), as its chain
+definition traces them. Of 24,223 flops, the groups lie from 1.99% under to 3.11% over a quarter (6,056). The metadata
+cache with its 32-entry install queue is more than a quarter plus 5%, so its write-back buffer is clocked from group 1.
 
-===== ===================================================================================== ===============
-group units                                                                                 flops in run 85
-===== ===================================================================================== ===============
-0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,461
-1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,661
-2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,935
-3     ``meta_cache``, ``core_config``                                                       5,844
-===== ===================================================================================== ===============
+===== ======================================================================================= ===============
+group units                                                                                   flops in run 90
+===== ======================================================================================= ===============
+0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, ``core_config``, reset 6,065
+      synchronizers
+1     ``line_compress``, ``line_decompress``, ``hazard_table``, the cache's write-back buffer 6,244
+2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                        5,935
+3     ``meta_cache`` without its write-back buffer                                            5,979
+===== ======================================================================================= ===============
 
 ``axil_regs`` is in group 0 because ``cfg_clk`` takes ``scan_clk0`` in test mode.
 
@@ -757,8 +759,8 @@ crosses a group, so no shift path crosses between staggered clocks. In the RTL `
 is read by nothing. The chains are stitched in the placement stage, ahead of the scan enable tree, along a serpentine
 over each group's placed flops, and each group is cut into four chains of equal length. A synchronizer's second stage
 follows its first stage directly in the chain. The flow writes the chain definition (``scan.chains``), and
-``flow/scan_chains.py`` rebuilds it from any netlist. In run 85 a chain holds 1,365 to 1,484 flops, so a load takes
-1,484 shifts, about 7.4 us at 200 MHz.
+``flow/scan_chains.py`` rebuilds it from any netlist. In run 90 a chain holds 1,483 to 1,561 flops, so a load takes
+1,561 shifts, about 7.8 us at 200 MHz.
 
 Floorplan and clocking
 ----------------------
@@ -874,8 +876,8 @@ around them, so they carry a grid of their own. The core M5 straps run at twice 
 strap lands an M2 to M5 via stack on each rail it crosses and each stack takes M3 and M4 tracks. The bump phase was
 chosen on run 16's routed database (run record Power grid, run 20), where this grid read a functional drop of 1.46%
 on VDD and 1.60% on VSS aligned, against 2.07% and 1.18% with the array centred on the die. On the final database of
-run 85 (commit 3b3db42) sign-off reads 1.62% on VDD and 1.60% on VSS in ``func``, and ``make ir-shift`` 0.37% and
-0.35% in shift, at the workloads' own power (estimates).
+run 90 (commit 9972cf4) sign-off reads 1.62% on VDD and 1.60% on VSS in ``func``, and ``make ir-shift`` 0.42% and
+0.37% in shift, at the workloads' own power (estimates).
 
 Sizes and margins
 -----------------

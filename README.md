@@ -74,8 +74,9 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 Closed:
 
-- The specification, interface and design review (`doc/`). The integration notes (`doc/integration.rst`) and the
-  specification's scan and power grid figures are still run 85's (below).
+- The specification, interface and design review (`doc/`). The specification's scan and power grid figures are run
+  90's. The integration notes (`doc/integration.rst`) name run 90 as the delivered layout, but most of their section
+  figures are still run 85's (below).
 - The two Murphi models of the ordering and the Python reference model with its vectors (`model/`, `tests/cases/`).
 - The full RTL with four hash lanes and the mends of bb3f0c9 and 92ecc54, and the self-checking bench (`tb/`).
 - Constraints for `func`, `shift` and `capture`, with `test_se` timed in capture.
@@ -105,8 +106,10 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). Survivors 9, 17, 19 and 20 change no output for
   any input the specification allows (`tb/README.rst`). Survivor 29 reads as run 85's survivor 28 under a new number,
   which has not been compared line by line. The RTL is not changed to remove a mutant.
-- The integration notes and the specification's scan and power grid figures are still run 85's (3b3db42, the RTL
-  before 92ecc54), and `scripts/test_se_timing.tcl` has not been run on run 90's final database.
+- Most figures in the sections of the integration notes (pins, clock arrivals, port budget means, scan groups, power,
+  abstracts) are still run 85's (3b3db42, the RTL before 92ecc54), as their opening says. Run 90's port registers,
+  ECO, slew and functional IR figures are in. `scripts/test_se_timing.tcl` has not been run on run 90's final
+  database.
 - The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS (45.9 to
   18.1 ps off the mean with 34 delay buffers), and the routed figure is much wider. The script builds its list of
   tree nets twice, in two near-copies of one loop.
