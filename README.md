@@ -174,7 +174,7 @@ ROUTE_THREADS=14`).
 | `constraints/` | SDC by mode: `func`, `shift`, `capture` |
 | `flow/` | synthesis, floorplan, macro, pin, power-grid, scan, placement and back-end scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks of targets that `signoff` does not measure |
-| `scripts/probes/` | probes of the ECO stage's scripts on ORFS's `gcd` and on the design's global route, outside the build and CI (`runs/closure_run89.rst`) |
+| `scripts/probes/` | probes of the ECO stage's scripts on ORFS's `gcd` and on the design's global route, outside the build and CI; they run at 3d5c353 and b9b2b3a, whose swap stage and ECO session HEAD keeps (`runs/closure_run89.rst`) |
 | `signoff/` | the sign-off configuration, the locked limits, the bump feed points and `signoff/pending` |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the table of runs and a short record of each run that decided something |
