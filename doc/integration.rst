@@ -22,7 +22,7 @@ been made. Figures that rest on the SRAMs' typical-only views are marked as esti
 Outline and pins
 ----------------
 
-The pin sides follow the data flow. The LEF of run 85, read back with the kit's technology LEF, gives:
+The pin sides follow the data flow. The LEF of run 90 (9972cf4), read back with the kit's technology LEF, gives:
 
 =============================================== ============================= ===== ====
 interface                                       edge                          layer pins
@@ -35,8 +35,8 @@ clocks, resets, AXI4-Lite, test                 south, x from 0.8 to 44.9 um  M5
 =============================================== ============================= ===== ====
 
 The supply pins are the M9 straps, 45 shapes of VDD and 45 of VSS. Signals route on M1 to M7 inside the block, and
-M8 and M9 carry power only. The LEF blocks every layer from the south edge up to y = 181.679 um, so the chip routes
-no signal across the block and reaches its grid only at the M9 supply pins. The strip of 0.301 um above it, along the
+M8 and M9 carry power only. The LEF blocks every layer from the south edge up to y = 181.667 um, so the chip routes
+no signal across the block and reaches its grid only at the M9 supply pins. The strip of 0.313 um above it, along the
 north edge, is not blocked, and the chip should cover it with a routing blockage of its own.
 
 Clocks
@@ -54,8 +54,8 @@ clock              period   source                                          at t
 ================== ======== =============================================== ==========================
 
 Every path between ``clk`` and ``cfg_clk`` is timed as one ``clk`` period, and buffers at the root of the block's
-``cfg_clk`` tree bring its mean register arrival to that of ``clk``. The mean late register arrival at SS is
-338.8 ps for ``clk`` and 323.6 ps for ``cfg_clk`` (237.4 ps and 207.3 ps at FF). The chip must deliver both clocks to
+``cfg_clk`` tree bring its mean register arrival to that of ``clk``. In run 90 (9972cf4) the mean register
+arrival at SS is 350.9 ps for ``clk`` and 344.8 ps for ``cfg_clk`` (244.9 ps and 221.1 ps at FF). The chip must deliver both clocks to
 the pins with the same arrival, since any difference comes straight out of those paths.
 
 Insertion and balance with the DRAM controller
@@ -73,31 +73,31 @@ path`` arcs on ``clk`` and ``cfg_clk``, and the reference register of each mode 
 timed with propagated clocks, because with an ideal clock OpenSTA takes the model's clock tree path off the arcs.
 
 ============================================= ============ ========= ============ =========
-``clk``, run 85                               insertion    skew      FF insertion FF skew
+``clk``, run 90 (9972cf4)                     insertion    skew      FF insertion FF skew
                                               at SS        at SS
 ============================================= ============ ========= ============ =========
-final database, with the SPEF                 395.4 ps     117.3 ps  282.2 ps     88.9 ps
-Liberty view, min and max arrival, rising     243.9 to               172.2 to
-                                              370.2 ps               265.7 ps
+final database, with the SPEF                 414.8 ps     128.7 ps  299.2 ps     103.0 ps
+Liberty view, min and max arrival, rising     249.1 to               174.1 to
+                                              387.9 ps               281.5 ps
 budget                                        350 ps       80 ps     350 ps       80 ps
 ============================================= ============ ========= ============ =========
 
-``clk`` reaches the registers 278.1 to 395.4 ps after the port at SS (mean 338.8 ps), and the SRAM clock pins 321.5
-to 351.8 ps after it. The falling Liberty arcs reach 402.4 ps at SS and 286.1 ps at FF. The worst clock pin slew is
-141.1 ps at SS, at the input of ``group1_mux_tree_2``. The skew misses its budget at both corners and the insertion
+``clk`` reaches the registers 286.0 to 414.8 ps after the port at SS (mean 350.9 ps), and the SRAM clock pins 336.8
+to 384.2 ps after it. The falling Liberty arcs reach 420.6 ps at SS and 305.1 ps at FF. The worst clock pin slew is
+134.5 ps at SS, at the input of ``group2_mux_tree_0``. The skew misses its budget at both corners and the insertion
 misses it at SS, so the DRAM controller's balancing should use the Liberty view's arcs, not the budget.
 
 The other clocks in the same report, with the scan clocks in shift:
 
 ============= ================== ================== ==================
-clock         run 85, SS         run 85, FF         budget
+clock         run 90, SS         run 90, FF         budget
               insertion, skew    insertion, skew    insertion, skew
 ============= ================== ================== ==================
-``cfg_clk``   327.4 ps, 14.1 ps  210.1 ps, 9.0 ps   350 ps, 80 ps
-``scan_clk0`` 400.9 ps, 104.0 ps 285.6 ps, 83.3 ps  350 ps, 80 ps
-``scan_clk1`` 399.9 ps, 106.3 ps 285.8 ps, 93.3 ps  350 ps, 80 ps
-``scan_clk2`` 394.0 ps, 94.1 ps  279.0 ps, 75.5 ps  350 ps, 80 ps
-``scan_clk3`` 389.5 ps, 83.8 ps  276.3 ps, 67.5 ps  350 ps, 80 ps
+``cfg_clk``   350.4 ps, 18.9 ps  224.8 ps, 11.9 ps  350 ps, 80 ps
+``scan_clk0`` 415.5 ps, 109.4 ps 281.8 ps, 74.8 ps  350 ps, 80 ps
+``scan_clk1`` 412.6 ps, 95.4 ps  289.6 ps, 84.2 ps  350 ps, 80 ps
+``scan_clk2`` 445.9 ps, 115.2 ps 320.9 ps, 93.0 ps  350 ps, 80 ps
+``scan_clk3`` 416.8 ps, 91.1 ps  292.9 ps, 75.2 ps  350 ps, 80 ps
 ============= ================== ================== ==================
 
 Port budgets
@@ -291,9 +291,8 @@ Abstracts and hand-off views
 
 ``make views`` writes every view from the final routed database with committed scripts, and ``make signoff`` runs it
 before the sign-off command. The LEF and the two Liberty views are also committed in ``views/``, and sign-off
-compares them with the rebuilt ones. The committed files are run 85's. Run 85's own ``rebuilt`` check compared the
-views committed before it (run 73's, of the RTL before bb3f0c9) and failed, as expected. No clean checkout has
-rebuilt run 85's views yet.
+compares them with the rebuilt ones. The committed files are run 90's, committed before its
+sign-off, whose ``rebuilt`` check passed (3 of 3). No release run has rebuilt them from another clean checkout.
 
 ======================== ================================= ====================================================
 view                     file                              how it is made
@@ -318,8 +317,8 @@ it again. With the ``BUFx8`` driver, written once in a scratch run on run 16's d
 in every arc that we read. Clocks are propagated, and the arcs include the block's 5% derates.
 
 ``make views`` reads each Liberty view back with the LEF into a small top and times one input and one output against
-a propagated 943 ps clock. In run 85 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
-737 hold and 652 clock-to-output arcs. The arcs read back equal the views' tables (``ee_rsp_valid`` at its 4 fF
+a propagated 943 ps clock. In run 90 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
+737 hold and 652 clock-to-output arcs. The arc figures below are run 85's and were not read again on run 90. The arcs read back equal the views' tables (``ee_rsp_valid`` at its 4 fF
 load):
 
 ================================== ============ ============
@@ -461,7 +460,7 @@ These items pass in run 85 and in run 90 (9972cf4), where the worst slew is 287.
 
 The views have these limits:
 
-- The committed views come from run 85's database. No release run has rebuilt them from a clean checkout.
+- The committed views come from run 90's database. No release run has rebuilt them from a clean checkout.
 - The Liberty views model func only, at SS and FF. Shift and capture at the chip level need the netlist with the mode
   SDCs.
 - ``write_timing_model`` gives VDD and VSS as plain inputs with a capacitance of 0, and its setup and hold values are
@@ -472,7 +471,7 @@ The views have these limits:
   clocks (seen on run 16's views).
 - The kit's extraction rules hold one process corner, so both SPEF files are the same extraction (both names link to
   one file).
-- Run 85's LEF blocks M1 to M9, the supply layers as well as the signal layers, up to 0.301 um from the north
+- Run 90's LEF blocks M1 to M9, the supply layers as well as the signal layers, up to 0.313 um from the north
   edge.
 - The LEF has not been placed or routed in a chip flow, the netlist with supplies has not been through LVS (the kit
   has no LVS deck, and sign-off's lvs traces the GDS to the cells' pins), and the mode SDCs and SPEF were not read
