@@ -13,11 +13,10 @@ waited goes ahead of later data reads. The DC must therefore accept 32 outstandi
 request and response). The views committed in ``views/`` and the record are run 90's, and its sign-off verdict and open
 items are in the README and in ``signoff/pending``.
 
-The figures in the sections below have not yet been brought to run 90. Unless a paragraph names run 90, they are of
-run 85 (commit 3b3db42, the RTL before 92ecc54, with about 1,300 flops fewer) or of the newest earlier run that
-measured them, and they must not be taken as the delivered block's. Run 90's own figures for the clock tree, port
-registers, IR drop, slew and timing are in the README's table of targets and results. No release of this RTL has
-been made. Figures that rest on the SRAMs' typical-only views are marked as estimates.
+The figures below are run 90's unless a paragraph names another run. The ``test_se`` figures and the table of
+read-back arcs are run 85's (commit 3b3db42, the RTL before 92ecc54, with about 1,300 flops fewer), and some
+paragraphs give older runs' figures where run 90 did not measure them. No release of this RTL has been made. Figures
+that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
@@ -108,8 +107,8 @@ address inputs are compared with the range registers before their registers, and
 enables of clock gates (for ``dc_wr_ready``, those of the arbiter's write registers). A budget is the share of the
 period that lies outside the block, counted from the mean clock arrival at the block's registers, so the block's
 insertion delay is not part of it. The constraints take as reference the register whose clock arrival is nearest that
-mean at every corner, and the delivered mode SDCs name it. In run 85 it is ``cache.writeback.gen_pair[3].high[50]``
-for ``clk``.
+mean at every corner, and the delivered mode SDCs name it. In run 90 (9972cf4) it is ``compress.in_line[339]`` for
+``clk``.
 
 ========================== ======== ======== =========== ======== ===========================
 interface                  period   outside  uncertainty inside   reference
@@ -132,19 +131,15 @@ pulse. In shift the functional ports are bounded by one shift period, since the 
 period of their clock (943 ps and 1,886 ps, 2.0 ns in capture).
 
 Sign-off holds every port register within 5% of the period (47.15 ps for ``clk``, 94.3 ps for ``cfg_clk``) of the
-mean arrival, at every corner, and takes each register's arrival midway between its early and late arrival. In run 85
-the mean from which the budgets count is 314.2 ps for ``clk`` and 302.8 ps for ``cfg_clk`` at SS (220.8 ps and
-194.5 ps at FF).
+mean arrival, at every corner, and takes each register's arrival midway between its early and late arrival. In run 90
+the mean from which the budgets count is 325.4 ps for ``clk`` and 322.8 ps for ``cfg_clk`` at SS (227.8 ps and
+207.5 ps at FF).
 
-At SS, 79 of the 1,341 ``clk`` port registers are over. The farthest is the DC channel register
-``arbiter.dc_wr_data[36]``, 50.1 ps after the mean. At TT and FF none is over, and the same register is the farthest,
-42.8 ps and 39.2 ps after the mean. The 86 ``cfg_clk`` port registers lie within 8.8 ps of their mean. These figures
-are sign-off's own for func at each corner. The scan flow ends each chain on a leaf that arrives just before the mean,
+In run 90, 40 of the 1,343 ``clk`` port registers are over at SS and TT and 26 at FF. The farthest,
+``verify.ee_rsp_data[160]``, is 56.5 ps after the mean at SS, 51.4 ps after the mean of 261.2 ps at TT and 48.8 ps
+after the mean at FF. The 87 ``cfg_clk`` port registers lie within 11.7 ps of their mean at SS. These figures are
+sign-off's own for func at each corner. The scan flow ends each chain on a leaf that arrives just before the mean,
 because a chain's last flop is the port register of its ``test_so``.
-
-In run 90's sign-off (9972cf4), 40 of 1,343 ``clk`` port registers are over at SS and TT and 26 at FF. The farthest,
-``verify.ee_rsp_data[160]``, is 56.5 ps after the mean of 325.4 ps at SS, 51.4 ps after the mean of 261.2 ps at TT
-and 48.8 ps after the mean of 227.8 ps at FF.
 
 The drivers and loads assumed at the ports are given in the interface document (Drivers and loads).
 
@@ -196,30 +191,31 @@ and ``scan_clk0`` for the configuration domain, and ``test_se`` is the scan enab
 gate. The SRAM macros are disabled while ``test_se`` is 1 and are tested by BIST in functional mode.
 
 There are 16 chains in four groups. Chain c runs from ``test_si[c]`` to ``test_so[c]`` on ``scan_clk<c/4>``, and no
-chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are run 85's, from the
+chain crosses a group. Each group holds a quarter of the flops within 5%. The counts below are run 90's (9972cf4), from the
 chain definition traced from its final netlist (``gordes_itu.chains`` among the views), which also gives each chain's
 order, length and inversion.
 
-===== ===================================================================================== ====== ============
-group units                                                                                 flops  chain length
-===== ===================================================================================== ====== ============
-0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, reset synchronizers  5,461  1,366, 1,365
-1     ``line_compress``, ``line_decompress``, ``hazard_table``                              5,661  1,416, 1,415
-2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                      5,935  1,484, 1,483
-3     ``meta_cache``, ``core_config``                                                       5,844  1,461
-total                                                                                       22,901
-===== ===================================================================================== ====== ============
+===== ======================================================================================= ====== ============
+group units                                                                                   flops  chain length
+===== ======================================================================================= ====== ============
+0     ``ee_write_in``, ``hash_engine``, ``dc_arbiter``, ``axil_regs``, ``core_config``, reset 6,065  1,517, 1,516
+      synchronizers
+1     ``line_compress``, ``line_decompress``, ``hazard_table``, the cache's write-back buffer 6,244  1,561
+2     ``tag_verify``, ``read_tracker``, ``ee_read_in``                                        5,935  1,484, 1,483
+3     ``meta_cache`` without its write-back buffer                                            5,979  1,495, 1,494
+total                                                                                         24,223
+===== ======================================================================================= ====== ============
 
-The groups lie from 4.62% under to 3.66% over a quarter (5,725). A load takes 1,484 shifts, about 7.4 us at 200 MHz.
-The scan shift simulation of run 85 shifted a pseudo-random sequence through all 16 chains of the final netlist, with
+The groups lie from 1.99% under to 3.11% over a quarter (6,056). A load takes 1,561 shifts, about 7.8 us at 200 MHz.
+The scan shift simulation of run 90 shifted a pseudo-random sequence through all 16 chains of the final netlist, with
 the four groups staggered, and the 64 bits that left each chain after it was filled all matched. It runs without the
 cells' delays, so shift timing rests on sign-off (Known limitations).
 
 The shift clocks are staggered by 1.25 ns so that the 24 instances do not all shift on one edge, which would exceed the
 tester supply and the package droop budget. The chip must keep that stagger and never shift the four groups on one edge.
-Capture edges are aligned at 100 MHz. The four scan clocks reach their clock pins 293.6 to 400.9 ps after their ports at
-SS in shift, and their latest arrivals (389.5 to 400.9 ps) differ by up to 11.4 ps. In capture they reach them 271.6 to
-373.3 ps after their ports at SS.
+Capture edges are aligned at 100 MHz. In run 90 the four scan clocks reach their clock pins 306.1 to 445.9 ps after their
+ports at SS in shift, and their latest arrivals (412.6 to 445.9 ps) differ by up to 33.3 ps. In capture they reach
+them 295.1 to 413.8 ps after their ports at SS.
 
 In shift and capture the six EE and DC handshake outputs carry scan state, so the neighbours must ignore them in test
 mode, or the chip holds the channel ends in reset. The tester must hold ``rst_n`` and ``cfg_rst_n`` high while it
@@ -243,21 +239,21 @@ and is an estimate.
 ============== ====================================== ============== ========= =============
 workload       how it is measured                     cells, SRAMs   total     at 1.25 times
 ============== ====================================== ============== ========= =============
-functional mix sign-off power on the final netlist    31.9, 54.1 mW  86.0 mW   107.4 mW
+functional mix sign-off power on the final netlist    33.7, 54.1 mW  87.8 mW   109.8 mW
                with the SPEF, the bench's
                ``workload`` activity, typical corner
-shift          ``make ir-shift``, typical libraries,  35.55, 0.60 mW 36.15 mW  45.19 mW
+shift          ``make ir-shift``, typical libraries,  38.77, 0.60 mW 39.37 mW  49.21 mW
                0.5 toggles a cycle at 200 MHz
 ============== ====================================== ============== ========= =============
 
-Both rows are run 85's. The drop by rail (VDD, VSS) on its final database:
+Both rows are run 90's (9972cf4). The drop by rail (VDD, VSS) on its final database:
 
 ====== ============================== ================== ================== ==============
 mode   measured by                    at the workload's  at 1.25 times      limit at 1.25
                                       power                                 times
 ====== ============================== ================== ================== ==============
 func   sign-off ``ir``                1.62%, 1.60%       2.02%, 2.00%       3%
-shift  ``make ir-shift``              0.37%, 0.35%       0.46%, 0.44%       3%
+shift  ``make ir-shift``              0.42%, 0.37%       0.53%, 0.46%       3%
 ====== ============================== ================== ================== ==============
 
 Sign-off's worst points lie at the tag macros (``cache.gen_tag[1]`` on VDD, ``cache.gen_tag[0]`` on VSS). The four
@@ -331,7 +327,7 @@ figure, run 85                     SS           FF
 ================================== ============ ============
 
 These arcs count from the ``clk`` pin, so they hold the block's insertion. The hold times come from the registers
-seeing the clock late (338.8 ps after the pin on average at SS, Clocks), which the chip tree balances as above.
+seeing the clock late (338.8 ps after the pin on average at SS in run 85, 350.9 ps in run 90, Clocks), which the chip tree balances as above.
 ``ee_rsp_valid`` comes straight from a flop. At SS its maximum is a rising edge and its minimum a falling one, and at
 FF the other way round. The setup time of ``dc_wr_ready``, whose path reaches the enables of the arbiter's
 write-group clock gates, is 66.1 ps at SS in the views' tables, and its rising value is negative at FF (-6.7 ps).
@@ -386,37 +382,35 @@ BIST
    after the flush.
 3. Poll STATUS until BIST_BUSY is 0, then read BIST_RESULT (1 pass, 2 fail) and BIST_FAIL (one bit a macro).
 
-A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 85's final
+A core reset during BIST ends it, and BIST_RESULT then reads 0. The bench's ``bist`` run passed on run 90's final
 netlist (``scripts/bist_netlist.sh``).
 
 
 Known limitations
 -----------------
 
-The block is not signed off. Run 85's sign-off verdict and open items are in the README and in ``signoff/pending``,
-where each miss stands with its figure. Run 85 misses these limits:
+The block is not signed off. Run 90's sign-off verdict and open items are in the README and in ``signoff/pending``,
+where each miss stands with its figure. Run 90 (9972cf4) misses these limits:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - item
-     - run 85
+     - run 90
    * - timing
-     - func setup -55.3 ps at SS (48 of 48,938 endpoints, TNS -0.48 ns), worst from
-       ``verify.port_slice[1].output_select[1]`` to ``verify.ee_rsp_data[59]``. Setup passes at TT and FF and in
-       shift and capture. Hold in func -5.9 ps at SS, -11.9 ps at TT and -24.4 ps at FF (8, 92 and 519 endpoints,
-       TNS -4.36 ns at FF). Hold in shift -12.6 ps at SS, -10.3 ps at TT and -24.4 ps at FF (3, 5 and 160
-       endpoints), and in capture -12.6 ps, -10.3 ps and -25.9 ps (3, 9 and 423 endpoints). Output setup and hold
-       pass. The ECO stage's own extraction reads the same setup figure and -26.0 ps of hold at FF (TNS -5.4 ns).
+     - func setup -129.6 ps at SS (39 of 51,984 endpoints, TNS -2.99 ns), worst from the ``dc_wr_ready`` input to
+       the enable of ``arbiter.wr_group[0].gate.gate_clone_7``, a clock gate of the arbiter's write registers.
+       Setup passes at TT (+26.6 ps) and FF and in shift and capture. Hold passes in func at every corner, and misses
+       in shift and capture on one endpoint, ``test_si[15]`` to ``cache.tag_value[6]`` at SI (-7.5 ps at SS,
+       -2.4 ps at TT, -2.5 ps at FF).
    * - port register skew
-     - 79 of 1,341 ``clk`` port registers over at SS, the farthest 50.1 ps from the mean against 47.15 ps (Port
-       budgets)
+     - 40 of 1,343 ``clk`` port registers over at SS and TT and 26 at FF, the farthest 56.5, 51.4 and 48.8 ps from
+       the mean against 47.15 ps (Port budgets)
    * - clock tree
-     - In our own check ``clk`` is over its insertion and skew budgets at SS and over its skew budget at FF.
-       Every scan clock is over its insertion budget at SS in shift and in capture, and over its skew budget at SS
-       in shift. ``scan_clk0`` and ``scan_clk1`` are over their skew budget in shift at FF and in capture at SS,
-       and ``scan_clk1`` in capture at FF (Clocks).
+     - In our own check ``clk`` is over its insertion and skew budgets at SS and over its skew budget at FF. Every
+       scan clock is over its insertion and skew budgets at SS in shift and in capture, and ``scan_clk1`` and
+       ``scan_clk2`` are over their skew budget in shift at FF (Clocks).
    * - mutants
      - 25 of 30 caught (83.3%) against a bar of 85%, one more proved equivalent
 
