@@ -13,9 +13,8 @@ waited goes ahead of later data reads. The DC must therefore accept 32 outstandi
 request and response). The views committed in ``views/`` and the record are run 90's, and its sign-off verdict and open
 items are in the README and in ``signoff/pending``.
 
-The figures below are run 90's unless a paragraph names another run. The ``test_se`` figures and the table of
-read-back arcs are run 85's (commit 3b3db42, the RTL before 92ecc54, with about 1,300 flops fewer), and some
-paragraphs give older runs' figures where run 90 did not measure them. No release of this RTL has been made. Figures
+The figures below are run 90's unless a paragraph names another run. Some paragraphs give older runs' figures where run 90 did not measure them, and
+name those runs. No release of this RTL has been made. Figures
 that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
@@ -122,9 +121,9 @@ interface                  period   outside  uncertainty inside   reference
 
 The scan ports are shown in shift, and keep their 2.0 ns in capture at 10 ns. ``test_se`` is held at its mode's value in
 func and shift, and in capture it is timed with 2.0 ns against ``scan_clk0``, which bounds its fall from shift to
-capture at every SE pin and clock gate test enable. Our own session of ``scripts/test_se_timing.tcl`` on run 85's final
-database with its SPEF gives 7.0 ns of setup slack at SS and 94.4 ps of hold slack at FF (at ``cache.data_base[34]``),
-and these are not sign-off's figures. The minimum input and output delay is 0 on every port. In capture the functional
+capture at every SE pin and clock gate test enable. Our own session of ``scripts/test_se_timing.tcl`` on run 90's final
+database with its SPEF gives 6.99 ns of setup slack at SS and 55.3 ps of hold slack at FF (at
+``verify.ee_rsp_data[178]``), and these are not sign-off's figures. The minimum input and output delay is 0 on every port. In capture the functional
 ports keep the budgets above against the mean arrival of ``scan_clk0``, because the neighbours capture on the same
 pulse. In shift the functional ports are bounded by one shift period, since the tester observes only ``test_so``.
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and reach only the first stage of their synchronizers, bounded by one
@@ -314,23 +313,22 @@ in every arc that we read. Clocks are propagated, and the arcs include the block
 
 ``make views`` reads each Liberty view back with the LEF into a small top and times one input and one output against
 a propagated 943 ps clock. In run 90 both corners ended in ``VIEWS PASS``, each view with 1,407 pins, 739 setup,
-737 hold and 652 clock-to-output arcs. The arc figures below are run 85's and were not read again on run 90. The arcs read back equal the views' tables (``ee_rsp_valid`` at its 4 fF
-load):
+737 hold and 652 clock-to-output arcs. The read-back figures of run 90 (``ee_rsp_valid`` at its 4 fF load):
 
 ================================== ============ ============
-figure, run 85                     SS           FF
+figure, run 90                     SS           FF
 ================================== ============ ============
-``dc_rd_ready`` setup to ``clk``   65.8 ps      13.8 ps
-``dc_rd_ready`` hold to ``clk``    134.4 ps     107.5 ps
-``clk`` to ``ee_rsp_valid``, max   461.2 ps     288.3 ps
-``clk`` to ``ee_rsp_valid``, min   456.5 ps     288.1 ps
+``dc_rd_ready`` setup to ``clk``   68.4 ps      12.9 ps
+``dc_rd_ready`` hold to ``clk``    193.5 ps     145.0 ps
+``clk`` to ``ee_rsp_valid``, max   558.0 ps     336.6 ps
+``clk`` to ``ee_rsp_valid``, min   548.1 ps     336.4 ps
 ================================== ============ ============
 
 These arcs count from the ``clk`` pin, so they hold the block's insertion. The hold times come from the registers
-seeing the clock late (338.8 ps after the pin on average at SS in run 85, 350.9 ps in run 90, Clocks), which the chip tree balances as above.
-``ee_rsp_valid`` comes straight from a flop. At SS its maximum is a rising edge and its minimum a falling one, and at
-FF the other way round. The setup time of ``dc_wr_ready``, whose path reaches the enables of the arbiter's
-write-group clock gates, is 66.1 ps at SS in the views' tables, and its rising value is negative at FF (-6.7 ps).
+seeing the clock late (350.9 ps after the pin on average at SS, Clocks), which the chip tree balances as above.
+``ee_rsp_valid`` comes straight from a flop. The setup time of ``dc_wr_ready``, whose path reaches the enables of the
+arbiter's write-group clock gates, is 195.6 ps rising and 179.2 ps falling at SS in the views' tables (70.3 and
+74.7 ps at FF). That path is the block's worst setup miss at SS (Known limitations).
 
 Software sequences
 ------------------
@@ -414,41 +412,39 @@ where each miss stands with its figure. Run 90 (9972cf4) misses these limits:
    * - mutants
      - 25 of 30 caught (83.3%) against a bar of 85%, one more proved equivalent
 
-Hold is repaired after the clock tree against placement estimates of the clock, and the routed clock spreads further.
-Global route repairs setup only. In run 85 the ECO stage on the routed database repaired slew and capacitance, repaired
-again the 49 routed nets whose extracted slew still broke the limit less its margin, one net at a time with shorter
-wires, swapped the threshold voltage of 181 cells for setup and routed every signal net again. It repaired no hold.
-In run 90 (9972cf4) the ECO stage also sized cells for setup and repaired hold at a 10 ps margin, and after its
-route the swap stage changed the threshold flavour of 882 cells for the port registers' clocks, setup and slew with
-that route's extraction. Run 90 meets hold in func at every corner, and misses it on one scan input in shift and
-capture (-7.5 ps at SS).
-The flow's slew and capacitance repair works with margins of 20% and 10%. The attempts at a later repair of hold or
-setup are described in the run records.
+Global route repairs setup only. The ECO stage on the routed database repairs the nets whose extracted slew breaks
+the limit less its margin one at a time with shorter wires, then slew and capacitance, setup by threshold swaps and
+sizing, and hold at a 10 ps margin, and routes every signal net again. The swap stage after that route changes
+threshold flavours for the port registers' clocks, setup, hold and slew with the route's extraction (882 cells in
+run 90). The ECO session times the nets it changed without their wires, so it counted setup as met where the route
+after it read -129.0 ps at SS. The slew and capacitance repair works with margins of 20% and 10%. The attempts at
+setup and hold are described in the run records.
 
-These items pass in run 85 and in run 90 (9972cf4), where the worst slew is 287.1 ps at SS and the worst load
-17.1 fF at FF. The table below is run 85's.
+These items pass in run 90 (9972cf4):
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - item
-     - run 85
+     - run 90
    * - slew
-     - 0 pins over the 0.32 ns limit in any mode or corner, worst 0.3155 ns at SS
+     - 0 pins over the 0.32 ns limit in any mode or corner, worst 0.2871 ns at SS
    * - capacitance
-     - 0 pins over, worst 15.84 fF at FF against 23.04 fF
+     - 0 pins over, worst 17.14 fF at FF against 23.04 fF
    * - DRC
-     - no rule beyond a stock block's (98,157 markers in 17 rules that stock blocks break too, on 107 of the die's
-       532 windows)
+     - no rule beyond a stock block's (markers only in the 17 rules that stock blocks break too, on 107 of the
+       die's 532 windows)
    * - routing
-     - 0 violations at the end of the ECO stage's route, 0 shorts and 0 of 149,574 signal nets open in sign-off
+     - 0 violations at the end of the ECO stage's route, 0 shorts and 0 of 160,659 signal nets open in sign-off
    * - LVS
-     - 0 shorts, 0 of 149,576 nets open (the GDS traced to the cells' pins)
+     - 0 shorts, 0 of 160,661 nets open (the GDS traced to the cells' pins)
    * - static drop, func
      - within 2.4% on both rails at the workload's power (Power and IR drop)
    * - register clock pin slew
-     - 40.7 ps at TT against 60 ps, none of 22,901 pins over
+     - 45.8 ps at TT against 60 ps, none of 24,223 pins over
+   * - hold, func
+     - met at SS, TT and FF
    * - capture budgets
      - sdc passes 34 of 34 items
 

@@ -93,5 +93,11 @@ The swap stage's own port count (39.0 ps at SS) is far from sign-off's 56.5 ps: 
 the stage walks 1,318, and the worst register, ``verify.ee_rsp_data[160]``, is one the stage does not reach. Why the
 stage's walk misses those 25 registers was not read in this run.
 
-Not done in this run: ``scripts/test_se_timing.tcl`` on the final database, the integration notes' figures (still run
-85's), and a release run. ``lock`` reads N/A because the clone has no locked limits beside it.
+``scripts/test_se_timing.tcl`` ran afterwards on the final database (own session, four threads)::
+
+    TEST_SE slow max slack 6990.3 ps to cache.gen_tag[1].tag_macro.macro/ce_in
+    TEST_SE slow min slack 145.5 ps to verify.ee_rsp_data[178]$_SDFF_PP0_/SE
+    TEST_SE fast max slack 7315.0 ps to write_in.buffer[2].low_gate.gate_clone_18/SE
+    TEST_SE fast min slack 55.3 ps to verify.ee_rsp_data[178]$_SDFF_PP0_/SE
+
+Not done in this run: a release run, and a new reading of the views' read-back arcs for the integration notes. ``lock`` reads N/A because the clone has no locked limits beside it.

@@ -54,7 +54,7 @@ on setup misses and a slower one on hold misses, and ends with a slew step.
 | SLVT share | at most 28% of cells | 11.04% of 159,284 cells in the final netlist | `scripts/check_slvt.py`, run 90 | met |
 | scan groups | a quarter of the flops each, within 5% | 5,935 to 6,244 of 24,223 flops (-1.99% to +3.11%); 16 chains shifted with no mismatch | `scripts/check_floorplan.py`, `scripts/scan_shift.sh`, run 90 | met |
 | setup and hold after routing, every mode | slack at least 0 | func setup -129.6 ps at SS (39 of 51,984 endpoints, TNS -2.99 ns, `dc_wr_ready` to the enable of an arbiter write clock gate); hold met in func at every corner; shift and capture hold -7.5, -2.4 and -2.5 ps at SS, TT and FF on one endpoint (`test_si[15]` to `cache.tag_value[6]`) | run 90's sign-off | open (`signoff/pending`) |
-| `test_se` in capture, 2.0 ns budget | slack at least 0 | setup 7.04 ns, hold 94.4 ps at FF (own session on run 85's final database); not run on run 90's | `scripts/test_se_timing.tcl`, run 85 | met on run 85, not by sign-off; not measured on run 90 |
+| `test_se` in capture, 2.0 ns budget | slack at least 0 | setup 6.99 ns at SS, hold 55.3 ps at FF (`verify.ee_rsp_data[178]`), own session on the final database | `scripts/test_se_timing.tcl`, run 90 | met, not by sign-off |
 | port registers within 47 ps of their mean clock arrival | sign-off's `clocks` bar | `clk`: 56.5 ps at SS, 51.4 ps at TT, 48.8 ps at FF (40, 40 and 26 of 1,343 over, worst `verify.ee_rsp_data[160]`) | run 90's sign-off | open (`signoff/pending`) |
 | core clock insertion delay at SS, routed, SPEF | at most 350 ps | 414.8 ps (`clk` 286.0 to 414.8 ps) | `scripts/clock_tree_report.sh`, run 90 | open |
 | core clock skew, routed, SPEF | at most 80 ps | 128.7 ps at SS, 103.0 ps at FF | `scripts/clock_tree_report.sh`, run 90 | open |
@@ -74,9 +74,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 Closed:
 
-- The specification, interface and design review (`doc/`). The specification's scan and power grid figures are run
-  90's. The integration notes (`doc/integration.rst`) name run 90 as the delivered layout, but most of their section
-  figures are still run 85's (below).
+- The specification, interface, integration notes and design review (`doc/`), with run 90's layout figures.
 - The two Murphi models of the ordering and the Python reference model with its vectors (`model/`, `tests/cases/`).
 - The full RTL with four hash lanes and the mends of bb3f0c9 and 92ecc54, and the self-checking bench (`tb/`).
 - Constraints for `func`, `shift` and `capture`, with `test_se` timed in capture.
@@ -106,10 +104,6 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Mutants: 25 of 30 (83.3%, one more proved equivalent by sign-off). Survivors 9, 17, 19 and 20 change no output for
   any input the specification allows (`tb/README.rst`). Survivor 29 reads as run 85's survivor 28 under a new number,
   which has not been compared line by line. The RTL is not changed to remove a mutant.
-- Most figures in the sections of the integration notes (pins, clock arrivals, port budget means, scan groups, power,
-  abstracts) are still run 85's (3b3db42, the RTL before 92ecc54), as their opening says. Run 90's port registers,
-  ECO, slew and functional IR figures are in. `scripts/test_se_timing.tcl` has not been run on run 90's final
-  database.
 - The clock tree stage's port register step (`flow/port_leaves.tcl`) works from placement estimates at SS (45.9 to
   18.1 ps off the mean with 34 delay buffers), and the routed figure is much wider. The script builds its list of
   tree nets twice, in two near-copies of one loop.
@@ -126,7 +120,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Eight hash lanes do not elaborate at the top level (see the specification's limitations).
 
 `scripts/test_se_timing.tcl` stands outside the build and CI. It runs at HEAD through the flow's `make run` on a
-final database, as `runs/closure_run85.rst` describes.
+final database, as `runs/closure_run85.rst` describes (`TEST_SE_ODB` and `TEST_SE_SPEF` are names in the results
+folder), and ran so on run 90's.
 
 ## Building and testing
 
