@@ -14,8 +14,8 @@ every row up to R23, and the specification states the rules of R31 to R33 (Model
 bench runs with long DC latencies after the layout of run 85, and the specification and the interface state their
 fixes.
 
-R11 and R12 are still open. The project's own tree scripts replaced the stock builder, but on run 85's routed
-database the tree still misses both budgets at SS (395.4 ps of insertion, 117.3 ps of skew). R23 has been fixed in the RTL. R24, R25 and R29 are
+R11 and R12 are still open. The project's own tree scripts replaced the stock builder, but on run 90's routed
+database the tree still misses both budgets at SS (414.8 ps of insertion, 128.7 ps of skew). R23 has been fixed in the RTL. R24, R25 and R29 are
 covered by the ``resets`` run, and the interface now states the bound of R30.
 
 Bench runs are named by their ``+test`` name. Flow runs are recorded under ``runs/``, with their row in the run table
@@ -87,18 +87,18 @@ and a short record of each.
 | R10 | About 60 mW at 1.25 times on    | high     | Power and drop estimated at     | run record Power and static     |
 |     | 25,000 um2 gives 18 mA a bump.  |          | floorplan. Each bump fed over   | drop at placement (2.12% on     |
 |     | Scaled from measured ASAP7      |          | its pad footprint, widest M8    | VSS, 2.65% at 1.25 times,       |
-|     | grids, the drop is 8% with      |          | and M9 straps, tight clock      | estimate); run 85 on the routed |
+|     | grids, the drop is 8% with      |          | and M9 straps, tight clock      | estimate); run 90 on the routed |
 |     | point feeds and 4% over pads,   |          | gating and SRAM enables.        | database: sign-off 1.62% VDD    |
 |     | against 3%.                     |          |                                 | and 1.60% VSS at the workload's |
-|     |                                 |          |                                 | power, make ir-func 1.99% and   |
-|     |                                 |          |                                 | 1.74% and make ir-shift 0.46%   |
-|     |                                 |          |                                 | and 0.44% at 1.25 times: met    |
+|     |                                 |          |                                 | power, make ir-func 2.03% and   |
+|     |                                 |          |                                 | 1.93% and make ir-shift 0.53%   |
+|     |                                 |          |                                 | and 0.46% at 1.25 times: met    |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R11 | A tuned tree of about 300 ps    | high     | Budget at SS of 65 ps trunk, 45 | run record Trial clock tree at  |
 |     | plus trunk, mux and ICG gives   |          | ps mux, 240 ps below. LVT or    | placement (558 ps at SS with    |
 |     | about 450 ps of insertion       |          | SLVT clock cells, ICGs as leaf  | the stock builder, estimate);   |
 |     | against 350 ps.                 |          | drivers, clock wire on M5 and   | scripts/clock_tree_report.sh on |
-|     |                                 |          | above.                          | run 85's routed database: 395.4 |
+|     |                                 |          | above.                          | run 90's routed database: 414.8 |
 |     |                                 |          |                                 | ps at SS, open                  |
 |     |                                 |          |                                 | (signoff/pending)               |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
@@ -106,8 +106,8 @@ and a short record of each.
 |     | coarsely, many gated branches   |          | the trunk, SRAM clock pins on   | placement (264 ps at SS,        |
 |     | and SRAMs on a tree of their    |          | the register tree, group        | estimate);                      |
 |     | own spread the clock by 85 to   |          | arrangement chosen by a trial   | scripts/clock_tree_report.sh on |
-|     | 165 ps against 80 ps.           |          | tree, OCV inside the skew       | run 85's routed database: 117.3 |
-|     |                                 |          | budget.                         | ps at SS and 88.9 ps at FF,     |
+|     | 165 ps against 80 ps.           |          | tree, OCV inside the skew       | run 90's routed database: 128.7 |
+|     |                                 |          | budget.                         | ps at SS and 103.0 ps at FF,    |
 |     |                                 |          |                                 | open (signoff/pending)          |
 +-----+---------------------------------+----------+---------------------------------+---------------------------------+
 | R13 | A synchronous reset on every    | medium   | Only control state is reset.    | run record First synthesis of   |
